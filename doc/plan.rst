@@ -1,0 +1,265 @@
+Plan of mie
+===========
+
+``mie`` is the version-number memory integrity engine of one LPDDR5X
+channel. It takes one chunk request a cycle from the NoC, keeps up to 32
+chunks in flight in a match table, computes a 64-bit Carter-Wegman MAC per
+1 KB chunk in a pipeline that takes one beat a cycle, and stores or checks the
+MAC in the channel's MAC region, 8 bytes per chunk. What the ports and
+registers do is in doc/interface.rst. This note gives the units, the
+pipeline, the memories, the clocks and the floorplan, with the sizes and
+margins derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (file)
+     - job
+   * - ``mie``
+     - top level, wiring only
+   * - ``mie_skid``, ``mie_out_reg``
+     - port registers: a two-entry skid buffer on each channel that we
+       receive (READY from a flop), a single output register on each channel
+       that we drive, loaded when empty or when the partner's READY takes it
+   * - ``mie_accept``
+     - one request a cycle from NoC AR, NoC AW or a csr command; descriptor
+       read, format, bounds and key checks; claim of a context and line slot;
+       command drain and execution
+   * - ``mie_match_table``
+     - ``CONTEXTS`` entries in flops; compare of every new request against
+       every entry; chunk and ID chains; issue selection
+   * - ``mie_mac_lines``
+     - fetched and coalescing line slots, the MAC beat queue, line fetches,
+       line writes and flushes
+   * - ``mie_read_return``
+     - MC R to NoC R forwarding, the last-beat hold, error read beats
+   * - ``mie_write_path``
+     - NoC W to MC W forwarding, the data AW, strobe checks, B responses
+   * - ``mie_pad_gen``, ``mie_sm4_round``, ``mie_key_expand``
+     - SM4 one round a cycle; key schedule one round key a cycle at key load;
+       round keys of two slots in flops
+   * - ``mie_mac_pipe``, ``mie_mac_lanes``, ``mie_clmul64``, ``mie_mac_accum``, ``mie_key_powers``
+     - key-power read, two carry-less 64x64 multipliers in two stages,
+       context read-modify-write with bypass, reduction, pad and tag
+   * - ``mie_tensor_table``
+     - four descriptor and version macros and the 512 valid bits
+   * - ``mie_csr``, ``mie_csr_regs``
+     - AXI4-Lite slave on ``cfg_clk``; core-side register file, command
+       handshake, error log and interrupt
+   * - ``mie_sram_1rw``, ``mie_regfile_1r1w``, ``mie_clock_gate``
+     - wrappers of the kit macros and the clock gate cell
+
+Match table
+-----------
+
+Each entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - kind, state flags
+     - about 16
+     - read or write; error; pad started; issued; beats done; verdict or
+       tag done; data B; MAC line B; NoC response sent
+   * - chunk number
+     - 22
+     - ``address[31:10]``; the MAC line is bits 21:3
+   * - tensor, layer, chunk index
+     - 9, 8, 22
+     - nonce
+   * - NoC ID
+     - 6
+     - response order
+   * - key slot
+     - 1
+     - from the version word, read with it at pad start
+   * - line slot
+     - 4
+     - fetched slot of a read, coalescing slot of a write
+   * - beat counter
+     - 7
+     - key-power address, in flops because it is needed in the cycle of the
+       context read
+   * - chunk chain
+     - 5 + 2
+     - predecessor index, predecessor valid, tail bit
+   * - ID chain
+     - 5 + 2
+     - predecessor index, predecessor valid, tail bit
+
+A new request is compared with every entry on chunk number (tail entries),
+NoC ID and kind (tail entries), MAC line and tensor, and claims the lowest
+free entry in the same cycle, so that the next request sees it. An entry
+links to the tail of its chains and becomes the tail. When an entry retires
+it broadcasts its index, and entries whose predecessor it was clear their
+predecessor valid bit. A chain condition on the predecessor reads the
+predecessor's flag through a multiplexer, and a missing predecessor counts as
+done.
+
+Issue rules:
+
+* Pad first. A context's first data beat (its MC read issue, or its first
+  NoC W beat) waits until its pad has started. SM4 takes 32 cycles and a
+  chunk at least 64 beats, so the pad is ready before the last beat.
+* Chunk order. A request waits until its chunk predecessor has retired.
+* MAC first. A read is issued to the controller only when its fetched line
+  slot holds the line.
+* Slot first. A write claims its coalescing slot at acceptance.
+* Fetched slots are claimed at acceptance too, in order. A read joins an open
+  fetched slot of its line, or claims a free one.
+* One read per NoC ID at the controller. A read is issued only after its ID
+  predecessor has released its last beat.
+* A write accepted to line L closes every fetched slot of L to new readers.
+  A fetched slot claimed while an older write of its line is unretired
+  fetches only after those writes have retired. The slot records the older
+  writes as a mask of entries at its claim.
+* A write entry retires when its data B and its MAC line B have come back
+  (or at once after its data B when its tag is not stored). The NoC B goes
+  out after the data B and the tag, in ID order.
+* A read entry retires when its last beat has left on NoC R.
+* A request answered with SLVERR takes an entry and keeps its place in its ID
+  chain.
+* Commands wait at the head of acceptance: a tensor command until no entry
+  holds its tensor, a key command until no entry is in use.
+
+The controller keeps one ID's responses in order, so an MC R beat with ID
+{0, n} belongs to the single read of NoC ID n at the controller, and an MC B
+with ID {0, n} to the oldest write of ID n that is waiting for its data B.
+
+Pipeline
+--------
+
+Cycle 0 is the MC R handshake (or the NoC W handshake).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - read beat that is not last
+     - MAC pipeline
+   * - 1
+     - R0, the MC R input register at the notch
+     - context match; key-power and context macro reads addressed
+   * - 2
+     - R1, the NoC R output register at the west edge
+     - lane stage 1 (partial products)
+   * - 3
+     - spare, for contention with a released last beat
+     - lane stage 2 and accumulate (bypass of the two beats ahead)
+   * - 4
+     -
+     - reduce and xor the pad
+   * - 5
+     -
+     - compare with the fetched MAC
+   * - 6
+     -
+     - last beat loaded into the NoC R output register
+   * - 7
+     -
+     - last beat valid at NoC R
+
+The verdict takes 7 cycles against the 8 allowed. A held last beat frees an
+output slot when it arrives and takes one when it leaves, so a beat that
+meets a released last beat waits one cycle in the skid register ahead of R1.
+If a second beat would still miss 3 cycles, ``mc_rready`` is dropped ahead of
+it. MAC line beats do not use the lanes: they go into their own queue, which
+data beats bypass, and a line fetch is issued only when queue space for its
+four beats is free. The fetched buffer takes one MAC a cycle from that queue.
+
+The pipeline takes one beat a cycle from MC R or NoC W. MC R has priority,
+because its beats cannot wait, and NoC W is held for that cycle. A key-power
+write uses the key-power macro's only port, and the table is empty then, so
+the pipeline is idle.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+``mie_mac_pipe``: a beat is presented in cycle t (``beat_valid``,
+``beat_context[4:0]``, ``beat_index[5:0]``, ``beat_slot``, ``beat_last``,
+``beat_data[127:0]``). For a last beat, ``tag_valid``, ``tag_context`` and
+``tag[63:0]`` come from registers in cycle t + 4. ``pad_write_valid``,
+``pad_write_context`` and ``pad_write_data[63:0]`` come from the pad
+generator. ``powers_write_valid``, ``powers_write_address[5:0]`` and
+``powers_write_data[255:0]`` write the key-power macro while the pipeline is
+idle.
+
+``mie_pad_gen``: ``pad_request_valid``/``pad_request_ready`` with
+``pad_request_context``, ``pad_request_slot`` and ``pad_request_nonce[127:0]``;
+it writes the pad 33 cycles later. ``key_load_valid``, ``key_load_slot`` and
+``key_load_key[127:0]`` start a key expansion, and ``key_load_done`` pulses
+when the 32 round keys are written.
+
+``mie_tensor_table``: a descriptor read port for acceptance and a version
+read port for pad start (data the next cycle), and command execution
+(TENSOR_SET, TENSOR_CLEAR, BUMP) with a done pulse. A command write takes the
+version port for a cycle and the pad start then waits a cycle.
+
+``mie_csr_regs``: the register file in the core domain, the command
+handshake (``command_valid``, ``command_ready``, ``command_done``), the
+staging registers, ``mac_base``, ``flush_time``, the error log with five
+sources and the interrupt.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - contents
+   * - tensor table
+     - fakeram_256x64
+     - 4
+     - descriptors {slot, length 22, base 22} for tensors 0 to 255 and 256 to
+       511; version words {slot, version 56} likewise. The slot copy in the
+       descriptor lets acceptance check the key slot; both copies change
+       only while no context holds the tensor.
+   * - key powers
+     - fakeram7_64x256
+     - 1
+     - word {slot, beat[5:1]}: four powers for two beats
+   * - context accumulators
+     - fakeregfile_32x46
+     - 5
+     - three hold the 127-bit unreduced sum, two the pad; address = context
+   * - MAC buffers
+     - fakeregfile_128x64
+     - 2
+     - fetched lines and coalescing lines, 16 slots of 8 MACs, row
+       {slot, chunk[2:0]}
+
+Every macro sits behind a wrapper that holds its enables low while
+``scan_en`` is high. The kit's views are typical only, so timing derates them
+by 10%, and figures that rest on them are estimates. The context macros are
+32 words deep, so ``CONTEXTS`` can go from 24 to 32 with the same macros; the
+RTL refuses other values at elaboration.
+
+Clocks, resets and scan
+-----------------------
+
+``core_clk`` (943 ps) clocks everything except the AXI4-Lite side of the csr,
+which runs on ``cfg_clk`` (1886 ps). The chip divides ``core_clk`` by two and
+balances both at our pins, so the two are timed together and no synchronizer
+is needed. Requests and responses between the csr's two halves are held in
+registers for a whole ``cfg_clk`` period (a toggle and its data), so each
+path has one ``core_clk`` period.
+
+Resets are synchronous. Flops that a reset must clear are on ungated clocks:
+the context valid and state bits, the tensor and key valid bits, and the
+core-side registers. Payload registers sit behind clock gates
+(``mie_clock_gate``, the kit's integrated clock gate with its test enable on
+``scan_en``) and have no reset. Gated groups: round-key banks, match-table
+payloads, csr staging registers, and the data pipeline registers.
+
+Scan is full scan: every flop is a scan flop, in 7 chains on ``core_clk`` and
+one on ``cfg_clk``, stitched by location after placement. In shift mode both
+clocks run at 10 ns and ``scan_en`` is held 1.

@@ -1,0 +1,646 @@
+// Fetched and coalescing MAC line slots with their buffers, fetches and flushes.
+module mie_mac_lines #(
+  parameter int CONTEXTS = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // REGISTERS
+  input  logic [25:0]         mac_base,
+  input  logic [15:0]         flush_time,
+
+  // CLAIM
+  input  logic                claim_write,
+  input  logic [18:0]         claim_line,
+  input  logic                claim_fire,
+  input  logic [CONTEXTS-1:0] line_writes,
+  output logic                slot_ok,
+  output logic [3:0]          slot,
+  output logic                slot_arrived,
+
+  // RETIRE
+  input  logic                retire_valid,
+  input  logic [4:0]          retire_index,
+  input  logic                retire_read,
+  input  logic [3:0]          retire_slot,
+
+  // LINE FETCH
+  output logic                fetch_valid,
+  output logic [3:0]          fetch_slot,
+  output logic [25:0]         fetch_line_address,
+  input  logic                fetch_taken,
+
+  // FETCHED LINE BEATS FROM R0
+  input  logic                line_beat_valid,
+  input  logic [3:0]          line_beat_slot,
+  input  logic [127:0]        line_beat_data,
+  input  logic                line_beat_error,
+  output logic                arrive_valid,
+  output logic [3:0]          arrive_slot,
+  output logic [15:0]         fetch_error,
+
+  // VERDICT READ
+  input  logic                verdict_read_valid,
+  input  logic [6:0]          verdict_read_address,
+  output logic [63:0]         verdict_mac,
+
+  // TAGS OF WRITES
+  input  logic                tag_valid,
+  input  logic                tag_store,
+  input  logic [3:0]          tag_slot,
+  input  logic [2:0]          tag_offset,
+  input  logic [63:0]         tag,
+
+  // FLUSH
+  input  logic                flush_request,
+  input  logic                chunk_waiters,
+  input  logic                table_full,
+  output logic                lines_idle,
+  output logic                snapshot_valid,
+  output logic [3:0]          snapshot_slot,
+
+  // LINE WRITE BEATS
+  output logic                line_valid,
+  output logic                line_urgent,
+  output logic                line_first,
+  output logic                line_last,
+  output logic [127:0]        line_data,
+  output logic [15:0]         line_strobe,
+  output logic [6:0]          line_id,
+  output logic [31:0]         line_address,
+  input  logic                line_take,
+
+  // LINE WRITE RESPONSES
+  input  logic                line_b_valid,
+  input  logic [3:0]          line_b_slot,
+  input  logic [1:0]          line_b_resp,
+  output logic                line_b_event,
+  output logic [3:0]          line_b_event_slot,
+
+  // ERROR LOG
+  output logic                log_valid,
+  output logic [41:0]         log_info
+);
+
+  localparam int SLOTS       = 16;
+  localparam int TRACKERS    = 4;
+  localparam int QUEUE_BEATS = 4;
+  localparam logic [3:0] CAUSE_LINE_WRITE = 4'd10;
+
+  function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [SLOTS-1:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (onehot[s]) begin
+        index = index | 4'(s);
+      end
+    end
+    return index;
+  endfunction
+
+  // FETCHED SLOTS
+  logic [SLOTS-1:0] f_valid;
+  logic [SLOTS-1:0] f_open;
+  logic [SLOTS-1:0] f_out;
+  logic [SLOTS-1:0] f_arrived;
+  logic [SLOTS-1:0] f_error;
+  logic [SLOTS-1:0][18:0] f_line;
+  logic [SLOTS-1:0][5:0] f_users;
+  logic [SLOTS-1:0][1:0] f_beats;
+
+  // OLDER-WRITE TRACKERS OF FETCHED SLOTS
+  // A fetched slot claimed while older writes of its line are in the table takes a tracker,
+  // which holds those writes as a mask of entries; the slot fetches once the mask is empty.
+  logic [TRACKERS-1:0][CONTEXTS-1:0] t_mask;
+  logic [TRACKERS-1:0][3:0] t_slot;
+  logic [TRACKERS-1:0] t_busy;
+
+  // COALESCING SLOTS
+  logic [SLOTS-1:0] c_valid;
+  logic [SLOTS-1:0] c_writing;
+  logic [SLOTS-1:0][18:0] c_line;
+  logic [SLOTS-1:0][7:0] c_mask;
+  logic [SLOTS-1:0][5:0] c_pending;     // claimed writes whose tag has not come
+
+  // CLAIM LOOKUP
+  logic [SLOTS-1:0]    f_line_hit;
+  logic [SLOTS-1:0]    f_hit;
+  logic [SLOTS-1:0]    f_free;
+  logic [SLOTS-1:0]    c_hit;
+  logic [SLOTS-1:0]    c_free;
+  logic [3:0]          f_slot;
+  logic [3:0]          c_slot;
+  logic [CONTEXTS-1:0] retire_onehot;
+  logic [CONTEXTS-1:0] older_writes;
+  logic                needs_tracker;
+  logic [TRACKERS-1:0] t_free;
+  logic                read_claim;
+  logic                write_claim;
+  logic                tracker_claim;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      f_line_hit[s] = f_valid[s] && (f_line[s] == claim_line);
+      c_hit[s]      = c_valid[s] && (c_line[s] == claim_line);
+    end
+    for (int i = 0; i < CONTEXTS; i++) begin
+      retire_onehot[i] = retire_valid && (retire_index == 5'(i));
+    end
+  end
+
+  assign older_writes  = line_writes & ~retire_onehot;
+  assign needs_tracker = (older_writes != '0);
+  assign t_free        = ~t_busy & (~t_busy + 1'b1);
+
+  assign f_hit  = f_line_hit & f_open;
+  assign f_free = lowest(~f_valid);
+  assign c_free = lowest(~c_valid);
+  assign f_slot = (|f_hit) ? encode(f_hit) : encode(f_free);
+  assign c_slot = (|c_hit) ? encode(c_hit) : encode(c_free);
+
+  assign slot_ok      = claim_write ? ((|c_hit) || (|c_free))
+                                    : ((|f_hit) || ((|f_free) && (!needs_tracker || (|t_free))));
+  assign slot         = claim_write ? c_slot : f_slot;
+  assign slot_arrived = !claim_write && (|f_hit) &&
+                        (f_arrived[f_slot] || (arrive_valid && (arrive_slot == f_slot)));
+
+  assign read_claim    = claim_fire && !claim_write;
+  assign write_claim   = claim_fire && claim_write;
+  assign tracker_claim = read_claim && !(|f_hit) && needs_tracker;
+
+  // TRACKER UPDATE
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (tracker_claim && t_free[t]) begin
+        t_mask[t] <= older_writes;
+      end else begin
+        t_mask[t] <= t_mask[t] & ~retire_onehot;
+      end
+      if (!rst_n) begin
+        t_mask[t] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (tracker_claim && t_free[t]) begin
+        t_slot[t] <= f_slot;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < TRACKERS; t++) begin
+      t_busy[t] = (t_mask[t] != '0);
+    end
+  end
+
+  // MAC BEAT QUEUE
+  // The low MAC of a returning line beat is written at once, and the high one waits here.
+  logic [QUEUE_BEATS-1:0][63:0] q_high;
+  logic [QUEUE_BEATS-1:0][3:0] q_slot;
+  logic [QUEUE_BEATS-1:0][1:0] q_beat;
+  logic [1:0]  q_write_pointer;
+  logic [1:0]  q_read_pointer;
+  logic [2:0]  q_count;
+  logic [2:0]  q_reserved;                 // beats of issued fetches not yet arrived
+  logic        q_pop;
+  logic        q_reserve_ok;
+  logic [3:0]  drain_slot;
+  logic [1:0]  drain_beat;
+  logic        drain_done;
+  logic [1:0]  arrival_beat;
+
+  assign q_pop        = (q_count != 0) && !line_beat_valid;
+  assign drain_slot   = q_slot[q_read_pointer];
+  assign drain_beat   = q_beat[q_read_pointer];
+  assign drain_done   = q_pop && (drain_beat == 2'd3);
+  assign q_reserve_ok = (q_count + q_reserved) == 3'd0;
+  assign arrive_valid = drain_done;
+  assign arrive_slot  = drain_slot;
+  assign arrival_beat = f_beats[line_beat_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_write_pointer <= '0;
+      q_read_pointer  <= '0;
+      q_count         <= '0;
+      q_reserved      <= '0;
+    end else begin
+      if (line_beat_valid) begin
+        q_write_pointer <= q_write_pointer + 1'b1;
+      end
+      if (q_pop) begin
+        q_read_pointer <= q_read_pointer + 1'b1;
+      end
+      q_count    <= q_count + 3'(line_beat_valid) - 3'(q_pop);
+      q_reserved <= q_reserved + (fetch_taken ? 3'd4 : 3'd0) - 3'(line_beat_valid);
+    end
+  end
+
+  for (genvar k = 0; k < QUEUE_BEATS; k++) begin : g_queue
+    logic [63:0] q_high_q;
+    logic [3:0]  q_slot_q;
+    logic [1:0]  q_beat_q;
+    logic queue_clk;
+
+    mie_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (line_beat_valid && (q_write_pointer == 2'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      q_high_q <= line_beat_data[127:64];
+      q_slot_q <= line_beat_slot;
+      q_beat_q <= arrival_beat;
+    end
+
+    assign q_high[k] = q_high_q;
+    assign q_slot[k] = q_slot_q;
+    assign q_beat[k] = q_beat_q;
+  end
+
+  // FETCHED BUFFER
+  mie_regfile_1r1w #(
+    .WORDS (128),
+    .BITS  (64)
+  ) u_fetched (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (verdict_read_valid),
+    .read_address  (verdict_read_address),
+    .read_data     (verdict_mac),
+    .write_enable  (line_beat_valid || q_pop),
+    .write_address (line_beat_valid ? {line_beat_slot, arrival_beat, 1'b0} : {drain_slot, drain_beat, 1'b1}),
+    .write_data    (line_beat_valid ? line_beat_data[63:0] : q_high[q_read_pointer])
+  );
+
+  // FETCH REQUEST
+  logic [SLOTS-1:0] f_waiting;
+  logic [SLOTS-1:0] fetch_ready;
+  logic [SLOTS-1:0] fetch_waiting;
+
+  always_comb begin
+    f_waiting = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (t_busy[t]) begin
+        f_waiting[t_slot[t]] = 1'b1;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      fetch_ready[s]   = f_valid[s] && !f_out[s] && !f_waiting[s];
+      fetch_waiting[s] = f_valid[s] && !f_out[s] && f_waiting[s];
+    end
+  end
+
+  assign fetch_valid        = (|fetch_ready) && q_reserve_ok;
+  assign fetch_slot         = encode(lowest(fetch_ready));
+  assign fetch_line_address = mac_base + 26'(f_line[fetch_slot]);
+
+  // FETCHED SLOT UPDATE
+  logic [SLOTS-1:0] f_new;
+  logic [SLOTS-1:0] f_join;
+  logic [SLOTS-1:0] f_leave;
+  logic [SLOTS-1:0][5:0] f_users_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      f_new[s]        = read_claim && !(|f_hit) && f_free[s];
+      f_join[s]       = read_claim && (|f_hit) && f_hit[s];
+      f_leave[s]      = retire_valid && retire_read && (retire_slot == 4'(s));
+      f_users_next[s] = f_users[s] + 6'(f_join[s]) - 6'(f_leave[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f_valid   <= '0;
+      f_open    <= '0;
+      f_out     <= '0;
+      f_arrived <= '0;
+      f_error   <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (f_new[s]) begin
+          f_valid[s]   <= 1'b1;
+          f_open[s]    <= 1'b1;
+          f_out[s]     <= 1'b0;
+          f_arrived[s] <= 1'b0;
+          f_error[s]   <= 1'b0;
+        end else begin
+          if (f_valid[s] && f_arrived[s] && (f_users_next[s] == '0)) begin
+            f_valid[s] <= 1'b0;
+          end
+          if (write_claim && f_line_hit[s]) begin
+            f_open[s] <= 1'b0;
+          end
+          if (fetch_taken && (fetch_slot == 4'(s))) begin
+            f_out[s] <= 1'b1;
+          end
+          if (drain_done && (drain_slot == 4'(s))) begin
+            f_arrived[s] <= 1'b1;
+          end
+          if (line_beat_valid && line_beat_error && (line_beat_slot == 4'(s))) begin
+            f_error[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (f_new[s]) begin
+        f_users[s] <= 6'd1;
+        f_beats[s] <= '0;
+      end else begin
+        f_users[s] <= f_users_next[s];
+        if (line_beat_valid && (line_beat_slot == 4'(s))) begin
+          f_beats[s] <= f_beats[s] + 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_fetched_line
+    logic [18:0] f_line_q;
+    logic line_clk;
+
+    mie_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (f_new[s]),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      f_line_q <= claim_line;
+    end
+
+    assign f_line[s] = f_line_q;
+  end
+
+  assign fetch_error = f_error;
+
+  // LINE WRITE ENGINE STATE
+  logic [3:0]   engine_slot;
+  logic [7:0]   engine_mask;
+  logic [25:0]  engine_address;
+  logic [2:0]   engine_read_index;
+  logic         engine_read;
+  logic         engine_reading;
+  logic         engine_busy;
+  logic         engine_start;
+  logic         read_pending;                  // read data arrives this cycle
+  logic         read_pending_odd;
+  logic [63:0]  coalesced_mac;
+  logic [63:0]  low_mac;
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic [1:0]   beat_index;
+
+  // COALESCING BUFFER
+  mie_regfile_1r1w #(
+    .WORDS (128),
+    .BITS  (64)
+  ) u_coalescing (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (engine_read),
+    .read_address  ({engine_slot, engine_read_index}),
+    .read_data     (coalesced_mac),
+    .write_enable  (tag_valid && tag_store),
+    .write_address ({tag_slot, tag_offset}),
+    .write_data    (tag)
+  );
+
+  // IDLE TIMER
+  logic [15:0] idle_count;
+  logic        idle_expired;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+    end else if (tag_valid && tag_store) begin
+      idle_count <= '0;
+    end else if (idle_count != 16'hFFFF) begin
+      idle_count <= idle_count + 1'b1;
+    end
+  end
+
+  assign idle_expired = idle_count >= flush_time;
+
+  // FLUSH SELECTION
+  logic             flush_all;
+  logic             flush_urgent;
+  logic [SLOTS-1:0] flush_candidate;
+  logic [SLOTS-1:0] holds_tags;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      holds_tags[s]      = c_valid[s] && (c_mask[s] != '0);
+      flush_candidate[s] = holds_tags[s] && !c_writing[s] && ((c_mask[s] == 8'hFF) || flush_all);
+    end
+  end
+
+  assign flush_urgent   = flush_request || (|fetch_waiting) || chunk_waiters || table_full || (&c_valid);
+  assign flush_all      = idle_expired || flush_urgent;
+  assign engine_start   = !engine_busy && (|flush_candidate);
+  assign snapshot_valid = engine_start;
+  assign snapshot_slot  = encode(lowest(flush_candidate));
+  assign lines_idle     = !(|holds_tags) && !(|c_writing);
+
+  // COALESCING SLOT UPDATE
+  logic [SLOTS-1:0] c_new;
+  logic [SLOTS-1:0] c_join;
+  logic [SLOTS-1:0] c_tag;
+  logic [SLOTS-1:0] c_started;
+  logic [SLOTS-1:0] c_answered;
+  logic [SLOTS-1:0] c_writing_next;
+  logic [SLOTS-1:0][7:0] c_mask_next;
+  logic [SLOTS-1:0][5:0] c_pending_next;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      c_new[s]          = write_claim && !(|c_hit) && c_free[s];
+      c_join[s]         = write_claim && (|c_hit) && c_hit[s];
+      c_tag[s]          = tag_valid && (tag_slot == 4'(s));
+      c_started[s]      = engine_start && (snapshot_slot == 4'(s));
+      c_answered[s]     = line_b_valid && (line_b_slot == 4'(s));
+      c_mask_next[s]    = (c_started[s] ? 8'd0 : c_mask[s]) |
+                          ((c_tag[s] && tag_store) ? (8'd1 << tag_offset) : 8'd0);
+      c_pending_next[s] = c_pending[s] + 6'(c_join[s]) - 6'(c_tag[s]);
+      c_writing_next[s] = c_started[s] || (c_writing[s] && !c_answered[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid   <= '0;
+      c_writing <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (c_new[s]) begin
+          c_valid[s]   <= 1'b1;
+          c_writing[s] <= 1'b0;
+        end else begin
+          c_writing[s] <= c_writing_next[s];
+          if (c_valid[s] && (c_mask_next[s] == '0) && (c_pending_next[s] == '0) && !c_writing_next[s]) begin
+            c_valid[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (c_new[s]) begin
+        c_mask[s]    <= '0;
+        c_pending[s] <= 6'd1;
+      end else begin
+        c_mask[s]    <= c_mask_next[s];
+        c_pending[s] <= c_pending_next[s];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_coalescing_line
+    logic [18:0] c_line_q;
+    logic line_clk;
+
+    mie_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (c_new[s]),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      c_line_q <= claim_line;
+    end
+
+    assign c_line[s] = c_line_q;
+  end
+
+  // LINE WRITE ENGINE
+  // An odd read is issued only when the beat register is free by the time its data returns.
+  assign engine_read = engine_reading &&
+                       (!engine_read_index[0] || !beat_valid || line_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_busy       <= 1'b0;
+      engine_reading    <= 1'b0;
+      engine_read_index <= '0;
+      read_pending      <= 1'b0;
+      read_pending_odd  <= 1'b0;
+      beat_valid        <= 1'b0;
+      beat_index        <= '0;
+    end else begin
+      read_pending     <= engine_read;
+      read_pending_odd <= engine_read_index[0];
+      if (engine_start) begin
+        engine_busy       <= 1'b1;
+        engine_reading    <= 1'b1;
+        engine_read_index <= '0;
+        beat_index        <= '0;
+      end
+      if (engine_read) begin
+        engine_read_index <= engine_read_index + 1'b1;
+        if (engine_read_index == 3'd7) begin
+          engine_reading <= 1'b0;
+        end
+      end
+      if (read_pending && read_pending_odd) begin
+        beat_valid <= 1'b1;
+      end else if (line_take) begin
+        beat_valid <= 1'b0;
+      end
+      if (line_take) begin
+        beat_index <= beat_index + 1'b1;
+        if (beat_index == 2'd3) begin
+          engine_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic engine_clk;
+  logic low_clk;
+  logic beat_clk;
+
+  mie_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_start),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
+  mie_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (read_pending && !read_pending_odd),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  mie_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (read_pending && read_pending_odd),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    engine_slot    <= snapshot_slot;
+    engine_mask    <= c_mask[snapshot_slot];
+    engine_address <= mac_base + 26'(c_line[snapshot_slot]);
+  end
+
+  always_ff @(posedge low_clk) begin
+    low_mac <= coalesced_mac;
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= {coalesced_mac, low_mac};
+  end
+
+  assign line_valid   = beat_valid;
+  assign line_urgent  = flush_urgent;
+  assign line_first   = (beat_index == 2'd0);
+  assign line_last    = (beat_index == 2'd3);
+  assign line_data    = beat_data;
+  assign line_strobe  = {{8{engine_mask[{beat_index, 1'b1}]}}, {8{engine_mask[{beat_index, 1'b0}]}}};
+  assign line_id      = {3'b100, engine_slot};
+  assign line_address = {engine_address, 6'd0};
+
+  // LINE WRITE RESPONSES
+  assign line_b_event      = line_b_valid;
+  assign line_b_event_slot = line_b_slot;
+  assign log_valid         = line_b_valid && (line_b_resp != 2'b00);
+  assign log_info          = {CAUSE_LINE_WRITE, 1'b1, 6'd0, 9'd0, c_line[line_b_slot], 3'd0};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(line_beat_valid && (q_count == 3'(QUEUE_BEATS))))
+        else $error("mie_mac_lines: MAC beat queue overflow");
+      assert (!line_beat_valid || (q_reserved != '0))
+        else $error("mie_mac_lines: line beat without a reserved place");
+      assert (((f_hit & (f_hit - 1'b1)) == '0)) else $error("mie_mac_lines: two open fetched slots of one line");
+      assert (((c_hit & (c_hit - 1'b1)) == '0)) else $error("mie_mac_lines: two coalescing slots of one line");
+      assert (!(tag_valid && tag_store && c_mask[tag_slot][tag_offset]))
+        else $error("mie_mac_lines: tag written over a stored tag");
+      assert (!(line_take && !beat_valid)) else $error("mie_mac_lines: line beat taken while empty");
+    end
+  end
+
+endmodule

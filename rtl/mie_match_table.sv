@@ -1,0 +1,586 @@
+// Chunk contexts in flight, with their chains, issue and retirement.
+module mie_match_table #(
+  parameter int CONTEXTS = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // CLAIM
+  input  logic                claim_fire,
+  input  logic                claim_write,
+  input  logic                claim_error,
+  input  logic [21:0]         claim_chunk,
+  input  logic [8:0]          claim_tensor,
+  input  logic [5:0]          claim_id,
+  input  logic [7:0]          claim_length,
+  input  logic [3:0]          claim_slot,
+  input  logic                claim_mac_ready,
+  output logic                entry_free,
+  output logic [4:0]          claim_index,
+  output logic [CONTEXTS-1:0] line_writes,
+
+  // PAD START
+  input  logic                pad_start_valid,
+  input  logic [4:0]          pad_start_index,
+  input  logic                pad_start_slot,
+
+  // READ BEATS AT R0
+  input  logic                rbeat_valid,
+  input  logic [5:0]          rbeat_id,
+  input  logic                rbeat_last,
+  input  logic                rbeat_error,
+  output logic                rbeat_match,
+  output logic [4:0]          rbeat_context,
+  output logic [5:0]          rbeat_index,
+  output logic                rbeat_key_slot,
+  output logic [3:0]          rbeat_line_slot,
+  output logic [2:0]          rbeat_offset,
+  output logic                rbeat_resp_error,
+
+  // WRITE BEATS
+  output logic [CONTEXTS-1:0] pad_started_vector,
+  output logic [CONTEXTS-1:0] chunk_wait_vector,
+  output logic [CONTEXTS-1:0] key_slot_vector,
+  input  logic                wstart_valid,
+  input  logic [4:0]          wstart_index,
+  input  logic                wfinish_valid,
+  input  logic [4:0]          wfinish_index,
+  input  logic                wfinish_partial,
+  input  logic                tag_done_valid,
+  input  logic [4:0]          tag_done_index,
+
+  // CONTROLLER DATA B
+  input  logic [5:0]          mcb_id,
+  input  logic [1:0]          mcb_resp,
+  output logic                mcb_match,
+  output logic [4:0]          mcb_index,
+  input  logic                mcb_take,
+
+  // MAC LINE EVENTS
+  input  logic                arrive_valid,
+  input  logic [3:0]          arrive_slot,
+  input  logic                snapshot_valid,
+  input  logic [3:0]          snapshot_slot,
+  input  logic                line_b_valid,
+  input  logic [3:0]          line_b_slot,
+
+  // CONTROLLER AR
+  input  logic                fetch_valid,
+  input  logic [3:0]          fetch_slot,
+  input  logic [25:0]         fetch_line_address,
+  output logic                fetch_taken,
+  output logic                ar_valid,
+  input  logic                ar_ready,
+  output logic [6:0]          ar_id,
+  output logic [31:0]         ar_address,
+  output logic [7:0]          ar_length,
+
+  // NOC B
+  input  logic                nocb_space,
+  output logic                nocb_valid,
+  output logic [5:0]          nocb_id,
+  output logic [1:0]          nocb_resp,
+
+  // ERROR READS
+  input  logic                error_read_space,
+  output logic                error_read_valid,
+  output logic [4:0]          error_read_index,
+  output logic [5:0]          error_read_id,
+  output logic [7:0]          error_read_length,
+
+  // READ RESPONSES DONE
+  input  logic                read_done_valid,
+  input  logic [4:0]          read_done_index,
+
+  // LOG LOOKUP
+  input  logic                lookup_read_valid,
+  input  logic [4:0]          lookup_read_index,
+  output logic                lookup_read_grant,
+  input  logic                lookup_write_valid,
+  input  logic [4:0]          lookup_write_index,
+  output logic                lookup_write_grant,
+  output logic [8:0]          lookup_tensor,
+  output logic [21:0]         lookup_chunk,
+
+  // RETIRE
+  output logic                retire_valid,
+  output logic [4:0]          retire_index,
+  output logic                retire_read,
+  output logic [3:0]          retire_slot,
+
+  // STATUS
+  input  logic [8:0]          drain_tensor,
+  output logic                tensor_busy,
+  output logic                table_empty,
+  output logic                chunk_waiters,
+  output logic [5:0]          contexts_in_use
+);
+
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ENTRY STATE
+  logic [CONTEXTS-1:0] valid;
+  logic [CONTEXTS-1:0] write;
+  logic [CONTEXTS-1:0] error;
+  logic [CONTEXTS-1:0] pad_started;
+  logic [CONTEXTS-1:0] chunk_wait;        // chunk predecessor not retired
+  logic [CONTEXTS-1:0] chunk_tail;
+  logic [CONTEXTS-1:0] id_wait;           // ID predecessor has not responded
+  logic [CONTEXTS-1:0] id_tail;
+  logic [CONTEXTS-1:0] issued;
+  logic [CONTEXTS-1:0] beats_done;
+  logic [CONTEXTS-1:0] mac_ready;
+  logic [CONTEXTS-1:0] resp_error;
+  logic [CONTEXTS-1:0] tag_done;
+  logic [CONTEXTS-1:0] no_tag;
+  logic [CONTEXTS-1:0] data_b;
+  logic [CONTEXTS-1:0] tag_flushed;
+  logic [CONTEXTS-1:0] line_b;
+  logic [CONTEXTS-1:0] responded;
+
+  // ENTRY PAYLOAD
+  logic [CONTEXTS-1:0][21:0] chunk;     // low byte holds AxLEN for an error read
+  logic [CONTEXTS-1:0][8:0] tensor;
+  logic [CONTEXTS-1:0][5:0] id;
+  logic [CONTEXTS-1:0][3:0] line_slot;
+  logic [CONTEXTS-1:0] key_slot;
+  logic [CONTEXTS-1:0][4:0] chunk_pred;
+  logic [CONTEXTS-1:0][4:0] id_pred;
+  logic [CONTEXTS-1:0][5:0] count;
+  logic [CONTEXTS-1:0][1:0] bresp;
+
+  function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [CONTEXTS-1:0] onehot);
+    logic [4:0] index;
+    index = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (onehot[i]) begin
+        index = index | 5'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // CLAIM COMPARES
+  logic [CONTEXTS-1:0] chunk_hit;
+  logic [CONTEXTS-1:0] id_hit;
+  logic [CONTEXTS-1:0] free_onehot;
+  logic [CONTEXTS-1:0] claim_onehot;
+  logic [4:0]          chunk_hit_index;
+  logic [4:0]          id_hit_index;
+  logic                nocb_take;
+  logic [4:0]          nocb_index;
+  logic                error_read_take;
+  logic                chunk_pred_done;
+  logic                id_pred_done;
+  logic                claim_chunk_wait;
+  logic                claim_id_wait;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      chunk_hit[i]   = valid[i] && !error[i] && chunk_tail[i] && (chunk[i] == claim_chunk);
+      id_hit[i]      = valid[i] && id_tail[i] && (write[i] == claim_write) && (id[i] == claim_id);
+      line_writes[i] = valid[i] && write[i] && !error[i] && (chunk[i][21:3] == claim_chunk[21:3]);
+    end
+  end
+
+  assign free_onehot     = lowest(~valid);
+  assign entry_free      = |(~valid);
+  assign claim_index     = encode(free_onehot);
+  assign claim_onehot    = claim_fire ? free_onehot : '0;
+  assign chunk_hit_index = encode(chunk_hit);
+  assign id_hit_index    = encode(id_hit);
+
+  // A predecessor that finishes in the claim cycle must not be waited for.
+  assign chunk_pred_done  = retire_valid && (retire_index == chunk_hit_index);
+  assign id_pred_done     = (|(id_hit & responded)) ||
+                            (claim_write ? (nocb_take && (nocb_index == id_hit_index))
+                                         : (read_done_valid && (read_done_index == id_hit_index)));
+  assign claim_chunk_wait = !claim_error && (|chunk_hit) && !chunk_pred_done;
+  assign claim_id_wait    = (|id_hit) && !id_pred_done;
+
+  // READ BEAT MATCH
+  logic [CONTEXTS-1:0] rbeat_hit;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      rbeat_hit[i] = valid[i] && !write[i] && !error[i] && issued[i] && !beats_done[i] && (id[i] == rbeat_id);
+    end
+  end
+
+  always_comb begin
+    rbeat_index      = '0;
+    rbeat_key_slot   = 1'b0;
+    rbeat_line_slot  = '0;
+    rbeat_offset     = '0;
+    rbeat_resp_error = 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (rbeat_hit[i]) begin
+        rbeat_index      = rbeat_index | count[i];
+        rbeat_key_slot   = rbeat_key_slot | key_slot[i];
+        rbeat_line_slot  = rbeat_line_slot | line_slot[i];
+        rbeat_offset     = rbeat_offset | chunk[i][2:0];
+        rbeat_resp_error = rbeat_resp_error | resp_error[i];
+      end
+    end
+  end
+
+  assign rbeat_match   = |rbeat_hit;
+  assign rbeat_context = encode(rbeat_hit);
+
+  // CONTROLLER B MATCH
+  logic [CONTEXTS-1:0] mcb_hit;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      mcb_hit[i] = valid[i] && write[i] && !error[i] && issued[i] && !data_b[i] && !id_wait[i] && (id[i] == mcb_id);
+    end
+  end
+
+  assign mcb_match = |mcb_hit;
+  assign mcb_index = encode(mcb_hit);
+
+  // READINESS
+  logic [CONTEXTS-1:0] read_ready;
+  logic [CONTEXTS-1:0] error_ready;
+  logic [CONTEXTS-1:0] b_ready;
+  logic [CONTEXTS-1:0] retire_ready;
+
+  assign read_ready   = valid & ~write & ~error & pad_started & ~chunk_wait & ~id_wait & mac_ready & ~issued;
+  assign error_ready  = valid & ~write & error & ~id_wait & ~issued;
+  assign b_ready      = valid & write & ~responded & ~id_wait &
+                        ((error & beats_done) | (~error & data_b & (tag_done | no_tag)));
+  assign retire_ready = valid & responded & (~write | error | no_tag | line_b);
+
+  // SHARED LOOKUP PORT
+  logic        candidate_valid;
+  logic [21:0] candidate_chunk;
+  logic [5:0]  candidate_id;
+  logic        grant_read;
+  logic        grant_b;
+  logic        grant_error;
+  logic [4:0]  port_index;
+  logic [21:0] port_chunk;
+  logic [8:0]  port_tensor;
+  logic [5:0]  port_id;
+  logic [1:0]  port_bresp;
+  logic        port_slverr;
+
+  assign grant_read   = !candidate_valid && (|read_ready);
+  assign grant_b      = !grant_read && nocb_space && (|b_ready);
+  assign grant_error  = !grant_read && !grant_b && error_read_space && (|error_ready);
+  assign lookup_read_grant  = !grant_read && !grant_b && !grant_error && lookup_read_valid;
+  assign lookup_write_grant = !grant_read && !grant_b && !grant_error && !lookup_read_valid &&
+                              lookup_write_valid;
+
+  always_comb begin
+    if (grant_read) begin
+      port_index = encode(lowest(read_ready));
+    end else if (grant_b) begin
+      port_index = encode(lowest(b_ready));
+    end else if (grant_error) begin
+      port_index = encode(lowest(error_ready));
+    end else if (lookup_read_valid) begin
+      port_index = lookup_read_index;
+    end else begin
+      port_index = lookup_write_index;
+    end
+  end
+
+  assign port_chunk  = chunk[port_index];
+  assign port_tensor = tensor[port_index];
+  assign port_id     = id[port_index];
+  assign port_bresp  = bresp[port_index];
+  assign port_slverr = error[port_index] || no_tag[port_index];
+
+  assign nocb_valid        = grant_b;
+  assign nocb_index        = port_index;
+  assign nocb_id           = port_id;
+  assign nocb_resp         = port_slverr ? SLVERR : port_bresp;
+  assign error_read_valid  = grant_error;
+  assign error_read_index  = port_index;
+  assign error_read_id     = port_id;
+  assign error_read_length = port_chunk[7:0];
+  assign lookup_tensor     = port_tensor;
+  assign lookup_chunk      = port_chunk;
+
+  assign nocb_take       = grant_b;
+  assign error_read_take = grant_error;
+
+  // CONTROLLER AR
+  logic candidate_taken;
+
+  assign ar_valid        = fetch_valid || candidate_valid;
+  assign fetch_taken     = fetch_valid && ar_ready;
+  assign candidate_taken = !fetch_valid && candidate_valid && ar_ready;
+  assign ar_id           = fetch_valid ? {3'b100, fetch_slot} : {1'b0, candidate_id};
+  assign ar_address      = fetch_valid ? {fetch_line_address, 6'd0} : {candidate_chunk, 10'd0};
+  assign ar_length       = fetch_valid ? 8'd3 : 8'd63;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else if (grant_read) begin
+      candidate_valid <= 1'b1;
+    end else if (candidate_taken) begin
+      candidate_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_read) begin
+      candidate_chunk <= port_chunk;
+      candidate_id    <= port_id;
+    end
+  end
+
+  // RETIRE
+  logic [CONTEXTS-1:0] retire_onehot;
+
+  assign retire_onehot = lowest(retire_ready);
+  assign retire_valid  = |retire_ready;
+  assign retire_index  = encode(retire_onehot);
+  assign retire_read   = !write[retire_index] && !error[retire_index];
+  assign retire_slot   = line_slot[retire_index];
+
+  // ENTRY UPDATE
+  logic [CONTEXTS-1:0] port_onehot;
+  logic [CONTEXTS-1:0] rbeat_update;
+  logic [CONTEXTS-1:0] pad_update;
+  logic [CONTEXTS-1:0] bresp_update;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      port_onehot[i]  = (port_index == 5'(i));
+      rbeat_update[i] = rbeat_valid && rbeat_hit[i];
+      pad_update[i]   = pad_start_valid && (pad_start_index == 5'(i));
+      bresp_update[i] = mcb_take && mcb_hit[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid       <= '0;
+      write       <= '0;
+      error       <= '0;
+      pad_started <= '0;
+      chunk_wait  <= '0;
+      chunk_tail  <= '0;
+      id_wait     <= '0;
+      id_tail     <= '0;
+      issued      <= '0;
+      beats_done  <= '0;
+      mac_ready   <= '0;
+      resp_error  <= '0;
+      tag_done    <= '0;
+      no_tag      <= '0;
+      data_b      <= '0;
+      tag_flushed <= '0;
+      line_b      <= '0;
+      responded   <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (claim_onehot[i]) begin
+          valid[i]       <= 1'b1;
+          write[i]       <= claim_write;
+          error[i]       <= claim_error;
+          pad_started[i] <= 1'b0;
+          chunk_wait[i]  <= claim_chunk_wait;
+          chunk_tail[i]  <= !claim_error;
+          id_wait[i]     <= claim_id_wait;
+          id_tail[i]     <= 1'b1;
+          issued[i]      <= 1'b0;
+          beats_done[i]  <= 1'b0;
+          mac_ready[i]   <= claim_mac_ready;
+          resp_error[i]  <= 1'b0;
+          tag_done[i]    <= 1'b0;
+          no_tag[i]      <= 1'b0;
+          data_b[i]      <= 1'b0;
+          tag_flushed[i] <= 1'b0;
+          line_b[i]      <= 1'b0;
+          responded[i]   <= 1'b0;
+        end else begin
+          // retirement
+          if (retire_onehot[i]) begin
+            valid[i] <= 1'b0;
+          end
+
+          // chains
+          if (claim_fire && !claim_error && chunk_hit[i]) begin
+            chunk_tail[i] <= 1'b0;
+          end
+          if (claim_fire && id_hit[i]) begin
+            id_tail[i] <= 1'b0;
+          end
+          if (retire_valid && (retire_index == chunk_pred[i])) begin
+            chunk_wait[i] <= 1'b0;
+          end
+          if (write[i] ? (nocb_take && (nocb_index == id_pred[i]))
+                       : (read_done_valid && (read_done_index == id_pred[i]))) begin
+            id_wait[i] <= 1'b0;
+          end
+
+          // pad
+          if (pad_update[i]) begin
+            pad_started[i] <= 1'b1;
+          end
+
+          // issue
+          if ((grant_read || error_read_take) && port_onehot[i]) begin
+            issued[i] <= 1'b1;
+          end
+          if (wstart_valid && (wstart_index == 5'(i))) begin
+            issued[i] <= 1'b1;
+          end
+
+          // beats
+          if (rbeat_update[i]) begin
+            resp_error[i] <= resp_error[i] || rbeat_error;
+            if (rbeat_last) begin
+              beats_done[i] <= 1'b1;
+            end
+          end
+          if (wfinish_valid && (wfinish_index == 5'(i))) begin
+            beats_done[i] <= 1'b1;
+            no_tag[i]     <= wfinish_partial;
+          end
+          if (tag_done_valid && (tag_done_index == 5'(i))) begin
+            tag_done[i] <= 1'b1;
+          end
+
+          // MAC lines
+          if (arrive_valid && !write[i] && (line_slot[i] == arrive_slot)) begin
+            mac_ready[i] <= 1'b1;
+          end
+          if (snapshot_valid && write[i] && tag_done[i] && (line_slot[i] == snapshot_slot)) begin
+            tag_flushed[i] <= 1'b1;
+          end
+          if (line_b_valid && write[i] && tag_flushed[i] && (line_slot[i] == line_b_slot)) begin
+            line_b[i] <= 1'b1;
+          end
+
+          // responses
+          if (bresp_update[i]) begin
+            data_b[i] <= 1'b1;
+          end
+          if (nocb_take && port_onehot[i]) begin
+            responded[i] <= 1'b1;
+          end
+          if (read_done_valid && (read_done_index == 5'(i))) begin
+            responded[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // PAYLOAD BEHIND CLOCK GATES
+  logic [5:0] next_count;
+
+  // Only the matching entry counts a beat, so one incrementer serves every entry.
+  assign next_count = rbeat_index + 1'b1;
+
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_payload
+    logic        claim_clk;
+    logic        count_clk;
+    logic [21:0] chunk_q;
+    logic [8:0]  tensor_q;
+    logic [5:0]  id_q;
+    logic [3:0]  line_slot_q;
+    logic [4:0]  chunk_pred_q;
+    logic [4:0]  id_pred_q;
+    logic [5:0]  count_q;
+
+    mie_clock_gate u_claim_gate (
+      .clk       (clk),
+      .enable    (claim_onehot[i]),
+      .scan_en   (scan_en),
+      .gated_clk (claim_clk)
+    );
+
+    mie_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (claim_onehot[i] || rbeat_update[i]),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge claim_clk) begin
+      chunk_q      <= claim_error ? {14'd0, claim_length} : claim_chunk;
+      tensor_q     <= claim_tensor;
+      id_q         <= claim_id;
+      line_slot_q  <= claim_slot;
+      chunk_pred_q <= chunk_hit_index;
+      id_pred_q    <= id_hit_index;
+    end
+
+    always_ff @(posedge count_clk) begin
+      count_q <= claim_onehot[i] ? 6'd0 : next_count;
+    end
+
+    assign chunk[i]      = chunk_q;
+    assign tensor[i]     = tensor_q;
+    assign id[i]         = id_q;
+    assign line_slot[i]  = line_slot_q;
+    assign chunk_pred[i] = chunk_pred_q;
+    assign id_pred[i]    = id_pred_q;
+    assign count[i]      = count_q;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (pad_update[i]) begin
+        key_slot[i] <= pad_start_slot;
+      end
+      if (bresp_update[i]) begin
+        bresp[i] <= mcb_resp;
+      end
+    end
+  end
+
+  // STATUS
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      pad_started_vector[i] = pad_started[i];
+      chunk_wait_vector[i]  = chunk_wait[i];
+      key_slot_vector[i]    = key_slot[i];
+    end
+  end
+
+  logic [CONTEXTS-1:0] tensor_hit;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      tensor_hit[i] = valid[i] && (tensor[i] == drain_tensor);
+    end
+  end
+
+  assign tensor_busy   = |tensor_hit;
+  assign table_empty   = ~|valid;
+  assign chunk_waiters = |(valid & chunk_wait);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      contexts_in_use <= '0;
+    end else begin
+      contexts_in_use <= contexts_in_use + 6'(claim_fire) - 6'(retire_valid);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (((chunk_hit & (chunk_hit - 1'b1)) == '0)) else $error("mie_match_table: several chunk-chain tails hit");
+      assert (((id_hit & (id_hit - 1'b1)) == '0)) else $error("mie_match_table: several ID-chain tails hit");
+      assert (((rbeat_hit & (rbeat_hit - 1'b1)) == '0)) else $error("mie_match_table: several reads match an MC R beat");
+      assert (!rbeat_valid || rbeat_match) else $error("mie_match_table: MC R beat without a read");
+      assert (((mcb_hit & (mcb_hit - 1'b1)) == '0)) else $error("mie_match_table: several writes match an MC B");
+      assert (!claim_fire || entry_free) else $error("mie_match_table: claim with no free entry");
+    end
+  end
+
+endmodule
