@@ -97,7 +97,8 @@ Both resets are synchronous and active low.
 (the NoC stop and the channel controller), so no burst is open across it.
 While ``core_rst_n`` is low every NoC and MC VALID and READY that the engine
 drives is low. While either reset is low the csr READY outputs are low and no
-csr response is given. After a reset ends, a request can be presented in the
+new csr response is raised. A response that was already valid stays valid
+until it is taken, as AXI requires. After a reset ends, a request can be presented in the
 first cycle. The engine answers it as it answers any request in that state:
 after a core reset every tensor is invalid, so a NoC request gets SLVERR.
 
@@ -164,6 +165,21 @@ With ``noc_rready`` high:
 When ``noc_rready`` is low, the engine stops taking MC R beats as its buffers
 fill.
 
+MAC lines
+~~~~~~~~~
+
+Tags of writes collect in coalescing line slots, one slot per MAC line, and
+a line is written to the controller with the strobes of the tags that it
+holds. A line that holds tags is written
+
+* when all eight of its tags are present,
+* when no tag has arrived at any line for FLUSH_TIME cycles,
+* at once when a request waits on a write whose tag it holds (a request of
+  the same chunk, or a read that fetches the same line),
+* at once when a request waits for a context, a fetched line slot or a
+  coalescing line slot,
+* at once while a command waits, and on the FLUSH command.
+
 Write responses
 ~~~~~~~~~~~~~~~
 
@@ -200,7 +216,8 @@ or resource. "Older" is earlier in acceptance order.
    * - same NoC ID
      - Responses in acceptance order per kind. Only one read of an ID is at
        the controller at a time; the next is issued after the previous
-       one's last beat has left.
+       one's last beat has been released by its verdict (it may still wait
+       at NoC R while ``noc_rready`` is low).
    * - reads and writes of one ID
      - No order between R and B, as in AXI4.
    * - a request and a command on the same tensor

@@ -129,6 +129,8 @@ module mie #(
   assign scan_out = '0;
 
   // NOC AR AND AW REGISTERS
+  logic         requests_allowed;
+  logic         w_allow;
   logic         ar_valid;
   logic         ar_pop;
   logic [5:0]   ar_id;
@@ -154,6 +156,7 @@ module mie #(
     .scan_en   (scan_en),
     .in_valid  (noc_arvalid),
     .in_ready  (noc_arready),
+    .in_allow  (requests_allowed),
     .in_data   ({noc_arid, noc_araddr, noc_arlen, noc_arsize, noc_arburst, noc_aruser}),
     .out_valid (ar_valid),
     .out_ready (ar_pop),
@@ -168,6 +171,7 @@ module mie #(
     .scan_en   (scan_en),
     .in_valid  (noc_awvalid),
     .in_ready  (noc_awready),
+    .in_allow  (requests_allowed),
     .in_data   ({noc_awid, noc_awaddr, noc_awlen, noc_awsize, noc_awburst, noc_awuser}),
     .out_valid (aw_valid),
     .out_ready (aw_pop),
@@ -189,6 +193,7 @@ module mie #(
     .scan_en   (scan_en),
     .in_valid  (noc_wvalid),
     .in_ready  (noc_wready),
+    .in_allow  (w_allow),
     .in_data   ({noc_wdata, noc_wstrb, noc_wlast}),
     .out_valid (w_valid),
     .out_ready (w_pop),
@@ -209,6 +214,7 @@ module mie #(
     .scan_en   (scan_en),
     .in_valid  (mc_bvalid),
     .in_ready  (mc_bready),
+    .in_allow  (1'b1),
     .in_data   ({mc_bid, mc_bresp}),
     .out_valid (mcb_valid),
     .out_ready (mcb_pop),
@@ -383,6 +389,7 @@ module mie #(
   logic         desc_slot;
   logic [CONTEXT_BITS-1:0] claim_index;
   logic         claim_fire;
+  logic         claim_waiting;
   logic         claim_write;
   logic         claim_error;
   logic [21:0]  claim_chunk;
@@ -420,6 +427,7 @@ module mie #(
   mie_accept u_accept (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .ar_valid               (ar_valid),
     .ar_pop                 (ar_pop),
     .ar_id                  (ar_id),
@@ -443,6 +451,7 @@ module mie #(
     .desc_length            (desc_length),
     .desc_slot              (desc_slot),
     .claim_fire             (claim_fire),
+    .claim_waiting          (claim_waiting),
     .claim_write            (claim_write),
     .claim_error            (claim_error),
     .claim_chunk            (claim_chunk),
@@ -455,6 +464,7 @@ module mie #(
     .slot_ok                (slot_ok),
     .pad_space              (pad_space),
     .write_space            (write_space),
+    .requests_allowed       (requests_allowed),
     .command_valid          (command_valid),
     .command_ready          (command_ready),
     .command_op             (command_op),
@@ -641,7 +651,9 @@ module mie #(
   logic [4:0]              retire_index;
   logic                    retire_read;
   logic [3:0]              retire_slot;
-  logic                    chunk_waiters;
+  logic [CONTEXTS-1:0]     fetch_waits;
+  logic                    urgent_valid;
+  logic [3:0]              urgent_slot;
 
   mie_match_table #(
     .CONTEXTS (CONTEXTS)
@@ -690,6 +702,9 @@ module mie #(
     .mcb_match          (mcb_match),
     .mcb_index          (mcb_index),
     .mcb_take           (mcb_take),
+    .fetch_waits        (fetch_waits),
+    .urgent_valid       (urgent_valid),
+    .urgent_slot        (urgent_slot),
     .arrive_valid       (arrive_valid),
     .arrive_slot        (arrive_slot),
     .snapshot_valid     (snapshot_valid),
@@ -731,7 +746,6 @@ module mie #(
     .drain_tensor       (drain_tensor),
     .tensor_busy        (tensor_busy),
     .table_empty        (table_empty),
-    .chunk_waiters      (chunk_waiters),
     .contexts_in_use    (contexts_in_use)
   );
 
@@ -801,8 +815,10 @@ module mie #(
     .tag_offset           (tag_write_offset),
     .tag                  (tag_write_data),
     .flush_request        (flush_request),
-    .chunk_waiters        (chunk_waiters),
-    .table_full           (!entry_free),
+    .claim_waiting        (claim_waiting),
+    .urgent_valid         (urgent_valid),
+    .urgent_slot          (urgent_slot),
+    .fetch_waits          (fetch_waits),
     .lines_idle           (lines_idle),
     .snapshot_valid       (snapshot_valid),
     .snapshot_slot        (snapshot_slot),
@@ -902,6 +918,9 @@ module mie #(
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
+    .aw_taken           (noc_awvalid && noc_awready),
+    .w_last_taken       (noc_wvalid && noc_wready && noc_wlast),
+    .w_allow            (w_allow),
     .w_valid            (w_valid),
     .w_pop              (w_pop),
     .w_data             (w_data),

@@ -2,6 +2,7 @@
 module mie_accept (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // NOC AR HEAD
   input  logic         ar_valid,
@@ -33,6 +34,7 @@ module mie_accept (
 
   // CLAIM
   output logic         claim_fire,
+  output logic         claim_waiting,
   output logic         claim_write,
   output logic         claim_error,
   output logic [21:0]  claim_chunk,
@@ -47,6 +49,7 @@ module mie_accept (
   input  logic         write_space,
 
   // CSR COMMANDS
+  output logic         requests_allowed,
   input  logic         command_valid,
   output logic         command_ready,
   input  logic [3:0]   command_op,
@@ -128,11 +131,14 @@ module mie_accept (
   assign read_free  = !(b_valid && !b_write) && !(c_valid && !c_write);
   assign write_free = !(b_valid && b_write) && !(c_valid && c_write);
 
-  // A waiting command stops new picks so that the pipeline empties ahead of it.
-  assign command_ready = command_valid && !command_active && !b_valid && !c_valid;
-  assign pick_write    = !command_valid && !command_active && aw_valid && write_free &&
-                         (prefer_write || !(ar_valid && read_free));
-  assign pick_read     = !command_valid && !command_active && ar_valid && read_free && !pick_write;
+  // A waiting command closes the NoC request ports, and the requests already taken there are
+  // accepted ahead of it. No command is taken in a reset cycle, because the reset would drop it
+  // after the handshake.
+  assign requests_allowed = !command_valid && !command_active;
+  assign command_ready    = rst_n && command_valid && !command_active && !ar_valid && !aw_valid &&
+                            !b_valid && !c_valid;
+  assign pick_write       = !command_active && aw_valid && write_free && (prefer_write || !(ar_valid && read_free));
+  assign pick_read        = !command_active && ar_valid && read_free && !pick_write;
 
   assign desc_read_valid  = pick_read || pick_write;
   assign desc_read_tensor = pick_write ? aw_user[38:30] : ar_user[38:30];
@@ -151,32 +157,61 @@ module mie_accept (
     end
   end
 
-  // STAGE B: CHECKS
-  logic [31:0] b_address;
+  // STAGE A REGISTERS
+  // The picked request and the parts of its checks that need no descriptor are registered here,
+  // so that stage B only compares against the descriptor.
+  logic [5:0]  a_id;
+  logic [31:0] a_address;
+  logic [7:0]  a_length;
+  logic [2:0]  a_size;
+  logic [1:0]  a_burst;
+  logic [38:0] a_user;
+  logic        b_clk;
+  logic [5:0]  b_id;
+  logic [21:0] b_chunk;
+  logic [38:0] b_user;
   logic [7:0]  b_length;
-  logic [2:0]  b_size;
-  logic [1:0]  b_burst;
-  logic [21:0] b_chunk_index;
-  logic        burst_ok;
-  logic        address_ok;
-  logic        key_ok;
-  logic [3:0]  b_cause;
-  logic [22:0] expected_chunk;
+  logic        b_burst_ok;
+  logic [22:0] b_base;                     // chunk number less chunk index, with borrow
 
-  assign b_address = b_write ? aw_address : ar_address;
-  assign b_length  = b_write ? aw_length : ar_length;
-  assign b_size    = b_write ? aw_size : ar_size;
-  assign b_burst   = b_write ? aw_burst : ar_burst;
-  assign b_chunk_index = b_write ? aw_user[21:0] : ar_user[21:0];
+  logic [22:0] ar_base;
+  logic [22:0] aw_base;
 
-  assign expected_chunk = {1'b0, desc_base} + {1'b0, b_chunk_index};
-  assign burst_ok       = (b_length == 8'd63) && (b_size == 3'd4) && (b_burst == 2'b01) &&
-                          (b_address[9:0] == 10'd0);
-  assign address_ok     = (expected_chunk == {1'b0, b_address[31:10]}) && (b_chunk_index < desc_length);
-  assign key_ok         = key_valid[desc_slot];
+  assign ar_base   = {1'b0, ar_address[31:10]} - {1'b0, ar_user[21:0]};
+  assign aw_base   = {1'b0, aw_address[31:10]} - {1'b0, aw_user[21:0]};
+  assign a_id      = pick_write ? aw_id : ar_id;
+  assign a_address = pick_write ? aw_address : ar_address;
+  assign a_length  = pick_write ? aw_length : ar_length;
+  assign a_size    = pick_write ? aw_size : ar_size;
+  assign a_burst   = pick_write ? aw_burst : ar_burst;
+  assign a_user    = pick_write ? aw_user : ar_user;
+
+  mie_clock_gate u_b_gate (
+    .clk       (clk),
+    .enable    (pick_read || pick_write),
+    .scan_en   (scan_en),
+    .gated_clk (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_id       <= a_id;
+    b_chunk    <= a_address[31:10];
+    b_user     <= a_user;
+    b_length   <= a_length;
+    b_burst_ok <= (a_length == 8'd63) && (a_size == 3'd4) && (a_burst == 2'b01) && (a_address[9:0] == 10'd0);
+    b_base     <= pick_write ? aw_base : ar_base;
+  end
+
+  // STAGE B: CHECKS
+  logic       address_ok;
+  logic       key_ok;
+  logic [3:0] b_cause;
+
+  assign address_ok = (b_base == {1'b0, desc_base}) && (b_user[21:0] < desc_length);
+  assign key_ok     = key_valid[desc_slot];
 
   always_comb begin
-    if (!burst_ok) begin
+    if (!b_burst_ok) begin
       b_cause = CAUSE_BURST;
     end else if (!desc_tensor_valid) begin
       b_cause = CAUSE_TENSOR;
@@ -201,20 +236,42 @@ module mie_accept (
     end
   end
 
+  // The claim compares start from a registered copy of the request.
+  logic        c_clk;
+  logic [5:0]  c_id;
+  logic [21:0] c_chunk;
+  logic [38:0] c_user;
+  logic [7:0]  c_length;
+
+  mie_clock_gate u_c_gate (
+    .clk       (clk),
+    .enable    (b_valid),
+    .scan_en   (scan_en),
+    .gated_clk (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_id     <= b_id;
+    c_chunk  <= b_chunk;
+    c_user   <= b_user;
+    c_length <= b_length;
+  end
+
   // STAGE C: CLAIM
   logic claim_ok;
 
   assign claim_write       = c_write;
   assign claim_error       = (c_cause != 4'd0);
-  assign claim_id          = c_write ? aw_id : ar_id;
-  assign claim_chunk       = c_write ? aw_address[31:10] : ar_address[31:10];
-  assign claim_tensor      = c_write ? aw_user[38:30] : ar_user[38:30];
-  assign claim_layer       = c_write ? aw_user[29:22] : ar_user[29:22];
-  assign claim_chunk_index = c_write ? aw_user[21:0] : ar_user[21:0];
-  assign claim_length      = c_write ? aw_length : ar_length;
+  assign claim_id          = c_id;
+  assign claim_chunk       = c_chunk;
+  assign claim_tensor      = c_user[38:30];
+  assign claim_layer       = c_user[29:22];
+  assign claim_chunk_index = c_user[21:0];
+  assign claim_length      = c_length;
 
   assign claim_ok   = entry_free && (claim_error || (slot_ok && pad_space)) && (!c_write || write_space);
-  assign claim_fire = c_valid && claim_ok;
+  assign claim_fire    = c_valid && claim_ok;
+  assign claim_waiting = c_valid && (!entry_free || (!claim_error && !slot_ok));
   assign ar_pop     = claim_fire && !c_write;
   assign aw_pop     = claim_fire && c_write;
 

@@ -54,8 +54,10 @@ module mie_mac_lines #(
 
   // FLUSH
   input  logic                flush_request,
-  input  logic                chunk_waiters,
-  input  logic                table_full,
+  input  logic                claim_waiting,
+  input  logic                urgent_valid,
+  input  logic [3:0]          urgent_slot,
+  output logic [CONTEXTS-1:0] fetch_waits,
   output logic                lines_idle,
   output logic                snapshot_valid,
   output logic [3:0]          snapshot_slot,
@@ -153,9 +155,10 @@ module mie_mac_lines #(
     end
   end
 
-  assign older_writes  = line_writes & ~retire_onehot;
+  // A retired entry is already invalid when its broadcast comes, so it is not among the line writes.
+  assign older_writes  = line_writes;
   assign needs_tracker = (older_writes != '0);
-  assign t_free        = ~t_busy & (~t_busy + 1'b1);
+  assign t_free        = ~t_busy & (t_busy + 1'b1);
 
   assign f_hit  = f_line_hit & f_open;
   assign f_free = lowest(~f_valid);
@@ -196,8 +199,10 @@ module mie_mac_lines #(
   end
 
   always_comb begin
+    fetch_waits = '0;
     for (int t = 0; t < TRACKERS; t++) begin
-      t_busy[t] = (t_mask[t] != '0);
+      t_busy[t]   = (t_mask[t] != '0);
+      fetch_waits = fetch_waits | t_mask[t];
     end
   end
 
@@ -286,18 +291,16 @@ module mie_mac_lines #(
   // FETCH REQUEST
   logic [SLOTS-1:0] f_waiting;
   logic [SLOTS-1:0] fetch_ready;
-  logic [SLOTS-1:0] fetch_waiting;
 
   always_comb begin
     f_waiting = '0;
-    for (int t = 0; t < TRACKERS; t++) begin
-      if (t_busy[t]) begin
-        f_waiting[t_slot[t]] = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int t = 0; t < TRACKERS; t++) begin
+        f_waiting[s] = f_waiting[s] || (t_busy[t] && (t_slot[t] == 4'(s)));
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
       fetch_ready[s]   = f_valid[s] && !f_out[s] && !f_waiting[s];
-      fetch_waiting[s] = f_valid[s] && !f_out[s] && f_waiting[s];
     end
   end
 
@@ -424,19 +427,29 @@ module mie_mac_lines #(
 
   // IDLE TIMER
   logic [15:0] idle_count;
+  logic [15:0] idle_count_next;
   logic        idle_expired;
+
+  always_comb begin
+    if (tag_valid && tag_store) begin
+      idle_count_next = '0;
+    end else if (idle_count != 16'hFFFF) begin
+      idle_count_next = idle_count + 1'b1;
+    end else begin
+      idle_count_next = idle_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_count <= '0;
-    end else if (tag_valid && tag_store) begin
-      idle_count <= '0;
-    end else if (idle_count != 16'hFFFF) begin
-      idle_count <= idle_count + 1'b1;
+    end else begin
+      idle_count <= idle_count_next;
     end
   end
 
-  assign idle_expired = idle_count >= flush_time;
+  // The flush triggers are registered, so the idle test looks at the count of the next cycle.
+  assign idle_expired = idle_count_next >= flush_time;
 
   // FLUSH SELECTION
   logic             flush_all;
@@ -447,12 +460,22 @@ module mie_mac_lines #(
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       holds_tags[s]      = c_valid[s] && (c_mask[s] != '0);
-      flush_candidate[s] = holds_tags[s] && !c_writing[s] && ((c_mask[s] == 8'hFF) || flush_all);
+      flush_candidate[s] = holds_tags[s] && !c_writing[s] &&
+                           ((c_mask[s] == 8'hFF) || flush_all || (urgent_valid && (urgent_slot == 4'(s))));
     end
   end
 
-  assign flush_urgent   = flush_request || (|fetch_waiting) || chunk_waiters || table_full || (&c_valid);
-  assign flush_all      = idle_expired || flush_urgent;
+  // The triggers come from all over the block, so they are registered before they pick a slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_urgent <= 1'b0;
+      flush_all    <= 1'b0;
+    end else begin
+      flush_urgent <= flush_request || claim_waiting || urgent_valid;
+      flush_all    <= idle_expired || flush_request || claim_waiting;
+    end
+  end
+
   assign engine_start   = !engine_busy && (|flush_candidate);
   assign snapshot_valid = engine_start;
   assign snapshot_slot  = encode(lowest(flush_candidate));
@@ -637,7 +660,7 @@ module mie_mac_lines #(
         else $error("mie_mac_lines: line beat without a reserved place");
       assert (((f_hit & (f_hit - 1'b1)) == '0)) else $error("mie_mac_lines: two open fetched slots of one line");
       assert (((c_hit & (c_hit - 1'b1)) == '0)) else $error("mie_mac_lines: two coalescing slots of one line");
-      assert (!(tag_valid && tag_store && c_mask[tag_slot][tag_offset]))
+      assert (!(tag_valid && tag_store && ((c_mask[tag_slot] & (8'd1 << tag_offset)) != '0)))
         else $error("mie_mac_lines: tag written over a stored tag");
       assert (!(line_take && !beat_valid)) else $error("mie_mac_lines: line beat taken while empty");
     end

@@ -58,6 +58,9 @@ module mie_match_table #(
   input  logic                mcb_take,
 
   // MAC LINE EVENTS
+  input  logic [CONTEXTS-1:0] fetch_waits,
+  output logic                urgent_valid,
+  output logic [3:0]          urgent_slot,
   input  logic                arrive_valid,
   input  logic [3:0]          arrive_slot,
   input  logic                snapshot_valid,
@@ -113,7 +116,6 @@ module mie_match_table #(
   input  logic [8:0]          drain_tensor,
   output logic                tensor_busy,
   output logic                table_empty,
-  output logic                chunk_waiters,
   output logic [5:0]          contexts_in_use
 );
 
@@ -166,6 +168,14 @@ module mie_match_table #(
   endfunction
 
   // CLAIM COMPARES
+  logic [CONTEXTS-1:0][18:0] entry_line;
+  logic [CONTEXTS-1:0][2:0]  entry_offset;
+
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_fields
+    assign entry_line[i]   = chunk[i][21:3];
+    assign entry_offset[i] = chunk[i][2:0];
+  end
+
   logic [CONTEXTS-1:0] chunk_hit;
   logic [CONTEXTS-1:0] id_hit;
   logic [CONTEXTS-1:0] free_onehot;
@@ -173,18 +183,22 @@ module mie_match_table #(
   logic [4:0]          chunk_hit_index;
   logic [4:0]          id_hit_index;
   logic                nocb_take;
-  logic [4:0]          nocb_index;
   logic                error_read_take;
-  logic                chunk_pred_done;
   logic                id_pred_done;
   logic                claim_chunk_wait;
   logic                claim_id_wait;
 
+  // The chunk compare reuses the line compare of the same entry.
+  logic [CONTEXTS-1:0] line_equal;
+  logic [CONTEXTS-1:0] offset_equal;
+
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      chunk_hit[i]   = valid[i] && !error[i] && chunk_tail[i] && (chunk[i] == claim_chunk);
-      id_hit[i]      = valid[i] && id_tail[i] && (write[i] == claim_write) && (id[i] == claim_id);
-      line_writes[i] = valid[i] && write[i] && !error[i] && (chunk[i][21:3] == claim_chunk[21:3]);
+      line_equal[i]   = (entry_line[i] == claim_chunk[21:3]);
+      offset_equal[i] = (entry_offset[i] == claim_chunk[2:0]);
+      chunk_hit[i]    = valid[i] && !error[i] && chunk_tail[i] && line_equal[i] && offset_equal[i];
+      id_hit[i]       = valid[i] && id_tail[i] && (write[i] == claim_write) && (id[i] == claim_id);
+      line_writes[i]  = valid[i] && write[i] && !error[i] && line_equal[i];
     end
   end
 
@@ -195,12 +209,18 @@ module mie_match_table #(
   assign chunk_hit_index = encode(chunk_hit);
   assign id_hit_index    = encode(id_hit);
 
-  // A predecessor that finishes in the claim cycle must not be waited for.
-  assign chunk_pred_done  = retire_valid && (retire_index == chunk_hit_index);
-  assign id_pred_done     = (|(id_hit & responded)) ||
-                            (claim_write ? (nocb_take && (nocb_index == id_hit_index))
-                                         : (read_done_valid && (read_done_index == id_hit_index)));
-  assign claim_chunk_wait = !claim_error && (|chunk_hit) && !chunk_pred_done;
+  // A read predecessor that responds in the claim cycle must not be waited for. Retirements and
+  // NoC B responses are broadcast the cycle after the entry changes, so a new entry still sees them.
+  logic [CONTEXTS-1:0] read_done_onehot;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      read_done_onehot[i] = read_done_valid && (read_done_index == 5'(i));
+    end
+  end
+
+  assign id_pred_done     = (|(id_hit & responded)) || (!claim_write && (|(id_hit & read_done_onehot)));
+  assign claim_chunk_wait = !claim_error && (|chunk_hit);
   assign claim_id_wait    = (|id_hit) && !id_pred_done;
 
   // READ BEAT MATCH
@@ -223,7 +243,7 @@ module mie_match_table #(
         rbeat_index      = rbeat_index | count[i];
         rbeat_key_slot   = rbeat_key_slot | key_slot[i];
         rbeat_line_slot  = rbeat_line_slot | line_slot[i];
-        rbeat_offset     = rbeat_offset | chunk[i][2:0];
+        rbeat_offset     = rbeat_offset | entry_offset[i];
         rbeat_resp_error = rbeat_resp_error | resp_error[i];
       end
     end
@@ -298,7 +318,6 @@ module mie_match_table #(
   assign port_slverr = error[port_index] || no_tag[port_index];
 
   assign nocb_valid        = grant_b;
-  assign nocb_index        = port_index;
   assign nocb_id           = port_id;
   assign nocb_resp         = port_slverr ? SLVERR : port_bresp;
   assign error_read_valid  = grant_error;
@@ -309,6 +328,22 @@ module mie_match_table #(
   assign lookup_chunk      = port_chunk;
 
   assign nocb_take       = grant_b;
+
+  // NoC B broadcast
+  logic       b_bus_valid;
+  logic [4:0] b_bus_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_bus_valid <= 1'b0;
+    end else begin
+      b_bus_valid <= nocb_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_bus_index <= port_index;
+  end
   assign error_read_take = grant_error;
 
   // CONTROLLER AR
@@ -340,12 +375,26 @@ module mie_match_table #(
 
   // RETIRE
   logic [CONTEXTS-1:0] retire_onehot;
+  logic                retire_pick;
+  logic [4:0]          retire_pick_index;
 
-  assign retire_onehot = lowest(retire_ready);
-  assign retire_valid  = |retire_ready;
-  assign retire_index  = encode(retire_onehot);
-  assign retire_read   = !write[retire_index] && !error[retire_index];
-  assign retire_slot   = line_slot[retire_index];
+  assign retire_onehot     = lowest(retire_ready);
+  assign retire_pick       = |retire_ready;
+  assign retire_pick_index = encode(retire_onehot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_index <= retire_pick_index;
+    retire_read  <= !write[retire_pick_index] && !error[retire_pick_index];
+    retire_slot  <= line_slot[retire_pick_index];
+  end
 
   // ENTRY UPDATE
   logic [CONTEXTS-1:0] port_onehot;
@@ -419,7 +468,7 @@ module mie_match_table #(
           if (retire_valid && (retire_index == chunk_pred[i])) begin
             chunk_wait[i] <= 1'b0;
           end
-          if (write[i] ? (nocb_take && (nocb_index == id_pred[i]))
+          if (write[i] ? (b_bus_valid && (b_bus_index == id_pred[i]))
                        : (read_done_valid && (read_done_index == id_pred[i]))) begin
             id_wait[i] <= 1'b0;
           end
@@ -561,13 +610,43 @@ module mie_match_table #(
 
   assign tensor_busy   = |tensor_hit;
   assign table_empty   = ~|valid;
-  assign chunk_waiters = |(valid & chunk_wait);
+
+  // A write whose stored tag another request waits for asks for its line to be written. Its chunk
+  // successor waits for it once the write is no longer the chain tail, and a fetch waits for it
+  // when a tracker holds it.
+  logic [CONTEXTS-1:0] flush_wanted;
+  logic [CONTEXTS-1:0] flush_onehot;
+  logic [3:0]          flush_slot;
+
+  assign flush_wanted = valid & write & ~error & tag_done & ~tag_flushed & (~chunk_tail | fetch_waits);
+  assign flush_onehot = lowest(flush_wanted);
+
+  always_comb begin
+    flush_slot = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (flush_onehot[i]) begin
+        flush_slot = flush_slot | line_slot[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent_valid <= 1'b0;
+    end else begin
+      urgent_valid <= |flush_wanted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    urgent_slot <= flush_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       contexts_in_use <= '0;
     end else begin
-      contexts_in_use <= contexts_in_use + 6'(claim_fire) - 6'(retire_valid);
+      contexts_in_use <= contexts_in_use + 6'(claim_fire) - 6'(retire_pick);
     end
   end
 

@@ -472,8 +472,18 @@ module mie_read_return (
     end
   end
 
-  assign read_done_valid = h_pop || (fire && (source == ERROR) && (e_remaining == 8'd0));
-  assign read_done_index = h_pop ? h_context[h_read_pointer] : e_index;
+  // The done event is registered, so noc_rready reaches no table state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done_valid <= 1'b0;
+    end else begin
+      read_done_valid <= h_pop || (fire && (source == ERROR) && (e_remaining == 8'd0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_done_index <= h_pop ? h_context[h_read_pointer] : e_index;
+  end
 
   // ERROR LOG
   logic        log_pending;

@@ -9,6 +9,7 @@ module mie_skid #(
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
+  input  logic             in_allow,        // a transfer may be taken in the next cycle
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -42,12 +43,12 @@ module mie_skid #(
       if (main_free) begin
         main_valid  <= spare_valid || push;
         spare_valid <= 1'b0;
-        ready_q     <= 1'b1;
+        ready_q     <= in_allow;
       end else if (push) begin
         spare_valid <= 1'b1;
         ready_q     <= 1'b0;
       end else begin
-        ready_q     <= !spare_valid;
+        ready_q     <= !spare_valid && in_allow;
       end
     end
   end

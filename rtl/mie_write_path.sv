@@ -7,6 +7,9 @@ module mie_write_path #(
   input  logic                scan_en,
 
   // NOC W HEAD
+  input  logic                aw_taken,
+  input  logic                w_last_taken,
+  output logic                w_allow,
   input  logic                w_valid,
   output logic                w_pop,
   input  logic [127:0]        w_data,
@@ -117,6 +120,22 @@ module mie_write_path #(
     DATA,
     LINE
   } owner_t;
+
+  // W BEATS ONLY AFTER THEIR AW
+  // The count is of AWs taken at the NoC port whose W beats have not all been taken there.
+  logic [3:0] w_credit;
+  logic [3:0] w_credit_next;
+
+  assign w_credit_next = w_credit + 4'(aw_taken) - 4'(w_last_taken);
+  assign w_allow       = (w_credit_next != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_credit <= '0;
+    end else begin
+      w_credit <= w_credit_next;
+    end
+  end
 
   // ACCEPTED WRITES IN AW ORDER
   logic [DEPTH-1:0][4:0] q_index;
@@ -394,6 +413,7 @@ module mie_write_path #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(claim_push && !write_space)) else $error("mie_write_path: push into a full write queue");
+      assert (!(w_last_taken && (w_credit == 4'd0))) else $error("mie_write_path: W beat taken before its AW");
       assert (!t_valid[4] || (tag_valid && (tag_context == t_index[4])))
         else $error("mie_write_path: tag missing for a write");
       assert (!(dispatch && line_take)) else $error("mie_write_path: two beats for controller W");
