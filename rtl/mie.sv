@@ -1,6 +1,6 @@
 // Memory integrity engine of one LPDDR5X channel.
 module mie #(
-  parameter int CONTEXTS = 32
+  parameter int CONTEXTS = 24
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
@@ -129,24 +129,24 @@ module mie #(
   assign scan_out = '0;
 
   // NOC AR AND AW REGISTERS
-  logic         requests_allowed;
-  logic         w_allow;
-  logic         ar_valid;
-  logic         ar_pop;
-  logic [5:0]   ar_id;
-  logic [31:0]  ar_address;
-  logic [7:0]   ar_length;
-  logic [2:0]   ar_size;
-  logic [1:0]   ar_burst;
-  logic [38:0]  ar_user;
-  logic         aw_valid;
-  logic         aw_pop;
-  logic [5:0]   aw_id;
-  logic [31:0]  aw_address;
-  logic [7:0]   aw_length;
-  logic [2:0]   aw_size;
-  logic [1:0]   aw_burst;
-  logic [38:0]  aw_user;
+  logic        requests_allowed;
+  logic        w_allow;
+  logic        ar_valid;
+  logic        ar_pop;
+  logic [5:0]  ar_id;
+  logic [31:0] ar_address;
+  logic [7:0]  ar_length;
+  logic [2:0]  ar_size;
+  logic [1:0]  ar_burst;
+  logic [38:0] ar_user;
+  logic        aw_valid;
+  logic        aw_pop;
+  logic [5:0]  aw_id;
+  logic [31:0] aw_address;
+  logic [7:0]  aw_length;
+  logic [2:0]  aw_size;
+  logic [1:0]  aw_burst;
+  logic [38:0] aw_user;
 
   mie_skid #(
     .WIDTH (90)
@@ -201,10 +201,10 @@ module mie #(
   );
 
   // CONTROLLER B REGISTER
-  logic         mcb_valid;
-  logic         mcb_pop;
-  logic [6:0]   mcb_id;
-  logic [1:0]   mcb_resp;
+  logic       mcb_valid;
+  logic       mcb_pop;
+  logic [6:0] mcb_id;
+  logic [1:0] mcb_resp;
 
   mie_skid #(
     .WIDTH (9)
@@ -315,24 +315,24 @@ module mie #(
   );
 
   // CSR
-  logic         command_valid;
-  logic         command_ready;
-  logic [3:0]   command_op;
-  logic [8:0]   command_tensor;
-  logic         command_slot;
-  logic [4:0]   command_index;
-  logic         command_done;
-  logic [21:0]  stage_base;
-  logic [21:0]  stage_length;
-  logic [55:0]  stage_version;
-  logic [127:0] stage_key;
-  logic [255:0] stage_powers;
-  logic [25:0]  mac_base;
-  logic [15:0]  flush_time;
-  logic [4:0]        error_valid;
-  logic [4:0][41:0]  error_info;
-  logic [5:0]   contexts_in_use;
-  logic [1:0]   key_valid;
+  logic             command_valid;
+  logic             command_ready;
+  logic [3:0]       command_op;
+  logic [8:0]       command_tensor;
+  logic             command_slot;
+  logic [4:0]       command_index;
+  logic             command_done;
+  logic [21:0]      stage_base;
+  logic [21:0]      stage_length;
+  logic [55:0]      stage_version;
+  logic [127:0]     stage_key;
+  logic [255:0]     stage_powers;
+  logic [25:0]      mac_base;
+  logic [15:0]      flush_time;
+  logic [4:0]       error_valid;
+  logic [4:0][41:0] error_info;
+  logic [5:0]       contexts_in_use;
+  logic [1:0]       key_valid;
 
   mie_csr u_csr (
     .cfg_clk         (cfg_clk),
@@ -381,48 +381,48 @@ module mie #(
   );
 
   // ACCEPTANCE
-  logic         desc_read_valid;
-  logic [8:0]   desc_read_tensor;
-  logic         desc_tensor_valid;
-  logic [21:0]  desc_base;
-  logic [21:0]  desc_length;
-  logic         desc_slot;
+  logic                    desc_read_valid;
+  logic [8:0]              desc_read_tensor;
+  logic                    desc_tensor_valid;
+  logic [21:0]             desc_base;
+  logic [21:0]             desc_length;
+  logic                    desc_slot;
   logic [CONTEXT_BITS-1:0] claim_index;
-  logic         claim_fire;
-  logic         claim_waiting;
-  logic         claim_write;
-  logic         claim_error;
-  logic [21:0]  claim_chunk;
-  logic [8:0]   claim_tensor;
-  logic [7:0]   claim_layer;
-  logic [21:0]  claim_chunk_index;
-  logic [5:0]   claim_id;
-  logic [7:0]   claim_length;
-  logic         entry_free;
-  logic         slot_ok;
-  logic         pad_space;
-  logic         write_space;
-  logic [8:0]   drain_tensor;
-  logic         tensor_busy;
-  logic         table_empty;
-  logic         lines_idle;
-  logic         flush_request;
-  logic         tensor_command_valid;
-  logic [3:0]   tensor_command_op;
-  logic [8:0]   tensor_command_tensor;
-  logic         tensor_command_slot;
-  logic [21:0]  tensor_command_base;
-  logic [21:0]  tensor_command_length;
-  logic [55:0]  tensor_command_version;
-  logic         tensor_command_done;
-  logic         tensor_command_failed;
-  logic         key_load_valid;
-  logic         key_load_slot;
-  logic [127:0] key_load_key;
-  logic         key_load_done;
-  logic         powers_write_valid;
-  logic [5:0]   powers_write_address;
-  logic [255:0] powers_write_data;
+  logic                    claim_fire;
+  logic                    claim_waiting;
+  logic                    claim_write;
+  logic                    claim_error;
+  logic [21:0]             claim_chunk;
+  logic [8:0]              claim_tensor;
+  logic [7:0]              claim_layer;
+  logic [21:0]             claim_chunk_index;
+  logic [5:0]              claim_id;
+  logic [7:0]              claim_length;
+  logic                    entry_free;
+  logic                    slot_ok;
+  logic                    pad_space;
+  logic                    write_space;
+  logic [8:0]              drain_tensor;
+  logic                    tensor_busy;
+  logic                    table_empty;
+  logic                    lines_idle;
+  logic                    flush_request;
+  logic                    tensor_command_valid;
+  logic [3:0]              tensor_command_op;
+  logic [8:0]              tensor_command_tensor;
+  logic                    tensor_command_slot;
+  logic [21:0]             tensor_command_base;
+  logic [21:0]             tensor_command_length;
+  logic [55:0]             tensor_command_version;
+  logic                    tensor_command_done;
+  logic                    tensor_command_failed;
+  logic                    key_load_valid;
+  logic                    key_load_slot;
+  logic [127:0]            key_load_key;
+  logic                    key_load_done;
+  logic                    powers_write_valid;
+  logic [5:0]              powers_write_address;
+  logic [255:0]            powers_write_data;
 
   mie_accept u_accept (
     .clk                    (core_clk),
@@ -504,11 +504,11 @@ module mie #(
   );
 
   // TENSOR TABLE
-  logic         version_read_valid;
-  logic [8:0]   version_read_tensor;
-  logic         version_read_ready;
-  logic [55:0]  version;
-  logic         version_slot;
+  logic        version_read_valid;
+  logic [8:0]  version_read_tensor;
+  logic        version_read_ready;
+  logic [55:0] version;
+  logic        version_slot;
 
   mie_tensor_table u_tensor_table (
     .clk                 (core_clk),
@@ -572,9 +572,9 @@ module mie #(
   );
 
   // PAD GENERATOR
-  logic         pad_write_valid;
-  logic [4:0]   pad_write_context;
-  logic [63:0]  pad_write_data;
+  logic        pad_write_valid;
+  logic [4:0]  pad_write_context;
+  logic [63:0] pad_write_data;
 
   mie_pad_gen u_pad_gen (
     .clk                 (core_clk),
@@ -595,65 +595,65 @@ module mie #(
   );
 
   // MATCH TABLE
-  logic [CONTEXTS-1:0]     line_writes;
-  logic [3:0]              claim_slot;
-  logic                    claim_mac_ready;
-  logic                    rbeat_valid;
-  logic [5:0]              rbeat_id;
-  logic                    rbeat_last;
-  logic                    rbeat_error;
-  logic                    rbeat_match;
-  logic [4:0]              rbeat_context;
-  logic [5:0]              rbeat_index;
-  logic                    rbeat_key_slot;
-  logic [3:0]              rbeat_line_slot;
-  logic [2:0]              rbeat_offset;
-  logic                    rbeat_resp_error;
-  logic [CONTEXTS-1:0]     pad_started_vector;
-  logic [CONTEXTS-1:0]     chunk_wait_vector;
-  logic [CONTEXTS-1:0]     key_slot_vector;
-  logic                    wstart_valid;
-  logic [4:0]              wstart_index;
-  logic                    wfinish_valid;
-  logic [4:0]              wfinish_index;
-  logic                    wfinish_partial;
-  logic                    tag_done_valid;
-  logic [4:0]              tag_done_index;
-  logic                    mcb_match;
-  logic [4:0]              mcb_index;
-  logic                    mcb_take;
-  logic                    arrive_valid;
-  logic [3:0]              arrive_slot;
-  logic                    snapshot_valid;
-  logic [3:0]              snapshot_slot;
-  logic                    line_b_event;
-  logic [3:0]              line_b_event_slot;
-  logic                    fetch_valid;
-  logic [3:0]              fetch_slot;
-  logic [25:0]             fetch_line_address;
-  logic                    fetch_taken;
-  logic                    error_read_space;
-  logic                    error_read_valid;
-  logic [4:0]              error_read_index;
-  logic [5:0]              error_read_id;
-  logic [7:0]              error_read_length;
-  logic                    read_done_valid;
-  logic [4:0]              read_done_index;
-  logic                    lookup_read_valid;
-  logic [4:0]              lookup_read_index;
-  logic                    lookup_read_grant;
-  logic                    lookup_write_valid;
-  logic [4:0]              lookup_write_index;
-  logic                    lookup_write_grant;
-  logic [8:0]              lookup_tensor;
-  logic [21:0]             lookup_chunk;
-  logic                    retire_valid;
-  logic [4:0]              retire_index;
-  logic                    retire_read;
-  logic [3:0]              retire_slot;
-  logic [CONTEXTS-1:0]     fetch_waits;
-  logic                    urgent_valid;
-  logic [3:0]              urgent_slot;
+  logic [CONTEXTS-1:0] line_writes;
+  logic [3:0]          claim_slot;
+  logic                claim_mac_ready;
+  logic                rbeat_valid;
+  logic [5:0]          rbeat_id;
+  logic                rbeat_last;
+  logic                rbeat_error;
+  logic                rbeat_match;
+  logic [4:0]          rbeat_context;
+  logic [5:0]          rbeat_index;
+  logic                rbeat_key_slot;
+  logic [3:0]          rbeat_line_slot;
+  logic [2:0]          rbeat_offset;
+  logic                rbeat_resp_error;
+  logic [CONTEXTS-1:0] pad_started_vector;
+  logic [CONTEXTS-1:0] chunk_wait_vector;
+  logic [CONTEXTS-1:0] key_slot_vector;
+  logic                wstart_valid;
+  logic [4:0]          wstart_index;
+  logic                wfinish_valid;
+  logic [4:0]          wfinish_index;
+  logic                wfinish_partial;
+  logic                tag_done_valid;
+  logic [4:0]          tag_done_index;
+  logic                mcb_match;
+  logic [4:0]          mcb_index;
+  logic                mcb_take;
+  logic                arrive_valid;
+  logic [3:0]          arrive_slot;
+  logic                snapshot_valid;
+  logic [3:0]          snapshot_slot;
+  logic                line_b_event;
+  logic [3:0]          line_b_event_slot;
+  logic                fetch_valid;
+  logic [3:0]          fetch_slot;
+  logic [25:0]         fetch_line_address;
+  logic                fetch_taken;
+  logic                error_read_space;
+  logic                error_read_valid;
+  logic [4:0]          error_read_index;
+  logic [5:0]          error_read_id;
+  logic [7:0]          error_read_length;
+  logic                read_done_valid;
+  logic [4:0]          read_done_index;
+  logic                lookup_read_valid;
+  logic [4:0]          lookup_read_index;
+  logic                lookup_read_grant;
+  logic                lookup_write_valid;
+  logic [4:0]          lookup_write_index;
+  logic                lookup_write_grant;
+  logic [8:0]          lookup_tensor;
+  logic [21:0]         lookup_chunk;
+  logic                retire_valid;
+  logic [4:0]          retire_index;
+  logic                retire_read;
+  logic [3:0]          retire_slot;
+  logic [CONTEXTS-1:0] fetch_waits;
+  logic                urgent_valid;
+  logic [3:0]          urgent_slot;
 
   mie_match_table #(
     .CONTEXTS (CONTEXTS)
