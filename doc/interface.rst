@@ -135,7 +135,7 @@ Write strobes
 ~~~~~~~~~~~~~
 
 The MAC covers the whole chunk, so a write must set all 16 strobes of every
-beat. From the first beat with a strobe low, the write's remaining beats are
+beat. The first beat with a strobe low and every later beat of that write are
 forwarded to the controller with WSTRB zero, so they write nothing. The tag
 of that write is not stored (the chunk keeps its previous MAC), the write is
 answered with SLVERR and the error is logged. A later read of the chunk then

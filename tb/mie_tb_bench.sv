@@ -1,6 +1,8 @@
 package mie_tb_bench_pkg;
   import mie_tb_pkg::*;
 
+  // Everything is a static class member because Verilator inlines module tasks and functions at every
+  // call site, which made the first build of this bench run out of memory.
   class bench;
 
     // PINS
@@ -248,6 +250,7 @@ package mie_tb_bench_pkg;
     static int         powers_snapshot = 0;
     static bit [255:0] powers_history [longint];
     static bit [31:0]  mac_base_model = '0;
+    static bit [31:0]  mac_region = 32'h7b5a_5a40;
     static bit [15:0]  flush_time_model = 16'd256;
     static bit         irq_enable_model = 1'b0;
     static bit         irq_status_model = 1'b0;
@@ -1190,6 +1193,8 @@ package mie_tb_bench_pkg;
       end
     endfunction
 
+    // Write data reaches memory only at the B handshake, so a read issued before the B returns the old
+    // data, as a controller that orders nothing between them would (DR-2).
     static function automatic void monitor_mc_b();
       int h;
       int s;
@@ -1501,6 +1506,8 @@ package mie_tb_bench_pkg;
       mc_wvalid = mc_wvalid_sample;
       mc_rready = mc_rready_sample;
       mc_bready = mc_bready_sample;
+      // NoC responses are checked before the controller beats and B of the same edge are recorded, so
+      // a response can never be matched to something that arrived in its own cycle.
       if (core_rst_n) begin
         monitor_noc_r();
         monitor_noc_b();
@@ -1979,7 +1986,7 @@ package mie_tb_bench_pkg;
     endtask
 
     static task automatic setup_engine(bit both_slots, int flush_time = 64);
-      csr_write(REG_MAC_BASE, MAC_REGION);
+      csr_write(REG_MAC_BASE, mac_region);
       csr_write(REG_FLUSH_TIME, 32'(flush_time));
       csr_write(REG_IRQ_ENABLE, 32'd1);
       key_load(1'b0, KEY_A);

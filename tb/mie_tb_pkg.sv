@@ -7,7 +7,6 @@ package mie_tb_pkg;
   localparam bit [1:0] OKAY = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;
   localparam bit [1:0] DECERR = 2'd3;
-  localparam bit [31:0] MAC_REGION = 32'h4000_0000;
   localparam longint MAC_REGION_BYTES = 64'h200_0000;
 
   localparam bit [15:0] REG_ID = 16'h0000;
@@ -65,6 +64,7 @@ package mie_tb_pkg;
   } error_record_t;
 
   // SM4 CONSTANTS
+  // Typed from the SM4 block cipher standard (GB/T 32907); sm4_self_test checks them against its vector.
 
   localparam bit [7:0] SM4_SBOX [256] = '{
     8'hd6, 8'h90, 8'he9, 8'hfe, 8'hcc, 8'he1, 8'h3d, 8'hb7, 8'h16, 8'hb6, 8'h14, 8'hc2, 8'h28, 8'hfb, 8'h2c, 8'h05,

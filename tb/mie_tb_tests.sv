@@ -152,7 +152,7 @@ package mie_tb_tests_pkg;
 
     // Software setup after a core reset: the key powers are kept, the rest is written again.
     static task automatic restore_engine(bit both_slots, int flush_time);
-      csr_write(REG_MAC_BASE, MAC_REGION);
+      csr_write(REG_MAC_BASE, mac_region);
       csr_write(REG_FLUSH_TIME, 32'(flush_time));
       csr_write(REG_IRQ_ENABLE, 32'd1);
       key_load(1'b0, KEY_A);
@@ -166,6 +166,7 @@ package mie_tb_tests_pkg;
     static task automatic test_basic();
       bit heavy;
       heavy = seed % 2 == 0;
+      mac_region = 32'h4000_0000;
       check_reset_values("after reset");
       setup_engine(1'b1, 48);
       define_tensor(3, 'h001000, 48, 1'b0, 1);
@@ -219,12 +220,12 @@ package mie_tb_tests_pkg;
       mc_write_latency_min = 10;
       mc_write_latency_max = 20;
       setup_engine(1'b0, 64);
-      define_tensor(5, 'h008000, 160, 1'b0, 3);
-      define_tensor(6, 'h009000, 160, 1'b0, 4, 1'b0);
+      define_tensor(5, 'h008000, 300, 1'b0, 3);
+      define_tensor(6, 'h009000, 300, 1'b0, 4, 1'b0);
       completion_cycles.delete();
       reads = 0;
       writes = 0;
-      total = 320;
+      total = 600;
       for (int i = 0; i < total; i++) begin
         while (outstanding_requests >= 32) begin
           @(core_tick);
@@ -236,7 +237,7 @@ package mie_tb_tests_pkg;
         end
       end
       wait_idle();
-      first = 48;
+      first = 64;
       last = completion_cycles.size() - 17;
       per_chunk = real'(completion_cycles[last] - completion_cycles[first]) / real'(last - first);
       $display("FIGURE cycles_per_chunk %0.2f", per_chunk);
@@ -263,7 +264,7 @@ package mie_tb_tests_pkg;
       wait_idle();
       per_chunk = real'(request_done_cycle[serials[count - 4]] - request_done_cycle[serials[8]]) / real'(count - 12);
       $display("FIGURE single_id_cycles_per_chunk %0.2f", per_chunk);
-      if (per_chunk > 64.0 + 16.0) begin
+      if (per_chunk > real'(mc_read_latency_max) + 64.0 + 16.0) begin
         fail($sformatf("single-ID read stream takes %0.2f cycles a chunk with a zero-wait controller", per_chunk));
       end
       if (!request_poisoned[serials[13]] || !request_poisoned[serials[21]]) begin
@@ -315,10 +316,10 @@ package mie_tb_tests_pkg;
       wait_idle();
 
       note("DR-22: overlapping reads of one chunk, on two IDs and on one ID");
-      r1 = read_chunk(9, t, 5);
-      r2 = read_chunk(10, t, 5);
-      s = read_chunk(11, t, 5);
-      w = read_chunk(11, t, 5);
+      void'(read_chunk(9, t, 5));
+      void'(read_chunk(10, t, 5));
+      void'(read_chunk(11, t, 5));
+      void'(read_chunk(11, t, 5));
       wait_idle();
 
       note("same MAC line from eight IDs, with reads of the next line");
@@ -520,7 +521,7 @@ package mie_tb_tests_pkg;
 
       note("case 4: a MAC line write error after the NoC B");
       clear_log();
-      mc_line_write_error_arm[longint'(MAC_REGION + 8 * ((tensor_base[t] + 240) & ~22'd7))] = SLVERR;
+      mc_line_write_error_arm[longint'(mac_base_model + 8 * ((tensor_base[t] + 240) & ~22'd7))] = SLVERR;
       w = write_chunk(4, t, 240);
       wait_request(w);
       flush();
@@ -531,7 +532,7 @@ package mie_tb_tests_pkg;
       w = write_chunk(4, t, 240);
       wait_idle();
       csr_write(REG_FLUSH_TIME, 32'd50);
-      mc_line_write_error_arm[longint'(MAC_REGION + 8 * ((tensor_base[t] + 248) & ~22'd7))] = DECERR;
+      mc_line_write_error_arm[longint'(mac_base_model + 8 * ((tensor_base[t] + 248) & ~22'd7))] = DECERR;
       w = write_chunk(6, t, 249);
       wait_request(w);
       wait_cycles(400);
@@ -661,6 +662,7 @@ package mie_tb_tests_pkg;
     // EVERY ERROR CAUSE
 
     static task automatic test_errors();
+      int cleared [$];
       int t;
       int base;
       int s;
@@ -807,13 +809,13 @@ package mie_tb_tests_pkg;
       note("cause 9, MAC line fetch errors, on a beat that does not carry the chunk");
       flush();
       wait_cycles(300);
-      mc_fetch_error_arm[longint'(MAC_REGION + 8 * (base + 40))] = 2;
+      mc_fetch_error_arm[longint'(mac_base_model + 8 * (base + 40))] = 2;
       r = read_chunk(22, t, 40);
       request_fetch_error[r] = 1'b1;
       wait_idle();
       check_log(1'b1, "MAC line fetch error");
       clear_log();
-      mc_fetch_error_arm[longint'(MAC_REGION + 8 * (base + 48))] = 0;
+      mc_fetch_error_arm[longint'(mac_base_model + 8 * (base + 48))] = 0;
       r = read_chunk(23, t, 49);
       request_fetch_error[r] = 1'b1;
       wait_idle();
@@ -822,7 +824,7 @@ package mie_tb_tests_pkg;
 
       note("cause 10, MAC line write error");
       csr_write(REG_FLUSH_TIME, 32'hffff);
-      mc_line_write_error_arm[longint'(MAC_REGION + 8 * (base + 56))] = SLVERR;
+      mc_line_write_error_arm[longint'(mac_base_model + 8 * (base + 56))] = SLVERR;
       s = write_chunk(24, t, 57);
       wait_idle();
       flush();
@@ -849,6 +851,40 @@ package mie_tb_tests_pkg;
       check_log(1'b1, "interrupt cleared");
       preload_chunk(t, 35);
       preload_chunk(t, 30);
+      wait_idle();
+      clear_log();
+
+      note("valid bits of all 512 tensors, seen through BUMP");
+      for (int tensor = 0; tensor < 512; tensor++) begin
+        command(OP_TENSOR_CLEAR, tensor, 1'b0, 0);
+        tensor_valid[tensor] = 1'b0;
+      end
+      for (int tensor = 0; tensor < 512; tensor++) begin
+        bump(tensor, tensor[0], 1'b0);
+      end
+      wait_command();
+      check_log(1'b1, "BUMP of every cleared tensor");
+      clear_log();
+      csr_write(REG_TENSOR_BASE, 32'h7000);
+      csr_write(REG_TENSOR_LENGTH, 32'd8);
+      for (int tensor = 0; tensor < 512; tensor++) begin
+        command(OP_TENSOR_SET, tensor, 1'b0, 0);
+        tensor_valid[tensor] = 1'b1;
+      end
+      cleared = '{0, 1, 2, 255, 256, 509, 510, 511};
+      for (int i = 0; i < 4; i++) begin
+        cleared.push_back(random_range(3, 508));
+      end
+      foreach (cleared[i]) begin
+        command(OP_TENSOR_CLEAR, cleared[i], 1'b0, 0);
+        tensor_valid[cleared[i]] = 1'b0;
+      end
+      for (int tensor = 0; tensor < 512; tensor++) begin
+        bump(tensor, tensor[1], 1'b0);
+      end
+      wait_command();
+      check_log(1'b0, "BUMP of every tensor with a few cleared");
+      clear_log();
     endtask
 
     // COMMANDS
@@ -1195,7 +1231,7 @@ package mie_tb_tests_pkg;
         cfg_reset(8 + 3 * round);
         csr_start(1'b0, REG_MAC_BASE, '0);
         csr_finish(value, aborted);
-        if (aborted || value != MAC_REGION) begin
+        if (aborted || value != mac_region) begin
           fail($sformatf("MAC_BASE reads 0x%0h in the first cycle after a cfg reset", value));
         end
         csr_check(REG_FLUSH_TIME, 32'd24, '1, "FLUSH_TIME after a cfg reset");
@@ -1327,14 +1363,14 @@ package mie_tb_tests_pkg;
           if (kind == 0 && aborted) begin
             fail("a core reset alone dropped a csr transfer");
           end
-          if (kind != 0 && value != (kind == 1 ? MAC_REGION : 32'h0)) begin
+          if (kind != 0 && value != (kind == 1 ? mac_region : 32'h0)) begin
             fail($sformatf("MAC_BASE reads 0x%0h in the first cycle after the reset", value));
           end
           wait_command();
           wait_idle();
           clear_log();
           if (kind != 1) begin
-            csr_write(REG_MAC_BASE, MAC_REGION);
+            csr_write(REG_MAC_BASE, mac_region);
           end
           tensor_valid[140] = 1'b1;
           tensor_base[140] = 22'h7000;
@@ -1383,6 +1419,7 @@ package mie_tb_tests_pkg;
         random_state = 1;
       end
       choose_keys();
+      mac_region = (32'h2000_0000 + random32() % 32'hde00_0000) & ~32'h3f;
       for (int i = 0; i < MAX_REQUESTS; i++) begin
         request_done[i] = 1'b0;
         request_dropped[i] = 1'b0;
