@@ -100,7 +100,13 @@ links to the tail of its chains and becomes the tail. When an entry retires
 it broadcasts its index, and entries whose predecessor it was clear their
 predecessor valid bit. A chain condition on the predecessor reads the
 predecessor's flag through a multiplexer, and a missing predecessor counts as
-done.
+done. The compare ignores entries that retire in the same cycle, in the
+tails and in a new fetched slot's mask, because a request that linked to
+them would never see their broadcast. A context freed in a cycle can be
+claimed from the next cycle.
+
+An error request joins its ID chain but not its chunk chain. Its write beats
+are taken in AW order and dropped.
 
 Issue rules:
 
@@ -120,8 +126,19 @@ Issue rules:
   fetches only after those writes have retired. The slot records the older
   writes as a mask of entries at its claim.
 * A write entry retires when its data B and its MAC line B have come back
-  (or at once after its data B when its tag is not stored). The NoC B goes
-  out after the data B and the tag, in ID order.
+  (the MAC line B only when its tag is stored) and its NoC B has gone out.
+  The NoC B goes out after the data B and the tag, in ID order.
+* An error write counts as past the data B order once its ID predecessor is
+  missing or has its data B. A good write whose ID predecessor is an error
+  write not yet past holds its first W beat until it is, so that a data B
+  always finds the oldest good write of its ID.
+* A coalescing slot is written when its line holds all eight tags, when an
+  entry waits through its chunk chain on a write whose tag is in the slot,
+  when a fetched slot waits on such a write, when a request is held for a
+  context or a line slot, while a command waits or FLUSH runs, and when no
+  tag has arrived for FLUSH_TIME cycles. A line write takes every tag present
+  at its start; tags that arrive later wait for the next one, and a slot has
+  at most one line write outstanding.
 * A read entry retires when its last beat has left on NoC R.
 * A request answered with SLVERR takes an entry and keeps its place in its ID
   chain.
@@ -131,6 +148,40 @@ Issue rules:
 The controller keeps one ID's responses in order, so an MC R beat with ID
 {0, n} belongs to the single read of NoC ID n at the controller, and an MC B
 with ID {0, n} to the oldest write of ID n that is waiting for its data B.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The issue rules are model-checked with two Murphi models (``make model``,
+rumur, about 7 minutes). ``model/mie_messages.m`` covers the messages between
+the NoC, the engine and the controller for one tensor, one MAC line of two
+chunks and two NoC IDs, with three contexts, two fetched slots, a bump, a key
+load, an error request and a partial write. It runs three requests with
+everything enabled, or four without commands or without error requests,
+because four with everything passed 47 million states in 10 minutes.
+``model/mie_pipeline.m`` covers acceptance to issue cycle by cycle with three
+contexts, two fetched and two coalescing slots, two IDs, two lines of two
+chunks and four requests, at scaled beat counts (two beats a chunk and a
+line, a two-beat MAC queue, a one-cycle pad and tag). They check ownership,
+data (no stale MAC, no mixed version and key slot), order and deadlock.
+
+Neither model covers controller error responses, resets, the TENSOR_SET,
+TENSOR_CLEAR, POWERS_WRITE and FLUSH commands, NoC or controller
+backpressure, the NoC R output slots, or data values in the pipeline model.
+The flush timer is taken to expire only when nothing at the NoC waits on the
+engine, so that no response may depend on FLUSH_TIME. Each model also runs
+with one rule broken and must give its known counterexample.
+
+The models settled four rules above: the compare ignores retiring entries,
+every entry that waits on a write forces its line write (a write behind a
+write of its chunk otherwise waits for FLUSH_TIME and holds NoC W), the
+data B order past an error write, and retirement after the NoC B. They also
+confirmed that a fetched slot must wait only on writes older than its claim
+(waiting on younger ones deadlocks a read of chunk c followed by a write of
+c), and that a line fetch must reserve its four beats in the MAC queue.
+Their counterexamples are sequences in ``tests/cases/sequences.txt``, written
+by ``model/gen_cases.py`` from the reference model ``model/mie_ref.py``, and
+each is a bench test.
 
 Pipeline
 --------
