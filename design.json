@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mie_func.sdc",
-      "constraints/mie_shift.sdc"
+      "constraints/mie_func.sdc"
     ]
   },
   "goal": {

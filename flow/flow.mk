@@ -1,0 +1,101 @@
+MIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(MIE_ROOT)/build/flow
+FLOW_THREADS := 8
+OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+export MIE_ROOT
+export FLOW_DIR
+export FLOW_THREADS
+
+RTL_LIST := $(wildcard $(MIE_ROOT)/rtl/files.f)
+MIE_RTL_FILES ?= $(if $(RTL_LIST),$(addprefix $(MIE_ROOT)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))),$(wildcard $(MIE_ROOT)/rtl/*.sv))
+export MIE_RTL_FILES
+
+# The platform sets its own DONT_USE_CELLS, so the list is passed on make's command line to win over it.
+# DFFHQx4 is the only flop with Q, and it has no scan twin.
+ORFS_ARGS = -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(MIE_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_DIR)/orfs \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+# Each stage runs again when the hash of its inputs changes, not their dates.
+define input_hash
+	@mkdir -p $(@D)
+	@(for file in $(sort $(1)); do echo "$$file"; cat "$$file"; done; echo '$(2)') | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest early FORCE
+FORCE:
+
+# SYNTHESIS
+# The netlist does not depend on the SDC, since config.mk gives ABC its clock period.
+SYNTH_INPUTS = $(MIE_RTL_FILES) $(MIE_ROOT)/flow/config.mk
+
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/synth.hash: FORCE
+	$(call input_hash,$(SYNTH_INPUTS),$(ORFS_ARGS) $(MIE_RTL_FILES))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
+	rm -rf $(FLOW_DIR)/orfs
+	$(MAKE) $(ORFS_ARGS) synth
+	cp $(FLOW_DIR)/orfs/results/asap7/mie/base/1_2_yosys.v $@
+	cp $(FLOW_DIR)/orfs/reports/asap7/mie/base/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
+
+# PHYSICAL STAGES
+# A stage's hash covers the previous stage's output, so an unchanged database stops the rebuild there.
+# A stage fails on an SDC name that matches nothing.
+SDC_FUNC = $(MIE_ROOT)/constraints/mie_func.sdc
+LIBRARY_SCRIPTS = $(MIE_ROOT)/flow/libraries.tcl $(MIE_ROOT)/flow/physical.tcl
+
+define flow_stage
+$(FLOW_DIR)/$(1).hash: FORCE | $(2)
+	$$(call input_hash,$(2) $(MIE_ROOT)/flow/$(1).tcl $(3))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "flow: $(1)"
+	@start=$$$$(date +%s); \
+	cd $(MIE_ROOT) && $(OPENROAD_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
+	@if grep -E "^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_DIR)/logs/$(1).log; \
+	  then rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call flow_stage,floorplan,$(FLOW_DIR)/1_synth.v,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,macros,$(FLOW_DIR)/floorplan.odb,))
+$(eval $(call flow_stage,pins,$(FLOW_DIR)/macros.odb,))
+$(eval $(call flow_stage,power,$(FLOW_DIR)/pins.odb,))
+$(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+
+floorplan: $(FLOW_DIR)/power.odb
+
+place: $(FLOW_DIR)/place.odb
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(FLOW_DIR)/place.odb
+	cd $(MIE_ROOT) && CHECK_DB=$(FLOW_DIR)/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must reject a database with a turned macro and a flow that routes signals on M8.
+check-floorplan-selftest: $(FLOW_DIR)/place.odb
+	@mkdir -p $(FLOW_DIR)/tests
+	cd $(MIE_ROOT) && TEST_DB=$(FLOW_DIR)/place.odb TEST_OUT=$(FLOW_DIR)/tests/turned_macro.odb \
+	  openroad -no_init -no_splash -exit tests/cases/turn_macro.tcl > $(FLOW_DIR)/tests/turn_macro.log 2>&1
+	cd $(MIE_ROOT) && if CHECK_DB=$(FLOW_DIR)/tests/turned_macro.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/turned_macro.log 2>&1; \
+	  then echo "check_floorplan passed a turned macro"; exit 1; fi
+	grep -q "is turned to R90" $(FLOW_DIR)/tests/turned_macro.log
+	cd $(MIE_ROOT) && if CHECK_DB=$(FLOW_DIR)/place.odb CHECK_ROUTING=tests/cases/routing_m8.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/routing_m8.log 2>&1; \
+	  then echo "check_floorplan passed signal routing on M8"; exit 1; fi
+	grep -q "routes signals up to M8" $(FLOW_DIR)/tests/routing_m8.log
+	@echo "check_floorplan failed both bad inputs, as it must"
+
+# EARLY SIGN-OFF
+early: $(FLOW_DIR)/place.odb
+	cd $(MIE_ROOT) && signoff run $(or $(SIGNOFF_CONFIG),signoff/mie.toml) --early $(FLOW_DIR)/place.odb
+
+flow-ci: place check-floorplan check-floorplan-selftest
