@@ -51,6 +51,10 @@ set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg -max 754.4 [get_ports cfg_rst_n]
 
 # SCAN
+# Functional mode holds the scan enable low, so paths through the scan enable and the scan data pins
+# are timed in the shift mode only.
+set_case_analysis 0 [get_ports scan_en]
+
 # Chains 0 to 6 run on core_clk and chain 7 on cfg_clk.
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max 377.2 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

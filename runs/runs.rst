@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run below is of the full design. Timing is at the slow corner (SS) with
+placement parasitics, ideal clocks, OCV derates and 28 ps of setup
+uncertainty. Routing and DRC figures are blank until a run reaches those
+stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells placed
+     - area (um2)
+   * - synth_first
+     - first integration, 32 contexts
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 83,745 (synthesis)
+     - 16,008
+   * - place_first
+     - 32 contexts, 66,436 cells at synthesis
+     - placement and repair
+     - -337
+     - -1,715,476
+     - -8.7
+     -
+     -
+     - 69,343
+     - 15,975
+   * - place_reset_paths
+     - 32 contexts, 67,172 cells at synthesis
+     - placement and repair
+     - -279
+     - -836,131
+     - -9.3
+     -
+     -
+     - 70,295
+     - 16,002
+   * - place_claim_ahead
+     - 24 contexts, claim compares a cycle ahead, 64,256 cells at synthesis
+     - placement and repair
+     - -61.2
+     - -72,283
+     - -9.2
+     -
+     -
+     - 66,946
+     - 15,528
