@@ -198,7 +198,12 @@ keeps its place. Beats of different IDs can interleave on NoC R, and R bursts
 and B responses of different IDs can come in any order.
 
 The table below gives the outcome wherever two requests meet on one address
-or resource. "Older" is earlier in acceptance order.
+or resource. "Older" is earlier in acceptance order. AR and AW are separate
+channels, and the engine takes at most one request a cycle from them and the
+commands, so a read and a write presented close together are accepted in
+either order. A master that needs a read to see a write waits for the write's
+B, as AXI4 requires; the write is known to be accepted once its first W beat
+has been taken.
 
 .. list-table::
    :header-rows: 1

@@ -118,7 +118,8 @@ Issue rules:
   slot holds the line.
 * Slot first. A write claims its coalescing slot at acceptance.
 * Fetched slots are claimed at acceptance too, in order. A read joins an open
-  fetched slot of its line, or claims a free one.
+  fetched slot of its line, or claims a free one. One line fetch is
+  outstanding at a time, and the MAC queue holds its four beats.
 * One read per NoC ID at the controller. A read is issued only after its ID
   predecessor has released its last beat.
 * A write accepted to line L closes every fetched slot of L to new readers.
@@ -126,7 +127,8 @@ Issue rules:
   fetches only after those writes have retired. The slot records the older
   writes as a mask of entries at its claim.
 * A write entry retires when its data B and its MAC line B have come back
-  (the MAC line B only when its tag is stored) and its NoC B has gone out.
+  (the MAC line B only when its tag is stored) and its NoC B has been loaded
+  into the NoC B output register.
   The NoC B goes out after the data B and the tag, in ID order.
 * An error write counts as past the data B order once its ID predecessor is
   missing or has its data B. A good write whose ID predecessor is an error

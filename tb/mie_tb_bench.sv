@@ -162,6 +162,7 @@ package mie_tb_bench_pkg;
     static int mc_write_latency_min = 4;
     static int mc_write_latency_max = 16;
     static int mc_data_b_extra = 0;
+    static int mc_line_b_extra = 0;
     static bit mc_interleave = 1'b1;
     static bit mc_reorder = 1'b1;
     static bit mc_line_first = 1'b0;
@@ -206,6 +207,7 @@ package mie_tb_bench_pkg;
     static bit         request_beat_error [MAX_REQUESTS];
     static int         request_beats [MAX_REQUESTS];
     static bit         request_handshake [MAX_REQUESTS];
+    static longint     request_handshake_cycle [MAX_REQUESTS];
     static bit         request_first_w [MAX_REQUESTS];
     static bit         request_mc_b_seen [MAX_REQUESTS];
     static bit [1:0]   request_mc_b_resp [MAX_REQUESTS];
@@ -266,6 +268,10 @@ package mie_tb_bench_pkg;
     static longint     last_rready_low = -1;
     static longint     completion_cycles [$];
     static longint     line_write_cycle [int];
+    static int         line_b_log_line [$];
+    static longint     line_b_log_cycle [$];
+    static longint     line_fetch_cycle [int];
+    static longint     line_fetch_done_cycle [int];
     static int         line_beat_run = 0;
     static int         max_line_beat_run = 0;
     static longint     last_line_beat_cycle = -2;
@@ -298,6 +304,7 @@ package mie_tb_bench_pkg;
     static longint     burst_order [MAX_BURSTS];
     static int         burst_serial [MAX_BURSTS];
     static int         burst_error_beat [MAX_BURSTS];
+    static bit         burst_snapshot [MAX_BURSTS];
     static bit [1:0]   burst_error_resp [MAX_BURSTS];
     static bit [1:0]   burst_b_resp [MAX_BURSTS];
     static bit [127:0] burst_data [longint];
@@ -321,6 +328,10 @@ package mie_tb_bench_pkg;
     static bit [1:0]   mc_write_error_arm [longint];
     static bit [1:0]   mc_line_write_error_arm [longint];
     static int         mc_hold_arm [longint];
+    static int         mc_b_hold_arm [longint];
+    static int         mc_fetch_hold_arm [longint];
+    static bit         mc_park_arm [longint];
+    static int         mc_parked [$];
 
     // RESET CONTROL
 
@@ -566,6 +577,7 @@ package mie_tb_bench_pkg;
       request_beat_error[s] = 1'b0;
       request_beats[s] = 0;
       request_handshake[s] = 1'b0;
+      request_handshake_cycle[s] = -1;
       request_first_w[s] = 1'b0;
       request_mc_b_seen[s] = 1'b0;
       request_mc_b_resp[s] = OKAY;
@@ -866,6 +878,7 @@ package mie_tb_bench_pkg;
       end
       s = ar_queue.pop_front();
       request_handshake[s] = 1'b1;
+      request_handshake_cycle[s] = cycle;
       read_expect[request_id[s]].push_back(s);
       if (request_good[s]) begin
         pending_mc_reads[request_id[s]].push_back(s);
@@ -881,6 +894,7 @@ package mie_tb_bench_pkg;
       end
       s = aw_queue.pop_front();
       request_handshake[s] = 1'b1;
+      request_handshake_cycle[s] = cycle;
       write_expect[request_id[s]].push_back(s);
       if (request_good[s]) begin
         pending_mc_writes.push_back(s);
@@ -986,6 +1000,7 @@ package mie_tb_bench_pkg;
       burst_error_beat[h] = -1;
       burst_error_resp[h] = OKAY;
       burst_b_resp[h] = OKAY;
+      burst_snapshot[h] = 1'b0;
       return h;
     endfunction
 
@@ -1013,6 +1028,17 @@ package mie_tb_bench_pkg;
         check_line_format("fetch", mc_arid, mc_araddr, mc_arlen, mc_arsize, mc_arburst);
         h = new_burst(mc_arid, mc_araddr, mc_arlen, -1, random_range(mc_line_latency_min, mc_line_latency_max));
         key = longint'(mc_araddr);
+        line_fetch_cycle[int'((mc_araddr - mac_base_model) >> 6)] = cycle;
+        // A held fetch returns the line as it was at its AR, as a controller that ordered this read
+        // ahead of a later write of the line would.
+        if (mc_fetch_hold_arm.exists(key)) begin
+          burst_ready[h] += mc_fetch_hold_arm[key];
+          mc_fetch_hold_arm.delete(key);
+          burst_snapshot[h] = 1'b1;
+          for (int beat = 0; beat <= int'(mc_arlen); beat++) begin
+            burst_data[longint'(h) * 256 + beat] = memory_read(mc_araddr + 32'(beat) * 16);
+          end
+        end
         if (mc_fetch_error_arm.exists(key)) begin
           burst_error_beat[h] = mc_fetch_error_arm[key];
           burst_error_resp[h] = SLVERR;
@@ -1041,6 +1067,11 @@ package mie_tb_bench_pkg;
           mc_hold_arm.delete(key);
         end
         h = new_burst(mc_arid, mc_araddr, mc_arlen, s, latency);
+        if (mc_park_arm.exists(key)) begin
+          burst_ready[h] = 64'h7fff_ffff_ffff_ffff;
+          mc_parked.push_back(h);
+          mc_park_arm.delete(key);
+        end
         if (mc_read_error_arm.exists(key)) begin
           burst_error_beat[h] = mc_read_error_arm[key];
           burst_error_resp[h] = mc_read_error_resp_arm[key];
@@ -1059,13 +1090,20 @@ package mie_tb_bench_pkg;
       latency = random_range(mc_write_latency_min, mc_write_latency_max);
       if (!burst_id[h][6]) begin
         latency += mc_data_b_extra;
+        if (mc_b_hold_arm.exists(key)) begin
+          latency += mc_b_hold_arm[key];
+          mc_b_hold_arm.delete(key);
+        end
         if (mc_write_error_arm.exists(key)) begin
           burst_b_resp[h] = mc_write_error_arm[key];
           mc_write_error_arm.delete(key);
         end
-      end else if (mc_line_write_error_arm.exists(key)) begin
-        burst_b_resp[h] = mc_line_write_error_arm[key];
-        mc_line_write_error_arm.delete(key);
+      end else begin
+        latency += mc_line_b_extra;
+        if (mc_line_write_error_arm.exists(key)) begin
+          burst_b_resp[h] = mc_line_write_error_arm[key];
+          mc_line_write_error_arm.delete(key);
+        end
       end
       burst_ready[h] = cycle + latency;
       mc_b_queue[burst_id[h]].push_back(h);
@@ -1182,6 +1220,14 @@ package mie_tb_bench_pkg;
       end
       burst_beat[h]++;
       if (mc_rlast) begin
+        if (burst_id[h][6]) begin
+          line_fetch_done_cycle[int'((burst_address[h] - mac_base_model) >> 6)] = cycle;
+        end
+        if (burst_snapshot[h]) begin
+          for (int beat = 0; beat <= int'(burst_length[h]); beat++) begin
+            burst_data.delete(longint'(h) * 256 + beat);
+          end
+        end
         void'(mc_read_queue[burst_id[h]].pop_front());
         mc_reads_queued--;
         if (!burst_id[h][6]) begin
@@ -1231,7 +1277,11 @@ package mie_tb_bench_pkg;
             expect_error(CAUSE_WRITE, 1'b1, request_id[s], 22'(chunk), request_tensor[s], FIELD_ALL);
           end
         end
-      end else if (burst_b_resp[h] != OKAY) begin
+      end else begin
+        line_b_log_line.push_back(int'((burst_address[h] - mac_base_model) >> 6));
+        line_b_log_cycle.push_back(cycle);
+      end
+      if (burst_id[h][6] && burst_b_resp[h] != OKAY) begin
         chunk = int'((burst_address[h] - mac_base_model) >> 3);
         expect_error(CAUSE_LINE_WRITE, 1'b1, 6'd0, 22'(chunk), 9'd0, FIELD_LINE);
         for (int beat = 0; beat < 4; beat++) begin
@@ -1306,9 +1356,16 @@ package mie_tb_bench_pkg;
       beat = burst_beat[h];
       mc_rvalid = 1'b1;
       mc_rid = burst_id[h];
-      mc_rdata = memory_read(burst_address[h] + 32'(beat) * 16);
+      mc_rdata = burst_snapshot[h] ? burst_data[longint'(h) * 256 + beat] : memory_read(burst_address[h] + 32'(beat) * 16);
       mc_rresp = beat == burst_error_beat[h] ? burst_error_resp[h] : OKAY;
       mc_rlast = beat == int'(burst_length[h]);
+    endfunction
+
+    static function automatic void release_parked();
+      foreach (mc_parked[i]) begin
+        burst_ready[mc_parked[i]] = cycle;
+      end
+      mc_parked.delete();
     endfunction
 
     static function automatic void drive_mc_b();
@@ -1407,6 +1464,7 @@ package mie_tb_bench_pkg;
       mc_r_presented = -1;
       mc_r_active = -1;
       mc_b_presented = -1;
+      mc_parked.delete();
       mc_data_reads_open = 0;
       mc_w_beats_since_last = 0;
       if (first) begin

@@ -77,6 +77,7 @@ package mie_tb_tests_pkg;
       mc_write_latency_min = latency_min / 2;
       mc_write_latency_max = latency_max / 2;
       mc_data_b_extra = 0;
+      mc_line_b_extra = 0;
       mc_line_first = 1'b0;
     endfunction
 
@@ -134,6 +135,54 @@ package mie_tb_tests_pkg;
           fail($sformatf("%0s: MAC line 0x%0h not written within %0d cycles", what, line, limit));
         end
       end
+    endtask
+
+    static task automatic wait_handshake(int s);
+      longint start;
+      start = cycle;
+      while (!request_handshake[s]) begin
+        @(core_tick);
+        if (cycle - start > 4000) begin
+          fail($sformatf("request serial %0d not taken at the NoC port within 4000 cycles", s));
+        end
+      end
+    endtask
+
+    // Only a taken W beat shows at the ports that a write has been accepted, so the read waits for one
+    // and must then see that write's data.
+    static task automatic read_after_write(int id, int tensor, int chunk_index, output int s);
+      int chunk;
+      chunk = int'(tensor_base[tensor]) + chunk_index;
+      if (chunk_writes.exists(chunk) && chunk_writes[chunk] > 0) begin
+        wait_first_w(chunk_last_write[chunk]);
+      end
+      s = read_chunk(id, tensor, chunk_index);
+    endtask
+
+    static function automatic longint first_line_b(int line, longint since);
+      foreach (line_b_log_line[i]) begin
+        if (line_b_log_line[i] == line && line_b_log_cycle[i] >= since) begin
+          return line_b_log_cycle[i];
+        end
+      end
+      return -1;
+    endfunction
+
+    // Port view of a request's retirement: its response and, for a write, the first MAC line B of its
+    // line after its AW.
+    static task automatic wait_retired(int s, int line, output longint retire);
+      longint start;
+      longint line_b;
+      start = cycle;
+      line_b = -1;
+      while (!request_done[s] || (line >= 0 && line_b < 0)) begin
+        @(core_tick);
+        line_b = line < 0 ? longint'(-1) : first_line_b(line, request_handshake_cycle[s]);
+        if (cycle - start > 4000) begin
+          fail($sformatf("request serial %0d not answered, or its MAC line not written, within 4000 cycles", s));
+        end
+      end
+      retire = request_done_cycle[s] > line_b ? request_done_cycle[s] : line_b;
     endtask
 
     static task automatic check_reset_values(string what);
@@ -348,6 +397,37 @@ package mie_tb_tests_pkg;
       wait_idle();
       mc_data_b_extra = 0;
 
+      note("same chunk on three IDs: a read held at the controller, then two writes");
+      mc_hold_arm[longint'(chunk_address(base + 160))] = 300;
+      r1 = read_chunk(1, t, 160);
+      wait_at_controller(1);
+      mc_b_hold_arm[longint'(chunk_address(base + 160))] = 200;
+      w = write_chunk(2, t, 160);
+      s = write_chunk(3, t, 160);
+      wait_idle();
+      r2 = read_chunk(4, t, 160);
+      wait_idle();
+      if (request_done_cycle[r1] > request_done_cycle[w]) begin
+        fail("same chunk: a write was answered before an older read of its chunk");
+      end
+
+      note("same chunk on two IDs, with the older write in every context");
+      for (int i = 0; i < 23; i++) begin
+        if (i > 0) begin
+          mc_park_arm[longint'(chunk_address(base + 224 + i))] = 1'b1;
+          void'(read_chunk(40 + i, t, 224 + i));
+          wait_at_controller(40 + i);
+        end
+        mc_b_hold_arm[longint'(chunk_address(base + 160 + i))] = 150;
+        w = write_chunk(1, t, 160 + i);
+        s = write_chunk(2, t, 160 + i);
+        expect_done_within(s, 3000, "same chunk, second write");
+        read_after_write(3, t, 160 + i, r1);
+        expect_done_within(r1, 3000, "same chunk, read after the writes");
+      end
+      release_parked();
+      wait_idle();
+
       note("DR-15: a malformed burst between two good ones on one ID");
       void'(read_chunk(12, t, 50));
       void'(raw_request(1'b0, 12, chunk_address(base + 51), 8'd15, 3'd4, 2'd1, t, 51));
@@ -388,6 +468,42 @@ package mie_tb_tests_pkg;
       end
       mc_data_b_extra = 0;
 
+      note("DR-1: a line fetch held at the controller while a younger write of the line is acknowledged");
+      mc_fetch_hold_arm[longint'(mac_base_model + 32'(8 * (base + 136)))] = 400;
+      r1 = read_chunk(1, t, 136);
+      start = cycle;
+      while (!(line_fetch_cycle.exists((base + 136) >> 3) && line_fetch_cycle[(base + 136) >> 3] >= start)) begin
+        @(core_tick);
+        if (cycle - start > 2000) begin
+          fail("DR-1 setup: the held read's line fetch was never issued");
+        end
+      end
+      w = write_chunk(3, t, 137);
+      wait_request(w);
+      r2 = read_chunk(2, t, 137);
+      wait_handshake(r2);
+      if (line_fetch_done_cycle.exists((base + 136) >> 3) && line_fetch_done_cycle[(base + 136) >> 3] >= start
+          && line_fetch_done_cycle[(base + 136) >> 3] <= request_handshake_cycle[r2]) begin
+        fail("DR-1 setup: the held line fetch returned before the second read was accepted");
+      end
+      wait_idle();
+
+      note("DR-2: MAC line write held at the controller, read of the chunk after its NoC B");
+      for (int variant = 0; variant < 2; variant++) begin
+        csr_write(REG_FLUSH_TIME, variant == 0 ? 32'd0 : 32'hffff);
+        mc_line_b_extra = 300;
+        w = write_chunk(0, t, 144 + 8 * variant);
+        wait_request(w);
+        r1 = read_chunk(0, t, 144 + 8 * variant);
+        wait_handshake(r1);
+        wait_idle();
+        if (first_line_b((base + 144 + 8 * variant) >> 3, request_handshake_cycle[w]) < request_handshake_cycle[r1]) begin
+          fail("DR-2 setup: the MAC line B came back before the read was accepted");
+        end
+        mc_line_b_extra = 0;
+      end
+      csr_write(REG_FLUSH_TIME, 32'd0);
+
       note("DR-16: a fetch behind a coalescing write of its line forces the flush");
       csr_write(REG_FLUSH_TIME, 32'hffff);
       w = write_chunk(7, t, 80);
@@ -422,6 +538,59 @@ package mie_tb_tests_pkg;
         fail("a full MAC line was not written when its eighth tag arrived");
       end
       serials.delete();
+
+      note("sixteen partly filled lines, with a second tag joining a line at every other fill level");
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      flush();
+      start = cycle;
+      for (int line = 0; line < 16; line++) begin
+        void'(write_chunk(line, t, 128 + 8 * line));
+        if (line % 2 == 1) begin
+          void'(write_chunk(line + 16, t, 128 + 8 * line + 1 + line % 7));
+        end
+      end
+      wait_idle();
+      for (int line = 0; line < 16; line++) begin
+        if (line_write_cycle.exists((base + 128) / 8 + line) && line_write_cycle[(base + 128) / 8 + line] >= start) begin
+          fail($sformatf("MAC line 0x%0h written before FLUSH with sixteen lines coalescing", (base + 128) / 8 + line));
+        end
+      end
+      flush();
+      check_memory("sixteen coalescing lines");
+
+      // The last two rounds put eight readers on one line, and a read of a seventeenth line must then
+      // wait for a slot until the parked reads are released.
+      note("sixteen fetched line slots held by parked reads, with a coalescing write waiting");
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      for (int round = 0; round < 4; round++) begin
+        flush();
+        if (round < 2) begin
+          w = write_chunk(0, t, 250);
+          wait_request(w);
+        end
+        start = cycle;
+        serials.delete();
+        for (int line = 0; line < 16; line++) begin
+          for (int reader = 0; reader < ((round == 2 && line == 11) || (round == 3 && line == 5) ? 8 : 1); reader++) begin
+            mc_park_arm[longint'(chunk_address(base + 8 * line + (reader + 1 + round) % 8))] = 1'b1;
+            serials.push_back(read_chunk(40 + serials.size(), t, 8 * line + (reader + 1 + round) % 8));
+          end
+        end
+        for (int i = 0; i < serials.size(); i++) begin
+          wait_at_controller(40 + i);
+        end
+        if (round < 2 && line_write_cycle.exists((base + 250) / 8) && line_write_cycle[(base + 250) / 8] >= start) begin
+          fail("a coalescing line was written while sixteen reads held the sixteen fetched line slots");
+        end
+        if (round >= 2) begin
+          void'(read_chunk(39, t, 128 + round));
+          wait_cycles(100);
+        end
+        release_parked();
+        wait_idle();
+      end
+      serials.delete();
+      flush();
 
       note("DR-6: more writes to distinct lines than there are coalescing slots");
       busy_controller(3);
@@ -573,6 +742,244 @@ package mie_tb_tests_pkg;
       end
       wait_idle();
       mc_line_first = 1'b0;
+
+      model_cases();
+    endtask
+
+    // PROTOCOL MODEL COUNTEREXAMPLES
+
+    static task automatic model_cases();
+      int t;
+      int base;
+      int index;
+      int other;
+      int line;
+      int w1;
+      int w2;
+      int w3;
+      int w4;
+      int r;
+      int serials [$];
+      longint retire;
+      longint settle;
+      longint start;
+      bit before_seen;
+      bit after_seen;
+      bit [31:0] status;
+      t = 61;
+      define_tensor(t, 'h028000, 272, 1'b0, 22);
+      base = int'(tensor_base[t]);
+      clear_log();
+
+      note("F1: a second request presented in each cycle around the retirement of the first");
+      quiet_controller(10, 10);
+      csr_write(REG_FLUSH_TIME, 32'd0);
+      for (int kind = 0; kind < 5; kind++) begin
+        index = 2 + 8 * kind;
+        other = kind == 2 ? index + 48 : index;
+        mc_line_b_extra = kind == 0 ? 24 : 0;
+        mc_data_b_extra = kind == 1 || kind == 2 ? 40 : 0;
+        before_seen = 1'b0;
+        after_seen = 1'b0;
+
+        // The first pass measures the retirement, the others present the second request around it.
+        for (int offset = -9; offset <= 8; offset++) begin
+          w1 = kind == 3 ? read_chunk(0, t, index) : write_chunk(0, t, index);
+          wait_handshake(w1);
+          if (offset > -9) begin
+            while (cycle < request_handshake_cycle[w1] + settle + offset) begin
+              @(core_tick);
+            end
+            case (kind)
+              0: w2 = write_chunk(1, t, index);
+              3: w2 = read_chunk(0, t, index);
+              4: w2 = read_chunk(1, t, index);
+              default: w2 = write_chunk(0, t, other);
+            endcase
+            wait_handshake(w2);
+          end
+          wait_retired(w1, kind == 3 ? -1 : (base + index) >> 3, retire);
+          if (offset == -9) begin
+            settle = retire - request_handshake_cycle[w1];
+          end else begin
+            if (request_handshake_cycle[w2] <= retire) begin
+              before_seen = 1'b1;
+            end else begin
+              after_seen = 1'b1;
+            end
+            expect_done_within(w2, 2000, $sformatf("F1 kind %0d, second request at offset %0d", kind, offset));
+            if (kind < 3) begin
+              read_after_write(2, t, other, r);
+              expect_done_within(r, 2000, $sformatf("F1 kind %0d, read at offset %0d", kind, offset));
+            end
+          end
+          wait_idle();
+        end
+        if (!before_seen || !after_seen) begin
+          fail($sformatf("F1 setup: kind %0d second requests did not straddle the first one's retirement", kind));
+        end
+      end
+      mc_line_b_extra = 0;
+      mc_data_b_extra = 0;
+
+      note("F2: writes behind a write of their chunk with FLUSH_TIME 65535");
+      quiet_controller(6, 30);
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      void'(write_chunk(3, t, 29));
+      w1 = write_chunk(0, t, 21);
+      w2 = write_chunk(0, t, 21);
+      w3 = write_chunk(0, t, 21);
+      expect_done_within(w2, 1000, "F2 second write of a chunk");
+      expect_done_within(w3, 1000, "F2 third write of a chunk");
+      read_after_write(1, t, 21, r);
+      expect_done_within(r, 1000, "F2 read after the writes");
+      wait_idle();
+
+      note("F3: two writes of the line accepted before a waiting read's line fetch");
+      quiet_controller(6, 30);
+      csr_write(REG_FLUSH_TIME, 32'd64);
+      line = (base + 32) >> 3;
+      mc_b_hold_arm[longint'(chunk_address(base + 32))] = 300;
+      w1 = write_chunk(0, t, 32);
+      wait_handshake(w1);
+      read_after_write(0, t, 32, r);
+      wait_handshake(r);
+
+      // A handshake does not show acceptance, so the read is given time to be accepted ahead of W2.
+      wait_cycles(20);
+      w2 = write_chunk(0, t, 32);
+      w3 = write_chunk(1, t, 33);
+      wait_handshake(w2);
+      wait_handshake(w3);
+      if (line_fetch_cycle.exists(line) && line_fetch_cycle[line] >= request_handshake_cycle[w1]) begin
+        fail("F3 setup: the read's line fetch started before both writes were accepted");
+      end
+      read_after_write(1, t, 32, r);
+      serials.push_back(r);
+      read_after_write(1, t, 33, r);
+      serials.push_back(r);
+      expect_done_within(serials[1], 4000, "F3 reads after the writes");
+      wait_idle();
+      serials.delete();
+
+      note("F4: good, failed and good write on one ID, data B as early as the controller can");
+      mc_write_latency_min = 0;
+      mc_write_latency_max = 0;
+      for (int variant = 0; variant < 3; variant++) begin
+        index = 40 + 2 * variant;
+        if (variant == 1) begin
+          mc_b_hold_arm[longint'(chunk_address(base + index))] = 150;
+        end
+        if (variant == 2) begin
+          mc_write_error_arm[longint'(chunk_address(base + index + 1))] = DECERR;
+        end
+        w1 = write_chunk(3, t, index);
+        w2 = raw_request(1'b1, 3, chunk_address(base + index), 8'd63, 3'd4, 2'd1, 9, index);
+        w3 = write_chunk(3, t, index + 1);
+        wait_idle();
+        if (request_response[w1] != OKAY || request_response[w2] != SLVERR) begin
+          fail("F4: the first two writes must be answered OKAY and SLVERR");
+        end
+        void'(raw_request(1'b0, 3, chunk_address(base + index), 8'd63, 3'd4, 2'd1, 9, index));
+        read_after_write(3, t, index, r);
+        read_after_write(3, t, index + 1, r);
+        wait_idle();
+      end
+      check_log(1'b0, "F4");
+      clear_log();
+
+      // The third write is on another ID first, then on the same ID, where its data B must wait in
+      // the controller B buffer until the second write's NoC B has gone out.
+      note("F5: NoC B held while the data B and MAC line B of the writes are back");
+      quiet_controller(6, 12);
+      csr_write(REG_FLUSH_TIME, 32'd0);
+      for (int phase = 0; phase < 2; phase++) begin
+        noc_bready_pct = 0;
+        mc_write_error_arm[longint'(chunk_address(base + 56))] = SLVERR;
+        w1 = write_chunk(4, t, 48);
+        w2 = write_chunk(4, t, 56);
+        w3 = write_chunk(phase == 0 ? 7 : 4, t, 64);
+        w4 = write_chunk(5, t, 48);
+        wait_handshake(w3);
+        read_after_write(6, t, 64, r);
+        start = cycle;
+        while (!(request_mc_b_seen[w1] && request_mc_b_seen[w2] && request_mc_b_seen[w3]
+                 && first_line_b((base + 48) >> 3, request_handshake_cycle[w1]) >= 0
+                 && (phase == 1 || (first_line_b((base + 56) >> 3, request_handshake_cycle[w2]) >= 0
+                                    && first_line_b((base + 64) >> 3, request_handshake_cycle[w3]) >= 0)))) begin
+          @(core_tick);
+          if (cycle - start > 3000) begin
+            fail("F5 setup: the data B and MAC line B of the writes did not come back");
+          end
+        end
+        wait_cycles(200);
+        csr_read(REG_STATUS, status);
+        if (status[9:4] < 6'd4) begin
+          fail($sformatf("F5: %0d contexts in use while three writes wait to send their NoC B and a read waits on one",
+                         status[9:4]));
+        end
+        noc_bready_pct = 100;
+        expect_done_within(w1, 40, "F5 first write once NoC B is taken");
+        expect_done_within(w2, 40, "F5 second write once NoC B is taken");
+        expect_done_within(w3, 200, "F5 third write once NoC B is taken");
+        expect_done_within(w4, 2000, "F5 write behind the first write's chunk");
+        expect_done_within(r, 2000, "F5 read behind the third write's chunk");
+        wait_idle();
+      end
+      check_log(1'b0, "F5");
+      clear_log();
+
+      note("F6: MAC line fetches of six lines on four IDs, beats returned with no gap");
+      quiet_controller(0, 0);
+      mc_line_latency_min = 30;
+      mc_line_latency_max = 30;
+      mc_read_latency_min = 10;
+      mc_read_latency_max = 10;
+      mc_line_first = 1'b1;
+      flush();
+      tamper_mac(base + 75, 17);
+      tamper_mac(base + 101, 40);
+      max_line_beat_run = 0;
+      serials.push_back(read_chunk(0, t, 64));
+      serials.push_back(read_chunk(1, t, 75));
+      serials.push_back(read_chunk(2, t, 80));
+      wait_idle();
+      serials.push_back(read_chunk(3, t, 88));
+      serials.push_back(read_chunk(3, t, 101));
+      serials.push_back(read_chunk(3, t, 104));
+      wait_idle();
+      if (max_line_beat_run < 4) begin
+        fail($sformatf("F6 setup: at most %0d MAC line beats came back to back", max_line_beat_run));
+      end
+      note($sformatf("F6: %0d MAC line beats back to back", max_line_beat_run));
+      if (!request_poisoned[serials[1]] || !request_poisoned[serials[4]]) begin
+        fail("F6: a chunk with a changed MAC was not poisoned");
+      end
+      serials.delete();
+      preload_chunk(t, 75);
+      preload_chunk(t, 101);
+      check_log(1'b0, "F6");
+      clear_log();
+
+      note("case 2 on one ID: a write, its read and seventeen reads of other lines");
+      quiet_controller(6, 30);
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      w1 = write_chunk(2, t, 128);
+      wait_handshake(w1);
+      read_after_write(2, t, 128, r);
+      serials.push_back(r);
+      for (int i = 1; i <= 17; i++) begin
+        serials.push_back(read_chunk(2, t, 128 + 8 * i));
+      end
+      expect_done_within(serials[17], 8000, "case 2 on one ID");
+      wait_idle();
+      foreach (serials[i]) begin
+        if (request_poisoned[serials[i]]) begin
+          fail("case 2 on one ID: a read was poisoned");
+        end
+      end
+      serials.delete();
+      csr_write(REG_FLUSH_TIME, 32'd64);
     endtask
 
     // TAMPERED MEMORY
@@ -885,6 +1292,25 @@ package mie_tb_tests_pkg;
       wait_command();
       check_log(1'b0, "BUMP of every tensor with a few cleared");
       clear_log();
+
+      note("valid bits: setting and clearing one tensor leaves every other one");
+      foreach (cleared[i]) begin
+        command(OP_TENSOR_SET, cleared[i], 1'b0, 0);
+        tensor_valid[cleared[i]] = 1'b1;
+      end
+      for (int round = 0; round < 2; round++) begin
+        r = round == 0 ? random_range(3, 508) : cleared[random_below(cleared.size())];
+        command(OP_TENSOR_CLEAR, r, 1'b0, 0);
+        tensor_valid[r] = 1'b0;
+        for (int tensor = 0; tensor < 512; tensor++) begin
+          bump(tensor, 1'b0, 1'b0);
+        end
+        wait_command();
+        check_log(1'b1, "BUMP of every tensor with one cleared");
+        clear_log();
+        command(OP_TENSOR_SET, r, 1'b0, 0);
+        tensor_valid[r] = 1'b1;
+      end
     endtask
 
     // COMMANDS
