@@ -27,7 +27,7 @@ Findings
        poisons good data.
      - serious
      - An accepted write closes every fetched slot of its line to new readers.
-     - ``order``; pipeline model
+     - ``ordering`` (line fetch held), ``review``; message model
    * - DR-2
      - The MAC line B of a write returns before its data B, the write
        retires, and a waiting read of the chunk gets old data against the new
@@ -35,7 +35,7 @@ Findings
      - serious
      - A write retires only after both B responses; the NoC B waits for the
        data B.
-     - ``order`` (controller returns the line B first); message model
+     - ``ordering`` (line B first, data write held), ``review``; message model
    * - DR-3
      - Two reads of one ID at the controller: the second one's first beat
        queues behind the first one's held last beat and misses 3 cycles.
@@ -48,19 +48,19 @@ Findings
      - serious
      - The key slot is in the version word, read with the version at pad
        start. Tensor commands wait until no context holds the tensor.
-     - ``bump``
+     - ``commands``
    * - DR-5
      - A bump misses a request of its tensor that is still in acceptance.
      - serious
      - Commands enter through acceptance in order with NoC requests.
-     - ``bump`` (relative cycles -3 to +3)
+     - ``commands`` (every relative cycle from -3 to +3)
    * - DR-6
      - Every coalescing slot partly filled; a tag finds no slot while the
        flush that would free one is behind a write burst.
      - serious
      - A write claims its coalescing slot at acceptance; acceptance waits when
        none is free.
-     - ``order`` (17 writes to distinct lines); pipeline model
+     - ``ordering`` (17 writes to distinct lines, all 16 slots part-filled); pipeline model
    * - DR-7
      - Core reset with bursts open at the controller.
      - serious
@@ -71,7 +71,7 @@ Findings
      - serious
      - Tensor and key valid bits are flops on ungated clocks cleared by core
        reset; requests to invalid tensors get SLVERR.
-     - ``core_reset`` (access in the first cycle after reset)
+     - ``core_reset`` (access in the first cycle after reset), ``errors`` (valid bit of every tensor)
    * - DR-9
      - A cfg reset clears MAC_BASE while writes coalesce.
      - serious
@@ -109,19 +109,19 @@ Findings
      - A SLVERR response overtakes an older response of its ID.
      - minor
      - Error requests keep their place in the ID chain.
-     - ``errors`` (malformed burst between two good ones on one ID)
+     - ``ordering`` (malformed burst between two good ones on one ID), ``review``
    * - DR-16
      - A fetch waiting on an unacknowledged coalescing write waits the whole
        idle time.
      - minor
      - The waiting fetch forces the flush.
-     - ``order``
+     - ``ordering``
    * - DR-17
      - The key-power macro has one port and no write mask.
      - minor
      - csr stages a 256-bit word; the write happens while no context is in
        use.
-     - ``bump`` (key-power writes)
+     - ``commands`` (key-power writes)
    * - DR-18
      - A failed MAC line write leaves chunks poisoned with no cause.
      - minor
@@ -131,7 +131,7 @@ Findings
      - About 1,000 macro inputs need hold buffers.
      - minor
      - 5,000 cells in the estimate.
-     - hold repair in the flow
+     - hold repair at the clock tree stage (not reached yet)
    * - DR-20
      - Tensor-table macros cannot turn 90 degrees.
      - minor
@@ -146,7 +146,7 @@ Findings
      - Two overlapping reads of one chunk are serialized.
      - minor
      - Kept, as the simpler claim loop.
-     - ``order``
+     - ``ordering``
 
 Second round
 ------------
@@ -169,14 +169,14 @@ Second round
      - Fetched slots are claimed at acceptance, so a younger write closes
        them; a slot claimed while older writes of its line are unretired
        fetches only after they retire.
-     - ``order``; pipeline model
+     - ``review``; pipeline model
    * - R2-2
      - Younger reads of one ID hold all 16 fetched slots while the older read
        that they wait for needs one.
      - serious
      - Fetched and coalescing slots are claimed at acceptance, in order;
        acceptance waits when none is free.
-     - ``order``; pipeline model
+     - ``review`` (a write, its read and 17 reads on one ID), ``ordering`` (16 fetched slots held); pipeline model
    * - R2-3
      - A chunk rewritten at the same version reuses the pad; two tags then
        give the MAC key away.
@@ -189,17 +189,54 @@ Second round
      - A MAC line write error arrives after the write's only B response.
      - minor
      - No further response; logged and interrupt.
-     - ``errors``
+     - ``review``
    * - R2-5
      - A later layer reads a tensor with its own layer in ARUSER and every
        chunk is poisoned.
      - serious
      - Specification: a read carries the writer's layer.
-     - ``layer``
+     - ``commands`` (a later layer reads with the writer's layer), ``tamper`` (own layer, poisoned)
    * - R2-6
      - One staging register cannot absorb MAC lines returning at one beat a
        cycle.
      - serious
      - MAC beats go into their own queue, which data beats bypass; a fetch
        issues only with queue space for its four beats.
-     - ``order`` (back-to-back lines); pipeline model
+     - ``review`` (line fetches back to back); pipeline model. One fetch is outstanding at a time, so beats of two lines never meet at the controller.
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - A request accepted in the cycle its chain predecessor retires links
+       to it and never sees the retirement, so it hangs.
+     - serious
+     - The compare ignores entries retiring in that cycle.
+     - ``review`` (second request swept over -8 to +8 cycles); pipeline model
+   * - M-2
+     - Only reads forced a line write, so a write behind a write of its chunk
+       waited for FLUSH_TIME and held NoC W.
+     - serious
+     - Every entry that waits on a write forces that write's line.
+     - ``review`` (three writes of one chunk at FLUSH_TIME 65535); pipeline model
+   * - M-3
+     - A data B finds no oldest good write of its ID behind an error write.
+     - serious
+     - An error write passes the data B order once its predecessor has its
+       data B; a good write behind it holds its first W beat until then.
+     - ``review`` (good, error, good on one ID); message model
+   * - M-4
+     - A write retired on its two controller Bs before its NoC B went out,
+       losing the response.
+     - serious
+     - Retirement also waits for the NoC B.
+     - ``review`` (NoC bready held low); message model
