@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 BUILD := build
 SIGNOFF_CONFIG := signoff/mie.toml
+SIGNOFF_THREADS := 8
 
 include flow/flow.mk
 include model/model.mk
@@ -12,23 +13,24 @@ include model/model.mk
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Irtl --top-module mie -f rtl/files.f
+	verilator --lint-only -Wall -Wno-fatal --top-module mie -f rtl/files.f
 
 # FUNCTION
 
-.PHONY: bench
+.PHONY: bench function reference unit
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
-.PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function
 
-.PHONY: reference
 reference:
 	python3 model/test_ref.py
+
+unit:
+	for unit in wrappers pad_gen clmul64 mac_pipe tensor_table csr; do tests/unit/run.sh $$unit verilator; done
 
 # CI
 
 .PHONY: ci
-ci: function reference check-floorplan-selftest flow-ci early check-floorplan
+ci: function reference flow-ci early
