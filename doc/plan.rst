@@ -105,6 +105,15 @@ tails and in a new fetched slot's mask, because a request that linked to
 them would never see their broadcast. A context freed in a cycle can be
 claimed from the next cycle.
 
+The claim loop is kept to one cycle by doing its compares a cycle ahead: the
+line, chunk offset and ID of the request in the stage before the claim are
+compared with every entry and line slot into per-entry registers, and a free
+entry compares itself with the two requests in flight instead. Free entries
+load the next request every cycle, so only their valid bits wait for the
+claim, and the payload clock gates open for the lowest free entry rather than
+on the claim itself. Each user of the entry lookup (read issue, NoC B, error
+read, error log) has its own one-hot multiplexer.
+
 An error request joins its ID chain but not its chunk chain. Its write beats
 are taken in AW order and dropped.
 
@@ -257,7 +266,10 @@ version port for a cycle and the pad start then waits a cycle.
 ``mie_csr_regs``: the register file in the core domain, the command
 handshake (``command_valid``, ``command_ready``, ``command_done``), the
 staging registers, ``mac_base``, ``flush_time``, the error log with five
-sources and the interrupt.
+sources and the interrupt. Error sources are registered before the log, so
+the count, the first error and the interrupt change a cycle after the event.
+The register file leaves core reset one cycle after the engine, through a
+register, and a csr access in that cycle waits a cycle.
 
 Memories
 --------

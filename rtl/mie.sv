@@ -398,6 +398,8 @@ module mie #(
   logic [21:0]             claim_chunk_index;
   logic [5:0]              claim_id;
   logic [7:0]              claim_length;
+  logic [21:0]             next_chunk;
+  logic [5:0]              next_id;
   logic                    entry_free;
   logic                    slot_ok;
   logic                    pad_space;
@@ -460,6 +462,8 @@ module mie #(
     .claim_chunk_index      (claim_chunk_index),
     .claim_id               (claim_id),
     .claim_length           (claim_length),
+    .next_chunk             (next_chunk),
+    .next_id                (next_id),
     .entry_free             (entry_free),
     .slot_ok                (slot_ok),
     .pad_space              (pad_space),
@@ -599,7 +603,6 @@ module mie #(
   logic [3:0]          claim_slot;
   logic                claim_mac_ready;
   logic                rbeat_valid;
-  logic [5:0]          rbeat_id;
   logic                rbeat_last;
   logic                rbeat_error;
   logic                rbeat_match;
@@ -652,8 +655,7 @@ module mie #(
   logic                retire_read;
   logic [3:0]          retire_slot;
   logic [CONTEXTS-1:0] fetch_waits;
-  logic                urgent_valid;
-  logic [3:0]          urgent_slot;
+  logic [15:0]         urgent_lines;
 
   mie_match_table #(
     .CONTEXTS (CONTEXTS)
@@ -670,6 +672,8 @@ module mie #(
     .claim_length       (claim_length),
     .claim_slot         (claim_slot),
     .claim_mac_ready    (claim_mac_ready),
+    .next_chunk         (next_chunk),
+    .next_id            (next_id),
     .entry_free         (entry_free),
     .claim_index        (claim_index),
     .line_writes        (line_writes),
@@ -677,7 +681,7 @@ module mie #(
     .pad_start_index    (pad_start_index),
     .pad_start_slot     (pad_start_slot),
     .rbeat_valid        (rbeat_valid),
-    .rbeat_id           (rbeat_id),
+    .rbeat_next_id      (mc_rid[5:0]),
     .rbeat_last         (rbeat_last),
     .rbeat_error        (rbeat_error),
     .rbeat_match        (rbeat_match),
@@ -703,8 +707,7 @@ module mie #(
     .mcb_index          (mcb_index),
     .mcb_take           (mcb_take),
     .fetch_waits        (fetch_waits),
-    .urgent_valid       (urgent_valid),
-    .urgent_slot        (urgent_slot),
+    .urgent_lines       (urgent_lines),
     .arrive_valid       (arrive_valid),
     .arrive_slot        (arrive_slot),
     .snapshot_valid     (snapshot_valid),
@@ -786,6 +789,7 @@ module mie #(
     .flush_time           (flush_time),
     .claim_write          (claim_write),
     .claim_line           (claim_chunk[21:3]),
+    .next_line            (next_chunk[21:3]),
     .claim_fire           (claim_fire && !claim_error),
     .line_writes          (line_writes),
     .slot_ok              (slot_ok),
@@ -816,8 +820,7 @@ module mie #(
     .tag                  (tag_write_data),
     .flush_request        (flush_request),
     .claim_waiting        (claim_waiting),
-    .urgent_valid         (urgent_valid),
-    .urgent_slot          (urgent_slot),
+    .urgent_lines         (urgent_lines),
     .fetch_waits          (fetch_waits),
     .lines_idle           (lines_idle),
     .snapshot_valid       (snapshot_valid),
@@ -860,7 +863,6 @@ module mie #(
     .mc_rvalid            (mc_rvalid),
     .mc_rready            (mc_rready),
     .rbeat_valid          (rbeat_valid),
-    .rbeat_id             (rbeat_id),
     .rbeat_last           (rbeat_last),
     .rbeat_error          (rbeat_error),
     .rbeat_match          (rbeat_match),

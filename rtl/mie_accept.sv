@@ -43,6 +43,8 @@ module mie_accept (
   output logic [21:0]  claim_chunk_index,
   output logic [5:0]   claim_id,
   output logic [7:0]   claim_length,
+  output logic [21:0]  next_chunk,
+  output logic [5:0]   next_id,
   input  logic         entry_free,
   input  logic         slot_ok,
   input  logic         pad_space,
@@ -116,17 +118,17 @@ module mie_accept (
   } command_state_t;
 
   // STAGE A: ARBITRATION AND DESCRIPTOR READ
-  logic           b_valid;
-  logic           b_write;
-  logic           c_valid;
-  logic           c_write;
-  logic [3:0]     c_cause;
-  logic           command_active;
-  logic           prefer_write;
-  logic           pick_read;
-  logic           pick_write;
-  logic           read_free;
-  logic           write_free;
+  logic       b_valid;
+  logic       b_write;
+  logic       c_valid;
+  logic       c_write;
+  logic [3:0] c_cause;
+  logic       command_active;
+  logic       prefer_write;
+  logic       pick_read;
+  logic       pick_write;
+  logic       read_free;
+  logic       write_free;
 
   assign read_free  = !(b_valid && !b_write) && !(c_valid && !c_write);
   assign write_free = !(b_valid && b_write) && !(c_valid && c_write);
@@ -172,7 +174,7 @@ module mie_accept (
   logic [38:0] b_user;
   logic [7:0]  b_length;
   logic        b_burst_ok;
-  logic [22:0] b_base;                     // chunk number less chunk index, with borrow
+  logic [22:0] b_base;     // chunk number less chunk index, with borrow
 
   logic [22:0] ar_base;
   logic [22:0] aw_base;
@@ -236,7 +238,11 @@ module mie_accept (
     end
   end
 
-  // The claim compares start from a registered copy of the request.
+  // The claim compares start from a registered copy of the request, and the table compares its
+  // payload against stage B a cycle early.
+  assign next_chunk = b_chunk;
+  assign next_id    = b_id;
+
   logic        c_clk;
   logic [5:0]  c_id;
   logic [21:0] c_chunk;
@@ -277,13 +283,14 @@ module mie_accept (
 
   // COMMANDS
   command_state_t command_state;
-  logic [3:0]     op;
-  logic [8:0]     command_tensor_q;
-  logic           command_slot_q;
-  logic [4:0]     command_index_q;
-  logic           drained;
-  logic           tensor_op;
-  logic           failed;
+  logic [3:0] op;
+  logic [8:0] command_tensor_q;
+  logic       command_slot_q;
+  logic [4:0] command_index_q;
+  logic       drained;
+  logic       drained_q;
+  logic       tensor_op;
+  logic       failed;
 
   assign tensor_op = (op == OP_TENSOR_SET) || (op == OP_TENSOR_CLEAR) || (op == OP_BUMP);
 
@@ -310,7 +317,7 @@ module mie_accept (
       end else if (command_active) begin
         case (command_state)
           COMMAND_WAIT: begin
-            if (drained) begin
+            if (drained_q) begin
               if (tensor_op || (op == OP_KEY_LOAD)) begin
                 command_state <= COMMAND_EXECUTE;
               end else begin
@@ -345,9 +352,20 @@ module mie_accept (
     end
   end
 
+  // The drain test reaches every entry, so the command starts from its registered value. It is
+  // cleared when a command is taken, because it then still belongs to the previous opcode. Nothing
+  // new is accepted while a command waits, so a drain once seen stays done.
   logic start_execute;
 
-  assign start_execute = command_active && (command_state == COMMAND_WAIT) && drained;
+  always_ff @(posedge clk) begin
+    if (!rst_n || command_ready) begin
+      drained_q <= 1'b0;
+    end else begin
+      drained_q <= drained;
+    end
+  end
+
+  assign start_execute = command_active && (command_state == COMMAND_WAIT) && drained_q;
 
   assign drain_tensor  = command_tensor_q;
   assign flush_request = command_active && (command_state != COMMAND_FINISH);

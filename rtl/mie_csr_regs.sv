@@ -74,20 +74,34 @@ module mie_csr_regs (
   logic         error_any;
   logic [2:0]   error_number;
   logic [41:0]  error_first;
+  logic         logged_any;
+  logic [2:0]   logged_number;
+  logic [41:0]  logged_first;
   logic [16:0]  error_sum;
+  logic [15:0]  error_count_next;
   logic         error_clear;
 
   logic [15:0][31:0] stage;
+
+  // CORE RESET
+  // The core reset arrives late at its port and is decoded here into the handshake and the
+  // staging gates, so the register file takes it through a register. It leaves reset a cycle
+  // after the engine, and an access in that cycle waits for the next.
+  logic core_up;
+
+  always_ff @(posedge clk) begin
+    core_up <= rst_n;
+  end
 
   // REQUEST HANDSHAKE
   // The toggles belong to the AXI4-Lite side, so a core reset leaves them and
   // only a cfg reset (link_up low) clears them. An access cut off by a cfg
   // reset then finishes with both toggles at zero, which gives no response.
-  assign take = rst_n && link_up && state == IDLE && request_toggle != request_seen;
+  assign take = core_up && link_up && state == IDLE && request_toggle != request_seen;
   assign take_command = take && request_write && request_address == COMMAND_WORD;
   assign command_known = command_op >= 4'd1 && command_op <= 4'd6;
   assign finish = (state == COMMAND_ISSUE && command_ready) || (state == COMMAND_WAIT && !busy && !command_known);
-  assign drop = !rst_n && state != IDLE;
+  assign drop = !core_up && state != IDLE;
 
   always_ff @(posedge clk) begin
     if (!link_up) begin
@@ -115,7 +129,7 @@ module mie_csr_regs (
 
   // COMMAND
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_up) begin
       state         <= IDLE;
       command_valid <= 1'b0;
       busy          <= 1'b0;
@@ -172,13 +186,13 @@ module mie_csr_regs (
 
     mie_clock_gate stage_gate (
       .clk       (clk),
-      .enable    (!rst_n || (take && request_write && request_address == STAGE_FIRST_WORD + 14'(i))),
+      .enable    (!core_up || (take && request_write && request_address == STAGE_FIRST_WORD + 14'(i))),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-      word <= rst_n ? request_data : 32'd0;
+      word <= core_up ? request_data : 32'd0;
     end
 
     assign stage[i] = word;
@@ -192,7 +206,7 @@ module mie_csr_regs (
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_up) begin
       mac_base   <= '0;
       flush_time <= 16'd256;
       irq_enable <= 1'b0;
@@ -224,25 +238,44 @@ module mie_csr_regs (
   end
 
   assign error_any = |error_valid;
-  assign error_clear = take && request_write && request_address == ERR_CLEAR_WORD && request_data[0];
-  assign error_sum = (error_clear ? 17'd0 : 17'(error_count)) + 17'(error_number);
+
+  // The error sources arrive late in their cycle from all over the block, so they are logged
+  // from a register a cycle later.
+  always_ff @(posedge clk) begin
+    if (!core_up) begin
+      logged_any    <= 1'b0;
+      logged_number <= '0;
+    end else begin
+      logged_any    <= error_any;
+      logged_number <= error_number;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    logged_first <= error_first;
+  end
+
+  // The clear selects after the adder, to keep the reset and the register access off the carry.
+  assign error_clear = take && request_write && request_address == ERR_CLEAR_WORD && request_data[0];
+  assign error_sum = 17'(error_count) + 17'(logged_number);
+  assign error_count_next = error_clear ? 16'(logged_number) : error_sum[16] ? 16'hffff : error_sum[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!core_up) begin
       error_count <= '0;
       info_valid  <= 1'b0;
       info        <= '0;
       irq_status  <= 1'b0;
     end else begin
-      error_count <= error_sum[16] ? 16'hffff : error_sum[15:0];
-      if (error_any && (error_clear || !info_valid)) begin
+      error_count <= error_count_next;
+      if (logged_any && (error_clear || !info_valid)) begin
         info_valid <= 1'b1;
-        info       <= error_first;
+        info       <= logged_first;
       end else if (error_clear) begin
         info_valid <= 1'b0;
         info       <= '0;
       end
-      if (error_any) begin
+      if (logged_any) begin
         irq_status <= 1'b1;
       end else if (take && request_write && request_address == IRQ_STATUS_WORD && request_data[0]) begin
         irq_status <= 1'b0;

@@ -31,24 +31,30 @@ module mie_key_expand (
   // is formed, which keeps the 64-way bank fanout out of the round path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy        <= 1'b0;
-      slot        <= 1'b0;
-      round       <= 5'd0;
-      writing     <= 1'b0;
-      write_round <= 5'd0;
-      load_done   <= 1'b0;
+      busy      <= 1'b0;
+      slot      <= 1'b0;
+      writing   <= 1'b0;
+      load_done <= 1'b0;
     end else begin
-      writing     <= busy;
-      write_round <= round;
-      load_done   <= writing && write_round == 5'd31;
+      writing   <= busy;
+      load_done <= writing && write_round == 5'd31;
       if (load_valid) begin
-        busy  <= 1'b1;
-        slot  <= load_slot;
-        round <= 5'd0;
+        busy <= 1'b1;
+        slot <= load_slot;
       end else if (busy) begin
-        busy  <= round != 5'd31;
-        round <= round + 5'd1;
+        busy <= round != 5'd31;
       end
+    end
+  end
+
+  // The round counters are used only while busy or writing, so they have no reset, which keeps
+  // the late core reset off the round constants.
+  always_ff @(posedge clk) begin
+    write_round <= round;
+    if (load_valid) begin
+      round <= 5'd0;
+    end else if (busy) begin
+      round <= round + 5'd1;
     end
   end
 

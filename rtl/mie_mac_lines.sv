@@ -13,6 +13,7 @@ module mie_mac_lines #(
   // CLAIM
   input  logic                claim_write,
   input  logic [18:0]         claim_line,
+  input  logic [18:0]         next_line,
   input  logic                claim_fire,
   input  logic [CONTEXTS-1:0] line_writes,
   output logic                slot_ok,
@@ -55,8 +56,7 @@ module mie_mac_lines #(
   // FLUSH
   input  logic                flush_request,
   input  logic                claim_waiting,
-  input  logic                urgent_valid,
-  input  logic [3:0]          urgent_slot,
+  input  logic [15:0]         urgent_lines,
   output logic [CONTEXTS-1:0] fetch_waits,
   output logic                lines_idle,
   output logic                snapshot_valid,
@@ -90,8 +90,15 @@ module mie_mac_lines #(
   localparam int QUEUE_BEATS = 4;
   localparam logic [3:0] CAUSE_LINE_WRITE = 4'd10;
 
+  // The bits below each position are ORed in a prefix tree, since a carry chain of the
+  // two's complement form maps to a ripple.
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] bits);
-    return bits & (~bits + 1'b1);
+    logic [SLOTS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
   endfunction
 
   function automatic logic [3:0] encode(input logic [SLOTS-1:0] onehot);
@@ -106,28 +113,28 @@ module mie_mac_lines #(
   endfunction
 
   // FETCHED SLOTS
-  logic [SLOTS-1:0] f_valid;
-  logic [SLOTS-1:0] f_open;
-  logic [SLOTS-1:0] f_out;
-  logic [SLOTS-1:0] f_arrived;
-  logic [SLOTS-1:0] f_error;
+  logic [SLOTS-1:0]       f_valid;
+  logic [SLOTS-1:0]       f_open;
+  logic [SLOTS-1:0]       f_out;
+  logic [SLOTS-1:0]       f_arrived;
+  logic [SLOTS-1:0]       f_error;
   logic [SLOTS-1:0][18:0] f_line;
-  logic [SLOTS-1:0][5:0] f_users;
-  logic [SLOTS-1:0][1:0] f_beats;
+  logic [SLOTS-1:0][5:0]  f_users;
+  logic [SLOTS-1:0][1:0]  f_beats;
 
   // OLDER-WRITE TRACKERS OF FETCHED SLOTS
   // A fetched slot claimed while older writes of its line are in the table takes a tracker,
   // which holds those writes as a mask of entries; the slot fetches once the mask is empty.
   logic [TRACKERS-1:0][CONTEXTS-1:0] t_mask;
-  logic [TRACKERS-1:0][3:0] t_slot;
-  logic [TRACKERS-1:0] t_busy;
+  logic [TRACKERS-1:0][3:0]          t_slot;
+  logic [TRACKERS-1:0]               t_busy;
 
   // COALESCING SLOTS
-  logic [SLOTS-1:0] c_valid;
-  logic [SLOTS-1:0] c_writing;
+  logic [SLOTS-1:0]       c_valid;
+  logic [SLOTS-1:0]       c_writing;
   logic [SLOTS-1:0][18:0] c_line;
-  logic [SLOTS-1:0][7:0] c_mask;
-  logic [SLOTS-1:0][5:0] c_pending;     // claimed writes whose tag has not come
+  logic [SLOTS-1:0][7:0]  c_mask;
+  logic [SLOTS-1:0][5:0]  c_pending; // claimed writes whose tag has not come
 
   // CLAIM LOOKUP
   logic [SLOTS-1:0]    f_line_hit;
@@ -145,10 +152,25 @@ module mie_mac_lines #(
   logic                write_claim;
   logic                tracker_claim;
 
+  // The line compares are made a cycle ahead, against the request that claims next. A slot that
+  // is free now can only take this cycle's claim, so it takes the compare of the two requests.
+  logic [SLOTS-1:0] f_line_equal;
+  logic [SLOTS-1:0] c_line_equal;
+  logic             next_line_equal;
+
+  assign next_line_equal = (claim_line == next_line);
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      f_line_equal[s] <= f_valid[s] ? (f_line[s] == next_line) : next_line_equal;
+      c_line_equal[s] <= c_valid[s] ? (c_line[s] == next_line) : next_line_equal;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      f_line_hit[s] = f_valid[s] && (f_line[s] == claim_line);
-      c_hit[s]      = c_valid[s] && (c_line[s] == claim_line);
+      f_line_hit[s] = f_valid[s] && f_line_equal[s];
+      c_hit[s]      = c_valid[s] && c_line_equal[s];
     end
     for (int i = 0; i < CONTEXTS; i++) begin
       retire_onehot[i] = retire_valid && (retire_index == 5'(i));
@@ -209,18 +231,18 @@ module mie_mac_lines #(
   // MAC BEAT QUEUE
   // The low MAC of a returning line beat is written at once, and the high one waits here.
   logic [QUEUE_BEATS-1:0][63:0] q_high;
-  logic [QUEUE_BEATS-1:0][3:0] q_slot;
-  logic [QUEUE_BEATS-1:0][1:0] q_beat;
-  logic [1:0]  q_write_pointer;
-  logic [1:0]  q_read_pointer;
-  logic [2:0]  q_count;
-  logic [2:0]  q_reserved;                 // beats of issued fetches not yet arrived
-  logic        q_pop;
-  logic        q_reserve_ok;
-  logic [3:0]  drain_slot;
-  logic [1:0]  drain_beat;
-  logic        drain_done;
-  logic [1:0]  arrival_beat;
+  logic [QUEUE_BEATS-1:0][3:0]  q_slot;
+  logic [QUEUE_BEATS-1:0][1:0]  q_beat;
+  logic [1:0]                   q_write_pointer;
+  logic [1:0]                   q_read_pointer;
+  logic [2:0]                   q_count;
+  logic [2:0]                   q_reserved;      // beats of issued fetches not yet arrived
+  logic                         q_pop;
+  logic                         q_reserve_ok;
+  logic [3:0]                   drain_slot;
+  logic [1:0]                   drain_beat;
+  logic                         drain_done;
+  logic [1:0]                   arrival_beat;
 
   assign q_pop        = (q_count != 0) && !line_beat_valid;
   assign drain_slot   = q_slot[q_read_pointer];
@@ -253,7 +275,7 @@ module mie_mac_lines #(
     logic [63:0] q_high_q;
     logic [3:0]  q_slot_q;
     logic [1:0]  q_beat_q;
-    logic queue_clk;
+    logic        queue_clk;
 
     mie_clock_gate u_gate (
       .clk       (clk),
@@ -304,22 +326,61 @@ module mie_mac_lines #(
     end
   end
 
-  assign fetch_valid        = (|fetch_ready) && q_reserve_ok;
-  assign fetch_slot         = encode(lowest(fetch_ready));
-  assign fetch_line_address = mac_base + 26'(f_line[fetch_slot]);
+  // The picked fetch waits in a register until the controller AR takes it, so that the pick and
+  // the base addition are in different cycles.
+  logic [SLOTS-1:0] fetch_onehot;
+  logic             fetch_pick;
+  logic [18:0]      fetch_pick_line;
+  logic [18:0]      fetch_line;
 
-  // FETCHED SLOT UPDATE
-  logic [SLOTS-1:0] f_new;
-  logic [SLOTS-1:0] f_join;
-  logic [SLOTS-1:0] f_leave;
-  logic [SLOTS-1:0][5:0] f_users_next;
+  assign fetch_onehot = lowest(fetch_ready);
+  assign fetch_pick   = !fetch_valid && (|fetch_ready) && q_reserve_ok;
 
   always_comb begin
+    fetch_pick_line = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      f_new[s]        = read_claim && !(|f_hit) && f_free[s];
-      f_join[s]       = read_claim && (|f_hit) && f_hit[s];
-      f_leave[s]      = retire_valid && retire_read && (retire_slot == 4'(s));
-      f_users_next[s] = f_users[s] + 6'(f_join[s]) - 6'(f_leave[s]);
+      if (fetch_onehot[s]) begin
+        fetch_pick_line = fetch_pick_line | f_line[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else if (fetch_pick) begin
+      fetch_valid <= 1'b1;
+    end else if (fetch_taken) begin
+      fetch_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_pick) begin
+      fetch_slot <= encode(fetch_onehot);
+      fetch_line <= fetch_pick_line;
+    end
+  end
+
+  assign fetch_line_address = mac_base + 26'(fetch_line);
+
+  // FETCHED SLOT UPDATE
+  logic [SLOTS-1:0]      f_new;
+  logic [SLOTS-1:0]      f_join;
+  logic [SLOTS-1:0]      f_leave;
+  logic [SLOTS-1:0][5:0] f_users_next;
+  logic [SLOTS-1:0]      f_users_empty;
+
+  // The emptiness of the next count is decoded from the present one, off the claim path.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      f_new[s]         = read_claim && !(|f_hit) && f_free[s];
+      f_join[s]        = read_claim && (|f_hit) && f_hit[s];
+      f_leave[s]       = retire_valid && retire_read && (retire_slot == 4'(s));
+      f_users_next[s]  = f_users[s] + 6'(f_join[s]) - 6'(f_leave[s]);
+      f_users_empty[s] = (f_join[s] == f_leave[s]) ? (f_users[s] == 6'd0) :
+                         f_leave[s]                ? (f_users[s] == 6'd1) :
+                                                     (f_users[s] == 6'h3F);
     end
   end
 
@@ -331,21 +392,22 @@ module mie_mac_lines #(
       f_arrived <= '0;
       f_error   <= '0;
     end else begin
+      // A free slot is set up for a claim in every cycle, so only its valid bit waits for one.
       for (int s = 0; s < SLOTS; s++) begin
-        if (f_new[s]) begin
-          f_valid[s]   <= 1'b1;
+        if (!f_valid[s]) begin
+          f_valid[s]   <= f_new[s];
           f_open[s]    <= 1'b1;
           f_out[s]     <= 1'b0;
           f_arrived[s] <= 1'b0;
           f_error[s]   <= 1'b0;
         end else begin
-          if (f_valid[s] && f_arrived[s] && (f_users_next[s] == '0)) begin
+          if (f_arrived[s] && f_users_empty[s]) begin
             f_valid[s] <= 1'b0;
           end
           if (write_claim && f_line_hit[s]) begin
             f_open[s] <= 1'b0;
           end
-          if (fetch_taken && (fetch_slot == 4'(s))) begin
+          if (fetch_pick && fetch_onehot[s]) begin
             f_out[s] <= 1'b1;
           end
           if (drain_done && (drain_slot == 4'(s))) begin
@@ -361,7 +423,7 @@ module mie_mac_lines #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (f_new[s]) begin
+      if (!f_valid[s]) begin
         f_users[s] <= 6'd1;
         f_beats[s] <= '0;
       end else begin
@@ -375,11 +437,11 @@ module mie_mac_lines #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_fetched_line
     logic [18:0] f_line_q;
-    logic line_clk;
+    logic        line_clk;
 
     mie_clock_gate u_gate (
       .clk       (clk),
-      .enable    (f_new[s]),
+      .enable    (f_free[s]),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -396,13 +458,15 @@ module mie_mac_lines #(
   // LINE WRITE ENGINE STATE
   logic [3:0]   engine_slot;
   logic [7:0]   engine_mask;
-  logic [25:0]  engine_address;
+  logic [18:0]  engine_line;
+  logic [7:0]   snapshot_mask;
+  logic [18:0]  snapshot_line;
   logic [2:0]   engine_read_index;
   logic         engine_read;
   logic         engine_reading;
   logic         engine_busy;
   logic         engine_start;
-  logic         read_pending;                  // read data arrives this cycle
+  logic         read_pending;      // read data arrives this cycle
   logic         read_pending_odd;
   logic [63:0]  coalesced_mac;
   logic [63:0]  low_mac;
@@ -461,7 +525,7 @@ module mie_mac_lines #(
     for (int s = 0; s < SLOTS; s++) begin
       holds_tags[s]      = c_valid[s] && (c_mask[s] != '0);
       flush_candidate[s] = holds_tags[s] && !c_writing[s] &&
-                           ((c_mask[s] == 8'hFF) || flush_all || (urgent_valid && (urgent_slot == 4'(s))));
+                           ((c_mask[s] == 8'hFF) || flush_all || urgent_lines[s]);
     end
   end
 
@@ -471,37 +535,59 @@ module mie_mac_lines #(
       flush_urgent <= 1'b0;
       flush_all    <= 1'b0;
     end else begin
-      flush_urgent <= flush_request || claim_waiting || urgent_valid;
+      flush_urgent <= flush_request || claim_waiting || (|urgent_lines);
       flush_all    <= idle_expired || flush_request || claim_waiting;
     end
   end
 
-  assign engine_start   = !engine_busy && (|flush_candidate);
-  assign snapshot_valid = engine_start;
-  assign snapshot_slot  = encode(lowest(flush_candidate));
+  logic [SLOTS-1:0] snapshot_onehot;
+
+  assign engine_start    = !engine_busy && (|flush_candidate);
+  assign snapshot_onehot = lowest(flush_candidate);
+  assign snapshot_valid  = engine_start;
+  assign snapshot_slot   = encode(snapshot_onehot);
+
+  always_comb begin
+    snapshot_mask = '0;
+    snapshot_line = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (snapshot_onehot[s]) begin
+        snapshot_mask = snapshot_mask | c_mask[s];
+        snapshot_line = snapshot_line | c_line[s];
+      end
+    end
+  end
   assign lines_idle     = !(|holds_tags) && !(|c_writing);
 
   // COALESCING SLOT UPDATE
-  logic [SLOTS-1:0] c_new;
-  logic [SLOTS-1:0] c_join;
-  logic [SLOTS-1:0] c_tag;
-  logic [SLOTS-1:0] c_started;
-  logic [SLOTS-1:0] c_answered;
-  logic [SLOTS-1:0] c_writing_next;
+  logic [SLOTS-1:0]      c_new;
+  logic [SLOTS-1:0]      c_join;
+  logic [SLOTS-1:0]      c_tag;
+  logic [SLOTS-1:0]      c_started;
+  logic [SLOTS-1:0]      c_answered;
+  logic [SLOTS-1:0]      c_writing_next;
   logic [SLOTS-1:0][7:0] c_mask_next;
   logic [SLOTS-1:0][5:0] c_pending_next;
+  logic [SLOTS-1:0]      c_pending_empty;
+  logic [SLOTS-1:0]      c_release;
 
+  // A slot that starts a line write this cycle holds tags, so its release needs no term for it.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       c_new[s]          = write_claim && !(|c_hit) && c_free[s];
       c_join[s]         = write_claim && (|c_hit) && c_hit[s];
       c_tag[s]          = tag_valid && (tag_slot == 4'(s));
-      c_started[s]      = engine_start && (snapshot_slot == 4'(s));
+      c_started[s]      = engine_start && snapshot_onehot[s];
       c_answered[s]     = line_b_valid && (line_b_slot == 4'(s));
       c_mask_next[s]    = (c_started[s] ? 8'd0 : c_mask[s]) |
                           ((c_tag[s] && tag_store) ? (8'd1 << tag_offset) : 8'd0);
       c_pending_next[s] = c_pending[s] + 6'(c_join[s]) - 6'(c_tag[s]);
       c_writing_next[s] = c_started[s] || (c_writing[s] && !c_answered[s]);
+      c_pending_empty[s] = (c_join[s] == c_tag[s]) ? (c_pending[s] == 6'd0) :
+                           c_tag[s]                ? (c_pending[s] == 6'd1) :
+                                                     (c_pending[s] == 6'h3F);
+      c_release[s]      = (c_mask[s] == '0) && !(c_tag[s] && tag_store) && c_pending_empty[s] &&
+                          !(c_writing[s] && !c_answered[s]);
     end
   end
 
@@ -511,12 +597,12 @@ module mie_mac_lines #(
       c_writing <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (c_new[s]) begin
-          c_valid[s]   <= 1'b1;
+        if (!c_valid[s]) begin
+          c_valid[s]   <= c_new[s];
           c_writing[s] <= 1'b0;
         end else begin
           c_writing[s] <= c_writing_next[s];
-          if (c_valid[s] && (c_mask_next[s] == '0) && (c_pending_next[s] == '0) && !c_writing_next[s]) begin
+          if (c_release[s]) begin
             c_valid[s] <= 1'b0;
           end
         end
@@ -526,7 +612,7 @@ module mie_mac_lines #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (c_new[s]) begin
+      if (!c_valid[s]) begin
         c_mask[s]    <= '0;
         c_pending[s] <= 6'd1;
       end else begin
@@ -538,11 +624,11 @@ module mie_mac_lines #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_coalescing_line
     logic [18:0] c_line_q;
-    logic line_clk;
+    logic        line_clk;
 
     mie_clock_gate u_gate (
       .clk       (clk),
-      .enable    (c_new[s]),
+      .enable    (c_free[s]),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -624,8 +710,8 @@ module mie_mac_lines #(
 
   always_ff @(posedge engine_clk) begin
     engine_slot    <= snapshot_slot;
-    engine_mask    <= c_mask[snapshot_slot];
-    engine_address <= mac_base + 26'(c_line[snapshot_slot]);
+    engine_mask <= snapshot_mask;
+    engine_line <= snapshot_line;
   end
 
   always_ff @(posedge low_clk) begin
@@ -643,7 +729,7 @@ module mie_mac_lines #(
   assign line_data    = beat_data;
   assign line_strobe  = {{8{engine_mask[{beat_index, 1'b1}]}}, {8{engine_mask[{beat_index, 1'b0}]}}};
   assign line_id      = {3'b100, engine_slot};
-  assign line_address = {engine_address, 6'd0};
+  assign line_address = {mac_base + 26'(engine_line), 6'd0};
 
   // LINE WRITE RESPONSES
   assign line_b_event      = line_b_valid;

@@ -16,6 +16,8 @@ module mie_match_table #(
   input  logic [7:0]          claim_length,
   input  logic [3:0]          claim_slot,
   input  logic                claim_mac_ready,
+  input  logic [21:0]         next_chunk,
+  input  logic [5:0]          next_id,
   output logic                entry_free,
   output logic [4:0]          claim_index,
   output logic [CONTEXTS-1:0] line_writes,
@@ -27,7 +29,7 @@ module mie_match_table #(
 
   // READ BEATS AT R0
   input  logic                rbeat_valid,
-  input  logic [5:0]          rbeat_id,
+  input  logic [5:0]          rbeat_next_id,
   input  logic                rbeat_last,
   input  logic                rbeat_error,
   output logic                rbeat_match,
@@ -59,8 +61,7 @@ module mie_match_table #(
 
   // MAC LINE EVENTS
   input  logic [CONTEXTS-1:0] fetch_waits,
-  output logic                urgent_valid,
-  output logic [3:0]          urgent_slot,
+  output logic [15:0]         urgent_lines,
   input  logic                arrive_valid,
   input  logic [3:0]          arrive_slot,
   input  logic                snapshot_valid,
@@ -126,9 +127,9 @@ module mie_match_table #(
   logic [CONTEXTS-1:0] write;
   logic [CONTEXTS-1:0] error;
   logic [CONTEXTS-1:0] pad_started;
-  logic [CONTEXTS-1:0] chunk_wait;        // chunk predecessor not retired
+  logic [CONTEXTS-1:0] chunk_wait;  // chunk predecessor not retired
   logic [CONTEXTS-1:0] chunk_tail;
-  logic [CONTEXTS-1:0] id_wait;           // ID predecessor has not responded
+  logic [CONTEXTS-1:0] id_wait;     // ID predecessor has not responded
   logic [CONTEXTS-1:0] id_tail;
   logic [CONTEXTS-1:0] issued;
   logic [CONTEXTS-1:0] beats_done;
@@ -142,18 +143,25 @@ module mie_match_table #(
   logic [CONTEXTS-1:0] responded;
 
   // ENTRY PAYLOAD
-  logic [CONTEXTS-1:0][21:0] chunk;     // low byte holds AxLEN for an error read
-  logic [CONTEXTS-1:0][8:0] tensor;
-  logic [CONTEXTS-1:0][5:0] id;
-  logic [CONTEXTS-1:0][3:0] line_slot;
-  logic [CONTEXTS-1:0] key_slot;
-  logic [CONTEXTS-1:0][4:0] chunk_pred;
-  logic [CONTEXTS-1:0][4:0] id_pred;
-  logic [CONTEXTS-1:0][5:0] count;
-  logic [CONTEXTS-1:0][1:0] bresp;
+  logic [CONTEXTS-1:0][21:0] chunk;      // low byte holds AxLEN for an error read
+  logic [CONTEXTS-1:0][8:0]  tensor;
+  logic [CONTEXTS-1:0][5:0]  id;
+  logic [CONTEXTS-1:0][3:0]  line_slot;
+  logic [CONTEXTS-1:0]       key_slot;
+  logic [CONTEXTS-1:0][4:0]  chunk_pred;
+  logic [CONTEXTS-1:0][4:0]  id_pred;
+  logic [CONTEXTS-1:0][5:0]  count;
+  logic [CONTEXTS-1:0][1:0]  bresp;
 
+  // The bits below each position are ORed in a prefix tree, since a carry chain of the
+  // two's complement form maps to a ripple.
   function automatic logic [CONTEXTS-1:0] lowest(input logic [CONTEXTS-1:0] bits);
-    return bits & (~bits + 1'b1);
+    logic [CONTEXTS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < CONTEXTS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
   endfunction
 
   function automatic logic [4:0] encode(input logic [CONTEXTS-1:0] onehot);
@@ -188,17 +196,40 @@ module mie_match_table #(
   logic                claim_chunk_wait;
   logic                claim_id_wait;
 
-  // The chunk compare reuses the line compare of the same entry.
+  // The payload compares are made a cycle ahead, against the request that claims next. An entry
+  // that is free now can only be filled by this cycle's claim, so it takes the compare of the two
+  // requests instead, and consecutive requests still see each other.
   logic [CONTEXTS-1:0] line_equal;
   logic [CONTEXTS-1:0] offset_equal;
+  logic [CONTEXTS-1:0] id_equal;
+  logic                next_line_equal;
+  logic                next_offset_equal;
+  logic                next_id_equal;
+
+  assign next_line_equal   = (claim_chunk[21:3] == next_chunk[21:3]);
+  assign next_offset_equal = (claim_chunk[2:0] == next_chunk[2:0]);
+  assign next_id_equal     = (claim_id == next_id);
+
+  // The line writes decide the claim itself, so their state terms are taken a cycle ahead too:
+  // an entry stays a write of the line unless it retires, and a free one becomes one if this
+  // cycle's claim is a good write of the line.
+  logic [CONTEXTS-1:0] retire_onehot;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      line_equal[i]   <= valid[i] ? (entry_line[i] == next_chunk[21:3]) : next_line_equal;
+      offset_equal[i] <= valid[i] ? (entry_offset[i] == next_chunk[2:0]) : next_offset_equal;
+      id_equal[i]     <= valid[i] ? (id[i] == next_id) : next_id_equal;
+      line_writes[i]  <= valid[i] ? (!retire_onehot[i] && write[i] && !error[i] &&
+                                     (entry_line[i] == next_chunk[21:3]))
+                                  : (claim_onehot[i] && claim_write && !claim_error && next_line_equal);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      line_equal[i]   = (entry_line[i] == claim_chunk[21:3]);
-      offset_equal[i] = (entry_offset[i] == claim_chunk[2:0]);
-      chunk_hit[i]    = valid[i] && !error[i] && chunk_tail[i] && line_equal[i] && offset_equal[i];
-      id_hit[i]       = valid[i] && id_tail[i] && (write[i] == claim_write) && (id[i] == claim_id);
-      line_writes[i]  = valid[i] && write[i] && !error[i] && line_equal[i];
+      chunk_hit[i] = valid[i] && !error[i] && chunk_tail[i] && line_equal[i] && offset_equal[i];
+      id_hit[i]    = valid[i] && id_tail[i] && (write[i] == claim_write) && id_equal[i];
     end
   end
 
@@ -224,11 +255,20 @@ module mie_match_table #(
   assign claim_id_wait    = (|id_hit) && !id_pred_done;
 
   // READ BEAT MATCH
+  // The ID is compared as the beat enters R0, from the controller R pins. An entry claimed in
+  // that cycle is not issued yet, so its new ID needs no bypass.
   logic [CONTEXTS-1:0] rbeat_hit;
+  logic [CONTEXTS-1:0] rbeat_id_equal;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      rbeat_id_equal[i] <= (id[i] == rbeat_next_id);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      rbeat_hit[i] = valid[i] && !write[i] && !error[i] && issued[i] && !beats_done[i] && (id[i] == rbeat_id);
+      rbeat_hit[i] = valid[i] && !write[i] && !error[i] && issued[i] && !beats_done[i] && rbeat_id_equal[i];
     end
   end
 
@@ -277,18 +317,25 @@ module mie_match_table #(
   assign retire_ready = valid & responded & (~write | error | no_tag | line_b);
 
   // SHARED LOOKUP PORT
-  logic        candidate_valid;
-  logic [21:0] candidate_chunk;
-  logic [5:0]  candidate_id;
-  logic        grant_read;
-  logic        grant_b;
-  logic        grant_error;
-  logic [4:0]  port_index;
-  logic [21:0] port_chunk;
-  logic [8:0]  port_tensor;
-  logic [5:0]  port_id;
-  logic [1:0]  port_bresp;
-  logic        port_slverr;
+  // The port grants one user a cycle, but every user has its own one-hot multiplexer, so that
+  // the data never waits for the grant.
+  logic                candidate_valid;
+  logic [21:0]         candidate_chunk;
+  logic [5:0]          candidate_id;
+  logic                grant_read;
+  logic                grant_b;
+  logic                grant_error;
+  logic [CONTEXTS-1:0] read_onehot;
+  logic [CONTEXTS-1:0] b_onehot;
+  logic [CONTEXTS-1:0] error_onehot;
+  logic [4:0]          lookup_index;
+  logic [21:0]         read_chunk;
+  logic [5:0]          read_id;
+  logic [5:0]          b_id;
+  logic [1:0]          b_resp;
+  logic                b_slverr;
+  logic [5:0]          error_id;
+  logic [7:0]          error_length;
 
   assign grant_read   = !candidate_valid && (|read_ready);
   assign grant_b      = !grant_read && nocb_space && (|b_ready);
@@ -297,35 +344,46 @@ module mie_match_table #(
   assign lookup_write_grant = !grant_read && !grant_b && !grant_error && !lookup_read_valid &&
                               lookup_write_valid;
 
+  assign read_onehot  = lowest(read_ready);
+  assign b_onehot     = lowest(b_ready);
+  assign error_onehot = lowest(error_ready);
+
+  assign lookup_index  = lookup_read_valid ? lookup_read_index : lookup_write_index;
+  assign lookup_tensor = tensor[lookup_index];
+  assign lookup_chunk  = chunk[lookup_index];
+
   always_comb begin
-    if (grant_read) begin
-      port_index = encode(lowest(read_ready));
-    end else if (grant_b) begin
-      port_index = encode(lowest(b_ready));
-    end else if (grant_error) begin
-      port_index = encode(lowest(error_ready));
-    end else if (lookup_read_valid) begin
-      port_index = lookup_read_index;
-    end else begin
-      port_index = lookup_write_index;
+    read_chunk    = '0;
+    read_id       = '0;
+    b_id          = '0;
+    b_resp        = '0;
+    b_slverr      = 1'b0;
+    error_id      = '0;
+    error_length  = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (read_onehot[i]) begin
+        read_chunk = read_chunk | chunk[i];
+        read_id    = read_id | id[i];
+      end
+      if (b_onehot[i]) begin
+        b_id     = b_id | id[i];
+        b_resp   = b_resp | bresp[i];
+        b_slverr = b_slverr | error[i] | no_tag[i];
+      end
+      if (error_onehot[i]) begin
+        error_id     = error_id | id[i];
+        error_length = error_length | chunk[i][7:0];
+      end
     end
   end
 
-  assign port_chunk  = chunk[port_index];
-  assign port_tensor = tensor[port_index];
-  assign port_id     = id[port_index];
-  assign port_bresp  = bresp[port_index];
-  assign port_slverr = error[port_index] || no_tag[port_index];
-
   assign nocb_valid        = grant_b;
-  assign nocb_id           = port_id;
-  assign nocb_resp         = port_slverr ? SLVERR : port_bresp;
+  assign nocb_id           = b_id;
+  assign nocb_resp         = b_slverr ? SLVERR : b_resp;
   assign error_read_valid  = grant_error;
-  assign error_read_index  = port_index;
-  assign error_read_id     = port_id;
-  assign error_read_length = port_chunk[7:0];
-  assign lookup_tensor     = port_tensor;
-  assign lookup_chunk      = port_chunk;
+  assign error_read_index  = encode(error_onehot);
+  assign error_read_id     = error_id;
+  assign error_read_length = error_length;
 
   assign nocb_take       = grant_b;
 
@@ -342,7 +400,7 @@ module mie_match_table #(
   end
 
   always_ff @(posedge clk) begin
-    b_bus_index <= port_index;
+    b_bus_index <= encode(b_onehot);
   end
   assign error_read_take = grant_error;
 
@@ -368,13 +426,12 @@ module mie_match_table #(
 
   always_ff @(posedge clk) begin
     if (grant_read) begin
-      candidate_chunk <= port_chunk;
-      candidate_id    <= port_id;
+      candidate_chunk <= read_chunk;
+      candidate_id    <= read_id;
     end
   end
 
   // RETIRE
-  logic [CONTEXTS-1:0] retire_onehot;
   logic                retire_pick;
   logic [4:0]          retire_pick_index;
 
@@ -390,21 +447,57 @@ module mie_match_table #(
     end
   end
 
+  logic       retire_pick_read;
+  logic [3:0] retire_pick_slot;
+
+  always_comb begin
+    retire_pick_read = 1'b0;
+    retire_pick_slot = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (retire_onehot[i]) begin
+        retire_pick_read = retire_pick_read | (!write[i] && !error[i]);
+        retire_pick_slot = retire_pick_slot | line_slot[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     retire_index <= retire_pick_index;
-    retire_read  <= !write[retire_pick_index] && !error[retire_pick_index];
-    retire_slot  <= line_slot[retire_pick_index];
+    retire_read  <= retire_pick_read;
+    retire_slot  <= retire_pick_slot;
+  end
+
+  // LINE WRITE SNAPSHOT
+  // The snapshot of a coalescing slot reaches the entries a cycle late, from registers, since the
+  // slot pick is deep and fans out to every entry. A tag that arrived in the snapshot cycle is not
+  // in that line write, so its entry is left out.
+  logic       snapshot_late;
+  logic [3:0] snapshot_late_slot;
+  logic       tag_late;
+  logic [4:0] tag_late_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_late <= 1'b0;
+      tag_late      <= 1'b0;
+    end else begin
+      snapshot_late <= snapshot_valid;
+      tag_late      <= tag_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snapshot_late_slot <= snapshot_slot;
+    tag_late_index     <= tag_done_index;
   end
 
   // ENTRY UPDATE
-  logic [CONTEXTS-1:0] port_onehot;
   logic [CONTEXTS-1:0] rbeat_update;
   logic [CONTEXTS-1:0] pad_update;
   logic [CONTEXTS-1:0] bresp_update;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      port_onehot[i]  = (port_index == 5'(i));
       rbeat_update[i] = rbeat_valid && rbeat_hit[i];
       pad_update[i]   = pad_start_valid && (pad_start_index == 5'(i));
       bresp_update[i] = mcb_take && mcb_hit[i];
@@ -432,9 +525,11 @@ module mie_match_table #(
       line_b      <= '0;
       responded   <= '0;
     end else begin
+      // A free entry follows the request at the claim, so that only its valid bit waits for
+      // the claim decision.
       for (int i = 0; i < CONTEXTS; i++) begin
-        if (claim_onehot[i]) begin
-          valid[i]       <= 1'b1;
+        if (!valid[i]) begin
+          valid[i]       <= claim_onehot[i];
           write[i]       <= claim_write;
           error[i]       <= claim_error;
           pad_started[i] <= 1'b0;
@@ -479,7 +574,7 @@ module mie_match_table #(
           end
 
           // issue
-          if ((grant_read || error_read_take) && port_onehot[i]) begin
+          if ((grant_read && read_onehot[i]) || (error_read_take && error_onehot[i])) begin
             issued[i] <= 1'b1;
           end
           if (wstart_valid && (wstart_index == 5'(i))) begin
@@ -505,7 +600,8 @@ module mie_match_table #(
           if (arrive_valid && !write[i] && (line_slot[i] == arrive_slot)) begin
             mac_ready[i] <= 1'b1;
           end
-          if (snapshot_valid && write[i] && tag_done[i] && (line_slot[i] == snapshot_slot)) begin
+          if (snapshot_late && write[i] && tag_done[i] && (line_slot[i] == snapshot_late_slot) &&
+              !(tag_late && (tag_late_index == 5'(i)))) begin
             tag_flushed[i] <= 1'b1;
           end
           if (line_b_valid && write[i] && tag_flushed[i] && (line_slot[i] == line_b_slot)) begin
@@ -516,7 +612,7 @@ module mie_match_table #(
           if (bresp_update[i]) begin
             data_b[i] <= 1'b1;
           end
-          if (nocb_take && port_onehot[i]) begin
+          if (nocb_take && b_onehot[i]) begin
             responded[i] <= 1'b1;
           end
           if (read_done_valid && (read_done_index == 5'(i))) begin
@@ -528,11 +624,9 @@ module mie_match_table #(
   end
 
   // PAYLOAD BEHIND CLOCK GATES
-  logic [5:0] next_count;
-
-  // Only the matching entry counts a beat, so one incrementer serves every entry.
-  assign next_count = rbeat_index + 1'b1;
-
+  // The payload is loaded into the next free entry whether or not the claim fires, and the beat
+  // counter of every entry has its own incrementer, to keep the claim and the beat match off
+  // these enables.
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_payload
     logic        claim_clk;
     logic        count_clk;
@@ -546,14 +640,14 @@ module mie_match_table #(
 
     mie_clock_gate u_claim_gate (
       .clk       (clk),
-      .enable    (claim_onehot[i]),
+      .enable    (free_onehot[i]),
       .scan_en   (scan_en),
       .gated_clk (claim_clk)
     );
 
     mie_clock_gate u_count_gate (
       .clk       (clk),
-      .enable    (claim_onehot[i] || rbeat_update[i]),
+      .enable    (free_onehot[i] || rbeat_update[i]),
       .scan_en   (scan_en),
       .gated_clk (count_clk)
     );
@@ -568,7 +662,7 @@ module mie_match_table #(
     end
 
     always_ff @(posedge count_clk) begin
-      count_q <= claim_onehot[i] ? 6'd0 : next_count;
+      count_q <= valid[i] ? count_q + 1'b1 : 6'd0;
     end
 
     assign chunk[i]      = chunk_q;
@@ -630,16 +724,13 @@ module mie_match_table #(
     end
   end
 
+  // The slot goes out decoded, since the flush pick compares it with every slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      urgent_valid <= 1'b0;
+      urgent_lines <= '0;
     end else begin
-      urgent_valid <= |flush_wanted;
+      urgent_lines <= (|flush_wanted) ? (16'd1 << flush_slot) : '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    urgent_slot <= flush_slot;
   end
 
   always_ff @(posedge clk) begin

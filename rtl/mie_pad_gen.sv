@@ -20,6 +20,7 @@ module mie_pad_gen (
   logic         busy;
   logic         loading;
   logic [4:0]   round;
+  logic [4:0]   next_round;
   logic         request_fire;
   logic         pad_slot;
   logic         read_slot;
@@ -39,6 +40,7 @@ module mie_pad_gen (
       busy            <= 1'b0;
       loading         <= 1'b0;
       round           <= 5'd0;
+      next_round      <= 5'd1;
       pad_write_valid <= 1'b0;
     end else begin
       pad_write_valid <= busy && round == 5'd31;
@@ -48,20 +50,23 @@ module mie_pad_gen (
         loading <= 1'b0;
       end
       if (request_fire) begin
-        busy  <= 1'b1;
-        round <= 5'd0;
+        busy       <= 1'b1;
+        round      <= 5'd0;
+        next_round <= 5'd1;
       end else if (busy) begin
-        busy  <= round != 5'd31;
-        round <= round + 5'd1;
+        busy       <= round != 5'd31;
+        round      <= next_round;
+        next_round <= next_round + 5'd1;
       end
     end
   end
 
   // KEY SCHEDULE AND ROUND KEYS
   // The next round key is fetched a cycle ahead, so the bank multiplexer stays
-  // out of the round path.
+  // out of the round path. The index of the next round has its own counter, to
+  // keep the increment off the multiplexer select.
   assign read_slot = busy ? pad_slot : pad_request_slot;
-  assign read_index = busy ? round + 5'd1 : 5'd0;
+  assign read_index = busy ? next_round : 5'd0;
 
   mie_key_expand schedule (
     .clk        (clk),

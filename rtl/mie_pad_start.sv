@@ -40,14 +40,14 @@ module mie_pad_start (
     REQUEST
   } state_t;
 
-  logic [DEPTH-1:0][4:0] fifo_index;
-  logic [DEPTH-1:0][8:0] fifo_tensor;
-  logic [DEPTH-1:0][7:0] fifo_layer;
+  logic [DEPTH-1:0][4:0]  fifo_index;
+  logic [DEPTH-1:0][8:0]  fifo_tensor;
+  logic [DEPTH-1:0][7:0]  fifo_layer;
   logic [DEPTH-1:0][21:0] fifo_chunk_index;
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;
-  logic        pop;
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [2:0]             count;
+  logic                   pop;
   state_t      state;
   logic [55:0] version_q;
   logic        slot_q;
@@ -71,16 +71,17 @@ module mie_pad_start (
     end
   end
 
+  // The free place at the write pointer follows the claim, which keeps the claim off the gates.
   for (genvar k = 0; k < DEPTH; k++) begin : g_queue
     logic [4:0]  fifo_index_q;
     logic [8:0]  fifo_tensor_q;
     logic [7:0]  fifo_layer_q;
     logic [21:0] fifo_chunk_index_q;
-    logic queue_clk;
+    logic        queue_clk;
 
     mie_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && (write_pointer == 2'(k))),
+      .enable    (space && (write_pointer == 2'(k))),
       .scan_en   (scan_en),
       .gated_clk (queue_clk)
     );

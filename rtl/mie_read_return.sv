@@ -14,7 +14,6 @@ module mie_read_return (
 
   // CONTEXT OF THE BEAT AT R0
   output logic         rbeat_valid,
-  output logic [5:0]   rbeat_id,
   output logic         rbeat_last,
   output logic         rbeat_error,
   input  logic         rbeat_match,
@@ -96,7 +95,7 @@ module mie_read_return (
   logic         handshake;
   logic         r0_fresh_data;
   logic         r0_fresh_last;
-  logic         r0_pending;            // a beat other than a last one waits in R0
+  logic         r0_pending;    // a beat other than a last one waits in R0
   logic         r0_hold;
 
   assign handshake     = mc_rvalid && ready_q;
@@ -134,7 +133,6 @@ module mie_read_return (
 
   // BEAT TO THE MAC PIPELINE AND THE TABLE
   assign rbeat_valid  = r0_valid && r0_new && !r0_id[6];
-  assign rbeat_id     = r0_id[5:0];
   assign rbeat_last   = r0_last;
   assign rbeat_error  = (r0_resp != 2'b00);
   assign beat_context = rbeat_context;
@@ -155,30 +153,30 @@ module mie_read_return (
 
   // LAST-BEAT HOLD
   logic [HOLD-1:0][127:0] h_data;
-  logic [HOLD-1:0][5:0] h_id;
-  logic [HOLD-1:0][1:0] h_resp;
-  logic [HOLD-1:0][4:0] h_context;
-  logic [HOLD-1:0] h_verdict;
-  logic [HOLD-1:0] h_poison;
-  logic [1:0]   h_write_pointer;
-  logic [1:0]   h_read_pointer;
-  logic [1:0]   h_verdict_pointer;
-  logic [2:0]   h_count;
-  logic         h_ready;
+  logic [HOLD-1:0][5:0]   h_id;
+  logic [HOLD-1:0][1:0]   h_resp;
+  logic [HOLD-1:0][4:0]   h_context;
+  logic [HOLD-1:0]        h_verdict;
+  logic [HOLD-1:0]        h_poison;
+  logic [1:0]             h_write_pointer;
+  logic [1:0]             h_read_pointer;
+  logic [1:0]             h_verdict_pointer;
+  logic [2:0]             h_count;
+  logic                   h_ready;
 
   // R1 SLOT RESERVATION
   // Position p is the NoC R register load at the end of the cycle p cycles ahead. A beat
   // other than a last one takes position 0 or 1 when it reaches R0, a last beat 5 or 6.
-  logic [7:0]   reserved;
-  logic [7:0]   reserved_release;
-  logic [1:0]   owed_data;
-  logic [2:0]   owed_release;
-  logic         take_0;
-  logic         take_1;
-  logic         take_5;
-  logic         take_6;
-  logic         slot0_valid;
-  logic         slot0_release;
+  logic [7:0] reserved;
+  logic [7:0] reserved_release;
+  logic [1:0] owed_data;
+  logic [2:0] owed_release;
+  logic       take_0;
+  logic       take_1;
+  logic       take_5;
+  logic       take_6;
+  logic       slot0_valid;
+  logic       slot0_release;
 
   assign take_0        = r0_fresh_data && !reserved[0];
   assign take_1        = r0_fresh_data && reserved[0];
@@ -188,15 +186,15 @@ module mie_read_return (
   assign slot0_release = reserved[0] && reserved_release[0];
 
   // ERROR READ BEATS
-  logic         e_active;
-  logic [4:0]   e_index;
-  logic [5:0]   e_id;
-  logic [7:0]   e_remaining;
+  logic       e_active;
+  logic [4:0] e_index;
+  logic [5:0] e_id;
+  logic [7:0] e_remaining;
 
   // SOURCE OF THE NOC R REGISTER
   source_t      source;
-  logic         data_head;
-  logic         fire;
+  logic data_head;
+  logic fire;
 
   assign data_head = s_valid || r0_pending;
   assign h_ready   = (h_count != 0) && h_verdict[h_read_pointer] &&
@@ -339,7 +337,7 @@ module mie_read_return (
     logic [5:0]   h_id_q;
     logic [1:0]   h_resp_q;
     logic [4:0]   h_context_q;
-    logic hold_clk;
+    logic         hold_clk;
 
     mie_clock_gate u_gate (
       .clk       (clk),
@@ -398,15 +396,15 @@ module mie_read_return (
   end
 
   // VERDICT PIPELINE
-  logic [4:1]   v_valid;
+  logic [4:1]      v_valid;
   logic [4:1][3:0] v_slot;
   logic [4:1][2:0] v_offset;
-  logic [4:1]   v_read_error;
-  logic [4:1]   v_fetch_error;
+  logic [4:1]      v_read_error;
+  logic [4:1]      v_fetch_error;
   logic [4:1][4:0] v_context;
   logic [4:1][5:0] v_id;
-  logic         mismatch;
-  logic [3:0]   verdict_cause;
+  logic            mismatch;
+  logic [3:0]      verdict_cause;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -486,11 +484,11 @@ module mie_read_return (
   end
 
   // ERROR LOG
-  logic        log_pending;
-  logic [3:0]  log_cause;
-  logic [5:0]  log_id;
-  logic [4:0]  log_context;
-  logic        new_error;
+  logic       log_pending;
+  logic [3:0] log_cause;
+  logic [5:0] log_id;
+  logic [4:0] log_context;
+  logic       new_error;
 
   assign new_error    = verdict_write && verdict_poison;
   assign lookup_valid = log_pending;
@@ -514,15 +512,31 @@ module mie_read_return (
     end
   end
 
-  // A second failure while the first waits for the lookup is counted without its details.
+  // A second failure while the first waits for the lookup is counted without its details. The
+  // entry goes to the log from a register, to keep the tag compare off the log's priority.
+  logic        log_next_valid;
+  logic [41:0] log_next_info;
+
   always_comb begin
     if (lookup_grant) begin
-      log_valid = 1'b1;
-      log_info  = {log_cause, 1'b0, log_id, lookup_tensor, lookup_chunk};
+      log_next_valid = 1'b1;
+      log_next_info  = {log_cause, 1'b0, log_id, lookup_tensor, lookup_chunk};
     end else begin
-      log_valid = new_error && log_pending;
-      log_info  = {verdict_cause, 1'b0, v_id[4], 9'd0, 22'd0};
+      log_next_valid = new_error && log_pending;
+      log_next_info  = {verdict_cause, 1'b0, v_id[4], 9'd0, 22'd0};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_valid <= 1'b0;
+    end else begin
+      log_valid <= log_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    log_info <= log_next_info;
   end
 
   // CHECKS

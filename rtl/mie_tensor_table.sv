@@ -42,6 +42,7 @@ module mie_tensor_table (
   logic [55:0]  bump_version;
   logic [511:0] tensor_valid;
   logic [8:0]   select_tensor;
+  logic [8:0]   selected_tensor;
   logic         selected_valid;
   logic         desc_high;
   logic         version_high;
@@ -119,13 +120,18 @@ module mie_tensor_table (
 
   assign select_tensor = command_valid ? command_tensor : desc_read_tensor;
 
+  // The valid bit is looked up in the cycle after the read, from a registered tensor number, to
+  // keep the wide multiplexer off the request pick. A set or clear never falls between the two,
+  // because commands and requests are taken one at a time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      selected_valid <= 1'b0;
+      selected_tensor <= '0;
     end else begin
-      selected_valid <= tensor_valid[select_tensor];
+      selected_tensor <= select_tensor;
     end
   end
+
+  assign selected_valid = tensor_valid[selected_tensor];
 
   assign desc_tensor_valid = selected_valid;
 

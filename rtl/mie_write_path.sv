@@ -138,16 +138,16 @@ module mie_write_path #(
   end
 
   // ACCEPTED WRITES IN AW ORDER
-  logic [DEPTH-1:0][4:0] q_index;
+  logic [DEPTH-1:0][4:0]  q_index;
   logic [DEPTH-1:0][21:0] q_chunk;
-  logic [DEPTH-1:0][5:0] q_id;
-  logic [DEPTH-1:0][3:0] q_slot;
-  logic [DEPTH-1:0][8:0] q_tensor;
-  logic [DEPTH-1:0] q_error;
-  logic [1:0]  q_write_pointer;
-  logic [1:0]  q_read_pointer;
-  logic [2:0]  q_count;
-  logic        q_pop;
+  logic [DEPTH-1:0][5:0]  q_id;
+  logic [DEPTH-1:0][3:0]  q_slot;
+  logic [DEPTH-1:0][8:0]  q_tensor;
+  logic [DEPTH-1:0]       q_error;
+  logic [1:0]             q_write_pointer;
+  logic [1:0]             q_read_pointer;
+  logic [2:0]             q_count;
+  logic                   q_pop;
 
   assign write_space = (q_count != 3'(DEPTH));
 
@@ -167,6 +167,7 @@ module mie_write_path #(
     end
   end
 
+  // The free place at the write pointer follows the claim, which keeps the claim off the gates.
   for (genvar k = 0; k < DEPTH; k++) begin : g_queue
     logic [4:0]  q_index_q;
     logic [21:0] q_chunk_q;
@@ -174,11 +175,11 @@ module mie_write_path #(
     logic [3:0]  q_slot_q;
     logic [8:0]  q_tensor_q;
     logic        q_error_q;
-    logic queue_clk;
+    logic        queue_clk;
 
     mie_clock_gate u_gate (
       .clk       (clk),
-      .enable    (claim_push && (q_write_pointer == 2'(k))),
+      .enable    (write_space && (q_write_pointer == 2'(k))),
       .scan_en   (scan_en),
       .gated_clk (queue_clk)
     );
@@ -208,13 +209,25 @@ module mie_write_path #(
   logic [5:0]  head_id;
   logic        head_ready;
 
+  // The context state of every queued write is looked up a cycle ahead. The free place at the
+  // write pointer reads as not ready, because it takes a new write in any cycle.
+  logic [DEPTH-1:0] q_ready;
+  logic [DEPTH-1:0] q_key_slot;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      q_ready[k]    <= !(write_space && (q_write_pointer == 2'(k))) &&
+                       pad_started_vector[q_index[k]] && !chunk_wait_vector[q_index[k]];
+      q_key_slot[k] <= key_slot_vector[q_index[k]];
+    end
+  end
+
   assign head_valid = (q_count != 0);
   assign head_error = q_error[q_read_pointer];
   assign head_index = q_index[q_read_pointer];
   assign head_chunk = q_chunk[q_read_pointer];
   assign head_id    = q_id[q_read_pointer];
-  assign head_ready = head_valid && !head_error &&
-                      pad_started_vector[head_index] && !chunk_wait_vector[head_index];
+  assign head_ready = head_valid && !head_error && q_ready[q_read_pointer];
 
   // DISPATCH
   owner_t     owner;
@@ -321,13 +334,13 @@ module mie_write_path #(
   assign beat_valid   = r_beat_valid || dispatch;
   assign beat_context = r_beat_valid ? r_beat_context : head_index;
   assign beat_index   = r_beat_valid ? r_beat_index : count;
-  assign beat_slot    = r_beat_valid ? r_beat_slot : key_slot_vector[head_index];
+  assign beat_slot    = r_beat_valid ? r_beat_slot : q_key_slot[q_read_pointer];
   assign beat_last    = r_beat_valid ? r_beat_last : final_beat;
   assign beat_data    = r_beat_valid ? r_beat_data : w_data;
 
   // TAG PIPELINE
-  logic [4:1] t_valid;
-  logic [4:1] t_store;
+  logic [4:1]      t_valid;
+  logic [4:1]      t_store;
   logic [4:1][4:0] t_index;
   logic [4:1][3:0] t_slot;
   logic [4:1][2:0] t_offset;
