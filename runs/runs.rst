@@ -59,3 +59,13 @@ stages.
      -
      - 66,946
      - 15,528
+   * - place_final
+     - commit 7b00419, 24 contexts, 64,149 cells at synthesis
+     - placement and repair
+     - -3.0
+     - -10
+     - -9.1
+     -
+     -
+     - 66,335
+     - 15,515
