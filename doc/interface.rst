@@ -495,10 +495,13 @@ chunks.
    * - one NoC ID, reads
      - one chunk per round trip: controller latency + 64 + about 10 cycles
    * - reads on several IDs, sequential chunks
-     - one chunk per 64.5 cycles (MC R carries 64.5 beats a chunk) while the
-       controller latency stays below 64.5 x IDs - 74 cycles (about 440
-       cycles for 8 IDs)
+     - about one chunk per 65.3 cycles while the controller latency stays
+       below about 65 x IDs - 74 cycles (about 450 cycles for 8 IDs). MC R
+       carries 64.5 beats a chunk, and a released last beat that meets a busy
+       MC R input register costs one more cycle.
    * - writes, sequential chunks
-     - one chunk per 64.5 cycles (MC W carries 64.5 beats a chunk)
+     - about one chunk per 65.3 cycles. MC W carries 64.5 beats a chunk, and
+       a MAC line write moves one beat every two cycles, because the MAC
+       buffer port is 64 bits wide.
    * - mixed reads and writes, 8 or more IDs, up to 32 chunks in flight
      - one chunk per 64 to 64.5 cycles

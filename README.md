@@ -51,8 +51,8 @@ Open:
   the lowest value allowed, which comes nearest the planned size; the first synthesis at 32 gave 83,745.
 - The locked planned size (`cells = 98000`) is twice the requirements' estimate of 49,000 placed cells; it
   bounds synthesis at 147,000 cells and does not bind here.
-- Pure read or pure write streams run at about 65.3 cycles a chunk against the 64.5 the rate table gives; the
-  mixed workload meets its goal.
+- Pure read or pure write streams run at about 65.3 cycles a chunk, against the 64.5 that MC R and MC W could
+  carry; the rate table of `doc/interface.rst` states 65.3, and the mixed workload meets its goal.
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
 
