@@ -26,7 +26,7 @@ define input_hash
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-selftest early FORCE
+.PHONY: synth floorplan place cts route flow-ci check-floorplan check-floorplan-selftest early FORCE
 FORCE:
 
 # SYNTHESIS
@@ -70,16 +70,22 @@ $(eval $(call flow_stage,macros,$(FLOW_DIR)/floorplan.odb,))
 $(eval $(call flow_stage,pins,$(FLOW_DIR)/macros.odb,))
 $(eval $(call flow_stage,power,$(FLOW_DIR)/pins.odb,))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb
 
 place: $(FLOW_DIR)/place.odb
 
+cts: $(FLOW_DIR)/cts.odb
+
+route: $(FLOW_DIR)/route.odb
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_DIR)/place.odb
 	cd $(MIE_ROOT) && CHECK_DB=$(FLOW_DIR)/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must reject a database with a turned macro and a flow that routes signals on M8.
+# The check must reject a database with a turned macro, a flow that routes signals on M8 and a broken scan chain.
 check-floorplan-selftest: $(FLOW_DIR)/place.odb
 	@mkdir -p $(FLOW_DIR)/tests
 	cd $(MIE_ROOT) && TEST_DB=$(FLOW_DIR)/place.odb TEST_OUT=$(FLOW_DIR)/tests/turned_macro.odb \
@@ -92,10 +98,65 @@ check-floorplan-selftest: $(FLOW_DIR)/place.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/routing_m8.log 2>&1; \
 	  then echo "check_floorplan passed signal routing on M8"; exit 1; fi
 	grep -q "routes signals up to M8" $(FLOW_DIR)/tests/routing_m8.log
-	@echo "check_floorplan failed both bad inputs, as it must"
+	cd $(MIE_ROOT) && TEST_DB=$(FLOW_DIR)/place.odb TEST_OUT=$(FLOW_DIR)/tests/broken_chain.odb \
+	  openroad -no_init -no_splash -exit tests/cases/break_chain.tcl > $(FLOW_DIR)/tests/break_chain.log 2>&1
+	cd $(MIE_ROOT) && if CHECK_DB=$(FLOW_DIR)/tests/broken_chain.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/broken_chain.log 2>&1; \
+	  then echo "check_floorplan passed a broken scan chain"; exit 1; fi
+	grep -q "FAIL scan chain [0-7] " $(FLOW_DIR)/tests/broken_chain.log
+	@echo "check_floorplan failed every bad input, as it must"
 
 # EARLY SIGN-OFF
 early: $(FLOW_DIR)/place.odb
 	cd $(MIE_ROOT) && signoff run $(or $(SIGNOFF_CONFIG),signoff/mie.toml) --early $(FLOW_DIR)/place.odb
 
 flow-ci: place check-floorplan check-floorplan-selftest
+
+# LAYOUT PICTURES
+# The viewer needs a display, so it runs under a virtual one.
+pictures: $(FLOW_DIR)/place.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	cd $(MIE_ROOT) && xvfb-run -a -s "-screen 0 1920x1200x24" \
+	  $(OPENROAD_RUN) -gui flow/pictures.tcl > $(FLOW_DIR)/logs/pictures.log 2>&1
+	@if grep -E "^\[ERROR|^Error" $(FLOW_DIR)/logs/pictures.log; then exit 1; fi
+	@grep -E "^(utilization|RUDY)" $(FLOW_DIR)/logs/pictures.log
+	@for picture in place_layout place_rudy; do test -s $(FLOW_DIR)/pictures/$$picture.png; done
+
+# SCAN SHIFT SIMULATION
+# Icarus on the netlist of SCAN_DB with the kit's cell models, mapped to their RVT names. Flop outputs
+# get 100 ps in a build copy of the sequential models, because a zero-delay flop behind a clock gate
+# or clock buffer would take its neighbour's new value. The SRAM model loses its specify block, which
+# Icarus cannot parse.
+SCAN_DB ?= $(FLOW_DIR)/place.odb
+SCAN_DIR := $(FLOW_DIR)/scan
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+MACRO_MODELS := $(SCAN_DIR)/fakeram_256x64.v $(addprefix $(MIE_ROOT)/tb/macros/,fakeram7_64x256.v fakeregfile_32x46.v fakeregfile_128x64.v)
+
+define scan_shift
+cd $(MIE_ROOT) && SCAN_DB=$(1) SCAN_NETLIST=$(SCAN_DIR)/$(2).v $(OPENROAD_RUN) flow/scan_netlist.tcl > $(SCAN_DIR)/$(2)_netlist.log 2>&1 \
+	  && sed -i -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_DIR)/$(2).v \
+	  && iverilog -g2012 -o $(SCAN_DIR)/$(2).vvp -s scan_shift_tb -I $(SCAN_DIR) $(MIE_ROOT)/scripts/scan_shift_tb.sv \
+	    $(SCAN_DIR)/$(2).v $(SCAN_DIR)/sequential.v $(CELL_MODELS) $(MACRO_MODELS) > $(SCAN_DIR)/$(2)_compile.log 2>&1 \
+	  && cd $(SCAN_DIR) && vvp -n $(2).vvp > $(2).log 2>&1
+endef
+
+.PHONY: pictures scan-sim
+scan-sim: $(SCAN_DB)
+	@mkdir -p $(SCAN_DIR)
+	test -s $(FLOW_DIR)/scan_chains.txt
+	awk 'BEGIN { print "function automatic int chain_length(input int chain);"; print "  case (chain)" } \
+	  { printf "    %d: return %d;\n", $$1, $$3 } END { print "    default: return 0;"; print "  endcase"; print "endfunction" }' \
+	  $(FLOW_DIR)/scan_chains.txt > $(SCAN_DIR)/scan_chains.svh
+	sed '/^\s*specify/,/^\s*endspecify/d' $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(SCAN_DIR)/fakeram_256x64.v
+	sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SCAN_DIR)/sequential.v
+	grep -q "buf #0.1 (QN" $(SCAN_DIR)/sequential.v
+	$(call scan_shift,$(SCAN_DB),stitched)
+	grep -q "^scan shift: passed" $(SCAN_DIR)/stitched.log
+	@grep -E "^(PASS|FAIL)" $(SCAN_DIR)/stitched.log
+	cd $(MIE_ROOT) && TEST_DB=$(SCAN_DB) TEST_OUT=$(SCAN_DIR)/broken.odb \
+	  $(OPENROAD_RUN) tests/cases/break_chain.tcl > $(SCAN_DIR)/break_chain.log 2>&1
+	if ( $(call scan_shift,$(SCAN_DIR)/broken.odb,broken) ); then echo "scan shift passed a broken chain"; exit 1; fi
+	grep -q "^FAIL chain" $(SCAN_DIR)/broken.log
+	@grep -E "^FAIL" $(SCAN_DIR)/broken.log
+	@echo "scan shift passed every chain and failed the broken one, as it must"

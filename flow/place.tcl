@@ -63,12 +63,114 @@ proc region_density {region} {
   }
   return [format "%.0f%%" [expr {100.0 * $area / (double($x2 - $x1) * ($y2 - $y1))}]]
 }
-puts "density after global placement: lanes [region_density $lanes], south band [region_density $band]"
+set east_arm [list [expr {$width / 2}] $margin [expr {$width - $margin}] [expr {$height / 2 - $margin}]]
+puts "density after global placement: east arm [region_density $east_arm], lanes [region_density $lanes], south band [region_density $band]"
 foreach blockage [$block getBlockages] {
   if {![$blockage isSystemReserved]} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# SCAN CHAINS
+# Stitched before repair, so that repair buffers the long chain ends and times them.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$net eq "NULL"} {
+    error "$name has no clock"
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [clock_port [$inst findITerm CLK]]
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+      return [clock_port [$inst findITerm A]]
+    }
+    error "the clock of $name comes from $master"
+  }
+  error "the clock of $name has no driver"
+}
+
+# Flops are taken in columns 10.8 um wide, north and south in turn, and the core_clk walk is cut into
+# seven chains of equal length. The cfg_clk flops make the eighth chain.
+set column_width 10800
+set flops [dict create core_clk {} cfg_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![dict exists $flops $clock]} {
+    error "flop [$inst getName] is clocked from $clock"
+  }
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $column_width}]
+  dict lappend flops $clock [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+}
+foreach clock {core_clk cfg_clk} {
+  dict set flops $clock [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {lindex $entry 2}]
+}
+set core_flops [dict get $flops core_clk]
+set chains {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  set first [expr {$chain * [llength $core_flops] / 7}]
+  set last [expr {($chain + 1) * [llength $core_flops] / 7 - 1}]
+  lappend chains [list $chain core_clk [lrange $core_flops $first $last]]
+}
+lappend chains [list 7 cfg_clk [dict get $flops cfg_clk]]
+
+set chain_file [open $::env(FLOW_DIR)/scan_chains.txt w]
+foreach entry $chains {
+  lassign $entry chain clock members
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties scan_out low through a buffer, which goes when the port takes the last flop's QN.
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set dead [list [$output getNet]]
+  $output disconnect
+  $output connect $previous
+  while {[llength $dead]} {
+    set net [lindex $dead 0]
+    set dead [lrange $dead 1 end]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend dead [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+  }
+  puts $chain_file "$chain $clock [llength $members]"
+  puts "scan chain $chain: $clock, [llength $members] flops"
+}
+close $chain_file
 
 # REPAIR
 estimate_parasitics -placement

@@ -203,6 +203,121 @@ if {$plain || !$scan || $loose} {
   pass "$scan flops, every one a scan flop with SE and SI connected"
 }
 
+# SCAN CHAINS
+# Each chain is followed from its scan_in, through buffers, from every flop's QN to the next SI,
+# until it reaches its own scan_out. Chains 0 to 6 must hold only core_clk flops, chain 7 only cfg_clk.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "none"
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [clock_port [$inst findITerm CLK]]
+    }
+    if {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      return [clock_port [$inst findITerm A]]
+    }
+    return $master
+  }
+  return "none"
+}
+
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$input ne "NULL" && [llength [scan_loads $input]]} {
+    set stitched 1
+  }
+}
+if {$stitched} {
+  set visited {}
+  set chain_faults 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set want [expr {$chain < 7 ? "core_clk" : "cfg_clk"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set domains {}
+    set ending ""
+    while {$net ne "NULL"} {
+      set reached [scan_loads $net]
+      if {[llength $reached] != 1} {
+        set ending "[llength $reached] scan loads after $length flops"
+        break
+      }
+      lassign [lindex $reached 0] kind object
+      if {$kind eq "port"} {
+        if {$object ne "scan_out\[$chain\]"} {
+          set ending "ends on $object"
+        }
+        break
+      }
+      if {[dict exists $visited [$object getName]]} {
+        set ending "meets [$object getName] a second time"
+        break
+      }
+      dict set visited [$object getName] $chain
+      dict set domains [clock_port [$object findITerm CLK]] 1
+      incr length
+      set net [[$object findITerm QN] getNet]
+    }
+    if {$net eq "NULL"} {
+      set ending "stops at an unconnected QN after $length flops"
+    }
+    if {$ending ne ""} {
+      fail "scan chain $chain $ending"
+      incr chain_faults
+    } elseif {[dict keys $domains] ne [list $want]} {
+      fail "scan chain $chain of $length flops is clocked from [lsort [dict keys $domains]], expected $want"
+      incr chain_faults
+    } else {
+      puts "scan chain $chain: $want, $length flops"
+    }
+  }
+  if {[dict size $visited] != $scan} {
+    fail "[dict size $visited] of $scan scan flops are on a chain"
+  } elseif {!$chain_faults} {
+    pass "8 scan chains (7 on core_clk, 1 on cfg_clk) hold all $scan scan flops, none across a domain"
+  }
+} else {
+  puts "NOTE scan chains are not stitched in this database"
+}
+
 # ROUTING LAYERS
 if {![file exists $limits_file] || ![file exists $routing_settings]} {
   error "missing $limits_file or $routing_settings"

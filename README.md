@@ -25,7 +25,7 @@ clocks: no clock tree, routing or full sign-off run exists yet, so no figure her
 | RTL line and branch coverage | 90% | 99.87%, 99.53% | `signoff --only coverage` |
 | mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `signoff --only mutants` |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 |
-| placed setup WNS | at least -47 ps at placement | -3.0 ps (TNS -10 ps) | `make place`, run place_final |
+| placed setup WNS | at least -47 ps at placement | -3.0 ps (TNS -10 ps); -3.1 ps with the scan chains stitched | `make place`, run place_final |
 | hold before the tree | | -9.1 ps (key-power macro data, 50 ps macro hold) | run place_final |
 | utilization on the L | 50% | 49.4% | `make check-floorplan` |
 | SLVT share of cells | at most 28% | 9.8% | place stage |
@@ -42,7 +42,12 @@ constraints of both modes, and the flow from synthesis through placement with it
 
 Open:
 
-- Scan chains are swapped in but not stitched, and the scan shift simulation does not exist yet.
+- Scan chains are stitched by location at placement (8 chains, 7 on `core_clk` and 1 on `cfg_clk`, checked by
+  `make check-floorplan`). The scan shift simulation (`make scan-sim`, Icarus on the placed netlist) passed on
+  every chain of an earlier stitched placement and fails a broken chain; it has not been run on the committed
+  flow's database.
+- The clock tree and routing stages (`flow/cts.tcl`, `flow/route.tcl`) are being brought up and have not run
+  to completion.
 - No clock tree, routing, GDS or whole `signoff run`; `signoff/pending` lists each sign-off check that waits
   for them.
 - Constant outputs share one tie cell (367 loads) and a few SRAM enable nets are weakly driven: the slew
