@@ -1,0 +1,44 @@
+read_db $::env(FLOW_DIR)/cts.odb
+source $::env(MIE_ROOT)/flow/libraries.tcl
+source $::env(MIE_ROOT)/flow/physical.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# A quarter of every layer's tracks is held back for the detailed router. At placement this left
+# M2 and M3 under half used, with no overflow.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $::env(FLOW_DIR)/logs/route_congestion.rpt -verbose
+
+# REPAIR
+estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 20
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/logs/route_congestion_repair.rpt
+
+# ANTENNAS
+# The kit's LEF has no antenna rules, so this is expected to find nothing.
+repair_antennas
+check_antennas
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+foreach corner {slow fast} {
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -scene $corner -max] \
+    [sta::total_negative_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(FLOW_DIR)/route.odb
