@@ -69,3 +69,23 @@ stages.
      -
      - 66,335
      - 15,515
+   * - place_scan
+     - commit 7d6bc30 (7b00419's RTL, scan chains stitched)
+     - placement and repair
+     - -3.1
+     - -23.5
+     - -8.4
+     -
+     -
+     - 66,384
+     - 15,524
+   * - cts_first
+     - 7b00419's RTL, scan chains stitched
+     - clock tree and repair
+     - -10.5
+     - -640.9
+     - +18.9 (FF +7.0)
+     -
+     -
+     - 66,384 placed, plus 1,638 clock, 555 scan enable and 12,317 hold buffers
+     - 17,107

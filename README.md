@@ -32,7 +32,8 @@ clocks: no clock tree, routing or full sign-off run exists yet, so no figure her
 | cells | about 49,000 placed (estimate) | 64,149 at synthesis, 66,335 placed | runs synth_first, place_final |
 | outline | L, W = 2H, notch at the northeast | 298.08 x 149.04 um | `make check-floorplan` |
 | port budgets, derates, exceptions | as the specification | early sign-off passes (sdc, constrained, exceptions) | `make early` |
-| clock tree, routing, DRC, LVS, IR drop, power | as the specification | not run yet | |
+| clock tree (first run) | setup and hold met at SS and FF | SS WNS -10.5 ps, hold +18.9 ps; FF setup +140 ps, hold +7.0 ps; insertion 375 ps | run cts_first |
+| routing, DRC, LVS, IR drop, power | as the specification | not run yet | |
 
 ## Status
 
