@@ -7,6 +7,8 @@ SIGNOFF_CONFIG := signoff/mie.toml
 SIGNOFF_THREADS := 8
 
 include flow/flow.mk
+include flow/check_layout.mk
+include flow/reset_sim.mk
 include model/model.mk
 
 # RTL
@@ -34,3 +36,20 @@ unit:
 
 .PHONY: ci
 ci: function reference flow-ci early
+
+# SIGN-OFF
+# Every result is rebuilt from the checkout, then the project's own checks and the command run on the
+# routed database and its GDS. Each runs even when one before it failed, and the target fails at the end.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	failed=""; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_DIR)/final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) scan-sim SCAN_DB=$(FLOW_DIR)/final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) reset-sim RESET_DB=$(FLOW_DIR)/final.odb || failed="$$failed reset-sim"; \
+	$(MAKE) check-layout LAYOUT_DB=$(FLOW_DIR)/final.odb || failed="$$failed check-layout"; \
+	$(MAKE) check-layout-selftest LAYOUT_DB=$(FLOW_DIR)/final.odb || failed="$$failed check-layout-selftest"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full \
+	  | tee $(BUILD)/signoff_full.log || failed="$$failed signoff"; \
+	tail -1 $(BUILD)/signoff_full.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff-verdict"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -9,58 +9,6 @@ set block [ord::get_db_block]
 # The platform estimates clock wires at 51 ohm/um, which is about M4. Trunks are on M5 here (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# SCAN ENABLE TREE
-# scan_en reaches the test enables of the clock gates, so the timer counts it as a clock net, and neither
-# buffer_ports nor repair_design buffers it: after placement its 11,561 pins hang on the port. A tree is
-# built here instead. Loads are grouped in tiles of 20 um, 24 at most behind each BUFx4, and the buffers
-# are grouped again behind BUFx12 in tiles three times wider until the port drives 24 pins at most.
-proc buffer_loads {net tile cell} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set groups {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
-  }
-  set buffers 0
-  dict for {key iterms} $groups {
-    for {set start 0} {$start < [llength $iterms]} {incr start 24} {
-      set members [lrange $iterms $start [expr {$start + 23}]]
-      set x 0
-      set y 0
-      foreach iterm $members {
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr x $load_x
-        incr y $load_y
-      }
-      set name "[$net getName]_[expr {$tile / 1000}]_$buffers"
-      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block $name]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      incr buffers
-    }
-  }
-  return $buffers
-}
-
-set scan_enable [[$block findBTerm scan_en] getNet]
-set tile 20000
-set cell BUFx4_ASAP7_75t_L
-while {[llength [$scan_enable getITerms]] > 24} {
-  puts "scan_en tree: [buffer_loads $scan_enable $tile $cell] buffers in tiles of [expr {$tile / 1000}] um"
-  set tile [expr {$tile * 3}]
-  set cell BUFx12_ASAP7_75t_L
-}
-global_connect
-
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so their
 # clock pins are taken off before the tree and each is hung afterwards on the leaf of its nearest flop.
@@ -155,6 +103,9 @@ report_worst_slack -min -digits 1
 # REPAIR
 # Hold is repaired at both corners with 10 ps to spare. The macro inputs need 50 ps of hold from the
 # Liberty, which hold repair meets with delay buffers near their pins.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -repair_tns 20
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -26,7 +26,7 @@ define input_hash
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place cts route flow-ci check-floorplan check-floorplan-selftest early FORCE
+.PHONY: synth floorplan place cts route final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
 FORCE:
 
 # SYNTHESIS
@@ -72,6 +72,7 @@ $(eval $(call flow_stage,power,$(FLOW_DIR)/pins.odb,))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb
 
@@ -81,9 +82,27 @@ cts: $(FLOW_DIR)/cts.odb
 
 route: $(FLOW_DIR)/route.odb
 
+final: $(FLOW_DIR)/final.odb
+
+# GDS
+# The flow's own merge streams the routed DEF with the kit's cell layouts. The macros have no layout in
+# the kit, so their cells stay empty (GDS_ALLOW_EMPTY), as the kit's own designs have them.
+GDS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/mie/base
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	@mkdir -p $(GDS_RESULTS) $(FLOW_DIR)/logs
+	cp $(FLOW_DIR)/final.def $(GDS_RESULTS)/6_final.def
+	rm -f $(GDS_RESULTS)/6_1_merged.gds $(GDS_RESULTS)/6_final.gds $@
+	$(MAKE) $(ORFS_ARGS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@if grep -E "^\[ERROR|^ERROR|Error" $(FLOW_DIR)/logs/gds.log; then exit 1; fi
+	cp $(GDS_RESULTS)/6_final.gds $@
+
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: $(FLOW_DIR)/place.odb
-	cd $(MIE_ROOT) && CHECK_DB=$(FLOW_DIR)/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+FLOORPLAN_DB ?= $(FLOW_DIR)/place.odb
+check-floorplan: $(FLOORPLAN_DB)
+	cd $(MIE_ROOT) && CHECK_DB=$(FLOORPLAN_DB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must reject a database with a turned macro, a flow that routes signals on M8 and a broken scan chain.
 check-floorplan-selftest: $(FLOW_DIR)/place.odb

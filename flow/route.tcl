@@ -21,7 +21,9 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -repair_tns 20
 repair_timing -hold -hold_margin 10
 detailed_placement

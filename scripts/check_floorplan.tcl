@@ -52,7 +52,8 @@ if {$outline ne [lsort -unique $expected] || $width != 2 * $height} {
 }
 
 # UTILIZATION
-# The core is the L inset by the core margin on every side.
+# The core is the L inset by the core margin on every side. Fillers and decaps, which close the rows
+# after routing, are not counted.
 set margin [[$block getCoreArea] xMin]
 set core_area [expr {double($width - 2 * $margin) * ($bend_y - 2 * $margin) + double($bend_x - 2 * $margin) * $bend_y}]
 set cell_area 0.0
@@ -60,6 +61,7 @@ set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
