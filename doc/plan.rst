@@ -326,5 +326,37 @@ core-side registers. Payload registers sit behind clock gates
 payloads, csr staging registers, and the data pipeline registers.
 
 Scan is full scan: every flop is a scan flop, in 7 chains on ``core_clk`` and
-one on ``cfg_clk``, stitched by location after placement. In shift mode both
-clocks run at 10 ns and ``scan_en`` is held 1.
+one on ``cfg_clk``, stitched by location after placement. Each chain walks the
+flops of one clock branch (the flops behind one clock gate, or the free tree)
+before it moves on, so that few shift paths join flops clocked from different
+branches. In shift mode both clocks run at 10 ns and ``scan_en`` is held 1.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built after placement with BUFx12 buffers, and the SRAM clock pins
+are hung on it afterwards, one buffer per macro at the depth of the leaves, so
+that the macros are clocked with the flops around them. ``cfg_clk`` has few
+flops and a shallow tree, so buffers at its pin delay it to ``core_clk``'s
+mean arrival. The targets, checked on the routed layout by ``make
+check-layout``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - reason
+   * - mean insertion delay of ``core_clk`` at SS
+     - 450 ps at most
+     - with 5% OCV on each side, the tree then costs under 45 ps of a cycle
+   * - mean arrivals of ``core_clk`` and ``cfg_clk``
+     - within 30 ps at each corner
+     - the two clocks are timed together, and port budgets count from the mean
+   * - spread of flop arrivals within one clock at SS
+     - 200 ps at most
+     - shift paths between branches need hold buffers for the whole spread
+   * - SLVT share of cells
+     - 28% at most
+     - the chip's leakage budget
+

@@ -11,7 +11,10 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so their
-# clock pins are taken off before the tree and each is hung afterwards on the leaf of its nearest flop.
+# clock pins are taken off before the tree. Each macro gets a clock buffer of its own afterwards, at
+# its pins, fed from the net that feeds its nearest flop's leaf buffer, so it sits at the leaves' depth.
+# Hung on the leaf net itself, the macros' 40 um branches slowed the leaf's flops by up to 105 ps
+# at global route.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -39,23 +42,49 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -dont_use_dummy_load
 
+set macro_buffers [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm flops
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  set distance 0
-  foreach flop $flops {
-    lassign [$flop getLocation] flop_x flop_y
-    set gap [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$nearest eq "" || $gap < $distance} {
-      set nearest $flop
-      set distance $gap
+  set macro [$iterm getInst]
+  if {![dict exists $macro_buffers [$macro getName]]} {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    set distance 0
+    foreach flop $flops {
+      lassign [$flop getLocation] flop_x flop_y
+      set gap [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "" || $gap < $distance} {
+        set nearest $flop
+        set distance $gap
+      }
     }
+    set leaf [[$nearest findITerm CLK] getNet]
+    set leaf_buffer ""
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        set leaf_buffer [$driver getInst]
+      }
+    }
+    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      error "the leaf net [$leaf getName] of [$nearest getName] has no clock buffer"
+    }
+    set box [$macro getBBox]
+    set buffer_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3000 : [$box xMax] + 1000}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+      "clkbuf_macro_[dict size $macro_buffers]"]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clknet_macro_[dict size $macro_buffers]"]
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    dict set macro_buffers [$macro getName] $output
   }
-  $iterm connect [[$nearest findITerm CLK] getNet]
+  $iterm connect [dict get $macro_buffers [$macro getName]]
 }
+puts "macro clock buffers: [dict size $macro_buffers]"
+global_connect
 
 # CLOCK BALANCE
 # cfg_clk reaches about a hundred flops through two levels, while core_clk has six, and the two clocks

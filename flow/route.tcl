@@ -11,21 +11,31 @@ set block [ord::get_db_block]
 # A quarter of every layer's tracks is held back for the detailed router. At placement this left
 # M2 and M3 under half used, with no overflow.
 set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
 global_route -congestion_report_file $::env(FLOW_DIR)/logs/route_congestion.rpt -verbose
 
 # REPAIR
+# Repairs run between full routes: inside an incremental route, repair_timing stopped with
+# GRT-0229 (an edge usage of 65535). Each repair is legalized and its nets routed again.
 estimate_parasitics -global_routing
 puts "before repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -scene slow -digits 1 -format full_clock_expanded
+report_checks -path_delay min -scene fast -digits 1 -format full_clock_expanded
 
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -repair_tns 20
 repair_timing -hold -hold_margin 10
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/logs/route_congestion_repair.rpt
 
