@@ -11,10 +11,13 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so their
-# clock pins are taken off before the tree. Each macro gets a clock buffer of its own afterwards, at
-# its pins, fed from the net that feeds its nearest flop's leaf buffer, so it sits at the leaves' depth.
-# Hung on the leaf net itself, the macros' 40 um branches slowed the leaf's flops by up to 105 ps
-# at global route.
+# clock pins are taken off before the tree. Each macro gets two clock buffers of its own afterwards,
+# fed from the net two levels above its nearest flop's leaf: one beside that net's driver, which drives
+# the long wire alone, and one beside the macro's pins, which drives their 40 to 50 fF. Hung on the
+# leaf net, the macros' 40 um branches slowed the leaf's flops by up to 105 ps at global route; one
+# buffer at the macro put a 100 um branch on the net above (171 ps through that buffer); one buffer at
+# the driver took up to 90 ps in the long wire into the pins, and the macros came 30 to 80 ps after
+# the flops' mean, which took 2,700 more hold buffers at their inputs.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -70,15 +73,35 @@ foreach entry $macro_clocks {
     if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
       error "the leaf net [$leaf getName] of [$nearest getName] has no clock buffer"
     }
+    set parent_driver $leaf_buffer
+    for {set level 0} {$level < 2} {incr level} {
+      set parent [[$parent_driver findITerm A] getNet]
+      set parent_driver ""
+      foreach driver [$parent getITerms] {
+        if {[$driver isOutputSignal]} {
+          set parent_driver [$driver getInst]
+        }
+      }
+      if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
+        error "the net [$parent getName] above [$leaf getName] has no clock buffer"
+      }
+    }
+    lassign [$parent_driver getLocation] driver_x driver_y
     set box [$macro getBBox]
-    set buffer_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3000 : [$box xMax] + 1000}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
-      "clkbuf_macro_[dict size $macro_buffers]"]
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "clknet_macro_[dict size $macro_buffers]"]
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $output
+    set pin_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3000 : [$box xMax] + 1000}]
+    set index [dict size $macro_buffers]
+    set input $parent
+    foreach stage {trunk pin} location [list [list [expr {$driver_x + ($x > $driver_x ? 2000 : -2000)}] $driver_y] \
+                                            [list $pin_x $y]] {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+        "clkbuf_macro_${stage}_$index"]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "clknet_macro_${stage}_$index"]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      set input $output
+    }
     dict set macro_buffers [$macro getName] $output
   }
   $iterm connect [dict get $macro_buffers [$macro getName]]

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/route.odb
+read_db $::env(FLOW_DIR)/droute.odb
 source $::env(MIE_ROOT)/flow/libraries.tcl
 source $::env(MIE_ROOT)/flow/physical.tcl
 set ::clock_tree_built 1
@@ -6,11 +6,62 @@ read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-# DETAILED ROUTE
-# Signals stay on M2 to M7; M8 and M9 carry only the supply mesh.
+# EXTRACTION
+# The extracted values reach the timer only through a SPEF that is written and read back.
+proc extract {name} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::env(FLOW_DIR)/$name.spef
+  read_spef $::env(FLOW_DIR)/$name.spef
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min]]
+  }
+}
+
+extract droute
+report_slack "detailed route"
+
+# ECO
+# The last misses are repaired on the routed database. Only nets whose pins were added, removed or
+# moved lose their wires, and the router then routes those alone.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set signature {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend signature "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $signature]
+  }
+  return $pins
+}
+
+set before [net_pins]
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+set changed 0
+dict for {name signature} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_DIR)/logs/final_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # The kit's LEF gives no antenna rules, so the check is expected to find nothing; it runs regardless.
@@ -55,16 +106,9 @@ if {$unrouted} {
 }
 
 # REPORTS
-# Timing here is from the router's own extraction; sign-off extracts again.
-# The extracted values reach the timer only through a SPEF that is written and read back.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/final.spef
-read_spef $::env(FLOW_DIR)/final.spef
+extract final
 report_design_area
-foreach corner {slow fast} {
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner [sta::worst_slack -scene $corner -max] \
-    [sta::total_negative_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
-}
+report_slack final
 report_checks -path_delay max -scene slow -digits 1
 report_checks -path_delay min -scene fast -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -26,7 +26,7 @@ define input_hash
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place cts route final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
+.PHONY: synth floorplan place cts route droute final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
 FORCE:
 
 # SYNTHESIS
@@ -72,7 +72,8 @@ $(eval $(call flow_stage,power,$(FLOW_DIR)/pins.odb,))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-$(eval $(call flow_stage,final,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb
 
@@ -81,6 +82,8 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 
 route: $(FLOW_DIR)/route.odb
+
+droute: $(FLOW_DIR)/droute.odb
 
 final: $(FLOW_DIR)/final.odb
 
