@@ -46,6 +46,9 @@ proc net_pins {} {
 
 set before [net_pins]
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -94,7 +94,7 @@ GDS_RESULTS := $(FLOW_DIR)/orfs/results/asap7/mie/base
 gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
-	@mkdir -p $(GDS_RESULTS) $(FLOW_DIR)/logs
+	@mkdir -p $(GDS_RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/orfs/logs/asap7/mie/base
 	cp $(FLOW_DIR)/final.def $(GDS_RESULTS)/6_final.def
 	rm -f $(GDS_RESULTS)/6_1_merged.gds $(GDS_RESULTS)/6_final.gds $@
 	$(MAKE) $(ORFS_ARGS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(FLOW_DIR)/logs/gds.log 2>&1 \
@@ -144,6 +144,16 @@ pictures: $(FLOW_DIR)/place.odb
 	@grep -E "^(utilization|RUDY)" $(FLOW_DIR)/logs/pictures.log
 	@for picture in place_layout place_rudy; do test -s $(FLOW_DIR)/pictures/$$picture.png; done
 
+# The routed layout, and the global route's congestion map.
+route-pictures: $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	cd $(MIE_ROOT) && PICTURE_STAGE=final xvfb-run -a -s "-screen 0 1920x1200x24" \
+	  $(OPENROAD_RUN) -gui flow/pictures.tcl > $(FLOW_DIR)/logs/final_pictures.log 2>&1
+	cd $(MIE_ROOT) && xvfb-run -a -s "-screen 0 1920x1200x24" \
+	  $(OPENROAD_RUN) -gui flow/route_pictures.tcl > $(FLOW_DIR)/logs/route_pictures.log 2>&1
+	@if grep -E "^\[ERROR|^Error" $(FLOW_DIR)/logs/final_pictures.log $(FLOW_DIR)/logs/route_pictures.log; then exit 1; fi
+	@for picture in final_layout route_congestion; do test -s $(FLOW_DIR)/pictures/$$picture.png; done
+
 # SCAN SHIFT SIMULATION
 # Icarus on the netlist of SCAN_DB with the kit's cell models, mapped to their RVT names. Flop outputs
 # get 100 ps in a build copy of the sequential models, because a zero-delay flop behind a clock gate
@@ -162,7 +172,7 @@ cd $(MIE_ROOT) && SCAN_DB=$(1) SCAN_NETLIST=$(SCAN_DIR)/$(2).v $(OPENROAD_RUN) f
 	  && cd $(SCAN_DIR) && vvp -n $(2).vvp > $(2).log 2>&1
 endef
 
-.PHONY: pictures scan-sim
+.PHONY: pictures route-pictures scan-sim
 scan-sim: $(SCAN_DB)
 	@mkdir -p $(SCAN_DIR)
 	test -s $(FLOW_DIR)/scan_chains.txt

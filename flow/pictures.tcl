@@ -1,4 +1,5 @@
-read_db $::env(FLOW_DIR)/place.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+read_db $::env(FLOW_DIR)/$stage.odb
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -67,7 +68,11 @@ foreach {prefix label} $units {
   incr group
 }
 gui::clear_selections
-save_image -area $outline -width 1200 $pictures/place_layout.png
+save_image -area $outline -width 1200 $pictures/${stage}_layout.png
+
+if {$stage ne "place"} {
+  exit
+}
 
 # CONGESTION
 # RUDY estimate at placement. Bins over macros, the notch and the core margin are left out of the figures.

@@ -45,3 +45,31 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 
 [power]
 workload = "test=workload"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["mc_araddr[0]", "mc_araddr[1]", "mc_araddr[2]", "mc_araddr[3]", "mc_araddr[4]", "mc_araddr[5]",
+         "mc_awaddr[0]", "mc_awaddr[1]", "mc_awaddr[2]", "mc_awaddr[3]", "mc_awaddr[4]", "mc_awaddr[5]"]
+reason = "every controller burst is a 1 KB chunk or a 64-byte MAC line, so addresses are 64-byte aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["mc_arsize[0]", "mc_arsize[1]", "mc_arsize[2]", "mc_awsize[0]", "mc_awsize[1]", "mc_awsize[2]",
+         "mc_arburst[0]", "mc_arburst[1]", "mc_awburst[0]", "mc_awburst[1]",
+         "mc_arlen[0]", "mc_arlen[1]", "mc_arlen[6]", "mc_arlen[7]",
+         "mc_awlen[0]", "mc_awlen[1]", "mc_awlen[6]", "mc_awlen[7]"]
+reason = "controller bursts are INCR of 16-byte beats, 64 beats for a chunk or 4 for a MAC line, so AxLEN is 63 or 3"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]",
+         "csr_arprot[0]", "csr_arprot[1]", "csr_arprot[2]", "csr_awprot[0]", "csr_awprot[1]", "csr_awprot[2]",
+         "csr_wstrb[0]", "csr_wstrb[1]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "registers are 32-bit words written whole, and the register map ignores the byte offset, protection and strobes"
