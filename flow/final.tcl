@@ -9,11 +9,18 @@ set block [ord::get_db_block]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # EXTRACTION
-# The extracted values reach the timer only through a SPEF that is written and read back.
-proc extract {name} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::env(FLOW_DIR)/$name.spef
-  read_spef $::env(FLOW_DIR)/$name.spef
+# extract_parasitics drops the router's patches from the database in memory, so the routed database is
+# extracted in a session of its own, and the final one only after it has been written. The extracted
+# values reach the timer only through a SPEF that is written and read back.
+proc extract_apart {database spef} {
+  set script $::env(FLOW_DIR)/extract.tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "extract_parasitics -ext_model_file $::rules"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $script >@ stdout 2>@ stderr
+  read_spef $spef
 }
 
 proc report_slack {label} {
@@ -24,7 +31,7 @@ proc report_slack {label} {
   }
 }
 
-extract droute
+extract_apart $::env(FLOW_DIR)/droute.odb $::env(FLOW_DIR)/droute.spef
 report_slack "detailed route"
 
 # ECO
@@ -108,14 +115,17 @@ if {$unrouted} {
   error "$unrouted nets have no wires"
 }
 
+# DATABASE
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog $::env(FLOW_DIR)/final.v
+
 # REPORTS
-extract final
+extract_parasitics -ext_model_file $rules
+write_spef $::env(FLOW_DIR)/final.spef
+read_spef $::env(FLOW_DIR)/final.spef
 report_design_area
 report_slack final
 report_checks -path_delay max -scene slow -digits 1
 report_checks -path_delay min -scene fast -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $::env(FLOW_DIR)/final.odb
-write_def $::env(FLOW_DIR)/final.def
-write_verilog $::env(FLOW_DIR)/final.v
