@@ -341,6 +341,7 @@ package mie_tb_bench_pkg;
     static int         cfg_reset_edges = 0;
     static int         core_low_cfg_edges = 0;
     static bit         core_reset_seen = 1'b0;
+    static int         edges_since_scan = 8;  // core edges since scan_en was last driven high
 
     // CSR MASTER STATE
 
@@ -1579,7 +1580,9 @@ package mie_tb_bench_pkg;
         monitor_noc_aw();
         core_reset_edges = 0;
       end else begin
-        if (core_reset_edges >= 1) begin
+        // In a netlist, scan_en shifts the chains over the reset values, so the outputs are judged
+        // only once an edge with scan_en low has reset them again.
+        if (core_reset_edges >= 1 && edges_since_scan >= 2) begin
           check_core_quiet();
         end
         core_reset_edges++;
@@ -1609,6 +1612,7 @@ package mie_tb_bench_pkg;
       if (outstanding_requests > 0 && cycle - last_progress > 40000) begin
         fail($sformatf("no NoC response for 40000 cycles with %0d requests outstanding", outstanding_requests));
       end
+      edges_since_scan = scan_en ? 0 : edges_since_scan + 1;
       cycle++;
     endfunction
 
@@ -1637,10 +1641,10 @@ package mie_tb_bench_pkg;
       csr_irq = csr_irq_sample;
       core_rst_n_pin = core_rst_n_sample;
       if (cfg_rst_n) begin
-        if (csr_bvalid && csr_state != 2) begin
+        if (csr_bvalid && csr_state != 2 && edges_since_scan >= 4) begin
           fail("csr B response with no write waiting for one");
         end
-        if (csr_rvalid && csr_state != 4) begin
+        if (csr_rvalid && csr_state != 4 && edges_since_scan >= 4) begin
           fail("csr R response with no read waiting for one");
         end
       end
@@ -1653,11 +1657,11 @@ package mie_tb_bench_pkg;
         csr_b_held = 1'b0;
         csr_r_held = 1'b0;
       end
-      if (!cfg_rst_n && cfg_reset_edges >= 1) begin
+      if (!cfg_rst_n && cfg_reset_edges >= 1 && edges_since_scan >= 4) begin
         if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
           fail("a csr READY or response is high while cfg_rst_n is low");
         end
-      end else if (!core_rst_n_pin && core_low_cfg_edges >= 1 && core_reset_seen) begin
+      end else if (!core_rst_n_pin && core_low_cfg_edges >= 1 && core_reset_seen && edges_since_scan >= 4) begin
         if (csr_awready || csr_wready || csr_arready || (csr_bvalid && !csr_b_held) || (csr_rvalid && !csr_r_held)) begin
           fail("a csr READY or new response is high while core_rst_n is low");
         end
