@@ -6,72 +6,6 @@ read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-
-# EXTRACTION
-# extract_parasitics drops the router's patches from the database in memory, so the routed database is
-# extracted in a session of its own, and the final one only after it has been written. The extracted
-# values reach the timer only through a SPEF that is written and read back.
-proc extract_apart {database spef} {
-  set script $::env(FLOW_DIR)/extract.tcl
-  set file [open $script w]
-  puts $file "read_db $database"
-  puts $file "extract_parasitics -ext_model_file $::rules"
-  puts $file "write_spef $spef"
-  close $file
-  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $script >@ stdout 2>@ stderr
-  read_spef $spef
-}
-
-proc report_slack {label} {
-  foreach corner {slow fast} {
-    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
-      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-      [sta::worst_slack -scene $corner -min]]
-  }
-}
-
-extract_apart $::env(FLOW_DIR)/droute.odb $::env(FLOW_DIR)/droute.spef
-report_slack "detailed route"
-
-# ECO
-# The last misses are repaired on the routed database. Only nets whose pins were added, removed or
-# moved lose their wires, and the router then routes those alone.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set signature {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend signature "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-    }
-    dict set pins [$net getName] [lsort $signature]
-  }
-  return $pins
-}
-
-set before [net_pins]
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 5
-detailed_placement
-set changed 0
-dict for {name signature} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
-}
-puts "ECO: $changed nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_DIR)/logs/final_drc.rpt \
-  -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # The kit's LEF gives no antenna rules, so the check is expected to find nothing; it runs regardless.
@@ -116,16 +50,21 @@ if {$unrouted} {
 }
 
 # DATABASE
+# Written before extraction, which drops the router's patches.
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
 
 # REPORTS
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef
 report_design_area
-report_slack final
+foreach corner {slow fast} {
+  puts [format "final, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min]]
+}
 report_checks -path_delay max -scene slow -digits 1
 report_checks -path_delay min -scene fast -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -26,7 +26,7 @@ define input_hash
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place cts route droute final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
+.PHONY: synth floorplan place cts route droute final eco gds flow-ci check-floorplan check-floorplan-selftest early FORCE
 FORCE:
 
 # SYNTHESIS
@@ -75,6 +75,10 @@ $(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS
 $(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
+# The repair on the routed database is a stage of its own, outside the sign-off chain until it has run
+# to the end once.
+$(eval $(call flow_stage,eco,$(FLOW_DIR)/final.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+
 floorplan: $(FLOW_DIR)/power.odb
 
 place: $(FLOW_DIR)/place.odb
@@ -86,6 +90,8 @@ route: $(FLOW_DIR)/route.odb
 droute: $(FLOW_DIR)/droute.odb
 
 final: $(FLOW_DIR)/final.odb
+
+eco: $(FLOW_DIR)/eco.odb
 
 # GDS
 # The flow's own merge streams the routed DEF with the kit's cell layouts. The macros have no layout in

@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run below is of the full design. Timing is at the slow corner (SS) with
-placement parasitics, ideal clocks, OCV derates and 28 ps of setup
-uncertainty. Routing and DRC figures are blank until a run reaches those
-stages.
+OCV derates and 28 ps of setup uncertainty: with placement parasitics and
+ideal clocks up to placement, propagated clocks from the tree on, global-route
+parasitics at global route, and extracted ones after detailed routing. Hold is
+the worst of both corners where both were read. Routing and DRC figures are
+blank until a run reaches those stages.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +91,33 @@ stages.
      -
      - 66,384 placed, plus 1,638 clock, 555 scan enable and 12,317 hold buffers
      - 17,107
+   * - cts_branches
+     - 7b00419's RTL; chains walked by clock branch, tie cells split, ``scan_en`` tree at placement
+     - clock tree and repair
+     - -18.7
+     - -1,200.1
+     - +15.3 (FF +9.8)
+     -
+     -
+     - 67,383 placed, plus 1,642 clock and 5,357 hold buffers
+     - 16,618
+   * - route_first (in ``route_macro_clocks``)
+     - as cts_branches
+     - global route and repair
+     - -51.7
+     - -7,794
+     - +7.8
+     - 0
+     -
+     -
+     - 16,764
+   * - route_macro_clocks
+     - 7b00419's RTL; two clock buffers for each SRAM
+     - global route and repair
+     - -39.5
+     - -431.7
+     - -6.4 (FF)
+     - 0
+     -
+     - 67,383 placed, plus 1,666 clock and 3,342 hold buffers at the tree
+     - 16,519
