@@ -12,7 +12,8 @@ endef
 
 .PHONY: check-layout check-layout-selftest
 
-check-layout: $(LAYOUT_DB)
+check-layout:
+	test -s $(LAYOUT_DB)
 	@mkdir -p $(LAYOUT_CHECK_DIR)
 	@$(call check_layout,$(LAYOUT_DB),layout); \
 	  grep -E "^(PASS|FAIL|NOTE|slow |fast |check_layout)" $(LAYOUT_CHECK_DIR)/layout.log || true; \
@@ -20,7 +21,8 @@ check-layout: $(LAYOUT_DB)
 
 # The check must reject a missing database, one with most cells on SLVT, one with flops clocked
 # straight from the port and one with the core_clk tree behind a chain of buffers.
-check-layout-selftest: $(LAYOUT_DB)
+check-layout-selftest:
+	test -s $(LAYOUT_DB)
 	@mkdir -p $(LAYOUT_CHECK_DIR)
 	rm -f $(LAYOUT_CHECK_DIR)/missing.odb
 	@$(call check_layout,$(LAYOUT_CHECK_DIR)/missing.odb,missing); \

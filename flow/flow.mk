@@ -109,12 +109,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	cp $(GDS_RESULTS)/6_final.gds $@
 
 # FLOORPLAN AND SCAN CHECK
+# Checks take their database as it stands and fail without it, so that running one with other settings,
+# such as FLOW_THREADS, never rebuilds the flow under a sign-off run that is reading it.
 FLOORPLAN_DB ?= $(FLOW_DIR)/place.odb
-check-floorplan: $(FLOORPLAN_DB)
+check-floorplan:
+	test -s $(FLOORPLAN_DB)
 	cd $(MIE_ROOT) && CHECK_DB=$(FLOORPLAN_DB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must reject a database with a turned macro, a flow that routes signals on M8 and a broken scan chain.
-check-floorplan-selftest: $(FLOW_DIR)/place.odb
+check-floorplan-selftest:
+	test -s $(FLOW_DIR)/place.odb
 	@mkdir -p $(FLOW_DIR)/tests
 	cd $(MIE_ROOT) && TEST_DB=$(FLOW_DIR)/place.odb TEST_OUT=$(FLOW_DIR)/tests/turned_macro.odb \
 	  openroad -no_init -no_splash -exit tests/cases/turn_macro.tcl > $(FLOW_DIR)/tests/turn_macro.log 2>&1
@@ -135,14 +139,17 @@ check-floorplan-selftest: $(FLOW_DIR)/place.odb
 	@echo "check_floorplan failed every bad input, as it must"
 
 # EARLY SIGN-OFF
-early: $(FLOW_DIR)/place.odb
+early:
+	test -s $(FLOW_DIR)/place.odb
 	cd $(MIE_ROOT) && signoff run $(or $(SIGNOFF_CONFIG),signoff/mie.toml) --early $(FLOW_DIR)/place.odb
 
-flow-ci: place check-floorplan check-floorplan-selftest
+flow-ci: place
+	$(MAKE) check-floorplan check-floorplan-selftest
 
 # LAYOUT PICTURES
 # The viewer needs a display, so it runs under a virtual one.
-pictures: $(FLOW_DIR)/place.odb
+pictures:
+	test -s $(FLOW_DIR)/place.odb
 	@mkdir -p $(FLOW_DIR)/logs
 	cd $(MIE_ROOT) && xvfb-run -a -s "-screen 0 1920x1200x24" \
 	  $(OPENROAD_RUN) -gui flow/pictures.tcl > $(FLOW_DIR)/logs/pictures.log 2>&1
@@ -151,7 +158,8 @@ pictures: $(FLOW_DIR)/place.odb
 	@for picture in place_layout place_rudy; do test -s $(FLOW_DIR)/pictures/$$picture.png; done
 
 # The routed layout, and the global route's congestion map.
-route-pictures: $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb
+route-pictures:
+	test -s $(FLOW_DIR)/final.odb && test -s $(FLOW_DIR)/route.odb
 	@mkdir -p $(FLOW_DIR)/logs
 	cd $(MIE_ROOT) && PICTURE_STAGE=final xvfb-run -a -s "-screen 0 1920x1200x24" \
 	  $(OPENROAD_RUN) -gui flow/pictures.tcl > $(FLOW_DIR)/logs/final_pictures.log 2>&1
@@ -179,7 +187,8 @@ cd $(MIE_ROOT) && SCAN_DB=$(1) SCAN_NETLIST=$(SCAN_DIR)/$(2).v $(OPENROAD_RUN) f
 endef
 
 .PHONY: pictures route-pictures scan-sim
-scan-sim: $(SCAN_DB)
+scan-sim:
+	test -s $(SCAN_DB)
 	@mkdir -p $(SCAN_DIR)
 	test -s $(FLOW_DIR)/scan_chains.txt
 	awk 'BEGIN { print "function automatic int chain_length(input int chain);"; print "  case (chain)" } \

@@ -16,7 +16,8 @@ cd $(MIE_ROOT) && SCAN_DB=$(1) SCAN_NETLIST=$(RESET_DIR)/$(2).v $(RESET_OPENROAD
 endef
 
 .PHONY: reset-sim
-reset-sim: $(RESET_DB)
+reset-sim:
+	test -s $(RESET_DB)
 	@mkdir -p $(RESET_DIR)
 	rm -f $(RESET_DIR)/netlist* $(RESET_DIR)/open*
 	sed '/^\s*specify/,/^\s*endspecify/d' $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v > $(RESET_DIR)/fakeram_256x64.v

@@ -1,8 +1,8 @@
 read_db $::env(SCAN_DB)
 
-# Taps have no model and no pins.
+# Taps, fillers and decaps have no model and no signal pins.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
   }
 }

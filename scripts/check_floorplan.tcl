@@ -373,11 +373,16 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer [lsort -unique [lmap shape [$wire getShapes] {[[$shape getTechLayer] getName]}]] {
-    if {[regexp {^M\d+$} $layer] && [layer_number $layer] > [layer_number $top_layer]} {
-      incr high_signal
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set high 0
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [regexp {^M\d+$} [$layer getName]] && [layer_number [$layer getName]] > [layer_number $top_layer]} {
+      set high 1
     }
   }
+  incr high_signal $high
 }
 if {$high_signal} {
   fail "$high_signal signal nets wired above $top_layer"
