@@ -335,8 +335,10 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built after placement with BUFx12 buffers, and the SRAM clock pins
-are hung on it afterwards, one buffer per macro at the depth of the leaves, so
-that the macros are clocked with the flops around them. ``cfg_clk`` has few
+are hung on it afterwards: each macro gets two buffers of its own, fed from two
+levels above the leaf of its nearest flop, one beside that tree buffer and one
+beside the macro's pins, so that the macros are clocked with the flops around
+them and their long wires load no shared tree net. ``cfg_clk`` has few
 flops and a shallow tree, so buffers at its pin delay it to ``core_clk``'s
 mean arrival. The targets, checked on the routed layout by ``make
 check-layout``:

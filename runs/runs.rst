@@ -121,3 +121,13 @@ blank until a run reaches those stages.
      -
      - 67,383 placed, plus 1,666 clock and 3,342 hold buffers at the tree
      - 16,519
+   * - final_first
+     - 7b00419's RTL; routed, no repair after detailed routing
+     - detailed route, fill, GDS
+     - -35.1 (sign-off -31.9)
+     - -1,397.3 (sign-off -1,081)
+     - -5.3 at FF (sign-off -1.8)
+     - 0
+     - 0 (router); 172 (kit deck)
+     - 75,640 cells counted by check_layout (no fill, taps or decaps)
+     - 10,936 (sign-off cell area)
