@@ -8,7 +8,14 @@ First whole sign-off run
 only because the pending list still held rows written before the routed
 database existed, with nothing failing under them (``placement``, ``macros``,
 ``grid``, ``routing``, ``antenna``, ``power``, ``lvs``, ``corners``,
-``parasitics``, ``record``). The pending list now holds the five real misses.
+``parasitics``, ``record``). The pending list now holds the five real misses,
+and a second whole run on the same database and GDS (commit 22b5d82) gave the
+same figures and this verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mie (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. code-block:: text
 

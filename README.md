@@ -11,9 +11,10 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 ## Targets and results
 
-The design is not signed off. Figures come from the first whole `signoff run` on the routed database and
-GDS built by the flow of commit 9938b72 (RTL of 7b00419), run record `signoff_first`, and from the
-project's own checks on that database; the bench and model figures are from the same run and from
+The design is not signed off: the whole `signoff run` on the routed database and GDS built by the flow of
+commit 9938b72 (RTL of 7b00419) gives `SIGNOFF OPEN`, with 23 checks passed and `slack`, `electrical`,
+`clocks`, `ir` and `drc` open (run record `signoff_first`, second run at commit 22b5d82). Figures come from
+that run and from the project's own checks on the same database; the bench and model figures are from the same run and from
 commit 373db90's models. Paths through the SRAMs, power and IR drop are estimates, since the kit's macro
 views are typical only.
 
@@ -55,8 +56,8 @@ report, a review or a failing test.
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table, the protocol models, the
 reference model, the RTL, the self-checking bench with coverage and mutants in CI, the constraints of both
 modes, and the flow from synthesis to GDS: scan chains stitched by clock branch, the clock tree with its own
-SRAM clock buffers, global and detailed routing, fill and GDS. One whole `signoff run` has run on the routed
-design (`SIGNOFF FAIL`, run record `signoff_first`), and the project's own checks pass on that database.
+SRAM clock buffers, global and detailed routing, fill and GDS. The whole `signoff run` on the routed design
+gives `SIGNOFF OPEN` (run record `signoff_first`), and the project's own checks pass on that database.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
