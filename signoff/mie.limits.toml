@@ -93,3 +93,10 @@ max = 3
 [[goal]]
 figure = "bench_max_verdict_cycles"
 max = 8
+
+# OUTLINE
+# The L-shaped outline at 50% utilization at RTL freeze: 298.08 x 149.04 um bounding box.
+
+[[goal]]
+figure = "die_area_um2"
+max = 44426
