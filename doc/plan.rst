@@ -308,6 +308,258 @@ by 10%, and figures that rest on them are estimates. The context macros are
 32 words deep, so ``CONTEXTS`` can go from 24 to 32 with the same macros; the
 RTL refuses other values at elaboration.
 
+Floorplan
+---------
+
+Pins sit on the L's outer west and south edges and on the notch's two inner
+edges, in groups with two empty slots between them. Each pin is 84 nm deep,
+centred on a track, and pins alternate between two layers that cross the edge
+(M4 and M6 on west-facing edges, M5 and M7 on south-facing ones). The pitch is
+the edge's length over its slots, at most 0.48 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - base revision ``mie``
+     - floorplan revision ``mie_eco``
+   * - west, north to south from 3 um below the top
+     - NoC AR, AW, W, B, then R with ``noc_rready`` at the corner end
+     - NoC AR, AW, W and B at the same places; the R slots stay empty
+   * - south, west half
+     - no pin
+     - NoC R, eastward from x = 3 um at 0.48 um: ``noc_rready``,
+       ``noc_rvalid``, ``noc_ruser``, ``noc_rlast``, ``noc_rresp[1:0]``,
+       ``noc_rdata[127:0]``, ``noc_rid[5:0]``, each bus from its top bit
+   * - south, east half from W/2
+     - ``core_clk``, ``cfg_clk``, csr, resets, scan
+     - unchanged
+   * - notch west, north to south
+     - MC AR, AW, B
+     - unchanged
+   * - notch south, eastward from the bend
+     - MC R, W
+     - unchanged
+
+The R channel keeps its order as seen from the southwest corner, so
+``noc_rready`` stays at the corner in both revisions. The NoC budgets are
+396 ps (42%) in the base revision and 490 ps (52%) in the floorplan revision.
+Every other budget is the same in both revisions. Global placement caps a
+10.8 um band along the west half of the south edge at 70% density, so that the
+floorplan revision finds room there for the R output register and its
+buffers.
+
+Power grid
+----------
+
+The block is fed at its M9 pins, which are the grid's M9 stripes: a VDD and a
+VSS stripe, 1.6 um wide, every 7.2 um (41 of each). M8 stripes carry the
+current sideways to the nearest M9 stripe, M5 straps take it down to the cell
+rails on M1 and M2, and each macro has M5 straps of its own over its M4 supply
+pins. Signal tracks on M5 to M7 are spent only where the drop needs them:
+under the M8 stripes and over the register files.
+
+The grid is sized for the power of the ``workload`` run in the sign-off of the
+first routed database, 118.4 mW at 0.7 V, or 169 mA in each rail. The IR check
+gives each macro its Liberty power plus the specification's 3 mW, so the
+macros take 92 mW of it and the register files are by far the densest loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - count
+     - power each
+     - current each
+     - area each
+     - current density
+   * - standard cells
+     - about 67,000
+     - 26.6 mW in all
+     - 38 mA in all
+     - 26,000 um2 in all
+     - 1.5 uA/um2 on average, 3.6 in the multiply lanes (21.6 um tiles)
+   * - ``fakeregfile_32x46``
+     - 5
+     - 8.8 mW
+     - 12.6 mA
+     - 102 um2
+     - 124 uA/um2
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.8 mW
+     - 12.6 mA
+     - 281 um2
+     - 45 uA/um2
+   * - ``fakeram_256x64``
+     - 4
+     - 6.0 mW
+     - 8.6 mA
+     - 702 um2
+     - 12 uA/um2
+   * - ``fakeram7_64x256``
+     - 1
+     - 6.0 mW
+     - 8.6 mA
+     - 1,556 um2
+     - 5.5 uA/um2
+
+The IR check uses its own resistances: 1.27, 0.83, 0.49, 0.46 and 0.40 ohm a
+square on M1, M2, M4, M5 and M8 or M9, and 17.2 (V2, V3), 11.8 (V4, V5), 8.2
+(V6, V7) and 6.3 ohm (V8) a cut. M8 is therefore no better than M5 for its
+width, and a via counts by its number of cuts. It feeds each pin shape over
+its whole length, so M9 itself takes no drop, and it injects a macro's current
+at the middle of each supply pin.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification's 2% is 14 mV a rail. We design for 10.5 mV at placement,
+which leaves the rest for the current that routing, repair and the clock tree
+add. The budget is the same for both rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - budget
+     - register file 32x46, 12.6 mA
+     - standard cells, 3.6 uA/um2
+   * - V8 and M8
+     - 2 mV
+     - 0.6 um M8 stripes every 2.7 um a net over the macro, each 2.1 mA over
+       at most 3.6 um to an M9 pin, 1.5 mV
+     - 0.4 um M8, 0.2 mA over at most 3.6 um, 0.3 mV
+   * - V5 to V7 stacks
+     - 2 mV
+     - 36 stacks a net of 5 cuts on each level, 1.5 to 2 mV
+     - 5 cuts a level (5.6 ohm), 0.2 mA a stack, 1.2 mV
+   * - M5
+     - 2 mV
+     - 0.12 um straps every 1.08 um, 2.1 mA each, fed every 2.7 um, 1 mV
+     - 0.12 um straps, 5.4 um apart, fed every 10.8 um, 1.1 mV
+   * - V4 and the M4 pins, or V2 to V4 and the rails
+     - 4.5 mV
+     - 66 crossings a net of two V4 cuts, most of the current through the
+       centre straps, 2 to 3 mV
+     - at most 5.4 um of rail from a keep-out edge to a strap, one-cut stacks
+       of 46 ohm, 2 to 4 mV beside the clock buffers at the macro edges
+
+The register file rows are the ones that shaped the grid. The previous grid
+(M9 every 21.6 um a net, M8 0.8 um every 10.8 um, 0.12 um macro straps every
+2.16 um) gave 4.99% on VDD and 6.76% on VSS. There the VDD M9 stripe lay over
+the west context column but the VSS stripe lay 1.5 to 9 um west of it, so the
+columns' VSS current first ran along one 0.8 um M8 stripe (0.5 ohm/um, up to
+10 mA), and each register file reached M8 through only three to six
+ten-cut stacks. Both rails now have an M9 stripe over every register file: with a
+stripe every 3.6 um, the offset puts one of each net over both context
+columns, and the 8.4 um wide MAC buffers get both at any offset.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width
+     - pitch for each net
+     - connection upwards
+   * - M1, M2
+     - cell rows
+     - 0.018 um
+     - 0.54 um (rails)
+     - V2 to V4 stack at each M5 strap
+   * - M5
+     - logic
+     - 0.12 um, VDD 0.072 um from VSS
+     - 5.4 um, offset 5.24 um
+     - stack to M8, cut pitch 0.078 um
+   * - M5
+     - over SRAMs
+     - 0.12 um
+     - 2.16 um
+     - V4 to the pins, stack to the logic M8, cut pitch 0.078 um
+   * - M5
+     - over register files
+     - 0.12 um
+     - 1.08 um, a VDD and a VSS strap flanking the centre line
+     - V4 to the pins, stack to the macro's own M8, cut pitch 0.078 um
+   * - M8
+     - logic and SRAMs
+     - 0.4 um
+     - 10.8 um
+     - V8, cut pitch 0.114 um
+   * - M8
+     - over register files
+     - 0.6 um
+     - 2.7 um
+     - V8, cut pitch 0.114 um
+   * - M9
+     - whole block, the supply pins
+     - 1.6 um
+     - 7.2 um, offset 1.98 um
+     -
+
+Rails end at the 2 um keep-outs around the macros and are fed from one side
+there. Clock and macro pin buffers sit along those edges, so the logic straps
+are 5.4 um apart, and the offset puts a strap just outside the west keep-out
+of each context column and two in the 8 um channel between the columns.
+
+Tracks
+~~~~~~
+
+In the logic, the strap pairs take about 8 of every 112 M5 tracks (7%, from
+3.6% with straps every 10.8 um). The M5 to M8 stacks are twice as many, but
+M8 is half as wide, so they block the same M6 and M7 length as before (M6 and
+M7 supply shapes in the logic 72 and 36 um2, against 80 and 39). Over the
+register files, about half the M5 tracks and the M6 tracks under the macro's
+M8 stripes (44%) are taken. The seven register files cover 1,070 um2, 3% of
+the core.
+
+Result
+~~~~~~
+
+The grid was checked without the rest of the flow: the first routed database
+with its supply wires replaced by this grid, and ``signoff run --only
+ir,grid`` on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - run
+     - VDD
+     - VSS
+     - worst point
+   * - previous
+     - sign-off of the first routed database
+     - 4.99% (34.9 mV)
+     - 6.76% (47.3 mV)
+     - context pads, (164, 20) and (164, 37)
+   * - first version: 0.216 um register file straps, 1.2 um M8 stripes over
+       them, stacks at 0.34 x 0.08 um
+     - IR check on the same database
+     - 1.03% (7.2 mV)
+     - 1.01% (7.0 mV)
+     - macro pin buffers beside the MAC buffers and in the context channel
+   * - as built
+     - IR check on the same database
+     - 1.18% (8.2 mV) on the worse rail
+     -
+     -
+
+The first version's stacks and wide straps broke the kit's deck on a copy of
+that database streamed to GDS: M6 pads 1.17 um tall under the 1.2 um M8
+stripes (M6.W.2 allows 640 nm), and bends and spacing markers on M3 to M7
+beside the register files, which the old signal wires of that database may
+share with the two-bar V4 vias. The grid as built uses only the via geometry of the previous grid, whose
+M6.W.2 markers (54 nm wide and 756 nm tall) were the pads of its M5 to M8
+stacks under 0.8 um M8 stripes: M8 is now at most 0.6 um wide everywhere.
+``flow/ir_map.py`` draws the drop of both rails from the IR check's voltage
+files. The grid check passes.
+
 Clocks, resets and scan
 -----------------------
 
@@ -335,10 +587,12 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built after placement with BUFx12 buffers, and the SRAM clock pins
-are hung on it afterwards: each macro gets two buffers of its own, fed from two
-levels above the leaf of its nearest flop, one beside that tree buffer and one
-beside the macro's pins, so that the macros are clocked with the flops around
-them and their long wires load no shared tree net. ``cfg_clk`` has few
+are hung on it afterwards. Each macro gets two buffers of its own, one beside
+a buffer of the ungated ``core_clk`` tree and one beside the macro's pins, so
+that its long wire loads no shared tree net. The tap is the tree net whose
+arrival plus the feed's delay comes nearest the macro's target arrival, and a
+macro that lands more than 12 ps off is fed again with the feed's measured
+delay. ``cfg_clk`` has few
 flops and a shallow tree, so buffers at its pin delay it to ``core_clk``'s
 mean arrival. The targets, checked on the routed layout by ``make
 check-layout``:
@@ -361,4 +615,59 @@ check-layout``:
    * - SLVT share of cells
      - 28% at most
      - the chip's leakage budget
+
+SRAM clock arrivals
+~~~~~~~~~~~~~~~~~~~
+
+A macro's clock arrival moves slack between the paths that it launches (read
+data) and the paths that it captures (address, write data and enables), so
+each macro has a target at SS, counted from ``core_clk``'s mean flop arrival.
+We set them from the worst setup slack on each side at SS in the first routed
+layout, in which every macro was fed from two levels above its nearest flop's
+leaf. Capture paths into the macros also carry the hold buffers for the
+macros' 50 ps hold time, so an earlier clock frees some of them. ``make
+check-layout`` reports each macro's arrival against its target at SS and FF
+(the FF target is the offset scaled by the ratio of the two means) and fails
+beyond 25 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - launch / capture slack, first layout
+     - target
+     - reason
+   * - key powers
+     - -31.9 / +12.3 ps, clocked +73 ps
+     - +50 ps
+     - read data feeds the lane XOR trees, whose flops sit behind the lane
+       clock gate; the address comes from the match table across the die.
+       The balance point is 22 ps earlier than the first layout.
+   * - tensor descriptors
+     - +11.5 / +4.8 ps and +35.5 / +4.4 ps, clocked -12 ps
+     - -20 ps
+     - both sides are tight; a little earlier favours the read into the
+       request pipeline, and the address path gains from repair
+   * - tensor versions
+     - +390 / +18 ps, clocked -15 ps
+     - +40 ps
+     - the read has over 380 ps to spare and the address path none
+   * - fetched MAC buffer
+     - +7.0 / +145.8 ps, clocked +2 ps
+     - -60 ps
+     - the read into the compare is tight, the write side is not
+   * - coalescing MAC buffer
+     - +595 / +252 ps, clocked +1 ps
+     - -40 ps
+     - both sides are loose; earlier relieves hold at its inputs
+   * - context pads
+     - +319 / +480 ps, clocked +21 to +35 ps
+     - -40 ps
+     - both sides are loose; the reads feed the accumulate loop, and
+       earlier relieves hold at their inputs
+   * - context sums
+     - +411 / +99 ps, clocked -14 to +20 ps
+     - 0 ps
+     - the accumulate loop reads and writes them; the write side has the
+       smaller margin
 
