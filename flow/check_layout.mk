@@ -20,7 +20,8 @@ check-layout:
 	  if [ $$status -ne 0 ]; then tail -3 $(LAYOUT_CHECK_DIR)/layout.log; exit 1; fi
 
 # The check must reject a missing database, one with most cells on SLVT, one with flops clocked
-# straight from the port and one with the core_clk tree behind a chain of buffers.
+# straight from the port, one with the core_clk tree behind a chain of buffers and one with a macro
+# clocked off its target.
 check-layout-selftest:
 	test -s $(LAYOUT_DB)
 	@mkdir -p $(LAYOUT_CHECK_DIR)
@@ -45,4 +46,9 @@ check-layout-selftest:
 	  if [ $$status -eq 0 ]; then echo "check_layout passed a core_clk tree behind sixteen buffers"; exit 1; fi
 	grep "^FAIL core_clk mean insertion delay .* over 450" $(LAYOUT_CHECK_DIR)/delayed.log
 	grep -E "^FAIL (slow|fast): core_clk mean .* over 30" $(LAYOUT_CHECK_DIR)/delayed.log
+	cd $(MIE_ROOT) && TEST_DB=$(LAYOUT_DB) TEST_OUT=$(LAYOUT_CHECK_DIR)/macro_late.odb \
+	  $(OPENROAD_RUN) tests/cases/delay_macro_clock.tcl > $(LAYOUT_CHECK_DIR)/delay_macro_clock.log 2>&1
+	@$(call check_layout,$(LAYOUT_CHECK_DIR)/macro_late.odb,macro_late); \
+	  if [ $$status -eq 0 ]; then echo "check_layout passed a macro clocked off its target"; exit 1; fi
+	grep -E "^FAIL slow: u_mac_pipe.key_powers.* off by more than" $(LAYOUT_CHECK_DIR)/macro_late.log
 	@echo "check_layout failed every bad input, as it must"

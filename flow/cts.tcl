@@ -11,111 +11,179 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so their
-# clock pins are taken off before the tree. Each macro gets two clock buffers of its own afterwards,
-# fed from the net two levels above its nearest flop's leaf: one beside that net's driver, which drives
-# the long wire alone, and one beside the macro's pins, which drives their 40 to 50 fF. Hung on the
-# leaf net, the macros' 40 um branches slowed the leaf's flops by up to 105 ps at global route; one
-# buffer at the macro put a 100 um branch on the net above (171 ps through that buffer); one buffer at
-# the driver took up to 90 ps in the long wire into the pins, and the macros came 30 to 80 ps after
-# the flops' mean, which took 2,700 more hold buffers at their inputs.
-set macro_clocks {}
+# clock pins are taken off before the tree and fed afterwards to their own targets.
+set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set flops {}
-    foreach load [$net getITerms] {
-      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-        lappend flops [$load getInst]
-      }
-    }
-    if {![llength $flops]} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with no flop"
-    }
-    lappend macro_clocks [list $iterm $flops]
+    if {[$iterm getNet] eq "NULL"} continue
+    dict lappend macro_pins [$inst getName] $iterm
     $iterm disconnect
   }
 }
-puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "macro clock pins taken off the tree: [llength [concat {*}[dict values $macro_pins]]]"
 
 # TREE
 # Dummy loads are left out, since the tree builder finds no master for the SLVT inverter that it picks (CTS-0118).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -dont_use_dummy_load
 
-set macro_buffers [dict create]
-foreach entry $macro_clocks {
-  lassign $entry iterm flops
-  set macro [$iterm getInst]
-  if {![dict exists $macro_buffers [$macro getName]]} {
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set nearest ""
-    set distance 0
-    foreach flop $flops {
-      lassign [$flop getLocation] flop_x flop_y
-      set gap [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-      if {$nearest eq "" || $gap < $distance} {
-        set nearest $flop
-        set distance $gap
-      }
-    }
-    set leaf [[$nearest findITerm CLK] getNet]
-    set leaf_buffer ""
-    foreach driver [$leaf getITerms] {
-      if {[$driver isOutputSignal]} {
-        set leaf_buffer [$driver getInst]
-      }
-    }
-    if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-      error "the leaf net [$leaf getName] of [$nearest getName] has no clock buffer"
-    }
-    set parent_driver $leaf_buffer
-    for {set level 0} {$level < 2} {incr level} {
-      set parent [[$parent_driver findITerm A] getNet]
-      set parent_driver ""
-      foreach driver [$parent getITerms] {
-        if {[$driver isOutputSignal]} {
-          set parent_driver [$driver getInst]
-        }
-      }
-      if {$parent_driver eq "" || ![string match BUF* [[$parent_driver getMaster] getName]]} {
-        error "the net [$parent getName] above [$leaf getName] has no clock buffer"
-      }
-    }
-    lassign [$parent_driver getLocation] driver_x driver_y
-    set box [$macro getBBox]
-    set pin_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3000 : [$box xMax] + 1000}]
-    set index [dict size $macro_buffers]
-    set input $parent
-    foreach stage {trunk pin} location [list [list [expr {$driver_x + ($x > $driver_x ? 2000 : -2000)}] $driver_y] \
-                                            [list $pin_x $y]] {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
-        "clkbuf_macro_${stage}_$index"]
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "clknet_macro_${stage}_$index"]
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $output
-      set input $output
-    }
-    dict set macro_buffers [$macro getName] $output
+# A leaf of u_write_path's gated branch reached a flop 65 um from its buffer, whose clock pin then
+# saw 81 ps of slew at the typical corner. Long leaf wires get a buffer.
+repair_clock_nets -max_wire_length 50
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK FEEDS
+# Each macro is fed by two buffers: one beside a buffer of the ungated core_clk tree, which drives the
+# wire alone, and one beside the macro's pins, which drives their 25 to 50 fF. The tap is the tree net
+# whose arrival plus the feed's delay comes nearest the macro's target, the nearer of two equal ones
+# first. A macro more than 12 ps off its target after the first build is fed again from a tap chosen
+# with the measured delay of its feed.
+source $::env(MIE_ROOT)/flow/macro_clocks.tcl
+
+# The worst slack is asked for only to bring the arrivals up to date.
+proc arrival_ps {pin corner} {
+  sta::worst_slack -max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk $corner]} {
+    error "[sta::get_full_name $pin] has no core_clk arrival at the $corner corner"
   }
-  $iterm connect [dict get $macro_buffers [$macro getName]]
+  return [expr {1e12 * [dict get $times core_clk $corner]}]
 }
-puts "macro clock buffers: [dict size $macro_buffers]"
+
+proc tree_taps {block} {
+  set taps {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list $output $inst $x $y [arrival_ps [sta::find_pin "[$inst getName]/Y"] slow]]
+      lappend queue $output
+    }
+  }
+  return $taps
+}
+
+# Every odb edit is followed by a new estimate before the next insert_buffer, which otherwise stops
+# with EST-0104 (inconsistent parasitics state).
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc driver_of {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  error "[[$iterm getNet] getName] has no driver"
+}
+
+proc build_feed {macro iterms tap index} {
+  lassign $tap net driver driver_x driver_y
+  set box [$macro getBBox]
+  set pin [[lindex $iterms 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set pin_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3000 : [$box xMax] + 1000}]
+  set trunk_x [expr {$driver_x + ($x > $driver_x ? 2000 : -2000)}]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  insert_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {$pin_x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clkbuf_macro_pin_$index -net_name clknet_macro_pin_$index
+  set pin_buffer [driver_of [lindex $iterms 0]]
+  insert_buffer -load_pins [list [sta_pin [$pin_buffer findITerm A]]] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {$trunk_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+    -buffer_name clkbuf_macro_trunk_$index -net_name clknet_macro_trunk_$index
+  return [list [driver_of [$pin_buffer findITerm A]] $pin_buffer]
+}
+
+# A feed is moved to another tap by its trunk buffer alone.
+proc move_feed {buffers macro tap} {
+  lassign $tap net driver driver_x driver_y
+  lassign $buffers trunk pin_buffer
+  set pin_x [lindex [$pin_buffer getLocation] 0]
+  [$trunk findITerm A] disconnect
+  [$trunk findITerm A] connect $net
+  $trunk setLocation [expr {$driver_x + ($pin_x > $driver_x ? 2000 : -2000)}] $driver_y
+}
+
+# A feed takes about 65 ps in its two buffers and 0.3 ps for each um between tap and macro.
+proc tap_distance {tap macro} {
+  lassign [$macro getLocation] x y
+  lassign $tap net driver driver_x driver_y
+  return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+}
+
+proc pick_tap {taps macro target feed_delay} {
+  set best {}
+  set best_cost 0
+  foreach tap $taps {
+    set distance [tap_distance $tap $macro]
+    set cost [expr {abs([lindex $tap 4] + $feed_delay + 0.3 * $distance - $target) + 0.1 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set core_mean [mean_clock_arrival core_clk slow]
+set taps [tree_taps $block]
+puts [format "core_clk mean flop arrival %.1f ps; %d tree nets to tap" $core_mean [llength $taps]]
+
+set feed_delay 65.0
+set feeds {}
+set index 0
+dict for {name iterms} $macro_pins {
+  set macro [$block findInst $name]
+  set target [expr {$core_mean + [macro_clock_target $name]}]
+  set tap [pick_tap $taps $macro $target $feed_delay]
+  dict set feeds $name [list $tap [build_feed $macro $iterms $tap $index] $target $feed_delay]
+  incr index
+}
+estimate_parasitics -placement
+
+dict for {name feed} $feeds {
+  lassign $feed tap buffers target
+  set arrival [arrival_ps [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"] slow]
+  if {abs($arrival - $target) <= 12.0} continue
+  set macro [$block findInst $name]
+  set measured [expr {$arrival - [lindex $tap 4] - 0.3 * [tap_distance $tap $macro]}]
+  set tap [pick_tap $taps $macro $target $measured]
+  move_feed $buffers $macro $tap
+  dict set feeds $name [list $tap $buffers $target $measured]
+  puts [format "%s fed again: %.1f ps against %.1f, feed %.1f ps" $name $arrival $target $measured]
+}
+estimate_parasitics -placement
+
+dict for {name feed} $feeds {
+  lassign $feed tap buffers target
+  set pin [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"]
+  puts [format "macro clock %s: tap %s, target %.1f ps, arrival %.1f ps at slow, %.1f ps at fast" $name \
+    [[lindex $tap 0] getName] $target [arrival_ps $pin slow] [arrival_ps $pin fast]]
+}
 global_connect
+estimate_parasitics -placement
 
 # CLOCK BALANCE
 # cfg_clk reaches about a hundred flops through two levels, while core_clk has six, and the two clocks
 # are timed together. Buffers go in at the cfg_clk pin until its mean arrival meets core_clk's at the
 # slow corner.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
 set pin [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 set location [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMax] / 1000.0 + 3.0}]]

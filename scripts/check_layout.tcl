@@ -137,6 +137,7 @@ proc pin_arrivals {vertex edge} {
 sta::worst_slack -max
 set registers [sta::all_registers -clock_pins]
 set arrivals {}
+set macro_arrivals {}
 set unclocked {}
 foreach pin $registers {
   set inst [sta::sta_to_db_inst [$pin instance]]
@@ -150,6 +151,9 @@ foreach pin $registers {
   }
   dict for {key time} $times {
     dict lappend arrivals [list {*}$key $kind] $time
+  }
+  if {$kind eq "SRAMs"} {
+    dict set macro_arrivals [$inst getName] $times
   }
 }
 if {[llength $unclocked]} {
@@ -210,6 +214,36 @@ foreach corner $corners {
     fail "$summary, over $balance_limit ps"
   } else {
     pass $summary
+  }
+}
+
+# SRAM CLOCK TARGETS
+# Targets are set at the slow corner against core_clk's mean flop arrival. At the fast corner the
+# offset and the tolerance scale with the ratio of the two means.
+source $root/flow/macro_clocks.tcl
+if {![dict size $macro_arrivals]} {
+  fail "no SRAM clock pin has an arrival"
+}
+dict for {name times} $macro_arrivals {
+  if {[catch {macro_clock_target $name} offset]} {
+    fail $offset
+    continue
+  }
+  foreach corner $corners {
+    if {![dict exists $means core_clk $corner] || ![dict exists $times [list core_clk $corner]]} {
+      fail "$name has no core_clk arrival at the $corner corner"
+      continue
+    }
+    set scale [expr {[dict get $means core_clk $corner] / [dict get $means core_clk slow]}]
+    set target [expr {[dict get $means core_clk $corner] + $offset * $scale}]
+    set arrival [dict get $times [list core_clk $corner]]
+    set summary [format "%s: %s clock %.1f ps, target %.1f ps (mean %+.0f)" $corner $name $arrival $target \
+      [expr {$offset * $scale}]]
+    if {abs($arrival - $target) > $macro_clock_tolerance * $scale} {
+      fail [format "%s, off by more than %.1f ps" $summary [expr {$macro_clock_tolerance * $scale}]]
+    } else {
+      pass $summary
+    }
   }
 }
 
