@@ -4,9 +4,6 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift holds the enable high for the whole mode, so only the shift paths through the scan inputs are timed.
-set_case_analysis 1 [get_ports scan_en]
-
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -28,6 +25,9 @@ set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
 # CORE_CLK PORTS
+# scan_en has no case analysis in this mode. It falls before each capture pulse and rises after it on the
+# shift clock, so its tree to every SE pin is timed here with the other inputs' budget, together with the
+# shift paths into SI and the capture paths into D.
 set core_inputs [get_ports -filter "direction == input" {noc_* mc_* core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports -filter "direction == output" {noc_* mc_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -min 0 $core_inputs
