@@ -26,7 +26,7 @@ define input_hash
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place cts route droute final eco gds flow-ci check-floorplan check-floorplan-selftest early FORCE
+.PHONY: synth floorplan place cts route droute repair final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
 FORCE:
 
 # SYNTHESIS
@@ -73,11 +73,8 @@ $(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIP
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-$(eval $(call flow_stage,final,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-
-# The repair on the routed database is a stage of its own, outside the sign-off chain until it has run
-# to the end once.
-$(eval $(call flow_stage,eco,$(FLOW_DIR)/final.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb
 
@@ -89,9 +86,9 @@ route: $(FLOW_DIR)/route.odb
 
 droute: $(FLOW_DIR)/droute.odb
 
-final: $(FLOW_DIR)/final.odb
+repair: $(FLOW_DIR)/repair.odb
 
-eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.odb
 
 # GDS
 # The flow's own merge streams the routed DEF with the kit's cell layouts. The macros have no layout in

@@ -25,16 +25,18 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -scene slow -digits 1 -format full_clock_expanded
 report_checks -path_delay min -scene fast -digits 1 -format full_clock_expanded
 
+# Extraction after detailed routing read up to 25% more slew than the global route's estimate on a
+# few long nets, and setup and hold a few ps worse, so the repairs here keep margins.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -repair_tns 20
-repair_timing -hold -hold_margin 10
+repair_timing -setup -skip_pin_swap -repair_tns 20 -setup_margin 10
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/logs/route_congestion_repair.rpt

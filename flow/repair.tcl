@@ -1,0 +1,397 @@
+read_db $::env(FLOW_DIR)/droute.odb
+source $::env(MIE_ROOT)/flow/libraries.tcl
+source $::env(MIE_ROOT)/flow/physical.tcl
+set ::clock_tree_built 1
+read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# EXTRACTION
+# extract_parasitics drops the router's patches from the database in memory, so a routed database is
+# extracted in a session of its own. The kit has one set of extraction rules, so both corners read the
+# same SPEF, each under its own corner; read once for both, fast-corner hold came out 6 ps off.
+proc extract_apart {database spef} {
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $script >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The fanout count of the timer crashes here (sta::max_fanout_violation_count), so violators are
+# counted in the report.
+proc count_violators {corner check} {
+  sta::redirect_string_begin
+  report_check_types -scenes $corner $check -violators
+  return [regexp -all -line {VIOLATED\)?\s*$} [sta::redirect_string_end]]
+}
+
+proc report_figures {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    foreach mode {functional "scan_en free"} {
+      if {$mode ne "functional"} {
+        unset_case_analysis [get_ports scan_en]
+      }
+      puts [format "%s, %s, %s: violators of max slew %d, max capacitance %d, max fanout %d" $label $corner $mode \
+        [count_violators $corner -max_slew] [count_violators $corner -max_capacitance] \
+        [count_violators $corner -max_fanout]]
+      report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -digits 1
+    }
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+extract_apart $::env(FLOW_DIR)/droute.odb $::env(FLOW_DIR)/repair_start.spef
+report_figures "before repair"
+
+# MISSES
+proc violators {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach check {-max_slew -max_capacitance -max_fanout} {
+      incr count [count_violators $corner $check]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    foreach check {-max_slew -max_capacitance} {
+      incr count [count_violators $corner $check]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
+proc misses {} {
+  return [list [expr {min([sta::worst_slack -scene slow -max], [sta::worst_slack -scene fast -max]) < 0}] \
+    [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min]) < 0}] [violators]]
+}
+
+# FLAVOR SWAPS
+# Setup misses are mended first by swapping cells between the R, L and SL flavors of one cell, which
+# share their layout, so that no wire changes. Any other change of master stops the stage.
+lassign [misses] setup_miss hold_miss electrical
+set flavors_before [dict create]
+foreach inst [$block getInsts] {
+  dict set flavors_before [$inst getName] [[$inst getMaster] getName]
+}
+# Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet).
+if {$setup_miss} {
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp \
+    -skip_buffer_removal -skip_size_down -repair_tns 100
+  global_route -end_incremental
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $flavors_before $name]} {
+    error "the flavor swaps added $name"
+  }
+  set before [dict get $flavors_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  if {[regsub {_ASAP7_75t_(R|L|SL)$} $before {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $after {}]} {
+    error "the flavor swaps changed $name from $before to $after"
+  }
+  incr swapped
+}
+puts "flavor swaps: $swapped cells"
+lassign [misses] setup_miss hold_miss electrical
+report_figures "after flavor swaps"
+
+if {!$setup_miss && !$hold_miss && !$electrical} {
+  puts "repair: no miss is left after the flavor swaps, so no cell is added or moved and no net is routed again"
+  write_db $::env(FLOW_DIR)/repair.odb
+  extract_apart $::env(FLOW_DIR)/repair.odb $::env(FLOW_DIR)/repair.spef
+  report_figures "after repair"
+  report_checks -path_delay max -scene slow -digits 1
+  report_checks -path_delay min -scene fast -digits 1
+  exit
+}
+
+# CLOCK TREE
+# The tree's buffers, inverters and gates are traced from the clock ports and held by dont_touch
+# through the repairs, which would otherwise size or move them.
+set clock_cells [dict create]
+set clock_nets {}
+foreach port {core_clk cfg_clk} {
+  lappend clock_nets [[$block findBTerm $port] getNet]
+}
+for {set index 0} {$index < [llength $clock_nets]} {incr index} {
+  foreach iterm [[lindex $clock_nets $index] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    } elseif {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      continue
+    }
+    if {[dict exists $clock_cells [$inst getName]]} continue
+    dict set clock_cells [$inst getName] "[$master getName] [$inst getLocation]"
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend clock_nets [$output getNet]
+      }
+    }
+  }
+}
+foreach name [dict keys $clock_cells] {
+  [$block findInst $name] setDoNotTouch 1
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+puts "clock tree: [dict size $clock_cells] cells and [llength $clock_nets] nets held"
+
+# PIN SIGNATURES
+# A net keeps its wires only while every pin on it keeps its instance, master and location.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set signature {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend signature "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $signature]
+  }
+  return $pins
+}
+
+set nets_before [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Nets that are constant under the scan enable's case analysis are skipped by repair_design, yet the
+# shift mode times them, so the case analysis is lifted while it runs.
+global_route -start_incremental
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+# Endpoints that repair_timing leaves on hold (RSZ-0064) get slow buffers at their own pins, one a
+# round, while their setup slack allows.
+proc hold_misses {} {
+  set misses {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 100 -endpoint_path_count 1 \
+                    -slack_max 0] {
+      set pin [$path pin]
+      if {[lsearch -exact $misses $pin] < 0} {
+        lappend misses $pin
+      }
+    }
+  }
+  return $misses
+}
+
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set misses [hold_misses]
+  if {![llength $misses]} break
+  foreach pin $misses {
+    set setup [[lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0] slack]
+    if {$setup < 40e-12} {
+      puts "hold at [get_full_name $pin] left: [format %.1f [expr {$setup * 1e12}]] ps of setup slack"
+      continue
+    }
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_mend \
+      -net_name hold_mend_net
+    incr mended
+  }
+}
+puts "hold buffers at single pins: $mended"
+puts "repair [expr {[clock seconds] - $start}] s"
+
+# LEGALIZE
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach name [dict keys $clock_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || "[[$inst getMaster] getName] [$inst getLocation]" ne [dict get $clock_cells $name]} {
+    error "clock tree cell $name was changed by the repair"
+  }
+  $inst setDoNotTouch 0
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+
+# CHANGED NETS
+set changed {}
+dict for {name signature} [net_pins] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend changed $net
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "repair: $added cells added, $resized resized, [llength $changed] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+# Only the changed nets keep their guides, so that track assignment takes them alone. A net whose pin
+# the router then finds no access point for (DRT-1231) loses its wires too, and the route runs again;
+# the stopped attempt's log is kept beside the stage's.
+
+proc route_nets {nets attempt} {
+  set keep [dict create]
+  foreach net $nets {
+    dict set keep [$net getName] 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $keep [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  set log $::env(FLOW_DIR)/logs/repair_droute_$attempt.log
+  utl::redirectFileBegin $log
+  set failed [catch {
+    detailed_route -output_drc $::env(FLOW_DIR)/logs/repair_drc.rpt \
+      -droute_end_iter 64 -verbose 1
+  } message]
+  utl::redirectFileEnd
+  set file [open $log]
+  set output [read $file]
+  close $file
+  return [list $failed $message $output]
+}
+
+proc wire_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set shapes [$net getName] "[$wire length] [$wire getLength]"
+    }
+  }
+  return $shapes
+}
+
+set wires_before [wire_shapes]
+set start [clock seconds]
+lassign [route_nets $changed 1] failed message output
+if {$failed && $message eq "DRT-1231"} {
+  set blocked {}
+  foreach line [split $output \n] {
+    if {![string match *DRT-1231* $line]} continue
+    foreach word [split $line " ()"] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && $net ni $blocked && $net ni $changed} {
+        lappend blocked $net
+      }
+    }
+  }
+  if {![llength $blocked]} {
+    puts -nonewline $output
+    error "detailed route stopped with DRT-1231 on no net that could be named"
+  }
+  puts "detailed route stopped with DRT-1231 after [expr {[clock seconds] - $start}] s on [llength $blocked]\
+    untouched nets, whose wires are destroyed; the route runs again"
+  foreach net $blocked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set changed [concat $changed $blocked]
+  lassign [route_nets $changed 2] failed message output
+}
+puts -nonewline $output
+if {$failed} {
+  error "detailed route stopped: $message"
+}
+set route_time [expr {[clock seconds] - $start}]
+
+set violations -1
+foreach line [split $output \n] {
+  regexp {Number of violations = ([0-9]+)} $line -> violations
+}
+set moved 0
+dict for {name shapes} [wire_shapes] {
+  if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne $shapes} {
+    incr moved
+  }
+}
+puts "detailed route: [llength $changed] nets routed again in $route_time s, $violations violations,\
+  wires of $moved other nets changed"
+if {$violations != 0} {
+  error "detailed route left $violations violations (or reported no count)"
+}
+
+# ANTENNAS
+# The kit's LEF gives no antenna rules, so the check is expected to find nothing; it runs regardless.
+check_antennas -report_file $::env(FLOW_DIR)/logs/repair_antennas.rpt
+
+# UNROUTED NETS
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {$unrouted <= 10} {
+      puts "unrouted net [$net getName]"
+    }
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets have no wires"
+}
+
+write_db $::env(FLOW_DIR)/repair.odb
+
+# REPORTS
+extract_apart $::env(FLOW_DIR)/repair.odb $::env(FLOW_DIR)/repair.spef
+report_design_area
+report_figures "after repair"
+report_checks -path_delay max -scene slow -digits 1
+report_checks -path_delay min -scene fast -digits 1
