@@ -9,6 +9,8 @@ SIGNOFF_THREADS := 8
 include flow/flow.mk
 include flow/check_layout.mk
 include flow/reset_sim.mk
+include flow/eco_revision.mk
+include flow/handoff.mk
 include model/model.mk
 
 # RTL
@@ -38,11 +40,14 @@ unit:
 ci: function reference flow-ci early
 
 # SIGN-OFF
-# Every result is rebuilt from the checkout, then the project's own checks and the command run on the
-# routed database and its GDS. Each runs even when one before it failed, and the target fails at the end.
+# Both revisions are rebuilt from the checkout: mie to its GDS, then the floorplan revision mie_eco from
+# mie's routed database. The project's own checks and the command then run on each routed database and
+# its GDS. Each runs even when one before it failed, and the target fails at the end unless both pass.
+# The floorplan check holds mie's pin sides, so it does not apply to mie_eco.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
+	$(MAKE) mie-eco
 	failed=""; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_DIR)/final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) scan-sim SCAN_DB=$(FLOW_DIR)/final.odb || failed="$$failed scan-sim"; \
@@ -52,4 +57,11 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full \
 	  | tee $(BUILD)/signoff_full.log || failed="$$failed signoff"; \
 	tail -1 $(BUILD)/signoff_full.log | grep -q "SIGNOFF PASS" || failed="$$failed signoff-verdict"; \
+	$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/mie_eco.odb SCAN_DIR=$(ECO_DIR)/scan || failed="$$failed mie_eco:scan-sim"; \
+	$(MAKE) reset-sim RESET_DB=$(ECO_DIR)/mie_eco.odb RESET_DIR=$(ECO_DIR)/reset_sim || failed="$$failed mie_eco:reset-sim"; \
+	$(MAKE) check-layout LAYOUT_DB=$(ECO_DIR)/mie_eco.odb LAYOUT_CHECK_DIR=$(ECO_DIR)/layout_checks \
+	  || failed="$$failed mie_eco:check-layout"; \
+	signoff run signoff/mie_eco.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full_eco \
+	  | tee $(BUILD)/signoff_full_eco.log || failed="$$failed mie_eco:signoff"; \
+	tail -1 $(BUILD)/signoff_full_eco.log | grep -q "SIGNOFF PASS" || failed="$$failed mie_eco:signoff-verdict"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -2,64 +2,172 @@ Integration notes
 =================
 
 ``mie`` is one flat hard block, instantiated once per LPDDR5X channel
-between the channel's NoC stop and its channel controller. These notes list
-what the chip level must provide and what it gets. The behaviour at the ports
-is in doc/interface.rst.
+between the channel's NoC stop and its channel controller. It ships in two
+revisions with the same RTL and the same latencies: the base revision ``mie``
+and the floorplan revision ``mie_eco``, which moves the NoC R channel to the
+south edge and works to tighter NoC budgets. These notes list what the chip
+level must provide and what it gets. The behaviour at the ports is in the
+interface specification.
+
+Views
+-----
+
+``make handoff`` writes the views of each revision from its routed database
+into ``build/handoff/mie/`` and ``build/handoff/mie_eco/``. Each folder has a
+``MANIFEST`` that lists every file with the start of its SHA-256 and the
+commit of the checkout that wrote it, marked when the tree had local changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``REV.gds``
+     - layout, merged with the kit's cell layouts; the SRAM macros are
+       empty cells, as the kit ships them
+     - the flow's own merge (ORFS ``do-gds``) of the routed DEF
+   * - ``REV.lef``
+     - abstract with pins, supply pins and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``REV_ss.lib``, ``REV_tt.lib``, ``REV_ff.lib``
+     - timing models, cell ``mie``
+     - ``write_timing_model``, one OpenROAD session per corner with only
+       that corner's Liberty and SPEF loaded
+   * - ``REV_ss.spef``, ``REV_tt.spef``, ``REV_ff.spef``
+     - parasitics
+     - ``extract_parasitics``, one session per corner
+   * - ``REV.v``
+     - netlist with fill, taps and decaps
+     - ``write_verilog`` of the routed database
+   * - ``REV_func.sdc``, ``REV_shift.sdc``
+     - constraints of the functional and scan shift modes
+     - copies of the sign-off constraints
+   * - ``REV_pins.csv``
+     - every signal pin with direction, edge, layer, centre and order along
+       its edge (from the west or south end)
+     - read from the routed database
+   * - ``mie_eco.tcl``, ``mie_func_sdc.patch``
+     - the floorplan revision's script and its constraint change
+     - the repository's ``eco/`` folder
+
+Notes on the views:
+
+* The timing models are written from a copy of the functional constraints
+  whose clock ports have no driving cell, because ``write_timing_model``
+  counts the clock port's driving cell into every arc. The chip's own clock
+  driver therefore has to be timed at the top.
+* The SRAM macros have typical views only, so every arc through a macro is an
+  estimate at SS and FF.
+* The kit ships a single set of extraction rules, so the three SPEF files
+  carry the same values and differ only by the corner that they are read at.
+* The constraints source the sign-off command's ``sdc.tcl`` for
+  ``at_mean_arrival``, which puts each port budget on the mean clock arrival
+  at the block's registers. A top-level flow without that command needs the
+  budgets in its own form (below).
 
 Clocks and resets
 -----------------
 
-* ``core_clk`` (943 ps at the slow corner) and ``cfg_clk`` (1886 ps) are both
-  block pins, next to each other at x = W/2 on the south edge, which is the
-  root of the block's clock tree. ``cfg_clk`` must be ``core_clk`` divided by
-  two with its rising edges on rising edges of ``core_clk``, balanced at our
-  pins. The block treats the two as one timing domain and has no
-  synchronizer between them.
+``core_clk`` (943 ps at the slow corner) and ``cfg_clk`` (1886 ps) enter at
+two M5 and M7 pins next to each other on the south edge, just east of x = W/2
+(149.1 um), which is the root of the block's clock tree. ``cfg_clk`` must be
+``core_clk`` divided by two with its rising edges on rising edges of
+``core_clk``, balanced at our pins. The block treats the two as one timing
+domain and has no synchronizer between them.
+
+The insertion delay below is the arrival at the flops' clock pins, counted
+from the clock pin with an ideal edge. Each flop's arrival is taken midway
+between its early and late arrival, so that the 5% derates do not count as
+spread. It was measured in the sessions that wrote the ``mie`` timing models
+(``make handoff``) on the routed database of the current main flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - flops
+     - SS mean (min to max)
+     - TT mean (min to max)
+     - FF mean (min to max)
+   * - ``core_clk``
+     - 11,247
+     - 317.5 ps (276.5 to 406.0)
+     - 241.6 ps (212.4 to 298.4)
+     - 198.5 ps (172.4 to 238.7)
+   * - ``cfg_clk``
+     - 106
+     - 331.8 ps (327.3 to 335.0)
+     - 246.2 ps (241.7 to 249.3)
+     - 196.1 ps (191.5 to 199.3)
+
+The spread within ``core_clk`` is 129.5 ps at SS, 86.0 ps at TT and 66.3 ps
+at FF, and within ``cfg_clk`` under 8 ps at every corner. With the BUFx4
+driving cell of the sign-off constraints at the clock pins, ``make
+check-layout`` reads a ``core_clk`` mean of 341.5 ps at SS, so that driver
+adds about 24 ps. The two clocks' means lie within 15 ps of each other at every
+corner.
+
 * ``core_rst_n`` must be asserted for at least 16 ``core_clk`` cycles, and
   together with the resets of the NoC stop and the channel controller, so
   that no burst is open across it. ``cfg_rst_n`` must be asserted for at
-  least 8 ``cfg_clk`` cycles. Both are synchronous to their own clock, with
-  40% of the clock period as input budget.
+  least 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles). Both are synchronous to
+  their own clock, with 40% of the clock period as input budget.
 * After a core reset every tensor and key slot is invalid. Software must
   load keys, key powers and tensors again before traffic is accepted with
   OKAY.
 
-Port budgets
-------------
+Pins and port budgets
+---------------------
 
-Every input goes straight into a flop and every output comes from one. The
-block's budgets assume these external delays, counted from the mean clock
-arrival at the block's registers:
+Every NoC and controller data input goes into a flop, and every output comes
+from one through an inverter and a port buffer. Some NoC inputs also reach
+control logic in the same cycle: the VALID inputs feed clock gate enables and
+credit counters, and ``noc_rready`` feeds the R output register's load
+enables and the read return's clock gate. The block's budgets assume these external delays,
+counted from the mean clock arrival at the block's registers:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - external delay
+     - ``mie``
+     - ``mie_eco``
    * - ``noc_*``
-     - 396 ps (42%); 490 ps (52%) after the I/O ECO
+     - 396 ps (42%)
+     - 490 ps (52%)
    * - ``mc_*``
+     - 377 ps (40%)
      - 377 ps (40%)
    * - ``csr_*``, ``csr_irq``
      - 940 ps of the 1886 ps ``cfg_clk`` period
+     - the same
    * - resets, ``scan_en``, ``scan_in``, ``scan_out``
      - 40% of their clock
+     - the same
+   * - every port in scan shift
+     - 4.0 ns of 10 ns
+     - the same
 
 Each input is driven as by a BUFx4 and each output sees 5 fF.
 
-Pins
-----
+Pin placement, the same in both revisions except for the NoC R channel:
 
-* West edge: the NoC side. AR, AW and W in the north and middle, B and R at
-  the south end, with ``noc_rready`` at the corner end of the R pins.
+* West edge, north to south: NoC AR, AW, W and B. In ``mie`` the R channel
+  follows at the south end, with ``noc_rready`` at the corner end.
 * The notch's two inner edges: the controller side. AR, AW and B on the
   notch's west edge, R and W on its south edge.
 * South edge from x = W/2 to the east: clocks, csr, resets and scan.
-* The west half of the south edge holds no pin. It is kept for the NoC R
-  channel, which the I/O ECO moves there.
+* South edge, west half: no pin in ``mie``. In ``mie_eco`` it holds the 140
+  NoC R pins from x = 3 um eastward at 0.48 um, in the order that they had
+  on the west edge seen from the corner: ``noc_rready`` at x = 3 um, then
+  ``noc_rvalid``, ``noc_ruser``, ``noc_rlast``, ``noc_rresp``,
+  ``noc_rdata[127:0]`` and ``noc_rid[5:0]``, each bus from its top bit.
+  The R pins' old places on the west edge stay empty, and every other pin
+  keeps its place and shape.
 
-Signals use M1 to M7. Power is on M8 and M9, and the block is fed at its M9
-pins.
+``REV_pins.csv`` gives every pin's place. Signals use M1 to M7, and pins
+are on M4 and M6 on west-facing edges and on M5 and M7 on south-facing ones.
 
 Controller side
 ---------------
@@ -89,12 +197,117 @@ loads the new key into the unused slot and then bumps each tensor to it.
 KEY_LOAD and POWERS_WRITE wait until no chunk is in flight, so they briefly
 stop traffic.
 
-Power and scan
---------------
+Power
+-----
 
-Each SRAM macro is counted at 3 mW for the static IR-drop budget of 2% per
-rail; the chip level shares its own drop budget with the block's. The
-block's flops are all scan flops: 7 chains on ``core_clk`` and one on
-``cfg_clk``, on ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted at 100 MHz
-with ``scan_en`` high. The SRAM wrappers hold their enables low while
-``scan_en`` is high.
+The block is fed at its M9 supply pins (VDD and VSS), which are the top
+straps of its M8 and M9 mesh. There is no supply pin below M9, and signals
+never use M8 or M9, so the chip's grid can run over the block on M9 and
+above. For the static IR-drop budget each SRAM macro counts 3 mW.
+
+Drops add between the levels of the hierarchy, so the chip's static drop
+budget is shared out. The specification gives the block 2% of the supply on
+each rail, from its M9 pins to every cell, and the levels above must keep
+their own share to the chip's budget less that 2%. The routed database of
+the current main flow reads 4.99% on VDD and 6.76% on VSS (sign-off run
+``signoff_first``), over the block's share. The figure of the signed-off
+database will be entered here from the final sign-off run.
+
+Scan
+----
+
+Every flop is a scan flop, with the chains stitched by location after
+placement and walked by clock branch. ``scan_en`` high selects shift, and
+the SRAM wrappers hold their enables low while it is high. Both clocks run at
+10 ns (100 MHz) in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - scan in, scan out
+     - flops
+   * - 0 to 6
+     - ``core_clk``
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - 1,606 (chains 0 and 3) or 1,607 (the others)
+   * - 7
+     - ``cfg_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 106
+
+``scan_en`` is held low by case analysis in the functional mode only. The
+shift mode leaves it free, so its buffer tree to the SE pins of the 11,353
+scan flops and 207 clock gates is timed for setup and hold at the 10 ns shift
+clock, together with the shift paths into SI and the capture paths into D.
+Like every port in that mode, ``scan_en`` has an input budget of 0 to 4.0 ns
+from the mean clock arrival. The scan controller must therefore switch it
+within 4.0 ns after a shift clock edge, and at least one shift period ahead
+of the capture pulse. In a sign-off slack run on the first routed database (the flow of
+commit 9938b72) the worst ``scan_en``
+paths have 5.19 ns of setup slack (into a context macro's read enable) and
+37 ps, 35 ps and 33 ps of hold slack at SS, TT and FF. The insertion delay
+from the pin to the SE pins of the scan flops was measured with OpenSTA on the
+same routed database with the flow's extracted parasitics, without the OCV
+derate, as the later of the rising and falling arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - min
+     - mean
+     - max
+   * - SS
+     - 193 ps
+     - 352 ps
+     - 479 ps
+   * - FF
+     - 114 ps
+     - 236 ps
+     - 348 ps
+
+For comparison, the mean ``core_clk`` arrival at the registers of that
+database is 341 ps at SS and 208 ps at FF. No repair step of the flow times
+``scan_en``, since each runs in the functional mode, so its hold margin is
+checked only by the sign-off run.
+
+The longest chain takes 1,607 shift cycles, 16.1 us at 100 MHz, to load or
+unload. ``scan_out`` is tied low in the RTL and driven by the last flop of
+each chain after stitching. The floorplan revision keeps every chain, and
+the R output flops that it moves keep their places in their chains.
+
+Floorplan revision
+------------------
+
+``mie_eco`` is built by ``make mie-eco`` from ``mie``'s routed database with
+the script ``eco/mie_eco.tcl`` and the constraint patch
+``eco/mie_func_sdc.patch``. The script moves the R pins, moves the R output
+flops, their output inverters and the cells that feed only their D pins
+toward the new pins (no more than 25 um from their leaf clock buffers), puts
+each port buffer at its pin, repairs the NoC paths alone at the new budgets,
+routes only the changed nets and fills again. The clock tree, the RTL, every
+latency and every other pin stay as in ``mie``.
+
+The first run (run record ``eco_first``) moved 848 cells and added 4, and
+the sign-off checks ``frozen`` (clock tree cells, places and sinks equal to
+``mie``'s) and ``equiv`` passed on its globally routed database. Its detailed
+route has not yet run to the end, so the revision has no routed database,
+GDS or views yet, and its clock figures above are those of ``mie``.
+
+Open items
+----------
+
+* Neither revision is signed off. ``mie`` is open on setup (-31.9 ps),
+  hold at FF (-1.8 ps), slew and capacitance, one clock pin's slew at TT, IR
+  drop and 172 M6.W.2 DRC markers (sign-off run ``signoff_first``).
+* ``mie_eco`` has no routed database yet: its detailed route passes over the
+  whole die and needs about 30 GB, so ``make mie-eco`` waits for that memory.
+  Its extracted slack at 490 ps, its hand-off views and its sign-off are
+  open.
+* The timing models, the abstract and the SPEF come from the current
+  databases, which are not signed off, and the SRAM arcs are estimates.
+* The constraints need the sign-off command's ``sdc.tcl``.
+* The block's measured IR drop is over its 2% share, so the share left to the
+  levels above is not yet known.

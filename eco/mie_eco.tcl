@@ -1,0 +1,318 @@
+read_db $::env(ECO_BASE)
+source $::env(MIE_ROOT)/flow/libraries.tcl
+source $::env(MIE_ROOT)/flow/physical.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_BASE_SPEF)
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set width [$die xMax]
+set core_bottom [[$block getCoreArea] yMin]
+set eco_dir $::env(ECO_DIR)
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min]]
+  }
+}
+
+proc driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc move_to {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+report_slack "base at the revision's budgets"
+
+# BASE STATE
+# Every cell's place and size, and every net's pins, to count the change and to find the nets to route again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set signature {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend signature "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend signature "[$bterm getName] [$box xMin] [$box yMin]"
+        }
+      }
+    }
+    dict set pins [$net getName] [lsort $signature]
+  }
+  return $pins
+}
+
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set base_nets [net_pins]
+global_route -start_incremental
+
+# R CHANNEL PINS
+# The pins keep the order that they had on the west edge, read from the southwest corner, so that
+# noc_rready stays at the corner end. They take the west edge's layers turned for a horizontal edge
+# (M5 and M7 in turn), at the widest pin pitch of the floorplan.
+set corner_space 3000
+set pin_length 84
+set pitch 480
+set r_ports {}
+foreach pattern {noc_rid* noc_rdata* noc_rresp* noc_rlast noc_ruser noc_rvalid noc_rready} {
+  set matched [lsort -dictionary [lmap bterm [$block getBTerms] {
+    expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}
+  }]]
+  if {![llength $matched]} {
+    error "no port matches $pattern"
+  }
+  lappend r_ports {*}$matched
+}
+set r_ports [lreverse $r_ports]
+if {$corner_space + [llength $r_ports] * $pitch > $width / 2} {
+  error "the R pins do not fit in the west half of the south edge"
+}
+
+set pin_x [dict create]
+set position $corner_space
+set index 0
+foreach name $r_ports {
+  set layer [$tech findLayer [lindex {M5 M7} [expr {$index % 2}]]]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set origin [lindex $tracks 0]
+  set track_pitch [expr {[lindex $tracks 1] - $origin}]
+  set centre [expr {$origin + round(($position - $origin) / double($track_pitch)) * $track_pitch}]
+  set half [expr {[$layer getWidth] / 2}]
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$centre - $half}] 0 [expr {$centre + $half}] $pin_length
+  $bpin setPlacementStatus FIRM
+  dict set pin_x $name $centre
+  set position [expr {$position + $pitch}]
+  incr index
+}
+puts "R pins: [llength $r_ports] from x = [expr {[dict get $pin_x [lindex $r_ports 0]] / 1000.0}] to [expr {[dict get $pin_x [lindex $r_ports end]] / 1000.0}] um"
+
+# R OUTPUT FLOPS
+# Each port buffer goes to its pin, in the sparse band that placement kept along the south edge. Each
+# output flop, its inverter and the cells that feed only its D pin move toward the pin, but no further
+# than the reach (Manhattan) from their own leaf clock buffer, so that the leaf keeps its load and its
+# arrival. Repeaters on the way are spread between flop and pin.
+set reach 25000
+set band_y [expr {$core_bottom + 2000}]
+set moved {}
+foreach name $r_ports {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set x [dict get $pin_x $name]
+  set chain {}
+  set inst [driver $net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+    }
+    move_to $inst $x $band_y
+    lappend moved $inst
+    continue
+  }
+  while {$inst ne "NULL" && ![string match SDF* [[$inst getMaster] getName]]} {
+    lappend chain $inst
+    set inst [driver [[$inst findITerm A] getNet]]
+  }
+  if {$inst eq "NULL"} {
+    error "$name has no output flop"
+  }
+  set flop $inst
+  set leaf [driver [[$flop findITerm CLK] getNet]]
+  lassign [centre $leaf] leaf_x leaf_y
+  set span [expr {abs($x - $leaf_x) + abs($band_y - $leaf_y)}]
+  set share [expr {$span > $reach ? double($reach) / $span : 1.0}]
+  set target_x [expr {round($leaf_x + $share * ($x - $leaf_x))}]
+  set target_y [expr {round($leaf_y + $share * ($band_y - $leaf_y))}]
+  lassign [centre $flop] flop_x flop_y
+  if {abs($x - $target_x) + abs($band_y - $target_y) >= abs($x - $flop_x) + abs($band_y - $flop_y)} {
+    set target_x $flop_x
+    set target_y $flop_y
+  }
+
+  move_to [lindex $chain 0] $x $band_y
+  lappend moved [lindex $chain 0]
+  set repeaters [lrange $chain 1 end-1]
+  set count [llength $repeaters]
+  for {set i 0} {$i < $count} {incr i} {
+    set share [expr {($count - $i) / double($count + 1)}]
+    move_to [lindex $repeaters $i] [expr {round($target_x + $share * ($x - $target_x))}] \
+      [expr {round($target_y + $share * ($band_y - $target_y))}]
+    lappend moved [lindex $repeaters $i]
+  }
+  if {$target_x == $flop_x && $target_y == $flop_y} continue
+
+  set group [list $flop [lindex $chain end]]
+  set feed [driver [[$flop findITerm D] getNet]]
+  while {$feed ne "NULL" && [llength $group] < 5} {
+    set output_net [[lindex [lmap iterm [$feed getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {[llength [$output_net getITerms]] != 2 || [string match SDF* [[$feed getMaster] getName]]} break
+    lappend group $feed
+    set next NULL
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set candidate [driver [$iterm getNet]]
+        if {$candidate ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2} {
+          set next $candidate
+          break
+        }
+      }
+    }
+    set feed $next
+  }
+  foreach inst $group {
+    move_to $inst $target_x $target_y
+    lappend moved $inst
+  }
+}
+puts "R channel: [llength $moved] cells moved toward the new pins"
+
+# NOC BUDGETS
+# The revision's budgets leave the NoC inputs short where they reach clock gate enables and control
+# flops through logic. Repair is held to paths from NoC ports and to NoC outputs by declaring every
+# other start point false in this session only, so that no other path is touched. A first pass aims
+# 10 ps above the budget, and a second one sizes toward 40 ps, since the moved nets keep their old
+# parasitics here. Buffering stays in the first pass: with the global routes open during the ECO, a
+# buffering pass at 40 ps stopped on a net whose route reached only some of its pins (RSZ-0074).
+set other_inputs [get_ports -filter "direction == input" {mc_* csr_* core_rst_n cfg_rst_n scan_*}]
+set other_outputs [get_ports -filter "direction == output" {mc_* csr_* scan_*}]
+set macro_clocks {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+  if {[get_property $pin lib_pin_name] eq "clk"} {
+    lappend macro_clocks $pin
+  }
+}
+if {![llength $macro_clocks]} {
+  error "no macro clock pin found"
+}
+
+# The clock tree is frozen. Without dont_touch the repair swaps tree buffers to SLVT on the clock path
+# of the register that the input budgets are measured from.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set clocked [expr {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|delaybuf)_} [$inst getName]]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    $inst setDoNotTouch 1
+    lappend clock_cells $inst
+  }
+}
+puts "clock tree: [llength $clock_cells] cells held"
+
+set_false_path -from [all_registers -clock_pins]
+set_false_path -from $macro_clocks
+set_false_path -from $other_inputs
+set_false_path -to $other_outputs
+report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 0 -digits 1
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 10 -max_passes 20
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -setup_margin 40 -max_passes 20
+report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 10 -digits 1
+
+# Faster input paths lose hold where their flops are clocked late, so hold is repaired in the same scope.
+report_checks -path_delay min -format end -group_path_count 40 -slack_max 5 -digits 1
+repair_timing -hold -skip_buffer_removal -hold_margin 5
+report_checks -path_delay min -format end -group_path_count 40 -slack_max 5 -digits 1
+report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 10 -digits 1
+unset_path_exceptions -from [all_registers -clock_pins]
+unset_path_exceptions -from $macro_clocks
+unset_path_exceptions -from $other_inputs
+unset_path_exceptions -to $other_outputs
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
+
+# LEGALIZATION
+# Only moved, new and resized cells may move: every other cell is locked around the legalizer.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name] || $inst in $moved} continue
+  if {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set added 0
+set moved_count 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $base_cells $name] master location
+  if {$location ne [$inst getLocation]} {
+    incr moved_count
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "ECO cells: $added added, $moved_count moved, $resized resized"
+
+set changed {}
+dict for {name signature} [net_pins] {
+  if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $signature} continue
+  lappend changed $name
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO nets: [llength $changed] to route again"
+global_route -end_incremental
+
+# GLOBALLY ROUTED DATABASE
+# Slack is read only after extraction. Estimates from the incremental global route read far from the
+# extracted figures (setup at SS +74 ps against -35 ps on the same paths).
+write_db $eco_dir/mie_eco_groute.odb
