@@ -240,3 +240,48 @@ Found by the protocol models
      - serious
      - Retirement also waits for the NoC B.
      - ``review`` (NoC bready held low); message model
+
+Found after layout
+------------------
+
+A reading of the first routed layout and its sign-off run raised these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - The bench's controller answered in 8 to 24 cycles. With the
+       controller's read, line and write-response latencies at about 60 and
+       150 cycles, the mixed workload takes 64.54 and 65.00 cycles a chunk.
+       Fetched slots free as their last reader retires, so sequential reads
+       fetch their line again, and line writes hold MC W for eight cycles.
+     - serious
+     - Open: the RTL change is listed in the README with the figures.
+     - ``single_id`` (latency phases, each a FIGURE of its own)
+   * - L-2
+     - The scan enable was a case-analysis constant in both modes, so its
+       tree to about 11,300 SE pins was timed in neither.
+     - moderate
+     - Shift mode times ``scan_en`` as an input at its budget, with no case
+       analysis.
+     - ``signoff`` slack, shift mode
+   * - L-3
+     - The planned size (49,000 cells) was an estimate; synthesis gives
+       64,137 cells at ``CONTEXTS`` = 24.
+     - minor
+     - The plan's size is the measured one; the README says the estimate
+       was corrected, not met.
+     - ``signoff`` size
+   * - L-4
+     - The rate table spoke of up to 32 chunks in flight; the design holds
+       24.
+     - minor
+     - The interface specification's rates section states ``CONTEXTS`` = 24
+       and how each rate depends on it.
+     - ``workload``, ``single_id``

@@ -487,6 +487,14 @@ the engine moves at most one chunk every 64 cycles. MAC lines use the
 controller channels but not the pipeline: one line of 4 beats serves 8
 chunks.
 
+The engine is built with 24 chunk contexts (``CONTEXTS`` = 24), so at most 24
+chunks are in flight. A read holds its context from acceptance until its last
+beat has left on NoC R. A write holds its context until its data B and the B
+of the MAC line write that carries its tag have both returned, so writes
+whose lines are still filling take contexts that reads could otherwise use.
+While a request waits for a context, every line that holds tags is written
+at once.
+
 .. list-table::
    :header-rows: 1
 
@@ -496,12 +504,45 @@ chunks.
      - one chunk per round trip: controller latency + 64 + about 10 cycles
    * - reads on several IDs, sequential chunks
      - about one chunk per 65.3 cycles while the controller latency stays
-       below about 65 x IDs - 74 cycles (about 450 cycles for 8 IDs). MC R
+       below about 65 x N - 74 cycles, where N is the number of IDs or
+       ``CONTEXTS``, whichever is smaller (about 450 cycles for 8 IDs). MC R
        carries 64.5 beats a chunk, and a released last beat that meets a busy
        MC R input register costs one more cycle.
    * - writes, sequential chunks
      - about one chunk per 65.3 cycles. MC W carries 64.5 beats a chunk, and
        a MAC line write moves one beat every two cycles, because the MAC
        buffer port is 64 bits wide.
-   * - mixed reads and writes, 8 or more IDs, up to 32 chunks in flight
-     - one chunk per 64 to 64.5 cycles
+   * - mixed reads and writes, 8 or more IDs
+     - one chunk per 64 to 64.5 cycles, the specification's limit
+
+We measure the mixed rate with the bench at three controller latencies.
+Reads and writes alternate on 16 NoC IDs with up to 32 requests outstanding
+at the NoC, and writes fill one tensor in chunk order. The figure is the
+mean spacing of request completions, leaving out the first 64 and the last
+16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run and figure
+     - reads
+     - controller latency (read, MAC line, write B)
+     - cycles a chunk
+   * - workload, ``cycles_per_chunk``
+     - one tensor in chunk order
+     - 30 to 50, 30 to 50, 10 to 20
+     - 64.39
+   * - single_id, ``cycles_per_chunk_latency_60``
+     - three tensors in turn, each in chunk order
+     - 52 to 68 for all three
+     - 64.54 (over the limit)
+   * - single_id, ``cycles_per_chunk_latency_150``
+     - three tensors in turn, each in chunk order
+     - 130 to 170 for all three
+     - 65.00 (over the limit)
+
+In the two single_id phases each read meets another MAC line than the read
+before it. Only one line fetch is outstanding at a time, and a read goes to
+the controller only once its line has arrived, so a read that fetches its
+own line waits for the fetch and then for its data. The single_id run fails
+while either phase is over 64.5 cycles a chunk.

@@ -294,12 +294,55 @@ package mie_tb_tests_pkg;
       $display("FIGURE workload_to_ns %0.1f", real'(completion_cycles[last]) * period_ns);
     endtask
 
+    // Reads walk three tensors in turn, each in chunk order, so every read meets another MAC line
+    // than the one before it. Writes fill a fourth tensor in chunk order, as in the workload run.
+    static task automatic latency_phase(string name, int latency_min, int latency_max, int base, int tensor,
+                                        inout string misses);
+      int reads;
+      int writes;
+      int total;
+      int first;
+      int last;
+      real per_chunk;
+      quiet_controller(latency_min, latency_max);
+      mc_write_latency_min = latency_min;
+      mc_write_latency_max = latency_max;
+      for (int t = 0; t < 3; t++) begin
+        define_tensor(tensor + t, base + 'h400 * t, 100, 1'b0, 3 + t);
+      end
+      define_tensor(tensor + 3, base + 'h1000, 300, 1'b0, 8, 1'b0);
+      completion_cycles.delete();
+      reads = 0;
+      writes = 0;
+      total = 600;
+      for (int i = 0; i < total; i++) begin
+        while (outstanding_requests >= 32) begin
+          @(core_tick);
+        end
+        if (i % 2 == 0) begin
+          void'(read_chunk((i / 2) % 16, tensor + reads % 3, reads / 3));
+          reads++;
+        end else begin
+          void'(write_chunk((i / 2) % 16, tensor + 3, writes++));
+        end
+      end
+      wait_idle();
+      first = 64;
+      last = completion_cycles.size() - 17;
+      per_chunk = real'(completion_cycles[last] - completion_cycles[first]) / real'(last - first);
+      $display("FIGURE %0s %0.2f", name, per_chunk);
+      if (per_chunk > 64.5) begin
+        misses = $sformatf("%0s %0s (%0.2f)", misses, name, per_chunk);
+      end
+    endtask
+
     // SINGLE-ID READ STREAM
 
     static task automatic test_single_id();
       int serials [$];
       int count;
       real per_chunk;
+      string misses;
       quiet_controller(0, 0);
       mc_interleave = 1'b0;
       setup_engine(1'b0, 64);
@@ -318,6 +361,15 @@ package mie_tb_tests_pkg;
       end
       if (!request_poisoned[serials[13]] || !request_poisoned[serials[21]]) begin
         fail("tampered chunks in the single-ID stream were not poisoned");
+      end
+
+      // mixed workload at the latency of a queueing LPDDR5X channel
+      mc_interleave = 1'b1;
+      misses = "";
+      latency_phase("cycles_per_chunk_latency_60", 52, 68, 'h00c000, 20, misses);
+      latency_phase("cycles_per_chunk_latency_150", 130, 170, 'h00e000, 30, misses);
+      if (misses != "") begin
+        fail({"mixed workload over 64.5 cycles a chunk at", misses});
       end
     endtask
 
