@@ -5,37 +5,40 @@ set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 
 # DETAILED ROUTE
-# The router passes over the whole die even when only the changed nets are open, at about the time and
-# memory of a full route (up to 30 GB), so it waits until 20 GB of the machine's memory are free.
+# The nets that the revision changed are those left without wires. Only they are routed, in a scratch
+# session that holds every other wire fixed (up to 8 GB), so the route waits until 12 GB are free. A
+# held net in the way of a changed one is routed again with it; those nets are named in the log.
+source $::env(MIE_ROOT)/flow/route_changed.tcl
+
 proc free_gigabytes {} {
   set file [open /proc/meminfo]
   regexp {MemAvailable:\s+(\d+)} [read $file] match kilobytes
   close $file
   return [expr {$kilobytes / 1048576.0}]
 }
-while {[free_gigabytes] < 20} {
+while {[free_gigabytes] < 12} {
   puts [format "waiting for memory: %.1f GB free" [free_gigabytes]]
   after 60000
 }
 
-# Settings as in the flow's detailed route. The router can stop on DRT-1231 with a pin that it cannot
-# reach on a net that was not touched. That net then loses its wires too, and the route runs once more.
-detailed_route_set_unidirectional_layer M6
-detailed_route_set_unidirectional_layer M7
-set attempts 0
-while {[catch {detailed_route -output_drc $eco_dir/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  incr attempts
-  set blocked [regexp -all -inline {net ([^ ]+)} $message]
-  if {$attempts > 2 || ![string match *DRT-1231* $message] || ![llength $blocked]} {
-    error $message
-  }
-  foreach {match name} $blocked {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend changed [$net getName]
   }
 }
+set file [open $eco_dir/eco_nets.txt w]
+puts $file [join $changed \n]
+close $file
+
+# Settings as in the flow's detailed route.
+set routed [route_changed $eco_dir/eco_nets.txt $eco_dir/eco_route \
+  "detailed_route_set_unidirectional_layer M6\ndetailed_route_set_unidirectional_layer M7"]
+puts "detailed route: [llength $changed] changed and [expr {[llength $routed] - [llength $changed]}] held nets routed"
+file copy -force [lindex [lsort -dictionary [glob $eco_dir/eco_route/attempt_*/drc.rpt]] end] \
+  $eco_dir/logs/eco_drc.rpt
 
 # ANTENNAS
 check_antennas -report_file $eco_dir/logs/eco_antennas.rpt

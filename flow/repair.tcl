@@ -76,49 +76,6 @@ proc misses {} {
     [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min]) < 0}] [violators]]
 }
 
-# FLAVOR SWAPS
-# Setup misses are mended first by swapping cells between the R, L and SL flavors of one cell, which
-# share their layout, so that no wire changes. Any other change of master stops the stage.
-lassign [misses] setup_miss hold_miss electrical
-set flavors_before [dict create]
-foreach inst [$block getInsts] {
-  dict set flavors_before [$inst getName] [[$inst getMaster] getName]
-}
-# Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet).
-if {$setup_miss} {
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp \
-    -skip_buffer_removal -skip_size_down -repair_tns 100
-  global_route -end_incremental
-}
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $flavors_before $name]} {
-    error "the flavor swaps added $name"
-  }
-  set before [dict get $flavors_before $name]
-  set after [[$inst getMaster] getName]
-  if {$before eq $after} continue
-  if {[regsub {_ASAP7_75t_(R|L|SL)$} $before {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $after {}]} {
-    error "the flavor swaps changed $name from $before to $after"
-  }
-  incr swapped
-}
-puts "flavor swaps: $swapped cells"
-lassign [misses] setup_miss hold_miss electrical
-report_figures "after flavor swaps"
-
-if {!$setup_miss && !$hold_miss && !$electrical} {
-  puts "repair: no miss is left after the flavor swaps, so no cell is added or moved and no net is routed again"
-  write_db $::env(FLOW_DIR)/repair.odb
-  extract_apart $::env(FLOW_DIR)/repair.odb $::env(FLOW_DIR)/repair.spef
-  report_figures "after repair"
-  report_checks -path_delay max -scene slow -digits 1
-  report_checks -path_delay min -scene fast -digits 1
-  exit
-}
-
 # CLOCK TREE
 # The tree's buffers, inverters and gates are traced from the clock ports and held by dont_touch
 # through the repairs, which would otherwise size or move them.
@@ -154,6 +111,57 @@ foreach net $clock_nets {
 }
 puts "clock tree: [dict size $clock_cells] cells and [llength $clock_nets] nets held"
 
+# FLAVOR SWAPS
+# Where only setup misses, it is mended first by swapping cells between the R, L and SL flavors of one
+# cell, which share their layout, so that no wire changes. Any other change of master stops the stage.
+# Hold and electrical misses need buffers, so the buffered repair then follows at once.
+lassign [misses] setup_miss hold_miss electrical
+set flavors_before [dict create]
+foreach inst [$block getInsts] {
+  dict set flavors_before [$inst getName] [[$inst getMaster] getName]
+}
+# Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet), so
+# the incremental route opens here and closes after the buffered repair.
+global_route -start_incremental
+if {$setup_miss && !$hold_miss && !$electrical} {
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp \
+    -skip_buffer_removal -skip_size_down -repair_tns 100
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $flavors_before $name]} {
+    error "the flavor swaps added $name"
+  }
+  set before [dict get $flavors_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  if {[regsub {_ASAP7_75t_(R|L|SL)$} $before {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $after {}]} {
+    error "the flavor swaps changed $name from $before to $after"
+  }
+  incr swapped
+}
+puts "flavor swaps: $swapped cells"
+lassign [misses] setup_miss hold_miss electrical
+report_figures "after flavor swaps"
+
+if {!$setup_miss && !$hold_miss && !$electrical} {
+  puts "repair: no miss is left after the flavor swaps, so no cell is added or moved and no net is routed again"
+  global_route -end_incremental
+  foreach name [dict keys $clock_cells] {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  write_db $::env(FLOW_DIR)/repair.odb
+  extract_apart $::env(FLOW_DIR)/repair.odb $::env(FLOW_DIR)/repair.spef
+  report_figures "after repair"
+  report_checks -path_delay max -scene slow -digits 1
+  report_checks -path_delay min -scene fast -digits 1
+  exit
+}
+
 # PIN SIGNATURES
 # A net keeps its wires only while every pin on it keeps its instance, master and location.
 proc net_pins {} {
@@ -179,7 +187,6 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Nets that are constant under the scan enable's case analysis are skipped by repair_design, yet the
 # shift mode times them, so the case analysis is lifted while it runs.
-global_route -start_incremental
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
@@ -273,32 +280,9 @@ puts "repair: $added cells added, $resized resized, [llength $changed] nets to r
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Only the changed nets keep their guides, so that track assignment takes them alone. A net whose pin
-# the router then finds no access point for (DRT-1231) loses its wires too, and the route runs again;
-# the stopped attempt's log is kept beside the stage's.
-
-proc route_nets {nets attempt} {
-  set keep [dict create]
-  foreach net $nets {
-    dict set keep [$net getName] 1
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {![dict exists $keep [$net getName]]} {
-      $net clearGuides
-    }
-  }
-  set log $::env(FLOW_DIR)/logs/repair_droute_$attempt.log
-  utl::redirectFileBegin $log
-  set failed [catch {
-    detailed_route -output_drc $::env(FLOW_DIR)/logs/repair_drc.rpt \
-      -droute_end_iter 64 -verbose 1
-  } message]
-  utl::redirectFileEnd
-  set file [open $log]
-  set output [read $file]
-  close $file
-  return [list $failed $message $output]
-}
+# Only the changed nets are routed, in a scratch session that holds every other wire fixed. A held net
+# in the way of a changed one is routed again with it; those nets are named in the log.
+source $::env(MIE_ROOT)/flow/route_changed.tcl
 
 proc wire_shapes {} {
   set shapes [dict create]
@@ -311,60 +295,34 @@ proc wire_shapes {} {
   return $shapes
 }
 
+set file [open $::env(FLOW_DIR)/repair_nets.txt w]
+puts $file [join [lmap net $changed {$net getName}] \n]
+close $file
 set wires_before [wire_shapes]
 set start [clock seconds]
-lassign [route_nets $changed 1] failed message output
-if {$failed && $message eq "DRT-1231"} {
-  set blocked {}
-  foreach line [split $output \n] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [split $line " ()"] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && $net ni $blocked && $net ni $changed} {
-        lappend blocked $net
-      }
-    }
-  }
-  if {![llength $blocked]} {
-    puts -nonewline $output
-    error "detailed route stopped with DRT-1231 on no net that could be named"
-  }
-  puts "detailed route stopped with DRT-1231 after [expr {[clock seconds] - $start}] s on [llength $blocked]\
-    untouched nets, whose wires are destroyed; the route runs again"
-  foreach net $blocked {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set changed [concat $changed $blocked]
-  lassign [route_nets $changed 2] failed message output
-}
-puts -nonewline $output
-if {$failed} {
-  error "detailed route stopped: $message"
-}
+set routed [route_changed $::env(FLOW_DIR)/repair_nets.txt $::env(FLOW_DIR)/repair_route]
 set route_time [expr {[clock seconds] - $start}]
-
-set violations -1
-foreach line [split $output \n] {
-  regexp {Number of violations = ([0-9]+)} $line -> violations
+foreach log [glob $::env(FLOW_DIR)/repair_route/attempt_*/scratch.log] {
+  regexp {attempt_([0-9]+)} $log -> attempt
+  file copy -force $log $::env(FLOW_DIR)/logs/repair_droute_$attempt.log
 }
+file copy -force [lindex [lsort -dictionary [glob $::env(FLOW_DIR)/repair_route/attempt_*/drc.rpt]] end] \
+  $::env(FLOW_DIR)/logs/repair_drc.rpt
+
 set moved 0
+set routed_names [dict create]
+foreach name $routed {
+  dict set routed_names $name 1
+}
 dict for {name shapes} [wire_shapes] {
-  if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne $shapes} {
+  if {![dict exists $routed_names $name] && [dict exists $wires_before $name] && [dict get $wires_before $name] ne $shapes} {
     incr moved
   }
 }
-puts "detailed route: [llength $changed] nets routed again in $route_time s, $violations violations,\
-  wires of $moved other nets changed"
-if {$violations != 0} {
-  error "detailed route left $violations violations (or reported no count)"
+puts "detailed route: [llength $changed] changed and [expr {[llength $routed] - [llength $changed]}] held nets\
+  routed in $route_time s, 0 violations, wires of $moved other nets changed"
+if {$moved} {
+  error "the detailed route changed the wires of $moved nets that it was not given"
 }
 
 # ANTENNAS
