@@ -208,10 +208,15 @@ above. For the static IR-drop budget each SRAM macro counts 3 mW.
 Drops add between the levels of the hierarchy, so the chip's static drop
 budget is shared out. The specification gives the block 2% of the supply on
 each rail, from its M9 pins to every cell, and the levels above must keep
-their own share to the chip's budget less that 2%. The routed database of
-the current main flow reads 4.99% on VDD and 6.76% on VSS (sign-off run
-``signoff_first``), over the block's share. The figure of the signed-off
-database will be entered here from the final sign-off run.
+their own share to the chip's budget less that 2%. The block's grid brings
+both rails in over 41 M9 pin shapes each, a VDD and a VSS stripe 1.6 um wide
+every 7.2 um. In the closure run (run record ``closure_first``) the block
+takes 1.18% on VDD (8.2 mV) and 1.05% on VSS (7.3 mV), with every SRAM at
+the specification's 3 mW and the ``workload`` run's activity (118.3 mW), fed
+ideally at every pin shape. The block therefore uses 1.2% of its 2% share;
+the levels above are given the chip's budget less 2%, as the specification
+allots. The drop grows if the chip's bumps feed the M9 stripes at fewer
+points than their whole length.
 
 Scan
 ----
@@ -299,9 +304,11 @@ GDS or views yet, and its clock figures above are those of ``mie``.
 Open items
 ----------
 
-* Neither revision is signed off. ``mie`` is open on setup (-31.9 ps),
-  hold at FF (-1.8 ps), slew and capacitance, one clock pin's slew at TT, IR
-  drop and 172 M6.W.2 DRC markers (sign-off run ``signoff_first``).
+* Neither revision is signed off. ``mie`` is open on setup (-42.2 ps at SS),
+  hold on one port path (-18.5 ps at SS, ``core_rst_n``), 17 slew pins, port
+  skew (48.2 ps against 47.2 at SS) and the throughput at long controller
+  latencies (sign-off run of ``closure_first``). IR drop, DRC, capacitance
+  and clock-pin slew pass there.
 * ``mie_eco`` has no routed database yet: its detailed route passes over the
   whole die and needs about 30 GB, so ``make mie-eco`` waits for that memory.
   Its extracted slack at 490 ps, its hand-off views and its sign-off are
@@ -309,5 +316,6 @@ Open items
 * The timing models, the abstract and the SPEF come from the current
   databases, which are not signed off, and the SRAM arcs are estimates.
 * The constraints need the sign-off command's ``sdc.tcl``.
-* The block's measured IR drop is over its 2% share, so the share left to the
-  levels above is not yet known.
+* The repair on the routed database was not applied to the database that
+  the closure run signed off, so the views of ``mie`` built from it carry the
+  misses above.

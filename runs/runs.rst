@@ -131,3 +131,13 @@ blank until a run reaches those stages.
      - 0 (router); 172 (kit deck)
      - 75,640 cells counted by check_layout (no fill, taps or decaps)
      - 10,936 (sign-off cell area)
+   * - closure_first
+     - 7b00419's RTL; grid from a drop budget, SRAMs fed to target arrivals, repair margins at global route
+     - detailed route, fill, GDS (the repair on the routed database not applied)
+     - -42.2 (sign-off)
+     - -1,061 (sign-off)
+     - -18.5 at SS (sign-off, one port path)
+     - 0
+     - 0 (router); 0 beyond stock (kit deck, 90 windows)
+     - 74,556 cells counted by check_layout
+     - 10,897 (sign-off cell area)

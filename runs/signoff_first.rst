@@ -57,10 +57,13 @@ Causes, as read from the reports:
 * IR drop: the worst points are the context macros on the south edge. The
   supply is fed over 14 M9 pin shapes, and the macro grid reaches M8 only
   through its M5 straps.
-* DRC: the markers are M6 shapes 54 nm wide and up to 756 nm tall, which are
-  wrong-way M6 segments from the detailed router; the technology LEF does not
-  forbid them, so the router's own check is clean. The deck ran on 90 of the
-  die's 450 windows.
+* DRC: the markers are M6 shapes 54 nm wide and up to 756 nm tall. They were
+  first read as wrong-way M6 segments from the detailed router. Their places
+  say otherwise: they stand in pairs 0.19 um apart every 10.8 um in x, on the
+  M5 strap pairs, and 1.6 um apart every 10.8 um in y, on the 0.8 um M8
+  stripes. They are the M6 pads of the grid's M5 to M8 via stacks, as tall as
+  the M8 stripe above them, against the deck's 640 nm. The deck ran on 90 of
+  the die's 450 windows.
 
 The power (118.4 mW) comes from the ``workload`` bench run on the final
 netlist, with the macros at the 3 mW each that the limits give them; power and

@@ -11,68 +11,81 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 ## Targets and results
 
-The design is not signed off: the whole `signoff run` on the routed database and GDS built by the flow of
-commit 9938b72 (RTL of 7b00419) gives `SIGNOFF OPEN`, with 23 checks passed and `slack`, `electrical`,
-`clocks`, `ir` and `drc` open (run record `signoff_first`, second run at commit 22b5d82). Figures come from
-that run and from the project's own checks on the same database; the bench and model figures are from the same run and from
-commit 373db90's models. Paths through the SRAMs, power and IR drop are estimates, since the kit's macro
-views are typical only.
+The design is not signed off. The figures below come from the closure run (run record `closure_first`):
+the flow of commit f46d6d9 on the frozen RTL of 7b00419, rebuilt from the power grid on, and the whole
+`signoff run` on its detailed route, filled and streamed without the repair stage (which was still routing
+its changed nets when the sign-off run started). That run gives `SIGNOFF FAIL`, through one new unlisted
+miss (`clocks`, port skew), with `slack`, `electrical`, `bench`, `coverage`, `mutants` and `gatesim` open as
+listed in `signoff/pending`. The earlier run is `signoff_first`. Paths through the SRAMs, power and IR drop
+are estimates, since the kit's macro views are typical only.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items); gate level 24 of 24 | `signoff` bench, gatesim |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.39 | bench `workload` |
+| bench runs | all pass | 11 of 12 (15 of 16 items): **`single_id` misses on its latency phases**; gate level 22 of 24, the same run | `signoff` bench, gatesim |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.39 (controller latency 8 to 24 cycles); **64.54 at about 60 cycles, 65.00 at about 150** | bench `workload`, `single_id` |
 | read beat forward latency | at most 3 cycles | 3 | every bench run |
 | verdict latency | at most 8 cycles | 7 | every bench run |
-| RTL line and branch coverage | 90% | 99.87%, 99.53% | `signoff` coverage |
-| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `signoff` mutants |
-| equivalence, RTL match, crossings, structure | proved, no unlisted fault | pass | `signoff` equiv, rtl, crossings, structure |
+| RTL line and branch coverage | 90% | **not measured**: coverage needs every run to pass (99.87%, 99.53% in `signoff_first`) | `signoff` coverage |
+| mutants, all and control | 85%, 70% | **not measured**, for the same reason (96.7%, 100% in `signoff_first`) | `signoff` mutants |
+| equivalence, crossings, structure | proved, no unlisted fault | pass | `signoff` equiv, crossings, structure |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 |
-| setup at SS, both modes | WNS at least 0 | **-31.9 ps** (119 of 23,832 endpoints, TNS -1.08 ns) | `signoff` slack |
-| hold at FF, both modes | at least 0 | **-1.8 ps** (4 endpoints) | `signoff` slack |
-| setup at FF, hold at SS | at least 0 | met | `signoff` slack |
-| port budgets, port registers near the mean arrival | as the specification | pass | `signoff` sdc, clocks |
-| clock-pin slew at TT | at most 60 ps | **81.5 ps** on 1 of 11,353 pins | `signoff` clocks |
-| slew, capacitance | Liberty's limits | **146 slew pins (worst 400 ps), 1 capacitance pin** | `signoff` electrical |
-| static IR drop | 2% a rail, SRAMs at 3 mW | **VDD 4.99%, VSS 6.76%** | `signoff` ir |
-| DRC | no class beyond a stock block's | **172 M6.W.2** (90 of 450 windows checked) | `signoff` drc |
-| LVS, routing, antenna, grid, placement | clean | pass (LVS traced; no antenna rules in the kit) | `signoff` |
-| power | | 118.4 mW on the workload | `signoff` power |
-| utilization on the L | 50% | 52.6% routed (49.7% placed) | `make check-floorplan` |
-| SLVT share of cells | at most 28% | 11.1% of 75,640 cells | `make check-layout` |
-| clock tree | insertion at most 450 ps, spread at most 200 ps, both clocks within 30 ps | 341.5 ps; 129.5 ps; 5.3 ps apart at SS | `make check-layout` |
-| pin sides, outline, keep-outs, macro orientation | as the plan | pass | `make check-floorplan` |
+| setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns) | `signoff` slack |
+| hold, both modes | at least 0 | **-18.5 ps at SS, -14.6 at TT, -14.8 at FF**, one endpoint (`core_rst_n`) | `signoff` slack |
+| setup at TT and FF | at least 0 | met | `signoff` slack |
+| port budgets | as the specification | pass | `signoff` sdc |
+| port registers near the mean clock arrival | within 47.2 ps at SS | **48.2 ps** (31 of 2,630 port registers over) | `signoff` clocks |
+| clock-pin slew at TT | at most 60 ps | pass | `signoff` clocks |
+| slew, capacitance | Liberty's limits | **17 slew pins (worst 387 ps)**; capacitance met | `signoff` electrical |
+| static IR drop | 2% a rail, SRAMs at 3 mW | VDD 1.18% (8.2 mV), VSS 1.05% (7.3 mV) | `signoff` ir |
+| DRC | no class beyond a stock block's | no class beyond a stock block's in 90 of 450 windows (@SEEDS@) | `signoff` drc |
+| LVS, routing, grid, placement, macros | clean | pass (LVS traced; the kit has no antenna rules) | `signoff` |
+| power | | 118.3 mW on the workload | `signoff` power |
+| utilization on the L | 50% at RTL freeze | 52.5% routed | `make check-floorplan` |
+| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `signoff` goals, `make check-floorplan` |
+| SLVT share of cells | at most 28% | 9.6% of 74,556 cells | `make check-layout` |
+| clock tree | insertion at most 450 ps, spread at most 200 ps, both clocks within 30 ps | 369.5 ps; 123.9 ps; 4.2 ps apart at SS | `make check-layout` |
+| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 10 of 12; **context sums 0 and 1 at +31.6 and +49.5 ps** | `make check-layout` |
+| pin sides, keep-outs, macro orientation | as the plan | pass | `make check-floorplan` |
 | scan | 8 chains, every chain shifts | 8 chains of 106 to 1,607 flops; all shift | `make scan-sim` |
-| control outputs after reset | never unknown (four-state) | none unknown in 89 samples | `make reset-sim` |
-| global route | no overflow | 0 overflow, M2 48% and M3 46% used | run route_macro_clocks |
-| detailed route | no violation | 0 after 13 iterations (1 h 49 min, 29 GB) | run final_first |
-| cells | about 49,000 placed (estimate) | 64,137 at synthesis, 67,383 placed | `signoff` size, placement stage |
+| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `make reset-sim` |
+| global route | no overflow | 0 overflow, M2 48% and M3 46% used | run `closure_first` |
+| detailed route | no violation | 0 after 7 iterations (1 h 44 min) | run `closure_first` |
+| cells | 49,000 placed was an estimate | 64,137 at synthesis, 74,556 in the routed design; the plan's size is the measured one | `signoff` size, `make check-layout` |
 
 ## Status
 
-RTL freeze: the RTL of commit 7b00419, unchanged since, is frozen. A later RTL change needs a reason from a
-report, a review or a failing test.
+RTL freeze: the RTL of commit 7b00419, unchanged since, is frozen.
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table, the protocol models, the
-reference model, the RTL, the self-checking bench with coverage and mutants in CI, the constraints of both
-modes, and the flow from synthesis to GDS: scan chains stitched by clock branch, the clock tree with its own
-SRAM clock buffers, global and detailed routing, fill and GDS. The whole `signoff run` on the routed design
-gives `SIGNOFF OPEN` (run record `signoff_first`), and the project's own checks pass on that database.
+Closed in the closure run: the IR drop (from 4.99% and 6.76% to 1.18% and 1.05%, with the grid designed from a
+drop budget in the plan), the clock-pin slew at TT (a long leaf wire, now buffered), the capacitance pin, and
+the `scan_en` tree, which shift mode now times. The 172 M6.W.2 markers of the first run were the grid's via
+stacks under 0.8 um M8 stripes, not router segments as first read; M8 is now at most 0.6 um wide.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Timing: setup -31.9 ps (the key-power macro is clocked 134 ps after the lane flops that capture its
-  reads) and hold -1.8 ps on four `mc_wready` input paths. The repair on the routed database (`make eco`)
-  is written; its first run was stopped when its detailed route went over the whole die again.
-- Electrical: 146 slew pins and one capacitance pin left from the repair at global route; one clock pin at
-  81.5 ps of slew at TT.
-- IR drop at 4.99% and 6.76%, worst at the context macros on the south edge: the grid needs more feed and a
-  denser path from M8 down to the macro straps.
-- DRC: 172 wrong-way M6 segments taller than 640 nm, which the technology LEF lets the router draw.
-- The design is larger than planned: 64,137 cells at synthesis against the plan's 44,000, at `CONTEXTS` = 24,
-  the lowest value allowed. The locked planned size (`cells = 98000`) is twice the requirements' estimate of
-  49,000 placed cells.
-- Pure read or pure write streams run at about 65.3 cycles a chunk; the mixed workload meets its goal.
+- Throughput at a real controller latency: 64.54 and 65.00 cycles a chunk at about 60 and 150 cycles of
+  read, line and write-response latency, over 64.5. Line writes hold MC W for eight cycles, and fetched
+  slots are freed when their last reader retires, so sequential reads fetch their line again. An RTL change
+  that stages a line write's eight MACs and sends its four beats back to back reached 64.48 at 150 cycles
+  on Verilator and 64.50 on the RTL as Yosys reads it, for about 1,300 more cells, and was not kept. The
+  failing run also stops coverage, mutants and the gate-level runs, which need every run to pass.
+- Setup -42.2 ps at SS: the key-power macro's reads into the lane XOR trees. The macro's own address path
+  has only 14 ps, so no clock arrival balances both sides; the repair on the routed database swaps
+  flavors and sizes cells on the other 99 endpoints.
+- Hold -18.5 ps at SS on one port path, `core_rst_n` into `u_csr.registers.core_up`, which the global
+  route repair left (RSZ-0064). The repair stage puts slow buffers at single pins for such endpoints.
+- 17 slew pins (worst 387 ps) left from the repair at global route.
+- Port skew: 31 of 2,630 port registers lie more than 47.2 ps from the mean arrival at SS (worst
+  `u_mc_w.out_data[133]`, 48.2 ps early). The repair at global route also put 20 buffers into clock nets
+  (`wire*` cells, found after the run), which the next run must hold off the tree.
+- Two context-sum macros are clocked 31.6 and 49.5 ps after their target at SS: their feed shares one tap,
+  and the routed wire to the pin buffers is slower than the tree stage's estimate.
+- The repair stage on the routed database (`flow/repair.tcl`) is in the chain that `make signoff` builds,
+  but the sign-off run above read the database without it. Its routing of changed nets holds every other
+  wire fixed in a scratch session, in bands, and took about 10 minutes a band of 45 to 70 nets.
+- The floorplan revision `mie_eco`: its moves, repair and global route run (run record `eco_first`), and its
+  detailed route waits for a routed base and memory; it is not signed off, and its hand-off views are not
+  built. `make handoff` builds the views of `mie`.
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
 - Five outputs that qualify a VALID (`noc_rlast`, `noc_rresp`, `noc_ruser`, `noc_bresp`, `mc_wlast`) come
@@ -94,13 +107,15 @@ nothing in it is committed.
 | `make reference` | self-test of the reference model against the generated cases |
 | `make model` | the two Murphi models and their broken variants |
 | `make place` | synthesis, floorplan, macros, pins, power grid, placement with scan chains, and repair |
-| `make cts`, `make route`, `make droute`, `make final`, `make gds` | clock tree, global route, detailed route, fill, GDS |
+| `make cts`, `make route`, `make droute`, `make repair`, `make final`, `make gds` | clock tree, global route, detailed route, repair on the routed database, fill, GDS |
+| `make mie-eco` | the floorplan revision `mie_eco` from the routed database of `mie` |
+| `make handoff` | the hand-off views of both revisions into `build/handoff/` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers |
-| `make check-layout` | SLVT share, clock insertion delay, balance and skew on the routed database |
+| `make check-layout` | SLVT share, clock insertion delay, balance, skew and each SRAM's clock arrival against its target |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | bench, coverage, mutants, reference, placement, floorplan check and its self-test, early sign-off |
-| `make signoff` | everything from a clean checkout to GDS, the project's own checks, then `signoff run` (hours) |
+| `make signoff` | both revisions from a clean checkout to GDS, the project's own checks, then `signoff run` on each (hours) |
 
 ## Documents
 
