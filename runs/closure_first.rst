@@ -126,5 +126,6 @@ Causes and next fixes
   most of it in the passes that the router makes over the whole die; five
   bands make it the longest stage after detailed routing.
 
-The DRC check was also run with seeds 2 and 3 on the same GDS (see the
-README for their verdicts).
+The DRC check ran twice more on the same GDS, ``signoff run --only drc
+--seed 2`` and ``--seed 3``, each with its own output folder: both passed,
+each on its own draw of 90 of the 450 windows (17 and 18 minutes).

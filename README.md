@@ -37,7 +37,7 @@ are estimates, since the kit's macro views are typical only.
 | clock-pin slew at TT | at most 60 ps | pass | `signoff` clocks |
 | slew, capacitance | Liberty's limits | **17 slew pins (worst 387 ps)**; capacitance met | `signoff` electrical |
 | static IR drop | 2% a rail, SRAMs at 3 mW | VDD 1.18% (8.2 mV), VSS 1.05% (7.3 mV) | `signoff` ir |
-| DRC | no class beyond a stock block's | no class beyond a stock block's in 90 of 450 windows (@SEEDS@) | `signoff` drc |
+| DRC | no class beyond a stock block's | no class beyond a stock block's, in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `signoff` drc |
 | LVS, routing, grid, placement, macros | clean | pass (LVS traced; the kit has no antenna rules) | `signoff` |
 | power | | 118.3 mW on the workload | `signoff` power |
 | utilization on the L | 50% at RTL freeze | 52.5% routed | `make check-floorplan` |
