@@ -55,10 +55,14 @@ Stages
      - violations by iteration 25,553, 3,776, 2,380, 44, 2, 2, 0; 744,867 um
        of wire, 908,882 vias
    * - repair
-     - still routing
+     - stopped after 49 min
      - before repair, extracted: setup -42.2 ps at SS, hold -15.5 ps at FF,
-       17 slew pins; 28 cells added and 85 resized, 258 nets to route again in
-       five bands of the scratch-session router (about 10 minutes a band)
+       17 slew pins; 5 hold buffers, 28 cells added and 85 resized, 258 nets
+       to route again in five bands of the scratch-session router. Bands 1
+       and 2 routed clean (443 and 666 s, releasing 1 and 4 held nets); band 3
+       stopped after two attempts with two M6 spacing violations against VSS,
+       at (164.0, 69.4) and (184.2, 35.2), where the held net in the way is
+       the supply
    * - final, GDS
      - 3 min
      - on the detailed route without the repair, for the sign-off run below
@@ -67,7 +71,7 @@ Sign-off
 --------
 
 The repair stage was still routing its changed nets when the session's time
-for a whole sign-off run ran short, so ``signoff run --record`` ran on the
+for a whole sign-off run ran short (it later stopped, above), so ``signoff run --record`` ran on the
 detailed route filled and streamed without the repair (``flow/final.tcl`` and
 the flow's GDS step on ``droute.odb``), with ``signoff/mie.toml``'s files
 pointed at it. It took 21 minutes with 10 threads:
@@ -124,7 +128,11 @@ Causes and next fixes
   changes above and the later taps are the likely cause, not yet traced.
 * The repair stage's scratch-session router takes about ten minutes a band,
   most of it in the passes that the router makes over the whole die; five
-  bands make it the longest stage after detailed routing.
+  bands make it the longest stage after detailed routing. It cannot release
+  a supply net, so a changed net that lands beside a grid via pad stops it;
+  the changed nets need room from the grid's M6 pads (a blockage around the
+  stacks in the scratch session, or the router's own repair in a die-wide
+  route).
 
 The DRC check ran twice more on the same GDS, ``signoff run --only drc
 --seed 2`` and ``--seed 3``, each with its own output folder: both passed,

@@ -14,7 +14,7 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 The design is not signed off. The figures below come from the closure run (run record `closure_first`):
 the flow of commit f46d6d9 on the frozen RTL of 7b00419, rebuilt from the power grid on, and the whole
 `signoff run` on its detailed route, filled and streamed without the repair stage (which was still routing
-its changed nets when the sign-off run started). That run gives `SIGNOFF FAIL`, through one new unlisted
+its changed nets when the sign-off run started, and later stopped on two violations). That run gives `SIGNOFF FAIL`, through one new unlisted
 miss (`clocks`, port skew), with `slack`, `electrical`, `bench`, `coverage`, `mutants` and `gatesim` open as
 listed in `signoff/pending`. The earlier run is `signoff_first`. Paths through the SRAMs, power and IR drop
 are estimates, since the kit's macro views are typical only.
@@ -81,8 +81,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Two context-sum macros are clocked 31.6 and 49.5 ps after their target at SS: their feed shares one tap,
   and the routed wire to the pin buffers is slower than the tree stage's estimate.
 - The repair stage on the routed database (`flow/repair.tcl`) is in the chain that `make signoff` builds,
-  but the sign-off run above read the database without it. Its routing of changed nets holds every other
-  wire fixed in a scratch session, in bands, and took about 10 minutes a band of 45 to 70 nets.
+  and it does not finish yet, so `make gds` and `make signoff` stop there. In the closure run it added 28
+  cells and resized 85, and routed its 258 changed nets in a scratch session that holds every other wire
+  fixed, in five bands of about ten minutes each. Two bands routed clean; the third stopped with two M6
+  spacing violations against VSS via pads, which a held supply net cannot give way to. The sign-off run
+  above therefore read the detailed route without the repair.
 - The floorplan revision `mie_eco`: its moves, repair and global route run (run record `eco_first`), and its
   detailed route waits for a routed base and memory; it is not signed off, and its hand-off views are not
   built. `make handoff` builds the views of `mie`.
