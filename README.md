@@ -70,10 +70,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   on Verilator and 64.50 on the RTL as Yosys reads it, for about 1,300 more cells, and was not kept. The
   failing run also stops coverage, mutants and the gate-level runs, which need every run to pass.
 - Setup -42.2 ps at SS: the key-power macro's reads into the lane XOR trees. The macro's own address path
-  has only 14 ps, so no clock arrival balances both sides; the repair on the routed database swaps
-  flavors and sizes cells on the other 99 endpoints.
+  has only 14 ps, so no clock arrival balances both sides. The other 99 failing endpoints are left to the
+  repair on the routed database, which has not yet finished (below).
 - Hold -18.5 ps at SS on one port path, `core_rst_n` into `u_csr.registers.core_up`, which the global
-  route repair left (RSZ-0064). The repair stage puts slow buffers at single pins for such endpoints.
+  route repair left (RSZ-0064). The repair stage has a step for such endpoints (slow buffers at single
+  pins), which has not yet run to its end.
 - 17 slew pins (worst 387 ps) left from the repair at global route.
 - Port skew: 31 of 2,630 port registers lie more than 47.2 ps from the mean arrival at SS (worst
   `u_mc_w.out_data[133]`, 48.2 ps early). The repair at global route also put 20 buffers into clock nets
@@ -88,7 +89,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
   above therefore read the detailed route without the repair.
 - The floorplan revision `mie_eco`: its moves, repair and global route run (run record `eco_first`), and its
   detailed route waits for a routed base and memory; it is not signed off, and its hand-off views are not
-  built. `make handoff` builds the views of `mie`.
+  built. `make handoff-mie` builds the views of `mie` from its current database.
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
 - Five outputs that qualify a VALID (`noc_rlast`, `noc_rresp`, `noc_ruser`, `noc_bresp`, `mc_wlast`) come
