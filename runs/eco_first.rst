@@ -44,7 +44,7 @@ The script repairs only those paths: every other start point is declared
 false for the repair and the declaration is taken back after it. The first
 try also swapped six ``core_clk`` tree buffers from BUFx12 L to SL on the
 reference clock path of the input budgets, which the ``frozen`` check caught
-(``clock_tree: 6 changes``, run ``eco_try/run1``). Every clock tree cell (1,930)
+(``clock_tree: 6 changes``, in the first trial run of the checks). Every clock tree cell (1,930)
 is now held with dont_touch during the repair, and ``clock_tree`` passes.
 Without those swaps the repair reaches +4.6 ps on the worst path in its own
 view (base parasitics, moved nets not updated):
@@ -60,17 +60,20 @@ left the worst path at +3.4 ps.
 
 The detailed route then went over the whole die, as the repair on the routed
 database had done before: 10% of the first iteration after 11.5 minutes on 4
-threads, at 20.6 GB and rising, while the main flow's repair stage took 29.6
+threads, at 20.6 GB and rising, while a repair of the base on its routed database took 29.6
 GB. We stopped it at 06:23 to keep the machine's memory, and split the
 script: ``eco/mie_eco.tcl`` writes the globally routed ``mie_eco_groute.odb``,
 and ``eco/route.tcl`` routes and fills it in a session of its own, which
-waits for 20 GB of free memory.
+waits for 12 GB of free memory and routes only the changed nets, in bands, in
+a scratch session that holds every other wire (``flow/route_changed.tcl``). That
+route has not run on the revision to its end: its second band passed 11 GB
+while the base flow was routing, and was stopped.
 
 Results
 -------
 
 Cheap sign-off checks on the globally routed database (run
-``eco_try/run4``, with ``files.odb`` pointed at ``mie_eco_groute.odb``):
+the fourth trial run, with ``files.odb`` pointed at ``mie_eco_groute.odb``):
 
 .. code-block:: text
 
