@@ -285,3 +285,40 @@ A reading of the first routed layout and its sign-off run raised these.
      - The interface specification's rates section states ``CONTEXTS`` = 24
        and how each rate depends on it.
      - ``workload``, ``single_id``
+   * - L-5
+     - 31 of 2,630 registers on NoC and controller port paths were clocked
+       more than 47 ps (5% of the period) from ``core_clk``'s mean at SS,
+       the worst the controller W data register at 48.2 ps early.
+     - moderate
+     - After the tree, port registers more than 30 ps early at SS get a
+       buffer ahead of their clock pins, one for each leaf net.
+     - ``signoff`` clocks (port skew)
+   * - L-6
+     - The global route's repair put 20 buffers into clock nets, three of
+       them between the ``core_clk`` pin and the root buffer.
+     - moderate
+     - Every repair holds the traced clock cells and nets with
+       ``dont_touch``.
+     - ``signoff`` clocks, ``make check-layout``
+   * - L-7
+     - Two context-sum macros shared one tap of the tree and were clocked
+       31.6 and 49.5 ps after their target on the routed layout.
+     - minor
+     - Each macro's feed gets a tap of its own.
+     - ``make check-layout``
+   * - L-8
+     - Hold at ``core_rst_n`` into ``u_csr.registers.core_up`` was left by
+       the global route's repair (RSZ-0064), -18.5 ps at SS.
+     - moderate
+     - An endpoint that hold repair leaves gets slow buffers at its own pin
+       while its setup slack allows, at global route and on the routed
+       database.
+     - ``signoff`` slack
+   * - L-9
+     - The repair stage's route of changed nets stopped in its third band
+       on two M6 spacing violations against VSS, after four router
+       iterations.
+     - moderate
+     - The route of changed nets runs up to 64 router iterations, and
+       stops as soon as no violation is left.
+     - ``make repair`` log

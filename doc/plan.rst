@@ -592,10 +592,22 @@ a buffer of the ungated ``core_clk`` tree and one beside the macro's pins, so
 that its long wire loads no shared tree net. The tap is the tree net whose
 arrival plus the feed's delay comes nearest the macro's target arrival, and a
 macro that lands more than 12 ps off is fed again with the feed's measured
-delay. ``cfg_clk`` has few
-flops and a shallow tree, so buffers at its pin delay it to ``core_clk``'s
-mean arrival. The targets, checked on the routed layout by ``make
-check-layout``:
+delay. No two macros share a tap, since two context-sum macros that did were
+clocked 28 and 45 ps later after routing than the tree stage estimated.
+``cfg_clk`` has few flops and a shallow tree, so buffers at its pin delay it
+to ``core_clk``'s mean arrival.
+
+Port budgets count from the mean arrival, so a register on a NoC or
+controller port path must be clocked within 47 ps (5% of the period) of it at
+every corner. In the first routed layouts 31 of about 2,630 were not, the
+worst the controller's W data register at 48.2 ps early. After the tree, the
+port registers clocked more than 30 ps early at SS get a BUFx12 ahead of
+their clock pins, one for the early registers of each leaf net, which makes
+them about 25 ps later. Repairs run with every clock net and clock cell held
+by ``dont_touch``, because the global route's repair once put 20 buffers into
+clock nets.
+
+The targets, checked on the routed layout by ``make check-layout``:
 
 .. list-table::
    :header-rows: 1
@@ -609,6 +621,9 @@ check-layout``:
    * - mean arrivals of ``core_clk`` and ``cfg_clk``
      - within 30 ps at each corner
      - the two clocks are timed together, and port budgets count from the mean
+   * - port registers' arrival against the mean
+     - within 47 ps at every corner
+     - port budgets count from the mean
    * - spread of flop arrivals within one clock at SS
      - 200 ps at most
      - shift paths between branches need hold buffers for the whole spread

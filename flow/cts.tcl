@@ -128,10 +128,11 @@ proc tap_distance {tap macro} {
   return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
 }
 
-proc pick_tap {taps macro target feed_delay} {
+proc pick_tap {taps macro target feed_delay used} {
   set best {}
   set best_cost 0
   foreach tap $taps {
+    if {[lindex $tap 0] in $used} continue
     set distance [tap_distance $tap $macro]
     set cost [expr {abs([lindex $tap 4] + $feed_delay + 0.3 * $distance - $target) + 0.1 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
@@ -146,13 +147,17 @@ set core_mean [mean_clock_arrival core_clk slow]
 set taps [tree_taps $block]
 puts [format "core_clk mean flop arrival %.1f ps; %d tree nets to tap" $core_mean [llength $taps]]
 
+# Each macro gets a tap of its own. Two context-sum macros that shared one were clocked 28 and 45 ps
+# later after routing than here.
 set feed_delay 65.0
 set feeds {}
+set used {}
 set index 0
 dict for {name iterms} $macro_pins {
   set macro [$block findInst $name]
   set target [expr {$core_mean + [macro_clock_target $name]}]
-  set tap [pick_tap $taps $macro $target $feed_delay]
+  set tap [pick_tap $taps $macro $target $feed_delay $used]
+  lappend used [lindex $tap 0]
   dict set feeds $name [list $tap [build_feed $macro $iterms $tap $index] $target $feed_delay]
   incr index
 }
@@ -164,7 +169,9 @@ dict for {name feed} $feeds {
   if {abs($arrival - $target) <= 12.0} continue
   set macro [$block findInst $name]
   set measured [expr {$arrival - [lindex $tap 4] - 0.3 * [tap_distance $tap $macro]}]
-  set tap [pick_tap $taps $macro $target $measured]
+  set used [lsearch -all -inline -not -exact $used [lindex $tap 0]]
+  set tap [pick_tap $taps $macro $target $measured $used]
+  lappend used [lindex $tap 0]
   move_feed $buffers $macro $tap
   dict set feeds $name [list $tap $buffers $target $measured]
   puts [format "%s fed again: %.1f ps against %.1f, feed %.1f ps" $name $arrival $target $measured]
@@ -206,6 +213,86 @@ while {$gap > 12.0} {
 }
 puts [format "cfg_clk delay buffers %d, left %.1f ps ahead of core_clk" $delay_buffers $gap]
 
+# PORT REGISTERS
+# The port budgets count from core_clk's mean arrival, and the specification allows a register on a
+# port path 47 ps from it at every corner. Port registers clocked more than 30 ps early at the slow
+# corner get a buffer ahead of their clock pins, one for each leaf net, which makes them about 25 ps
+# later. None was late by as much in the first runs, so late ones are only counted.
+set core_mean [mean_clock_arrival core_clk slow]
+set port_registers [dict create]
+# Registers on port paths are found by walking combinational cells from the NoC and controller ports
+# and core_rst_n, forward from inputs and backward from outputs.
+proc port_cone {block direction} {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne $direction || ![string match {noc_*} [$bterm getName]] &&
+        ![string match {mc_*} [$bterm getName]] && [$bterm getName] ne "core_rst_n"} continue
+    if {[$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lreplace $queue end end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+        if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
+  if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  dict set port_registers $name $clock_pin
+}
+set early [dict create]
+set late 0
+dict for {name clock_pin} $port_registers {
+  if {[catch {arrival_ps [sta_pin $clock_pin] slow} arrival]} continue
+  set offset [expr {$arrival - $core_mean}]
+  if {$offset < -30.0} {
+    dict lappend early [[$clock_pin getNet] getName] $clock_pin
+  } elseif {$offset > 30.0} {
+    incr late
+  }
+}
+set index 0
+dict for {net pins} $early {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
+  insert_buffer -load_pins [lmap pin $pins {sta_pin $pin}] -buffer_cell BUFx12_ASAP7_75t_L -location $location \
+    -buffer_name clkbuf_port_$index -net_name clknet_port_$index
+  estimate_parasitics -placement
+  incr index
+}
+puts [format "port registers %d: %d early ones on %d leaf nets delayed, %d over 30 ps late" \
+  [dict size $port_registers] [llength [concat {*}[dict values $early]]] [dict size $early] $late]
+
 # LEGALIZE
 detailed_placement
 estimate_parasitics -placement
@@ -223,11 +310,15 @@ report_worst_slack -min -digits 1
 # REPAIR
 # Hold is repaired at both corners with 10 ps to spare. The macro inputs need 50 ps of hold from the
 # Liberty, which hold repair meets with delay buffers near their pins.
+source $::env(MIE_ROOT)/flow/repair_common.tcl
+set tree [clock_tree $block]
+hold_clock_tree $block $tree 1
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -repair_tns 20
 repair_timing -hold -hold_margin 10
+hold_clock_tree $block $tree 0
 detailed_placement
 check_placement -verbose
 

@@ -4,7 +4,7 @@
 ECO_DIR := $(MIE_ROOT)/build/eco
 ECO_BASE := $(FLOW_DIR)/final.odb
 ECO_BASE_SPEF := $(FLOW_DIR)/final.spef
-ECO_THREADS := 4
+ECO_THREADS := 8
 ECO_RUN = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_ENV = MIE_ROOT=$(MIE_ROOT) ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) \
   ECO_SDC=$(ECO_DIR)/mie_func.sdc

@@ -49,6 +49,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 # A stage fails on an SDC name that matches nothing.
 SDC_FUNC = $(MIE_ROOT)/constraints/mie_func.sdc
 LIBRARY_SCRIPTS = $(MIE_ROOT)/flow/libraries.tcl $(MIE_ROOT)/flow/physical.tcl
+REPAIR_SCRIPTS = $(MIE_ROOT)/flow/repair_common.tcl
 
 define flow_stage
 $(FLOW_DIR)/$(1).hash: FORCE | $(2)
@@ -70,10 +71,10 @@ $(eval $(call flow_stage,macros,$(FLOW_DIR)/floorplan.odb,))
 $(eval $(call flow_stage,pins,$(FLOW_DIR)/macros.odb,))
 $(eval $(call flow_stage,power,$(FLOW_DIR)/pins.odb,))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-$(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-$(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/macro_clocks.tcl))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS)))
 $(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-$(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS)))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb

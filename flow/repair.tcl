@@ -77,38 +77,10 @@ proc misses {} {
 }
 
 # CLOCK TREE
-# The tree's buffers, inverters and gates are traced from the clock ports and held by dont_touch
-# through the repairs, which would otherwise size or move them.
-set clock_cells [dict create]
-set clock_nets {}
-foreach port {core_clk cfg_clk} {
-  lappend clock_nets [[$block findBTerm $port] getNet]
-}
-for {set index 0} {$index < [llength $clock_nets]} {incr index} {
-  foreach iterm [[lindex $clock_nets $index] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match ICG* [$master getName]]} {
-      if {[[$iterm getMTerm] getName] ne "CLK"} continue
-    } elseif {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
-      continue
-    }
-    if {[dict exists $clock_cells [$inst getName]]} continue
-    dict set clock_cells [$inst getName] "[$master getName] [$inst getLocation]"
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend clock_nets [$output getNet]
-      }
-    }
-  }
-}
-foreach name [dict keys $clock_cells] {
-  [$block findInst $name] setDoNotTouch 1
-}
-foreach net $clock_nets {
-  $net setDoNotTouch 1
-}
+source $::env(MIE_ROOT)/flow/repair_common.tcl
+set tree [clock_tree $block]
+lassign $tree clock_cells clock_nets
+hold_clock_tree $block $tree 1
 puts "clock tree: [dict size $clock_cells] cells and [llength $clock_nets] nets held"
 
 # FLAVOR SWAPS
@@ -148,12 +120,7 @@ report_figures "after flavor swaps"
 if {!$setup_miss && !$hold_miss && !$electrical} {
   puts "repair: no miss is left after the flavor swaps, so no cell is added or moved and no net is routed again"
   global_route -end_incremental
-  foreach name [dict keys $clock_cells] {
-    [$block findInst $name] setDoNotTouch 0
-  }
-  foreach net $clock_nets {
-    $net setDoNotTouch 0
-  }
+  hold_clock_tree $block $tree 0
   write_db $::env(FLOW_DIR)/repair.odb
   extract_apart $::env(FLOW_DIR)/repair.odb $::env(FLOW_DIR)/repair.spef
   report_figures "after repair"
@@ -194,38 +161,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 5
 
-# Endpoints that repair_timing leaves on hold (RSZ-0064) get slow buffers at their own pins, one a
-# round, while their setup slack allows.
-proc hold_misses {} {
-  set misses {}
-  foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 100 -endpoint_path_count 1 \
-                    -slack_max 0] {
-      set pin [$path pin]
-      if {[lsearch -exact $misses $pin] < 0} {
-        lappend misses $pin
-      }
-    }
-  }
-  return $misses
-}
-
-set mended 0
-for {set round 0} {$round < 4} {incr round} {
-  set misses [hold_misses]
-  if {![llength $misses]} break
-  foreach pin $misses {
-    set setup [[lindex [find_timing_paths -to $pin -path_delay max -scene slow] 0] slack]
-    if {$setup < 40e-12} {
-      puts "hold at [get_full_name $pin] left: [format %.1f [expr {$setup * 1e12}]] ps of setup slack"
-      continue
-    }
-    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_mend \
-      -net_name hold_mend_net
-    incr mended
-  }
-}
-puts "hold buffers at single pins: $mended"
+mend_hold 0
 puts "repair [expr {[clock seconds] - $start}] s"
 
 # LEGALIZE
@@ -300,14 +236,13 @@ puts $file [join [lmap net $changed {$net getName}] \n]
 close $file
 set wires_before [wire_shapes]
 set start [clock seconds]
-set routed [route_changed $::env(FLOW_DIR)/repair_nets.txt $::env(FLOW_DIR)/repair_route]
+set routed [route_changed $::env(FLOW_DIR)/repair_nets.txt $::env(FLOW_DIR)/repair_route {} {-droute_end_iter 64 -verbose 1}]
 set route_time [expr {[clock seconds] - $start}]
-foreach log [glob $::env(FLOW_DIR)/repair_route/attempt_*/scratch.log] {
-  regexp {attempt_([0-9]+)} $log -> attempt
-  file copy -force $log $::env(FLOW_DIR)/logs/repair_droute_$attempt.log
+foreach log [glob $::env(FLOW_DIR)/repair_route/band_*/attempt_*/scratch.log] {
+  regexp {band_([0-9]+)/attempt_([0-9]+)} $log -> band attempt
+  file copy -force $log $::env(FLOW_DIR)/logs/repair_droute_${band}_$attempt.log
+  file copy -force [file dirname $log]/drc.rpt $::env(FLOW_DIR)/logs/repair_drc_${band}_$attempt.rpt
 }
-file copy -force [lindex [lsort -dictionary [glob $::env(FLOW_DIR)/repair_route/attempt_*/drc.rpt]] end] \
-  $::env(FLOW_DIR)/logs/repair_drc.rpt
 
 set moved 0
 set routed_names [dict create]

@@ -26,20 +26,41 @@ report_checks -path_delay max -scene slow -digits 1 -format full_clock_expanded
 report_checks -path_delay min -scene fast -digits 1 -format full_clock_expanded
 
 # Extraction after detailed routing read up to 25% more slew than the global route's estimate on a
-# few long nets, and setup and hold a few ps worse, so the repairs here keep margins.
+# few long nets, and setup and hold a few ps worse, so the repairs here keep margins. Each round is
+# legalized and routed again, and the second round takes back what that cost.
+source $::env(MIE_ROOT)/flow/repair_common.tcl
+set tree [clock_tree $block]
+hold_clock_tree $block $tree 1
+puts "clock tree: [dict size [lindex $tree 0]] cells and [llength [lindex $tree 1]] nets held"
+
+proc route_again {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+route_again
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -repair_tns 20 -setup_margin 10
-repair_timing -hold -hold_margin 15
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/logs/route_congestion_repair.rpt
+foreach round {1 2} {
+  repair_timing -setup -skip_pin_swap -repair_tns 20 -setup_margin 15
+  repair_timing -hold -hold_margin 15
+  mend_hold 10
+  route_again
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  route_again
+  puts "after repair round $round"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+}
+hold_clock_tree $block $tree 0
+check_placement -verbose
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so this is expected to find nothing.
@@ -54,5 +75,7 @@ foreach corner {slow fast} {
     [sta::total_negative_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scene slow -digits 1 -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -scene fast -digits 1 -group_path_count 5
 
 write_db $::env(FLOW_DIR)/route.odb
