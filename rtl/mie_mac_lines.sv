@@ -467,11 +467,10 @@ module mie_mac_lines #(
   logic         engine_busy;
   logic         engine_start;
   logic         read_pending;      // read data arrives this cycle
-  logic         read_pending_odd;
+  logic [2:0]   read_pending_index;
   logic [63:0]  coalesced_mac;
-  logic [63:0]  low_mac;
+  logic [7:0][63:0] staged_mac;
   logic         beat_valid;
-  logic [127:0] beat_data;
   logic [1:0]   beat_index;
 
   // COALESCING BUFFER
@@ -482,7 +481,7 @@ module mie_mac_lines #(
     .clk           (clk),
     .scan_en       (scan_en),
     .read_enable   (engine_read),
-    .read_address  ({engine_slot, engine_read_index}),
+    .read_address  ({engine_slot, (engine_reading ? engine_read_index : refresh_offset)}),
     .read_data     (coalesced_mac),
     .write_enable  (tag_valid && tag_store),
     .write_address ({tag_slot, tag_offset}),
@@ -541,11 +540,15 @@ module mie_mac_lines #(
   end
 
   logic [SLOTS-1:0] snapshot_onehot;
+  logic [3:0]       pick_slot;
+  logic             commit;
 
   assign engine_start    = !engine_busy && (|flush_candidate);
   assign snapshot_onehot = lowest(flush_candidate);
-  assign snapshot_valid  = engine_start;
-  assign snapshot_slot   = encode(snapshot_onehot);
+  assign pick_slot       = encode(snapshot_onehot);
+  assign commit          = line_take && line_first;
+  assign snapshot_valid  = commit;
+  assign snapshot_slot   = engine_slot;
 
   always_comb begin
     snapshot_mask = '0;
@@ -571,13 +574,13 @@ module mie_mac_lines #(
   logic [SLOTS-1:0]      c_pending_empty;
   logic [SLOTS-1:0]      c_release;
 
-  // A slot that starts a line write this cycle holds tags, so its release needs no term for it.
+  // A slot whose line write takes MC W this cycle holds tags, so its release needs no term for it.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       c_new[s]          = write_claim && !(|c_hit) && c_free[s];
       c_join[s]         = write_claim && (|c_hit) && c_hit[s];
       c_tag[s]          = tag_valid && (tag_slot == 4'(s));
-      c_started[s]      = engine_start && snapshot_onehot[s];
+      c_started[s]      = commit && (engine_slot == 4'(s));
       c_answered[s]     = line_b_valid && (line_b_slot == 4'(s));
       c_mask_next[s]    = (c_started[s] ? 8'd0 : c_mask[s]) |
                           ((c_tag[s] && tag_store) ? (8'd1 << tag_offset) : 8'd0);
@@ -641,9 +644,21 @@ module mie_mac_lines #(
   end
 
   // LINE WRITE ENGINE
-  // An odd read is issued only when the beat register is free by the time its data returns.
-  assign engine_read = engine_reading &&
-                       (!engine_read_index[0] || !beat_valid || line_take);
+  // The eight MACs are read into a staging register before the line takes MC W, so that its four
+  // beats go out back to back and hold data bursts off MC W for four cycles rather than eight.
+  // The line write counts as started only when its first beat is taken. Until then a tag that
+  // arrives for the staged slot joins the line and its word is read again, so a line that waits
+  // long for MC W still carries every tag of its slot.
+  logic       staged_tag;
+  logic       refresh_pending;
+  logic       refresh_read;
+  logic [2:0] refresh_offset;
+
+  assign staged_tag   = tag_valid && tag_store && (engine_busy ? ((beat_index == 2'd0) && !line_take &&
+                                                                  (tag_slot == engine_slot))
+                                                               : (engine_start && (tag_slot == pick_slot)));
+  assign refresh_read = refresh_pending && !engine_reading;
+  assign engine_read  = engine_reading || refresh_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -651,28 +666,26 @@ module mie_mac_lines #(
       engine_reading    <= 1'b0;
       engine_read_index <= '0;
       read_pending      <= 1'b0;
-      read_pending_odd  <= 1'b0;
-      beat_valid        <= 1'b0;
+      refresh_pending   <= 1'b0;
       beat_index        <= '0;
     end else begin
-      read_pending     <= engine_read;
-      read_pending_odd <= engine_read_index[0];
+      read_pending <= engine_read;
       if (engine_start) begin
         engine_busy       <= 1'b1;
         engine_reading    <= 1'b1;
         engine_read_index <= '0;
         beat_index        <= '0;
       end
-      if (engine_read) begin
+      if (engine_reading) begin
         engine_read_index <= engine_read_index + 1'b1;
         if (engine_read_index == 3'd7) begin
           engine_reading <= 1'b0;
         end
       end
-      if (read_pending && read_pending_odd) begin
-        beat_valid <= 1'b1;
-      end else if (line_take) begin
-        beat_valid <= 1'b0;
+      if (engine_busy && staged_tag) begin
+        refresh_pending <= 1'b1;
+      end else if (refresh_read) begin
+        refresh_pending <= 1'b0;
       end
       if (line_take) begin
         beat_index <= beat_index + 1'b1;
@@ -683,50 +696,58 @@ module mie_mac_lines #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    read_pending_index <= engine_reading ? engine_read_index : refresh_offset;
+    if (staged_tag) begin
+      refresh_offset <= tag_offset;
+    end
+  end
+
+  assign beat_valid = engine_busy && ((beat_index != 2'd0) ||
+                                      (!engine_reading && !read_pending && !refresh_pending));
+
   logic engine_clk;
-  logic low_clk;
-  logic beat_clk;
 
   mie_clock_gate u_engine_gate (
     .clk       (clk),
-    .enable    (engine_start),
+    .enable    (engine_start || staged_tag),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
   );
 
-  mie_clock_gate u_low_gate (
-    .clk       (clk),
-    .enable    (read_pending && !read_pending_odd),
-    .scan_en   (scan_en),
-    .gated_clk (low_clk)
-  );
-
-  mie_clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (read_pending && read_pending_odd),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
   always_ff @(posedge engine_clk) begin
-    engine_slot    <= snapshot_slot;
-    engine_mask <= snapshot_mask;
-    engine_line <= snapshot_line;
+    if (engine_start) begin
+      engine_slot <= pick_slot;
+      engine_mask <= snapshot_mask | (staged_tag ? (8'd1 << tag_offset) : 8'd0);
+      engine_line <= snapshot_line;
+    end else begin
+      engine_mask <= engine_mask | (8'd1 << tag_offset);
+    end
   end
 
-  always_ff @(posedge low_clk) begin
-    low_mac <= coalesced_mac;
-  end
+  for (genvar k = 0; k < 8; k++) begin : g_staged
+    logic [63:0] staged_mac_q;
+    logic        staged_clk;
 
-  always_ff @(posedge beat_clk) begin
-    beat_data <= {coalesced_mac, low_mac};
+    mie_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (read_pending && (read_pending_index == 3'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (staged_clk)
+    );
+
+    always_ff @(posedge staged_clk) begin
+      staged_mac_q <= coalesced_mac;
+    end
+
+    assign staged_mac[k] = staged_mac_q;
   end
 
   assign line_valid   = beat_valid;
-  assign line_urgent  = flush_urgent;
+  assign line_urgent  = flush_urgent || (engine_mask == 8'hFF);
   assign line_first   = (beat_index == 2'd0);
   assign line_last    = (beat_index == 2'd3);
-  assign line_data    = beat_data;
+  assign line_data    = {staged_mac[{beat_index, 1'b1}], staged_mac[{beat_index, 1'b0}]};
   assign line_strobe  = {{8{engine_mask[{beat_index, 1'b1}]}}, {8{engine_mask[{beat_index, 1'b0}]}}};
   assign line_id      = {3'b100, engine_slot};
   assign line_address = {mac_base + 26'(engine_line), 6'd0};
