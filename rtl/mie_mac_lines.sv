@@ -472,6 +472,10 @@ module mie_mac_lines #(
   logic [7:0][63:0] staged_mac;
   logic         beat_valid;
   logic [1:0]   beat_index;
+  logic         staged_tag;        // a tag joins the staged line
+  logic         refresh_pending;
+  logic         refresh_read;
+  logic [2:0]   refresh_offset;
 
   // COALESCING BUFFER
   mie_regfile_1r1w #(
@@ -649,11 +653,6 @@ module mie_mac_lines #(
   // The line write counts as started only when its first beat is taken. Until then a tag that
   // arrives for the staged slot joins the line and its word is read again, so a line that waits
   // long for MC W still carries every tag of its slot.
-  logic       staged_tag;
-  logic       refresh_pending;
-  logic       refresh_read;
-  logic [2:0] refresh_offset;
-
   assign staged_tag   = tag_valid && tag_store && (engine_busy ? ((beat_index == 2'd0) && !line_take &&
                                                                   (tag_slot == engine_slot))
                                                                : (engine_start && (tag_slot == pick_slot)));
