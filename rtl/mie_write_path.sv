@@ -115,12 +115,6 @@ module mie_write_path #(
   localparam logic [3:0] CAUSE_STROBE = 4'd5;
   localparam logic [3:0] CAUSE_WRITE  = 4'd8;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    DATA,
-    LINE
-  } owner_t;
-
   // W BEATS ONLY AFTER THEIR AW
   // The count is of AWs taken at the NoC port whose W beats have not all been taken there.
   logic [3:0] w_credit;
@@ -230,7 +224,10 @@ module mie_write_path #(
   assign head_ready = head_valid && !head_error && q_ready[q_read_pointer];
 
   // DISPATCH
-  owner_t     owner;
+  localparam int HELD = 4;
+
+  logic       data_busy;       // a data burst has beats left to dispatch
+  logic       line_busy;       // a line write has beats left on controller W
   logic [5:0] count;
   logic       partial;
   logic       partial_now;
@@ -238,47 +235,51 @@ module mie_write_path #(
   logic       dispatch;
   logic       drop;
   logic       line_start;
+  logic       line_aw;
   logic       first;
   logic       final_beat;
+  logic       aw_owed;
+  logic       data_aw;
+  logic       owed_aw;
+  logic [2:0] held_count;
+  logic       held_space;
+  logic       held_pop;
+  logic       held_push;
+  logic       direct;
 
   assign first       = (count == 6'd0);
   assign final_beat  = (count == 6'd63);
   assign partial_now = partial || (w_strobe != 16'hFFFF);
-  // A line write that is not urgent starts at a burst boundary only while a read beat holds
-  // the MAC pipeline or no write beat could go, so that it does not idle the pipeline.
-  assign line_start  = (owner == IDLE) && line_valid && line_first && !aw_full &&
-                       (line_urgent || r_beat_valid || !(head_ready && w_valid));
+  assign held_space  = (held_count != 3'(HELD));
 
-  // Controller R beats have the MAC pipeline first.
-  assign dispatch  = head_ready && w_valid && !r_beat_valid && !staged_valid &&
-                     ((owner == DATA) || ((owner == IDLE) && first && !aw_full && !line_start));
+  // A line write that is not urgent starts at a burst boundary only while a read beat holds
+  // the MAC pipeline or no write beat could go. It starts only when every beat of the burst
+  // before it has gone to controller W, since the held beats behind it belong to the next burst.
+  assign line_start  = !line_busy && line_valid && line_first && !aw_full && !data_busy &&
+                       (held_count == 3'd0) && (line_urgent || r_beat_valid || !(head_ready && w_valid));
+
+  // Controller R beats have the MAC pipeline first. Write beats go on into the MAC pipeline while a
+  // line write holds controller W, and wait in the held queue, so a line costs the pipeline no cycle.
+  assign dispatch  = head_ready && w_valid && !r_beat_valid && held_space;
   assign drop      = head_valid && head_error && w_valid;
-  assign line_take = line_valid && !staged_valid && !dispatch &&
-                     ((owner == LINE) || line_start);
+  assign line_take = line_valid && !staged_valid && (line_busy || line_start);
   assign w_pop     = dispatch || drop;
   assign q_pop     = (dispatch && final_beat) || (drop && w_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owner   <= IDLE;
-      count   <= '0;
-      partial <= 1'b0;
+      data_busy <= 1'b0;
+      line_busy <= 1'b0;
+      count     <= '0;
+      partial   <= 1'b0;
     end else begin
       if (dispatch) begin
-        count   <= count + 1'b1;
-        partial <= partial_now && !final_beat;
-        if (final_beat) begin
-          owner <= IDLE;
-        end else begin
-          owner <= DATA;
-        end
+        count     <= count + 1'b1;
+        partial   <= partial_now && !final_beat;
+        data_busy <= !final_beat;
       end
       if (line_take) begin
-        if (line_last) begin
-          owner <= IDLE;
-        end else begin
-          owner <= LINE;
-        end
+        line_busy <= !line_last;
       end
     end
   end
@@ -293,9 +294,74 @@ module mie_write_path #(
   assign strobe_log_info  = {CAUSE_STROBE, 1'b1, head_id, q_tensor[q_read_pointer], head_chunk};
 
   // CONTROLLER AW
-  assign aw_valid = (dispatch && first) || (line_take && line_first);
-  assign aw_data  = line_take ? {line_id, line_address, 8'd3, 3'd4, 2'b01}
-                              : {1'b0, head_id, head_chunk, 10'd0, 8'd63, 3'd4, 2'b01};
+  // The AW of a data burst whose first beat meets a line AW, or a full AW register, is owed and goes
+  // out in a later cycle. Its first W beat waits in the held queue until then.
+  assign line_aw  = line_take && line_first;
+  assign data_aw  = dispatch && first && !aw_full && !line_aw;
+  assign owed_aw  = aw_owed && !aw_full && !line_aw;
+  assign aw_valid = line_aw || data_aw || owed_aw;
+  assign aw_data  = line_aw ? {line_id, line_address, 8'd3, 3'd4, 2'b01}
+                            : {1'b0, head_id, head_chunk, 10'd0, 8'd63, 3'd4, 2'b01};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_owed <= 1'b0;
+    end else if (dispatch && first && !data_aw) begin
+      aw_owed <= 1'b1;
+    end else if (owed_aw) begin
+      aw_owed <= 1'b0;
+    end
+  end
+
+  // HELD DATA BEATS
+  logic [HELD-1:0][144:0] held_data;
+  logic [HELD-1:0]        held_first;
+  logic [1:0]             held_write_pointer;
+  logic [1:0]             held_read_pointer;
+  logic [144:0]           beat_word;
+
+  assign beat_word = {w_data, (partial_now ? 16'd0 : w_strobe), final_beat};
+  assign held_pop  = (held_count != 3'd0) && !staged_valid && !line_take &&
+                     !(held_first[held_read_pointer] && aw_owed);
+  assign direct    = dispatch && (held_count == 3'd0) && !staged_valid && !line_take && (!first || data_aw);
+  assign held_push = dispatch && !direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_write_pointer <= '0;
+      held_read_pointer  <= '0;
+      held_count         <= '0;
+    end else begin
+      if (held_push) begin
+        held_write_pointer <= held_write_pointer + 1'b1;
+      end
+      if (held_pop) begin
+        held_read_pointer <= held_read_pointer + 1'b1;
+      end
+      held_count <= held_count + 3'(held_push) - 3'(held_pop);
+    end
+  end
+
+  for (genvar k = 0; k < HELD; k++) begin : g_held
+    logic [144:0] held_data_q;
+    logic         held_first_q;
+    logic         held_clk;
+
+    mie_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (held_push && (held_write_pointer == 2'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_data_q  <= beat_word;
+      held_first_q <= first;
+    end
+
+    assign held_data[k]  = held_data_q;
+    assign held_first[k] = held_first_q;
+  end
 
   // CONTROLLER W WITH ONE STAGING REGISTER
   // The staging register keeps mc_wready off the dispatch decision.
@@ -303,9 +369,9 @@ module mie_write_path #(
   logic [144:0] push_data;
   logic [144:0] staged_data;
 
-  assign push      = dispatch || line_take;
+  assign push      = line_take || held_pop || direct;
   assign push_data = line_take ? {line_data, line_strobe, line_last}
-                               : {w_data, (partial_now ? 16'd0 : w_strobe), final_beat};
+                               : (held_pop ? held_data[held_read_pointer] : beat_word);
   assign mcw_valid = staged_valid || push;
   assign mcw_data  = staged_valid ? staged_data : push_data;
 
@@ -429,7 +495,9 @@ module mie_write_path #(
       assert (!(w_last_taken && (w_credit == 4'd0))) else $error("mie_write_path: W beat taken before its AW");
       assert (!t_valid[4] || (tag_valid && (tag_context == t_index[4])))
         else $error("mie_write_path: tag missing for a write");
-      assert (!(dispatch && line_take)) else $error("mie_write_path: two beats for controller W");
+      assert (!(held_push && !held_space)) else $error("mie_write_path: push into a full held queue");
+      assert (!(line_take && held_pop)) else $error("mie_write_path: two beats for controller W");
+      assert (!(line_busy && !line_valid)) else $error("mie_write_path: line write beats not back to back");
       assert (!(aw_valid && aw_full)) else $error("mie_write_path: push into a full AW register");
     end
   end
