@@ -244,7 +244,11 @@ Found by the protocol models
 Found after layout
 ------------------
 
-A reading of the first routed layout and its sign-off run raised these.
+A reading of the first routed layout and its sign-off run raised these. The
+fix of L-1 changes how line writes and data bursts share MC W, and has not
+had a review of its own like the ones above. It was checked with the bench
+runs, the single_id run over seeds 1 to 16, coverage and mutants. The
+pipeline model leaves its held queue out.
 
 .. list-table::
    :header-rows: 1
@@ -259,11 +263,16 @@ A reading of the first routed layout and its sign-off run raised these.
      - The bench's controller answered in 8 to 24 cycles. With the
        controller's read, line and write-response latencies at about 60 and
        150 cycles, the mixed workload takes 64.54 and 65.00 cycles a chunk.
-       Fetched slots free as their last reader retires, so sequential reads
-       fetch their line again, and line writes hold MC W for eight cycles.
+       A line write held MC W for eight cycles, and a write beat entered the
+       MAC pipeline only in the cycle in which it took MC W, so the pipeline
+       idled through a line write unless MC R beats filled it.
      - serious
-     - Open: the RTL change is listed in the README with the figures.
-     - ``single_id`` (latency phases, each a FIGURE of its own)
+     - A line write's eight MACs are staged in registers, its four beats go
+       back to back, and it starts when its first beat is taken. NoC W beats
+       go on into the pipeline during a line write and wait in a held queue
+       of four beats behind it on MC W. A burst whose first beat meets the
+       line's AW owes its AW, and that beat waits until the AW has gone.
+     - ``single_id`` (latency phases, each a FIGURE of its own), ``workload``
    * - L-2
      - The scan enable was a case-analysis constant in both modes, so its
        tree to about 11,300 SE pins was timed in neither.

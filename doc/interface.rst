@@ -180,6 +180,10 @@ holds. A line that holds tags is written
   coalescing line slot,
 * at once while a command waits, and on the FLUSH command.
 
+A line write carries every tag of its line that arrived before its first
+beat was taken on MC W. Tags that arrive later go in the next write of the
+line.
+
 Write responses
 ~~~~~~~~~~~~~~~
 
@@ -261,11 +265,13 @@ Controller side
 
 Data bursts keep the NoC burst's address, length, size and burst type, with
 ID {0, NoC ID}. The controller AW of a data write goes out with its first W
-beat. MAC line bursts have ID {1, 0, 0, slot[3:0]}, INCR, size 4, AxLEN 3,
-and the address ``MAC_BASE + 64 x (chunk number >> 3)``. The MAC of chunk
-number n is the 64-bit little-endian word at ``MAC_BASE + 8n``, so a line
-beat j holds chunks 8m + 2j (bits 63:0) and 8m + 2j + 1 (bits 127:64). A MAC
-line write sets WSTRB for the MACs that it carries and clears the rest.
+beat, or before it when that beat waits behind a MAC line write. W bursts
+follow AW order, and a line write goes only between data bursts. MAC line
+bursts have ID {1, 0, 0, slot[3:0]}, INCR, size 4, AxLEN 3, and the address
+``MAC_BASE + 64 x (chunk number >> 3)``. The MAC of chunk number n is the
+64-bit little-endian word at ``MAC_BASE + 8n``, so a line beat j holds chunks
+8m + 2j (bits 63:0) and 8m + 2j + 1 (bits 127:64). A MAC line write sets
+WSTRB for the MACs that it carries and clears the rest.
 
 The controller must keep responses of one ID in order, may reorder across
 IDs, and may interleave R beats of different IDs. It is reset with
@@ -509,9 +515,9 @@ at once.
        carries 64.5 beats a chunk, and a released last beat that meets a busy
        MC R input register costs one more cycle.
    * - writes, sequential chunks
-     - about one chunk per 65.3 cycles. MC W carries 64.5 beats a chunk, and
-       a MAC line write moves one beat every two cycles, because the MAC
-       buffer port is 64 bits wide.
+     - about one chunk per 64.5 cycles, derived and not measured by a bench
+       run. MC W carries 64.5 beats a chunk, because a MAC line write sends
+       its four beats back to back.
    * - mixed reads and writes, 8 or more IDs
      - one chunk per 64 to 64.5 cycles, the specification's limit
 
@@ -531,18 +537,24 @@ mean spacing of request completions, leaving out the first 64 and the last
    * - workload, ``cycles_per_chunk``
      - one tensor in chunk order
      - 30 to 50, 30 to 50, 10 to 20
-     - 64.39
+     - 64.06
    * - single_id, ``cycles_per_chunk_latency_60``
      - three tensors in turn, each in chunk order
      - 52 to 68 for all three
-     - 64.54 (over the limit)
+     - 64.14 (64.04 to 64.31 over seeds 1 to 16)
    * - single_id, ``cycles_per_chunk_latency_150``
      - three tensors in turn, each in chunk order
      - 130 to 170 for all three
-     - 65.00 (over the limit)
+     - 64.16 (64.05 to 64.28 over seeds 1 to 16)
 
-In the two single_id phases each read meets another MAC line than the read
-before it. Only one line fetch is outstanding at a time, and a read goes to
-the controller only once its line has arrived, so a read that fetches its
-own line waits for the fetch and then for its data. The single_id run fails
-while either phase is over 64.5 cycles a chunk.
+The single figures come from the bench runs of the sign-off configuration,
+and the ranges from the single_id run repeated with ``+seed=1`` to
+``+seed=16``. In the two single_id phases each read meets another MAC line
+than the read before it. The single_id run fails while either phase is over
+64.5 cycles a chunk.
+
+The pipeline loses a cycle only when neither an MC R beat nor a NoC W beat
+can enter it. A MAC line write holds MC W for four cycles, and NoC W beats
+that enter the pipeline meanwhile wait in a held queue of four beats and
+follow the line on MC W. A line write therefore costs the pipeline a cycle
+only while that queue is full.

@@ -147,9 +147,10 @@ Issue rules:
   entry waits through its chunk chain on a write whose tag is in the slot,
   when a fetched slot waits on such a write, when a request is held for a
   context or a line slot, while a command waits or FLUSH runs, and when no
-  tag has arrived for FLUSH_TIME cycles. A line write takes every tag present
-  at its start; tags that arrive later wait for the next one, and a slot has
-  at most one line write outstanding.
+  tag has arrived for FLUSH_TIME cycles. A line write starts when its first
+  beat is taken on MC W and carries every tag of the slot present then. Tags
+  that arrive later wait for the next one, and a slot has at most one line
+  write outstanding.
 * A read entry retires when its last beat has left on NoC R.
 * A request answered with SLVERR takes an entry and keeps its place in its ID
   chain.
@@ -173,8 +174,10 @@ because four with everything passed 47 million states in 10 minutes.
 ``model/mie_pipeline.m`` covers acceptance to issue cycle by cycle with three
 contexts, two fetched and two coalescing slots, two IDs, two lines of two
 chunks and four requests, at scaled beat counts (two beats a chunk and a
-line, a two-beat MAC queue, a one-cycle pad and tag). They check ownership,
-data (no stale MAC, no mixed version and key slot), order and deadlock.
+line, a two-beat MAC queue, a one-cycle pad and tag). A line write in the
+pipeline model takes its tags in the cycle of its first MC W beat, as the
+RTL does. They check ownership, data (no stale MAC, no mixed version and key
+slot), order and deadlock.
 
 Neither model covers controller error responses, resets, the TENSOR_SET,
 TENSOR_CLEAR, POWERS_WRITE and FLUSH commands, NoC or controller
@@ -234,6 +237,24 @@ If a second beat would still miss 3 cycles, ``mc_rready`` is dropped ahead of
 it. MAC line beats do not use the lanes: they go into their own queue, which
 data beats bypass, and a line fetch is issued only when queue space for its
 four beats is free. The fetched buffer takes one MAC a cycle from that queue.
+
+A line write that is due first reads the eight MACs of its slot, one a
+cycle through the coalescing buffer's 64-bit port, into a 512-bit staging
+register. It then sends its four beats back to back, so it holds MC W for
+four cycles. A tag that arrives for the staged slot before the first beat is
+taken joins the line, and its word is read again before the line may go. A
+line takes MC W only between data bursts, once every beat of the burst before
+it has gone to MC W. A full or urgent line goes at the next burst boundary,
+and any other waits for a boundary at which an MC R beat holds the pipeline
+or no data beat is ready.
+
+While a line write holds MC W, NoC W beats still go into the MAC pipeline.
+They wait in a held queue of four beats and follow the line on MC W, so a
+line write costs the pipeline no cycle unless that queue is full. A data
+burst whose first beat meets the line's AW, or a full AW register, owes its
+AW, which goes out a few cycles later. Its first W beat stays in the held
+queue until then, so MC W never carries a beat ahead of its AW. The held
+queue drains in cycles in which an MC R beat holds the pipeline.
 
 The pipeline takes one beat a cycle from MC R or NoC W. MC R has priority,
 because its beats cannot wait, and NoC W is held for that cycle. A key-power

@@ -11,7 +11,9 @@
 -- Left out: NoC R and B backpressure and NoC W gaps (all always ready or
 -- valid), controller AR, AW and W backpressure, the NoC R output slots,
 -- key-power writes, commands, error responses, partial strobes and the data
--- values, which mie_messages.m covers. The flush timer is taken to run out
+-- values, which mie_messages.m covers. A data W beat here takes MC W in the
+-- cycle in which it enters the pipeline, so the RTL's held queue of four
+-- beats behind a line write is left out. The flush timer is taken to run out
 -- only when nothing at the NoC waits on the engine, so that a response which
 -- would wait for FLUSH_TIME shows up as a hang.
 --

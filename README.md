@@ -17,16 +17,18 @@ the flow of commit f46d6d9 on the frozen RTL of 7b00419, rebuilt from the power 
 its changed nets when the sign-off run started, and later stopped on two violations). That run gives `SIGNOFF FAIL`, through one new unlisted
 miss (`clocks`, port skew), with `slack`, `electrical`, `bench`, `coverage`, `mutants` and `gatesim` open as
 listed in `signoff/pending`. The earlier run is `signoff_first`. Paths through the SRAMs, power and IR drop
-are estimates, since the kit's macro views are typical only.
+are estimates, since the kit's macro views are typical only. The RTL-level bench, throughput, coverage and
+mutants figures come instead from `signoff run --only lock,design,bench,coverage,mutants` on the present RTL,
+which has changed since the freeze (see Status).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| bench runs | all pass | 11 of 12 (15 of 16 items): **`single_id` misses on its latency phases**; gate level 22 of 24, the same run | `signoff` bench, gatesim |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.39 (controller latency 8 to 24 cycles); **64.54 at about 60 cycles, 65.00 at about 150** | bench `workload`, `single_id` |
+| bench runs | all pass | 12 of 12 (16 of 16 items) on the present RTL; gate level 22 of 24 on the closure run's netlists, **`single_id` misses on its latency phases there** | `signoff` bench, gatesim |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06 (controller latency 30 to 50 cycles); 64.14 at about 60 cycles, 64.16 at about 150 (at most 64.31 and 64.28 over seeds 1 to 16) | bench `workload`, `single_id` |
 | read beat forward latency | at most 3 cycles | 3 | every bench run |
 | verdict latency | at most 8 cycles | 7 | every bench run |
-| RTL line and branch coverage | 90% | **not measured**: coverage needs every run to pass (99.87%, 99.53% in `signoff_first`) | `signoff` coverage |
-| mutants, all and control | 85%, 70% | **not measured**, for the same reason (96.7%, 100% in `signoff_first`) | `signoff` mutants |
+| RTL line and branch coverage | 90% | 99.87%, 99.53% | `signoff` coverage |
+| mutants, all and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | `signoff` mutants |
 | equivalence, crossings, structure | proved, no unlisted fault | pass | `signoff` equiv, crossings, structure |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 |
 | setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns) | `signoff` slack |
@@ -54,7 +56,11 @@ are estimates, since the kit's macro views are typical only.
 
 ## Status
 
-RTL freeze: the RTL of commit 7b00419, unchanged since, is frozen.
+RTL freeze: the RTL of commit 7b00419 was frozen, and the layout, the netlists and the ECO are built from
+it. The RTL has since changed to close the throughput miss at real controller latencies: a line write stages
+its eight MACs and sends its four beats back to back, and NoC W beats go on into the MAC pipeline during a
+line write and wait behind it in a held queue of four beats. The bench, coverage and mutants figures above
+are of the present RTL. The layout and gate-level figures are of the frozen RTL until the flow is run again.
 
 Closed in the closure run: the IR drop (from 4.99% and 6.76% to 1.18% and 1.05%, with the grid designed from a
 drop budget in the plan), the clock-pin slew at TT (a long leaf wire, now buffered), the capacitance pin, and
@@ -63,12 +69,9 @@ stacks under 0.8 um M8 stripes, not router segments as first read; M8 is now at 
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- Throughput at a real controller latency: 64.54 and 65.00 cycles a chunk at about 60 and 150 cycles of
-  read, line and write-response latency, over 64.5. Line writes hold MC W for eight cycles, and fetched
-  slots are freed when their last reader retires, so sequential reads fetch their line again. An RTL change
-  that stages a line write's eight MACs and sends its four beats back to back reached 64.48 at 150 cycles
-  on Verilator and 64.50 on the RTL as Yosys reads it, for about 1,300 more cells, and was not kept. The
-  failing run also stops coverage, mutants and the gate-level runs, which need every run to pass.
+- Gate-level runs: the closure run's netlists are of the frozen RTL, whose `single_id` run takes 64.54 and
+  65.00 cycles a chunk at about 60 and 150 cycles of controller latency. The present RTL adds about 3,000
+  cells (a generic Yosys synthesis of the two changed units), and the flow has not been run on it.
 - Setup -42.2 ps at SS: the key-power macro's reads into the lane XOR trees. The macro's own address path
   has only 14 ps, so no clock arrival balances both sides. The other 99 failing endpoints are left to the
   repair on the routed database, which has not yet finished (below).
