@@ -248,7 +248,9 @@ A reading of the first routed layout and its sign-off run raised these. The
 fix of L-1 changes how line writes and data bursts share MC W, and has not
 had a review of its own like the ones above. It was checked with the bench
 runs, the single_id run over seeds 1 to 16, coverage and mutants. The
-pipeline model leaves its held queue out.
+pipeline model leaves its held queue out. The bench does not check that a
+data burst's first W beat never goes ahead of its AW, so the mutants check
+leaves a stuck first-beat flag of the held queue as a survivor.
 
 .. list-table::
    :header-rows: 1

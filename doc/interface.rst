@@ -551,7 +551,12 @@ The single figures come from the bench runs of the sign-off configuration,
 and the ranges from the single_id run repeated with ``+seed=1`` to
 ``+seed=16``. In the two single_id phases each read meets another MAC line
 than the read before it. The single_id run fails while either phase is over
-64.5 cycles a chunk.
+64.5 cycles a chunk. On the RTL as the sign-off mutants check reads it, the
+default run gives 64.30 and 64.28. Over seeds 1 to 16 on that reading the
+phase at latency 60 ranges from 64.05 to 64.32 and the phase at latency 150
+from 64.04 to 64.51, over the limit on seed 12. There the first request
+comes 44 cycles later than on the bench check's reading, and the traffic
+differs from then on.
 
 The pipeline loses a cycle only when neither an MC R beat nor a NoC W beat
 can enter it. A MAC line write holds MC W for four cycles, and NoC W beats

@@ -151,6 +151,10 @@ Issue rules:
   beat is taken on MC W and carries every tag of the slot present then. Tags
   that arrive later wait for the next one, and a slot has at most one line
   write outstanding.
+* MC W carries whole bursts in AW order. A line write starts only after every
+  beat of the data burst before it has gone to MC W. Data beats that enter
+  the pipeline during the line wait behind it in the held queue, and a data
+  burst's first W beat never goes ahead of its AW.
 * A read entry retires when its last beat has left on NoC R.
 * A request answered with SLVERR takes an entry and keeps its place in its ID
   chain.

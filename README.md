@@ -72,6 +72,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Gate-level runs: the closure run's netlists are of the frozen RTL, whose `single_id` run takes 64.54 and
   65.00 cycles a chunk at about 60 and 150 cycles of controller latency. The present RTL adds about 3,000
   cells (a generic Yosys synthesis of the two changed units), and the flow has not been run on it.
+- Throughput margin: the single_id run passes on every seed from 1 to 16 on the bench check's reading (at
+  most 64.31 cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a
+  controller latency of about 150 cycles. The default seed gives 64.28 there.
 - Setup -42.2 ps at SS: the key-power macro's reads into the lane XOR trees. The macro's own address path
   has only 14 ps, so no clock arrival balances both sides. The other 99 failing endpoints are left to the
   repair on the routed database, which has not yet finished (below).
