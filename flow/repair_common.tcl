@@ -1,9 +1,11 @@
 # CLOCK TREE
-# The tree's buffers, inverters and gates are traced from the clock ports, so that repairs can hold
-# them and their nets with dont_touch. Left free, repair_design put buffers into clock nets and moved
-# the arrival at macros and port registers.
+# The tree is traced from the clock ports through buffers, inverters and gates, so that repairs can
+# hold its buffers, inverters and nets with dont_touch. Left free, repair_design put buffers into
+# clock nets and moved the arrival at macros and port registers. The clock gates stay free, since
+# repair_design stops (RSZ-3006) where it would buffer the enable net of a held gate.
 proc clock_tree {block} {
   set cells [dict create]
+  set gates [dict create]
   set nets {}
   foreach port {core_clk cfg_clk} {
     lappend nets [[$block findBTerm $port] getNet]
@@ -18,8 +20,12 @@ proc clock_tree {block} {
       } elseif {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
         continue
       }
-      if {[dict exists $cells [$inst getName]]} continue
-      dict set cells [$inst getName] "[$master getName] [$inst getLocation]"
+      if {[dict exists $cells [$inst getName]] || [dict exists $gates [$inst getName]]} continue
+      if {[string match ICG* [$master getName]]} {
+        dict set gates [$inst getName] 1
+      } else {
+        dict set cells [$inst getName] "[$master getName] [$inst getLocation]"
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
