@@ -322,6 +322,8 @@ package mie_tb_bench_pkg;
     static int         mc_b_presented = -1;
     static int         mc_data_reads_open = 0;
     static int         mc_w_beats_since_last = 0;
+    static longint     mc_aw_accepted = 0;     // controller AW handshakes since reset
+    static longint     mc_w_bursts_started = 0;
     static int         mc_read_error_arm [longint];
     static bit [1:0]   mc_read_error_resp_arm [longint];
     static int         mc_fetch_error_arm [longint];
@@ -1159,6 +1161,7 @@ package mie_tb_bench_pkg;
       if (!(mc_awvalid && mc_awready)) begin
         return;
       end
+      mc_aw_accepted++;
       if (mc_awid[6]) begin
         check_line_format("write", mc_awid, mc_awaddr, mc_awlen, mc_awsize, mc_awburst);
         h = new_burst(mc_awid, mc_awaddr, mc_awlen, -1, 0);
@@ -1183,9 +1186,26 @@ package mie_tb_bench_pkg;
     endfunction
 
     static function automatic void monitor_mc_w();
-      if (!(mc_wvalid && mc_wready)) begin
+      longint aw_presented;
+      if (!mc_wvalid) begin
         return;
       end
+
+      // W order against AW
+      // An AW counts from the cycle in which it is presented, because AXI4 lets the controller take W
+      // ahead of AW. The AW monitor runs first on each edge, so an AW taken in this cycle is counted.
+      aw_presented = mc_aw_accepted + longint'(mc_awvalid && !mc_awready);
+      if (mc_w_beats_since_last == 0 && mc_w_bursts_started + 1 > aw_presented) begin
+        fail($sformatf("controller W burst %0d presents its first beat before its AW (%0d AW accepted, none waiting)",
+                       mc_w_bursts_started + 1, mc_aw_accepted));
+      end
+      if (!mc_wready) begin
+        return;
+      end
+      if (mc_w_beats_since_last == 0) begin
+        mc_w_bursts_started++;
+      end
+
       mc_w_beats_since_last = mc_wlast ? 0 : mc_w_beats_since_last + 1;
       mc_w_data.push_back(mc_wdata);
       mc_w_strobe.push_back(mc_wstrb);
@@ -1468,6 +1488,8 @@ package mie_tb_bench_pkg;
       mc_parked.delete();
       mc_data_reads_open = 0;
       mc_w_beats_since_last = 0;
+      mc_aw_accepted = 0;
+      mc_w_bursts_started = 0;
       if (first) begin
         reconcile_golden();
       end
