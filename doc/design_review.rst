@@ -248,9 +248,12 @@ A reading of the first routed layout and its sign-off run raised these. The
 fix of L-1 changes how line writes and data bursts share MC W, and has not
 had a review of its own like the ones above. It was checked with the bench
 runs, the single_id run over seeds 1 to 16, coverage and mutants. The
-pipeline model leaves its held queue out. The bench does not check that a
-data burst's first W beat never goes ahead of its AW, so the mutants check
-leaves a stuck first-beat flag of the held queue as a survivor.
+pipeline model leaves its held queue out. The bench's controller model fails
+a W burst whose first beat is presented before its AW. Without that check
+the mutants check left a stuck first-beat flag of the held queue as a
+survivor. With it, ``signoff run --only lock,design,bench,coverage,mutants``
+on commit 2d0171b catches that mutant in ``basic`` seed 2, and the same
+mutant applied by hand fails that run on this check.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +277,8 @@ leaves a stuck first-beat flag of the held queue as a survivor.
        go on into the pipeline during a line write and wait in a held queue
        of four beats behind it on MC W. A burst whose first beat meets the
        line's AW owes its AW, and that beat waits until the AW has gone.
-     - ``single_id`` (latency phases, each a FIGURE of its own), ``workload``
+     - ``single_id`` (latency phases, each a FIGURE of its own), ``workload``,
+       ``basic`` seed 2 (W order against AW)
    * - L-2
      - The scan enable was a case-analysis constant in both modes, so its
        tree to about 11,300 SE pins was timed in neither.

@@ -265,7 +265,9 @@ Controller side
 
 Data bursts keep the NoC burst's address, length, size and burst type, with
 ID {0, NoC ID}. The controller AW of a data write goes out with its first W
-beat, or before it when that beat waits behind a MAC line write. W bursts
+beat, or before it when that beat waits behind a MAC line write. No W burst,
+data or MAC line, presents its first beat before its AW has been presented,
+although the controller may take that beat first, as AXI4 allows. W bursts
 follow AW order, and a line write goes only between data bursts. MAC line
 bursts have ID {1, 0, 0, slot[3:0]}, INCR, size 4, AxLEN 3, and the address
 ``MAC_BASE + 64 x (chunk number >> 3)``. The MAC of chunk number n is the

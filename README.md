@@ -28,7 +28,7 @@ which has changed since the freeze (see Status).
 | read beat forward latency | at most 3 cycles | 3 | every bench run |
 | verdict latency | at most 8 cycles | 7 | every bench run |
 | RTL line and branch coverage | 90% | 99.87%, 99.53% | `signoff` coverage |
-| mutants, all and control | 85%, 70% | 93.3% (28 of 30), 100% (20 of 20) | `signoff` mutants |
+| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) on commit 2d0171b | `signoff` mutants |
 | equivalence, crossings, structure | proved, no unlisted fault | pass | `signoff` equiv, crossings, structure |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 |
 | setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns) | `signoff` slack |
