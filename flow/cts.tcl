@@ -37,6 +37,8 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(MIE_ROOT)/flow/repair_common.tcl
+
 # SRAM CLOCK FEEDS
 # Each macro is fed by two buffers: one beside a buffer of the ungated core_clk tree, which drives the
 # wire alone, and one beside the macro's pins, which drives their 25 to 50 fF. The tap is the tree net
@@ -44,16 +46,6 @@ estimate_parasitics -placement
 # first. A macro more than 12 ps off its target after the first build is fed again from a tap chosen
 # with the measured delay of its feed.
 source $::env(MIE_ROOT)/flow/macro_clocks.tcl
-
-# The worst slack is asked for only to bring the arrivals up to date.
-proc arrival_ps {pin corner} {
-  sta::worst_slack -max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times core_clk $corner]} {
-    error "[sta::get_full_name $pin] has no core_clk arrival at the $corner corner"
-  }
-  return [expr {1e12 * [dict get $times core_clk $corner]}]
-}
 
 proc tree_taps {block} {
   set taps {}
@@ -74,12 +66,6 @@ proc tree_taps {block} {
   return $taps
 }
 
-# Every odb edit is followed by a new estimate before the next insert_buffer, which otherwise stops
-# with EST-0104 (inconsistent parasitics state).
-proc sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 proc driver_of {iterm} {
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
@@ -89,6 +75,8 @@ proc driver_of {iterm} {
   error "[[$iterm getNet] getName] has no driver"
 }
 
+# Every odb edit is followed by a new estimate before the next insert_buffer, which otherwise stops
+# with EST-0104 (inconsistent parasitics state).
 proc build_feed {macro iterms tap index} {
   lassign $tap net driver driver_x driver_y
   set box [$macro getBBox]
@@ -214,84 +202,7 @@ while {$gap > 12.0} {
 puts [format "cfg_clk delay buffers %d, left %.1f ps ahead of core_clk" $delay_buffers $gap]
 
 # PORT REGISTERS
-# The port budgets count from core_clk's mean arrival, and the specification allows a register on a
-# port path 47 ps from it at every corner. Port registers clocked more than 30 ps early at the slow
-# corner get a buffer ahead of their clock pins, one for each leaf net, which makes them about 25 ps
-# later. None was late by as much in the first runs, so late ones are only counted.
-set core_mean [mean_clock_arrival core_clk slow]
-set port_registers [dict create]
-# Registers on port paths are found by walking combinational cells from the NoC and controller ports
-# and core_rst_n, forward from inputs and backward from outputs.
-proc port_cone {block direction} {
-  set found [dict create]
-  set seen [dict create]
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne $direction || ![string match {noc_*} [$bterm getName]] &&
-        ![string match {mc_*} [$bterm getName]] && [$bterm getName] ne "core_rst_n"} continue
-    if {[$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lreplace $queue end end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      if {[$master isBlock]} continue
-      if {[$master isSequential]} {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
-        if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend queue [$other getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
-  if {![string match {*DF*} [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  dict set port_registers $name $clock_pin
-}
-set early [dict create]
-set late 0
-dict for {name clock_pin} $port_registers {
-  if {[catch {arrival_ps [sta_pin $clock_pin] slow} arrival]} continue
-  set offset [expr {$arrival - $core_mean}]
-  if {$offset < -30.0} {
-    dict lappend early [[$clock_pin getNet] getName] $clock_pin
-  } elseif {$offset > 30.0} {
-    incr late
-  }
-}
-set index 0
-dict for {net pins} $early {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] px py
-    incr x $px
-    incr y $py
-  }
-  set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
-  insert_buffer -load_pins [lmap pin $pins {sta_pin $pin}] -buffer_cell BUFx12_ASAP7_75t_L -location $location \
-    -buffer_name clkbuf_port_$index -net_name clknet_port_$index
-  estimate_parasitics -placement
-  incr index
-}
-puts [format "port registers %d: %d early ones on %d leaf nets delayed, %d over 30 ps late" \
-  [dict size $port_registers] [llength [concat {*}[dict values $early]]] [dict size $early] $late]
+delay_early_port_registers $block 30.0
 
 # LEGALIZE
 detailed_placement
@@ -310,14 +221,15 @@ report_worst_slack -min -digits 1
 # REPAIR
 # Hold is repaired at both corners with 10 ps to spare. The macro inputs need 50 ps of hold from the
 # Liberty, which hold repair meets with delay buffers near their pins.
-source $::env(MIE_ROOT)/flow/repair_common.tcl
 set tree [clock_tree $block]
 hold_clock_tree $block $tree 1
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+hold_clock_gates $block $tree 1
 repair_timing -setup -skip_pin_swap -repair_tns 20
 repair_timing -hold -hold_margin 10
+hold_clock_gates $block $tree 0
 hold_clock_tree $block $tree 0
 detailed_placement
 check_placement -verbose

@@ -95,10 +95,12 @@ foreach inst [$block getInsts] {
 # Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet), so
 # the incremental route opens here and closes after the buffered repair.
 global_route -start_incremental
+hold_clock_gates $block $tree 1
 if {$setup_miss && !$hold_miss && !$electrical} {
   repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp \
     -skip_buffer_removal -skip_size_down -repair_tns 100
 }
+hold_clock_gates $block $tree 0
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,8 +160,10 @@ set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+hold_clock_gates $block $tree 1
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 5
+hold_clock_gates $block $tree 0
 
 mend_hold 0
 puts "repair [expr {[clock seconds] - $start}] s"

@@ -33,7 +33,7 @@ proc clock_tree {block} {
       }
     }
   }
-  return [list $cells $nets]
+  return [list $cells $nets [dict keys $gates]]
 }
 
 proc hold_clock_tree {block tree value} {
@@ -44,6 +44,118 @@ proc hold_clock_tree {block tree value} {
   foreach net $nets {
     $net setDoNotTouch $value
   }
+}
+
+# Clock gates are held only while repair_timing runs, whose flavor swaps on them moved the arrival of
+# whole gated branches by up to 15 ps.
+proc hold_clock_gates {block tree value} {
+  foreach name [lindex $tree 2] {
+    [$block findInst $name] setDoNotTouch $value
+  }
+}
+
+# CLOCK ARRIVALS
+# The worst slack is asked for only to bring the arrivals up to date.
+proc arrival_ps {pin corner} {
+  sta::worst_slack -max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk $corner]} {
+    error "[sta::get_full_name $pin] has no core_clk arrival at the $corner corner"
+  }
+  return [expr {1e12 * [dict get $times core_clk $corner]}]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# PORT REGISTERS
+# The port budgets count from core_clk's mean arrival, and the specification allows a register on a
+# port path 47 ps from it at every corner. Port registers clocked more than the threshold early at the
+# slow corner get a buffer ahead of their clock pins, one for each leaf net, which makes them about
+# 25 ps later. None was as late in the first runs, so late ones are only counted. Registers on port
+# paths are found by walking combinational cells from the NoC and controller ports and core_rst_n,
+# forward from inputs and backward from outputs.
+proc port_cone {block direction} {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne $direction || ![string match {noc_*} [$bterm getName]] &&
+        ![string match {mc_*} [$bterm getName]] && [$bterm getName] ne "core_rst_n"} continue
+    if {[$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lreplace $queue end end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+        if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc delay_early_port_registers {block threshold} {
+  set core_mean [mean_clock_arrival core_clk slow]
+  set port_registers [dict create]
+  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
+    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set port_registers $name $clock_pin
+  }
+  set early [dict create]
+  set late 0
+  set low 0.0
+  set high 0.0
+  dict for {name clock_pin} $port_registers {
+    if {[catch {arrival_ps [sta_pin $clock_pin] slow} arrival]} continue
+    set offset [expr {$arrival - $core_mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+    if {$offset < -$threshold} {
+      dict lappend early [[$clock_pin getNet] getName] $clock_pin
+    } elseif {$offset > $threshold} {
+      incr late
+    }
+  }
+  dict for {net pins} $early {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
+    set index 0
+    while {[$block findInst clkbuf_port_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -load_pins [lmap pin $pins {sta_pin $pin}] -buffer_cell BUFx12_ASAP7_75t_L -location $location \
+      -buffer_name clkbuf_port_$index -net_name clknet_port_$index
+    estimate_parasitics -placement
+  }
+  puts [format "port registers %d, from %.1f to %.1f ps off the mean: %d early ones on %d leaf nets delayed,\
+    %d over %.0f ps late" [dict size $port_registers] $low $high [llength [concat {*}[dict values $early]]] \
+    [dict size $early] $late $threshold]
 }
 
 # HOLD AT SINGLE PINS

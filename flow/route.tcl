@@ -45,9 +45,20 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 route_again
 
+# Before the second round, port registers that the first one left more than 30 ps early get a buffer
+# at their clock pins, with the global route's parasitics.
 foreach round {1 2} {
+  if {$round == 2} {
+    hold_clock_tree $block $tree 0
+    delay_early_port_registers $block 30.0
+    set tree [clock_tree $block]
+    hold_clock_tree $block $tree 1
+    estimate_parasitics -global_routing
+  }
+  hold_clock_gates $block $tree 1
   repair_timing -setup -skip_pin_swap -repair_tns 20 -setup_margin 15
   repair_timing -hold -hold_margin 15
+  hold_clock_gates $block $tree 0
   mend_hold 10
   route_again
   unset_case_analysis [get_ports scan_en]
@@ -60,6 +71,7 @@ foreach round {1 2} {
   report_worst_slack -min -digits 1
 }
 hold_clock_tree $block $tree 0
+delay_early_port_registers $block 47.0
 check_placement -verbose
 
 # ANTENNAS
