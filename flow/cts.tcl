@@ -202,7 +202,7 @@ while {$gap > 12.0} {
 puts [format "cfg_clk delay buffers %d, left %.1f ps ahead of core_clk" $delay_buffers $gap]
 
 # PORT REGISTERS
-delay_early_port_registers $block 30.0
+balance_port_registers $block 30.0
 
 # LEGALIZE
 detailed_placement

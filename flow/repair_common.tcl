@@ -73,9 +73,10 @@ proc sta_pin {iterm} {
 # The port budgets count from core_clk's mean arrival, and the specification allows a register on a
 # port path 47 ps from it at every corner. Port registers clocked more than the threshold early at the
 # slow corner get a buffer ahead of their clock pins, one for each leaf net, which makes them about
-# 25 ps later. None was as late in the first runs, so late ones are only counted. Registers on port
-# paths are found by walking combinational cells from the NoC and controller ports and core_rst_n,
-# forward from inputs and backward from outputs.
+# 25 ps later. Port registers as late move up to the input net of the buffer that drives them, one
+# buffer at a time; those hung on a clock gate's own output stay. Registers on port paths are found by
+# walking combinational cells from the NoC and controller ports and core_rst_n, forward from inputs
+# and backward from outputs.
 proc port_cone {block direction} {
   set found [dict create]
   set seen [dict create]
@@ -112,7 +113,20 @@ proc port_cone {block direction} {
   return $found
 }
 
-proc delay_early_port_registers {block threshold} {
+proc port_offsets {port_registers core_mean {names {}}} {
+  set offsets [dict create]
+  if {![llength $names]} {
+    set names [dict keys $port_registers]
+  }
+  foreach name $names {
+    set clock_pin [dict get $port_registers $name]
+    if {[catch {arrival_ps [sta_pin $clock_pin] slow} arrival]} continue
+    dict set offsets $name [expr {$arrival - $core_mean}]
+  }
+  return $offsets
+}
+
+proc balance_port_registers {block threshold} {
   set core_mean [mean_clock_arrival core_clk slow]
   set port_registers [dict create]
   dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
@@ -121,19 +135,38 @@ proc delay_early_port_registers {block threshold} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     dict set port_registers $name $clock_pin
   }
+
+  # A late register climbs one buffer a pass, up to three.
+  set offsets [port_offsets $port_registers $core_mean]
+  set before [dict values $offsets]
+  set moved [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set climbed 0
+    dict for {name offset} $offsets {
+      if {$offset <= $threshold} continue
+      set clock_pin [dict get $port_registers $name]
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      $clock_pin disconnect
+      $clock_pin connect [[$driver findITerm A] getNet]
+      dict set moved $name 1
+      incr climbed
+    }
+    if {!$climbed} break
+    estimate_parasitics -placement
+    set offsets [dict merge $offsets [port_offsets $port_registers $core_mean [dict keys $moved]]]
+  }
+
   set early [dict create]
-  set late 0
-  set low 0.0
-  set high 0.0
-  dict for {name clock_pin} $port_registers {
-    if {[catch {arrival_ps [sta_pin $clock_pin] slow} arrival]} continue
-    set offset [expr {$arrival - $core_mean}]
-    set low [expr {min($low, $offset)}]
-    set high [expr {max($high, $offset)}]
+  dict for {name offset} $offsets {
     if {$offset < -$threshold} {
+      set clock_pin [dict get $port_registers $name]
       dict lappend early [[$clock_pin getNet] getName] $clock_pin
-    } elseif {$offset > $threshold} {
-      incr late
     }
   }
   dict for {net pins} $early {
@@ -153,9 +186,12 @@ proc delay_early_port_registers {block threshold} {
       -buffer_name clkbuf_port_$index -net_name clknet_port_$index
     estimate_parasitics -placement
   }
-  puts [format "port registers %d, from %.1f to %.1f ps off the mean: %d early ones on %d leaf nets delayed,\
-    %d over %.0f ps late" [dict size $port_registers] $low $high [llength [concat {*}[dict values $early]]] \
-    [dict size $early] $late $threshold]
+
+  set after [dict values [port_offsets $port_registers [mean_clock_arrival core_clk slow]]]
+  puts [format "port registers %d: %.1f to %.1f ps off the mean before, %.1f to %.1f after; %d late ones moved\
+    up, %d early ones on %d leaf nets delayed" [dict size $port_registers] [tcl::mathfunc::min {*}$before] \
+    [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [dict size $moved] \
+    [llength [concat {*}[dict values $early]]] [dict size $early]]
 }
 
 # HOLD AT SINGLE PINS
