@@ -334,6 +334,8 @@ mutant applied by hand fails that run on this check.
        on two M6 spacing violations against VSS, after four router
        iterations.
      - moderate
-     - The route of changed nets runs up to 64 router iterations, and
-       stops as soon as no violation is left.
+     - The route of changed nets runs up to 16 router iterations in each
+       attempt, and stops as soon as no violation is left. A held net
+       still in the way loses its wires and is routed in the next
+       attempt.
      - ``make repair`` log

@@ -36,7 +36,7 @@ close $file
 # Settings as in the flow's detailed route.
 set routed [route_changed $eco_dir/eco_nets.txt $eco_dir/eco_route \
   "detailed_route_set_unidirectional_layer M6\ndetailed_route_set_unidirectional_layer M7" \
-  {-droute_end_iter 64 -verbose 1}]
+  {-droute_end_iter 16 -verbose 1}]
 puts "detailed route: [llength $changed] changed and [expr {[llength $routed] - [llength $changed]}] held nets routed"
 foreach report [glob $eco_dir/eco_route/band_*/attempt_*/drc.rpt] {
   regexp {band_([0-9]+)/attempt_([0-9]+)} $report -> band attempt

@@ -240,7 +240,7 @@ puts $file [join [lmap net $changed {$net getName}] \n]
 close $file
 set wires_before [wire_shapes]
 set start [clock seconds]
-set routed [route_changed $::env(FLOW_DIR)/repair_nets.txt $::env(FLOW_DIR)/repair_route {} {-droute_end_iter 64 -verbose 1}]
+set routed [route_changed $::env(FLOW_DIR)/repair_nets.txt $::env(FLOW_DIR)/repair_route {} {-droute_end_iter 16 -verbose 1}]
 set route_time [expr {[clock seconds] - $start}]
 foreach log [glob $::env(FLOW_DIR)/repair_route/band_*/attempt_*/scratch.log] {
   regexp {band_([0-9]+)/attempt_([0-9]+)} $log -> band attempt
