@@ -44,12 +44,13 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # OUTLINE
-# The die is an L of W = 2H with the notch [W/2, W] x [H/2, H] at the northeast.
-# H moves in steps of two rows, so H/2 stays on the row grid and W/2 on the site grid.
-set utilization 0.50
-set placed_growth 1.05
+# The die is an L of W = 2H with the notch [W/2, W] x [H/2, H] at the northeast. H was sized at RTL
+# freeze for 50% utilization of that RTL's cells, 5% growth in placement allowed, and is kept since:
+# the later RTL runs at about 52%.
+set height 149.04
+set width [expr {2 * $height}]
+set notch_y [expr {$height / 2}]
 set margin 2.16
-set step 0.54
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -61,15 +62,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area * $placed_growth + $macro_area) / $utilization}]
-set height [expr {$step * ceil(sqrt($core_target / 1.5) / $step)}]
-while {($height - 2 * $margin) * ($height / 2) + (2 * $height - 2 * $margin) * ($height / 2 - 2 * $margin) < $core_target} {
-  set height [expr {$height + $step}]
-}
-set width [expr {2 * $height}]
-set notch_y [expr {$height / 2}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core target %.0f um2, H %.2f um, W %.2f um" \
-  $cell_area $macro_area $core_target $height $width]
+set core_area [expr {($height - 2 * $margin) * ($height / 2) + (2 * $height - 2 * $margin) * ($height / 2 - 2 * $margin)}]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.0f um2 (%.1f%% utilization), H %.2f um, W %.2f um" \
+  $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $height $width]
 
 set die [list 0 0  $width 0  $width $notch_y  $height $notch_y  $height $height  0 $height]
 set core [list $margin $margin \
