@@ -336,6 +336,13 @@ RTL refuses other values at elaboration.
 Floorplan
 ---------
 
+The die is an L, W = 2H wide and H tall, with the notch of W/2 by H/2 at its
+northeast corner. H was sized at RTL freeze for 50% utilization of the core
+by that RTL's cells and macros, with 5% allowed for growth in placement, and
+gave the 298.08 x 149.04 um outline that the specification's outline goal
+holds. The outline stays as the RTL grows: the RTL with the line write
+staging and the held write queue puts about 52% in the same core.
+
 Pins sit on the L's outer west and south edges and on the notch's two inner
 edges, in groups with two empty slots between them. Each pin is 84 nm deep,
 centred on a track, and pins alternate between two layers that cross the edge
