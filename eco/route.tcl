@@ -1,4 +1,5 @@
 read_db $::env(ECO_DIR)/mie_eco_groute.odb
+source $::env(MIE_ROOT)/flow/libraries.tcl
 source $::env(MIE_ROOT)/flow/physical.tcl
 
 set block [ord::get_db_block]
