@@ -224,12 +224,13 @@ global_route -end_incremental
 # in the way of a changed one is routed again with it; those nets are named in the log.
 source $::env(MIE_ROOT)/flow/route_changed.tcl
 
+# Wires are compared by their decoded paths, about 20 s for every net.
 proc wire_shapes {} {
   set shapes [dict create]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      dict set shapes [$net getName] "[$wire length] [$wire getLength]"
+      dict set shapes [$net getName] [wire_shape [wire_text $wire]]
     }
   }
   return $shapes
