@@ -637,8 +637,7 @@ port registers clocked more than 30 ps early at SS get a BUFx12 ahead of
 their clock pins, one for the early registers of each leaf net, which makes
 them about 25 ps later, and those more than 30 ps late move up the tree to
 the input net of the buffer that drives them, one buffer at a time and at
-most three. The global route's repair does the same before its second round
-and, at 40 ps, after its last. Repairs run with the tree's buffers and nets
+most three. Repairs run with the tree's buffers and nets
 held by ``dont_touch``, because the global route's repair once put 20 buffers
 into clock nets, and the clock gates are held while ``repair_timing`` runs,
 because its flavor swaps on gates moved whole gated branches by up to 15 ps.

@@ -45,16 +45,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 route_again
 
-# Before the second round and after the last, port registers are brought nearer the mean again with
-# the global route's parasitics (plan, section Clock tree).
 foreach round {1 2} {
-  if {$round == 2} {
-    hold_clock_tree $block $tree 0
-    balance_port_registers $block 30.0
-    set tree [clock_tree $block]
-    hold_clock_tree $block $tree 1
-    route_again
-  }
   hold_clock_gates $block $tree 1
   repair_timing -setup -skip_pin_swap -repair_tns 20 -setup_margin 15
   repair_timing -hold -hold_margin 15
@@ -71,8 +62,6 @@ foreach round {1 2} {
   report_worst_slack -min -digits 1
 }
 hold_clock_tree $block $tree 0
-balance_port_registers $block 40.0
-route_again
 check_placement -verbose
 
 # ANTENNAS
