@@ -1,0 +1,91 @@
+Second closure run
+==================
+
+This run rebuilds ``mie`` from synthesis on the RTL that closes the
+throughput miss at real controller latencies (design review L-1): a line
+write stages its eight MACs and sends its four beats back to back, and NoC W
+beats go on into the MAC pipeline during a line write and wait behind it in
+a held queue of four beats. The flow carries every fix that the first
+closure run's reports gave a cause for (run record ``closure_first``):
+
+* Port registers (design review L-5): after the tree, registers on NoC and
+  controller port paths more than 30 ps early at SS get a BUFx12 ahead of
+  their clock pins, one for each leaf net, and those more than 30 ps late
+  climb to the input net of the buffer that drives them.
+* Clock nets (L-6): every repair holds the tree's buffers, inverters and nets
+  with ``dont_touch``, and the clock gates while ``repair_timing`` runs.
+* SRAM feeds (L-7): no two macros share a tap.
+* Hold left by ``repair_timing`` (L-8): slow buffers at the endpoint's own
+  pin, at global route as well as on the routed database.
+* Global route: two repair rounds, each with setup and hold repair, single
+  pin hold buffers and ``repair_design``, each legalized and routed again.
+* Repair stage (L-9): up to 16 router iterations an attempt in the route of
+  changed nets.
+* Outline: the L stays at 298.08 x 149.04 um, the outline that the
+  specification's goal holds. Sized again from the present RTL's cells it
+  grew to 302.4 x 151.2 um in a first try, which was stopped at the tree.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - about 11 min
+     - 67,437 cells (64,137 on the frozen RTL)
+   * - floorplan to power
+     - 75 s
+     - 49.8% of the L's core by synthesized cells and macros
+   * - place
+     - 284 s
+     - WNS -13.6 ps (ideal clocks), hold -11.6 ps
+   * - cts
+     - 808 s
+     - setup -8.8 ps at SS, hold +9.6 ps at FF; core_clk insertion 391.8 ps
+       at SS; port registers from -65.2..+67.4 ps off the mean to
+       -42.8..+44.4 ps (297 early ones on 35 leaf nets delayed, 8 late ones
+       moved up); 10 of 12 macros within 25 ps of their targets, key powers
+       37 ps early and one tensor descriptor macro 26 ps late
+
+The global route of a first attempt of this run crashed (a segmentation
+fault in the router's callback, ``addDirtyNet``) when the port register step
+ran again between its repair rounds: the step moves clock pins, and the next
+legalization under the incremental router then failed. The step is now left
+to the tree stage, and the global route ran again from the same tree.
+
+Repair stage on the first closure run's database
+------------------------------------------------
+
+The repair stage, with the fixes above, ran on the detailed route of
+``closure_first`` (frozen RTL) to test its route of changed nets, which had
+stopped there in the third of five bands:
+
+.. code-block:: text
+
+   repair: 28 cells added, 85 resized, 258 nets to route again
+   route_changed: band 1 of 5, 45 nets    attempt 1, 0 violations, 325 s
+   route_changed: band 2 of 5, 70 nets    attempt 1, 6 violations, 871 s; 3 held nets released
+                                          attempt 2, 0 violations, 1361 s
+   route_changed: band 3 of 5, 68 nets    attempt 1, 1 violation, 684 s; 1 held net released
+                                          attempt 2, 0 violations, 1283 s
+   route_changed: band 4 of 5, 64 nets    attempt 1, 0 violations, 409 s
+   route_changed: band 5 of 5, 11 nets    attempt 1, 0 violations, 90 s
+   route_changed: 258 changed and 4 held nets routed in 5 bands in 3468 s
+
+Band 3, which had stopped on two M6 spacing violations against VSS after four
+router iterations, routed clean with up to 16. The stage then stopped on its
+own check that no other net's wires changed: it had compared a wire's byte
+count and a length that the database returns as a new pointer at every call,
+so every net looked changed. The check now compares decoded wire paths
+(about 20 s for every net); the test was not run again, so its database was
+not written and its timing after repair was not read.
+
+A die-wide detailed route of the same database, with only the changed nets'
+wires destroyed, was also tried and stopped: its first iteration visited
+every net of the die as a full route does (10% in 3 min 16 s against 1 min
+40 s in the first detailed route), so it would have rerouted the whole
+design.
