@@ -11,91 +11,89 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 ## Targets and results
 
-The design is not signed off. The figures below come from the closure run (run record `closure_first`):
-the flow of commit f46d6d9 on the frozen RTL of 7b00419, rebuilt from the power grid on, and the whole
-`signoff run` on its detailed route, filled and streamed without the repair stage (which was still routing
-its changed nets when the sign-off run started, and later stopped on two violations). That run gives `SIGNOFF FAIL`, through one new unlisted
-miss (`clocks`, port skew), with `slack`, `electrical`, `bench`, `coverage`, `mutants` and `gatesim` open as
-listed in `signoff/pending`. The earlier run is `signoff_first`. Paths through the SRAMs, power and IR drop
-are estimates, since the kit's macro views are typical only. The RTL-level bench, throughput, coverage and
-mutants figures come instead from `signoff run --only lock,design,bench,coverage,mutants` on the present RTL,
-which has changed since the freeze (see Status).
+The design is not signed off. Two runs give the figures below, and each row names its run:
 
-| target | specification | measured | from |
+- The function checks on the present RTL (`signoff run --only lock,design,bench,coverage,mutants` on
+  commit 2d0171b, whose RTL and bench are those of this commit): bench, throughput, coverage and mutants.
+- The first closure run (run record `closure_first`): the flow of commit f46d6d9 on the RTL frozen at 7b00419,
+  and the whole `signoff run` on its detailed route without the repair stage. It gave `SIGNOFF FAIL`.
+  Its layout figures are of the frozen RTL.
+
+The second closure run (run record `closure_second`), on the present RTL with the fixes that the first one's
+reports asked for, has passed its global route (0 overflow, setup +4.6 ps and hold +14.0 ps in the global
+route's estimate) and is in detailed routing; its sign-off has not run. The floorplan revision `mie_eco` has
+no routed database on either base yet (below). Paths through the SRAMs, power and IR drop are estimates,
+since the kit's macro views are typical only.
+
+| target | specification | `mie` | run |
 | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items) on the present RTL; gate level 22 of 24 on the closure run's netlists, **`single_id` misses on its latency phases there** | `signoff` bench, gatesim |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06 (controller latency 30 to 50 cycles); 64.14 at about 60 cycles, 64.16 at about 150 (at most 64.31 and 64.28 over seeds 1 to 16) | bench `workload`, `single_id` |
-| read beat forward latency | at most 3 cycles | 3 | every bench run |
-| verdict latency | at most 8 cycles | 7 | every bench run |
-| RTL line and branch coverage | 90% | 99.87%, 99.53% | `signoff` coverage |
-| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) on commit 2d0171b | `signoff` mutants |
-| equivalence, crossings, structure | proved, no unlisted fault | pass | `signoff` equiv, crossings, structure |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | function checks, present RTL |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06 (controller latency 30 to 50 cycles); 64.14 at about 60 cycles, 64.16 at about 150 | function checks, present RTL |
+| read beat forward latency | at most 3 cycles | 3 | function checks, present RTL |
+| verdict latency | at most 8 cycles | 7 | function checks, present RTL |
+| RTL line and branch coverage | 90% | 99.87%, 99.53% | function checks, present RTL |
+| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | function checks, present RTL |
+| gate-level runs | all pass | **not run on the present RTL**; 22 of 24 on the frozen RTL's netlists (its `single_id` latency phases) | `closure_first` |
+| equivalence, crossings, structure | proved, no unlisted fault | pass | `closure_first` |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 |
-| setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns) | `signoff` slack |
-| hold, both modes | at least 0 | **-18.5 ps at SS, -14.6 at TT, -14.8 at FF**, one endpoint (`core_rst_n`) | `signoff` slack |
-| setup at TT and FF | at least 0 | met | `signoff` slack |
-| port budgets | as the specification | pass | `signoff` sdc |
-| port registers near the mean clock arrival | within 47.2 ps at SS | **48.2 ps** (31 of 2,630 port registers over) | `signoff` clocks |
-| clock-pin slew at TT | at most 60 ps | pass | `signoff` clocks |
-| slew, capacitance | Liberty's limits | **17 slew pins (worst 387 ps)**; capacitance met | `signoff` electrical |
-| static IR drop | 2% a rail, SRAMs at 3 mW | VDD 1.18% (8.2 mV), VSS 1.05% (7.3 mV) | `signoff` ir |
-| DRC | no class beyond a stock block's | no class beyond a stock block's, in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `signoff` drc |
-| LVS, routing, grid, placement, macros | clean | pass (LVS traced; the kit has no antenna rules) | `signoff` |
-| power | | 118.3 mW on the workload | `signoff` power |
-| utilization on the L | 50% at RTL freeze | 52.5% routed | `make check-floorplan` |
-| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `signoff` goals, `make check-floorplan` |
-| SLVT share of cells | at most 28% | 9.6% of 74,556 cells | `make check-layout` |
-| clock tree | insertion at most 450 ps, spread at most 200 ps, both clocks within 30 ps | 369.5 ps; 123.9 ps; 4.2 ps apart at SS | `make check-layout` |
-| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 10 of 12; **context sums 0 and 1 at +31.6 and +49.5 ps** | `make check-layout` |
-| pin sides, keep-outs, macro orientation | as the plan | pass | `make check-floorplan` |
-| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,607 flops; all shift | `make scan-sim` |
-| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `make reset-sim` |
-| global route | no overflow | 0 overflow, M2 48% and M3 46% used | run `closure_first` |
-| detailed route | no violation | 0 after 7 iterations (1 h 44 min) | run `closure_first` |
-| cells | 49,000 placed was an estimate | 64,137 at synthesis, 74,556 in the routed design; the plan's size is the measured one | `signoff` size, `make check-layout` |
+| setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns) | `closure_first` |
+| hold, both modes | at least 0 | **-18.5 ps at SS, -14.6 at TT, -14.8 at FF**, one endpoint (`core_rst_n`) | `closure_first` |
+| setup at TT and FF | at least 0 | met | `closure_first` |
+| port budgets | as the specification | pass | `closure_first` |
+| port registers near the mean clock arrival | within 47.2 ps at every corner | **48.2 ps at SS** (31 of 2,630 port registers over) | `closure_first` |
+| clock-pin slew at TT | at most 60 ps | pass | `closure_first` |
+| slew, capacitance | Liberty's limits | **17 slew pins (worst 387 ps)**; capacitance met | `closure_first` |
+| static IR drop | 2% a rail, SRAMs at 3 mW | VDD 1.18% (8.2 mV), VSS 1.05% (7.3 mV) | `closure_first` |
+| DRC | no class beyond a stock block's | no class beyond a stock block's, in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `closure_first` |
+| LVS, routing, grid, placement, macros | clean | pass (LVS traced; the kit has no antenna rules) | `closure_first` |
+| power | | 118.3 mW on the workload | `closure_first` |
+| utilization on the L | 50% at RTL freeze | 52.5% routed (frozen RTL); 49.8% of the core by the present RTL's synthesized cells and macros | `closure_first`, `closure_second` |
+| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) in both runs | `closure_first`, `closure_second` |
+| SLVT share of cells | at most 28% | 9.6% of 74,556 cells | `closure_first` |
+| clock tree | insertion at most 450 ps, spread at most 200 ps, both clocks within 30 ps | 369.5 ps; 123.9 ps; 4.2 ps apart at SS | `closure_first` |
+| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 10 of 12; **context sums 0 and 1 at +31.6 and +49.5 ps** | `closure_first` |
+| pin sides, keep-outs, macro orientation | as the plan | pass | `closure_first` |
+| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,607 flops; all shift | `closure_first` |
+| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_first` |
+| global route | no overflow | 0 overflow in both runs (M2 52%, M3 47% in `closure_second`) | `closure_first`, `closure_second` |
+| detailed route | no violation | 0 after 7 iterations (1 h 44 min) | `closure_first` |
+| cells | 49,000 placed was an estimate | 64,137 (frozen RTL) and 67,437 (present RTL) at synthesis, 74,556 in the frozen RTL's routed design; the plan's size is the measured one | `closure_first`, `closure_second` |
 
 ## Status
 
-RTL freeze: the RTL of commit 7b00419 was frozen, and the layout, the netlists and the ECO are built from
-it. The RTL has since changed to close the throughput miss at real controller latencies: a line write stages
-its eight MACs and sends its four beats back to back, and NoC W beats go on into the MAC pipeline during a
-line write and wait behind it in a held queue of four beats. The bench, coverage and mutants figures above
-are of the present RTL. The layout and gate-level figures are of the frozen RTL until the flow is run again.
+The RTL was frozen at commit 7b00419. It has since changed, for the `single_id` run's failing latency
+phases (64.54 and 65.00 cycles a chunk at controller latencies near 60 and 150 cycles): a line write
+stages its eight MACs and sends its four beats back to back, and NoC W beats go on into the MAC pipeline
+during a line write and wait behind it in a held queue of four beats. The bench's controller model now
+fails a W burst that presents its first beat before its AW, which catches the held queue's first-beat
+mutant. Every layout figure above is of the frozen RTL until the second closure run signs off.
 
-Closed in the closure run: the IR drop (from 4.99% and 6.76% to 1.18% and 1.05%, with the grid designed from a
-drop budget in the plan), the clock-pin slew at TT (a long leaf wire, now buffered), the capacitance pin, and
-the `scan_en` tree, which shift mode now times. The 172 M6.W.2 markers of the first run were the grid's via
-stacks under 0.8 um M8 stripes, not router segments as first read; M8 is now at most 0.6 um wide.
+Closed since the first closure run:
 
-Open, each listed in `signoff/pending` with its figure and cause:
+- Throughput at real controller latencies, at the RTL (function checks above). The bench, coverage and
+  mutants checks pass on the present RTL.
+- The repair stage's route of changed nets: on the first closure run's database it routed all 258 changed
+  nets in five bands (58 minutes, four held nets released, no violation), where it had stopped in the
+  third band on two M6 spacing violations against VSS. Its own check of untouched wires was wrong and is
+  fixed (run record `closure_second`); the stage has not yet written a database from end to end.
 
-- Gate-level runs: the closure run's netlists are of the frozen RTL, whose `single_id` run takes 64.54 and
-  65.00 cycles a chunk at about 60 and 150 cycles of controller latency. The present RTL adds about 3,000
-  cells (a generic Yosys synthesis of the two changed units), and the flow has not been run on it.
-- Throughput margin: the single_id run passes on every seed from 1 to 16 on the bench check's reading (at
-  most 64.31 cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a
-  controller latency of about 150 cycles. The default seed gives 64.28 there.
-- Setup -42.2 ps at SS: the key-power macro's reads into the lane XOR trees. The macro's own address path
-  has only 14 ps, so no clock arrival balances both sides. The other 99 failing endpoints are left to the
-  repair on the routed database, which has not yet finished (below).
-- Hold -18.5 ps at SS on one port path, `core_rst_n` into `u_csr.registers.core_up`, which the global
-  route repair left (RSZ-0064). The repair stage has a step for such endpoints (slow buffers at single
-  pins), which has not yet run to its end.
-- 17 slew pins (worst 387 ps) left from the repair at global route.
-- Port skew: 31 of 2,630 port registers lie more than 47.2 ps from the mean arrival at SS (worst
-  `u_mc_w.out_data[133]`, 48.2 ps early). The repair at global route also put 20 buffers into clock nets
-  (`wire*` cells, found after the run), which the next run must hold off the tree.
-- Two context-sum macros are clocked 31.6 and 49.5 ps after their target at SS: their feed shares one tap,
-  and the routed wire to the pin buffers is slower than the tree stage's estimate.
-- The repair stage on the routed database (`flow/repair.tcl`) is in the chain that `make signoff` builds,
-  and it does not finish yet, so `make gds` and `make signoff` stop there. In the closure run it added 28
-  cells and resized 85, and routed its 258 changed nets in a scratch session that holds every other wire
-  fixed, in five bands of about ten minutes each. Two bands routed clean; the third stopped with two M6
-  spacing violations against VSS via pads, which a held supply net cannot give way to. The sign-off run
-  above therefore read the detailed route without the repair.
-- The floorplan revision `mie_eco`: its moves, repair and global route run (run record `eco_first`), and its
-  detailed route waits for a routed base and memory; it is not signed off, and its hand-off views are not
-  built. `make handoff-mie` builds the views of `mie` from its current database.
+Open:
+
+- The layout of the present RTL (run `closure_second`) is in detailed routing; setup, hold, slew, port
+  skew and the SRAM clock arrivals are to be read from its sign-off. The fixes that it carries for the
+  first closure run's misses are listed in its run record: port registers moved toward the mean clock
+  arrival at the tree, the tree held by `dont_touch` in every repair, one tap for each SRAM feed, single-pin
+  hold buffers at global route, and two repair rounds at global route.
+- At the tree of the second closure run, the key-power macro is clocked 37 ps before its target and one
+  tensor descriptor macro 26 ps after its target, against a tolerance of 25 ps (`make check-layout`).
+- Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
+  cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a controller
+  latency of about 150 cycles. The default seed gives 64.28 there.
+- The held queue's first-beat mutant is caught by one run only (`basic` seed 2).
+- The floorplan revision `mie_eco`: a trial on the first closure run's database moved 868 cells and added
+  6, and its route of the 1,404 changed nets needs several attempts per band in the densest band, over
+  an hour each; no routed database, sign-off or hand-off views of `mie_eco` exist yet.
+- Hand-off views of the present RTL's layout are not built.
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
 - Five outputs that qualify a VALID (`noc_rlast`, `noc_rresp`, `noc_ruser`, `noc_bresp`, `mc_wlast`) come
