@@ -50,6 +50,14 @@ Stages
        -42.8..+44.4 ps (297 early ones on 35 leaf nets delayed, 8 late ones
        moved up); 10 of 12 macros within 25 ps of their targets, key powers
        37 ps early and one tensor descriptor macro 26 ps late
+   * - route
+     - 2,543 s
+     - 0 overflow (M2 51.7%, M3 46.8%), 915,114 um of global route; before
+       repair setup -181.0 ps and hold -34.0 ps in the global route's
+       estimate, after the first round -12.1 ps and +11.6 ps, after the
+       second +4.6 ps (TNS 0) at SS and hold +14.0 ps at FF; 377 buffers on
+       195 nets for slew and capacitance, 33 for setup, 11 for hold, 971
+       cells resized; 78,895 cells
 
 The global route of a first attempt of this run crashed (a segmentation
 fault in the router's callback, ``addDirtyNet``) when the port register step
