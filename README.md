@@ -21,9 +21,10 @@ The design is not signed off. Two runs give the figures below, and each row name
 
 The second closure run (run record `closure_second`), on the present RTL with the fixes that the first one's
 reports asked for, has passed its global route (0 overflow, setup +4.6 ps and hold +14.0 ps in the global
-route's estimate) and is in detailed routing; its sign-off has not run. The floorplan revision `mie_eco` has
-no routed database on either base yet (below). Paths through the SRAMs, power and IR drop are estimates,
-since the kit's macro views are typical only.
+route's estimate). Its detailed route was ended once by the kernel when the machine ran out of memory, was
+started again and has not finished at this commit, so it has no sign-off figures. The floorplan revision
+`mie_eco` has a routed trial on the first closure run's database only (run record `eco_second`). Paths
+through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
 | target | specification | `mie` | run |
 | --- | --- | --- | --- |
@@ -90,9 +91,15 @@ Open:
   cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a controller
   latency of about 150 cycles. The default seed gives 64.28 there.
 - The held queue's first-beat mutant is caught by one run only (`basic` seed 2).
-- The floorplan revision `mie_eco`: a trial on the first closure run's database moved 868 cells and added
-  6, and its route of the 1,404 changed nets needs several attempts per band in the densest band, over
-  an hour each; no routed database, sign-off or hand-off views of `mie_eco` exist yet.
+- The floorplan revision `mie_eco` (run record `eco_second`, a trial on the first closure run's database):
+  868 cells moved and 6 added, `frozen` and `equiv` pass, and every NoC path meets 490 ps except the R
+  input `noc_rready` (-17.3 ps, extracted). Its route of the 1,468 changed nets took 2 h 25 min and
+  reported no violation in its scratch sessions, yet the spliced database has 664 routing violations and
+  76 shorts where held wires meet the moved R register: held nets with wires over moved cells must be
+  routed again, and the spliced result checked in the full database. It also leaves 301 slew pins on the
+  moved register's nets. No sign-off or hand-off views of `mie_eco` on a present base exist.
+- The repair stage's route of changed nets shares that weakness for added and resized cells, which land on
+  empty rows; its end-to-end run on a routed database has not yet written a database.
 - Hand-off views of the present RTL's layout are not built.
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
