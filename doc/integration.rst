@@ -297,25 +297,28 @@ latency and every other pin stay as in ``mie``.
 
 The first run (run record ``eco_first``) moved 848 cells and added 4, and
 the sign-off checks ``frozen`` (clock tree cells, places and sinks equal to
-``mie``'s) and ``equiv`` passed on its globally routed database. Its detailed
-route has not yet run to the end, so the revision has no routed database,
-GDS or views yet, and its clock figures above are those of ``mie``.
+``mie``'s) and ``equiv`` passed on its globally routed database. A routed
+trial on the first closure run's database (run record ``eco_second``) moved
+868 cells and added 6, and met 490 ps on every NoC path but the R input
+``noc_rready`` (-17.3 ps, extracted). Its route of the changed nets left 664
+routing violations and 76 shorts where held wires meet the moved R register,
+so the revision has no clean routed database, GDS or views yet, and its clock
+figures above are those of ``mie``.
 
 Open items
 ----------
 
-* Neither revision is signed off. ``mie`` is open on setup (-42.2 ps at SS),
-  hold on one port path (-18.5 ps at SS, ``core_rst_n``), 17 slew pins, port
-  skew (48.2 ps against 47.2 at SS) and the throughput at long controller
-  latencies (sign-off run of ``closure_first``). IR drop, DRC, capacitance
-  and clock-pin slew pass there.
-* ``mie_eco`` has no routed database yet: its detailed route passes over the
-  whole die and needs about 30 GB, so ``make mie-eco`` waits for that memory.
-  Its extracted slack at 490 ps, its hand-off views and its sign-off are
-  open.
-* The timing models, the abstract and the SPEF come from the current
-  databases, which are not signed off, and the SRAM arcs are estimates.
+* Neither revision is signed off. The last whole sign-off run of ``mie``
+  (run record ``closure_first``, on the RTL frozen at 7b00419) is open on
+  setup (-42.2 ps at SS), hold on one port path (-18.5 ps at SS,
+  ``core_rst_n``), 17 slew pins and port skew (48.2 ps against 47.2 at SS).
+  IR drop, DRC, capacitance and clock-pin slew pass there.
+* The RTL has changed since (line write staging and the held write queue),
+  and the layout of the present RTL (run record ``closure_second``) has not
+  reached sign-off. Every figure in these notes is of the frozen RTL's
+  layout.
+* ``mie_eco`` has no clean routed database (above); its sign-off and its
+  hand-off views are open.
+* The timing models, the abstract and the SPEF come from databases that are
+  not signed off, and the SRAM arcs are estimates.
 * The constraints need the sign-off command's ``sdc.tcl``.
-* The repair on the routed database was not applied to the database that
-  the closure run signed off, so the views of ``mie`` built from it carry the
-  misses above.
