@@ -105,16 +105,46 @@ Cause and next fix
 ------------------
 
 The scratch-session router reported no violation in any band, yet the
-spliced database has 664 routing violations and 76 shorts. Its scratch block
-holds every other net as fixed special wiring, and the router does not report
-conflicts between two fixed shapes or between a fixed wire and a cell that
-moved under it: the shorts name moved R flops (``inst:u_noc_r.out_data[117]``)
-and wires that were never routed again. Before routing, every held net with
-a wire over a moved, added or resized cell must lose its wire and join the
-changed nets, and the spliced result must be checked in the full database
-(a sign-off ``routing`` run, or the router's own check) before it is
-accepted. The repair stage's route of changed nets shares this weakness for
-resized and added cells, although those land on empty rows.
+spliced database has 664 routing violations and 76 shorts. Sorted by the
+nets involved (routed in a band, or held with their old wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - violation
+     - routed and held
+     - held and a cell
+     - routed and routed
+     - held and held
+   * - corner spacing
+     - 270
+     - 4
+     - 43
+     - 3
+   * - short
+     - 104
+     - 147
+     -
+     - 33
+   * - end of line (EolKeepOut, SpacingEndOfLine)
+     - 18
+     - 25
+     -
+     - 9
+   * - metal spacing
+     -
+     - 2
+     -
+     -
+
+So the scratch block did not hold every held wire as the full database has
+it, and held wires also lie over cells that moved under them (the shorts name
+moved R flops such as ``u_noc_r.out_data[117]``). Before routing, every held
+net with a wire over a moved, added or resized cell must lose its wire and
+join the changed nets; the scratch block's copy of the held wires must be
+checked against the database's; and the spliced result must be checked in
+the full database (a sign-off ``routing`` run) before it is accepted. The
+repair stage's route of changed nets shares this weakness.
 
 The 301 slew pins at SS are the moved R register's long nets that the
 script's repair, which times only NoC paths, does not buffer.
