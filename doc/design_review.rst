@@ -339,3 +339,13 @@ mutant applied by hand fails that run on this check.
        still in the way loses its wires and is routed in the next
        attempt.
      - ``make repair`` log
+   * - L-10
+     - The route of changed nets reported no violation in any band of the
+       floorplan revision's trial, yet the spliced database had 664 routing
+       violations and 76 shorts, between routed and held nets and between
+       held wires and moved cells.
+     - serious
+     - Open: held nets over moved, added or resized cells must be routed
+       again, the scratch block's held wires checked against the database,
+       and the spliced result checked in the full database.
+     - ``signoff`` routing and lvs

@@ -97,3 +97,13 @@ wires destroyed, was also tried and stopped: its first iteration visited
 every net of the die as a full route does (10% in 3 min 16 s against 1 min
 40 s in the first detailed route), so it would have rerouted the whole
 design.
+
+Detailed route
+--------------
+
+The first detailed route of this run was ended by the kernel 52 minutes in
+(``Out of memory: Killed process ... openroad.bin``, 30.3 GB resident), while a
+sign-off run of the floorplan revision's trial ran beside it. It was started
+again from the same global route at 15:25 and had not finished at this
+commit. Its first iteration had left 25,291 violations, against 25,553 in the
+first closure run.
