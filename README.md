@@ -48,7 +48,7 @@ through the SRAMs, power and IR drop are estimates, since the kit's macro views 
 | DRC | no class beyond a stock block's | no class beyond a stock block's, in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `closure_first` |
 | LVS, routing, grid, placement, macros | clean | pass (LVS traced; the kit has no antenna rules) | `closure_first` |
 | power | | 118.3 mW on the workload | `closure_first` |
-| utilization on the L | 50% at RTL freeze | 52.5% routed (frozen RTL); 49.8% of the core by the present RTL's synthesized cells and macros | `closure_first`, `closure_second` |
+| utilization on the L | 50% at RTL freeze | 52.5% routed (frozen RTL); present RTL: 49.8% of the core by its synthesized cells and macros, **54.6% at global route**, over the 3 points that `make check-floorplan` allows | `closure_first`, `closure_second` |
 | outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) in both runs | `closure_first`, `closure_second` |
 | SLVT share of cells | at most 28% | 9.6% of 74,556 cells | `closure_first` |
 | clock tree | insertion at most 450 ps, spread at most 200 ps, both clocks within 30 ps | 369.5 ps; 123.9 ps; 4.2 ps apart at SS | `closure_first` |
@@ -85,6 +85,10 @@ Open:
   first closure run's misses are listed in its run record: port registers moved toward the mean clock
   arrival at the tree, the tree held by `dont_touch` in every repair, one tap for each SRAM feed, single-pin
   hold buffers at global route, and two repair rounds at global route.
+- Utilization: the outline is held at the specification's die-area goal, which was sized at RTL freeze.
+  The present RTL's synthesized cells and macros fill 49.8% of its core, and with the buffers of the tree
+  and the repairs 54.6% at global route, which `make check-floorplan` fails (50% within 3 points). The
+  check in CI runs on the placed database, which is within it.
 - At the tree of the second closure run, the key-power macro is clocked 37 ps before its target and one
   tensor descriptor macro 26 ps after its target, against a tolerance of 25 ps (`make check-layout`).
 - Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
