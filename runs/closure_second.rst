@@ -98,6 +98,18 @@ every net of the die as a full route does (10% in 3 min 16 s against 1 min
 40 s in the first detailed route), so it would have rerouted the whole
 design.
 
+Port registers after the tree
+-----------------------------
+
+Read again on the tree and global route databases with estimated clock wires
+(M5), the registers on port paths lie from -68.4 to +43.7 ps off the mean
+arrival of 391.8 ps at SS: the controller W data register
+(``u_mc_w.out_data``) sits 68 ps early, on leaves of the gated
+``u_mc_w.data_clk`` tree that got no buffer, although the tree stage's log
+gives -42.8 ps as the earliest after its step. The step's choice of early
+registers is to be traced before the next tree; at the sign-off run, port
+skew is expected to fail for that register.
+
 Detailed route
 --------------
 
