@@ -141,3 +141,13 @@ blank until a run reaches those stages.
      - 0 (router); 0 beyond stock (kit deck, 90 windows)
      - 74,556 cells counted by check_layout
      - 10,897 (sign-off cell area)
+   * - closure_second
+     - present RTL (line write staging, held write queue); port registers balanced at the tree, tree held in repairs, two repair rounds at global route, outline held
+     - global route and repair (detailed route not finished)
+     - +4.6 (global route)
+     - 0 (global route)
+     - +14.0 at FF (global route)
+     - 0
+     -
+     - 78,895 cells at global route (67,437 at synthesis)
+     - 17,161 (design area at global route)
