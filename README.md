@@ -73,12 +73,13 @@ Closed since the first closure run:
 
 - Throughput at real controller latencies, at the RTL (function checks above). The bench, coverage and
   mutants checks pass on the present RTL.
-- The repair stage's route of changed nets: on the first closure run's database it routed all 258 changed
-  nets in five bands (58 minutes, four held nets released, no violation), where it had stopped in the
-  third band on two M6 spacing violations against VSS. Its own check of untouched wires was wrong and is
-  fixed (run record `closure_second`); the stage has not yet written a database from end to end.
 
 Open:
+
+- The repair stage's route of changed nets: on the first closure run's database it routed all 258 changed
+  nets in five bands (58 minutes, four held nets released, no violation reported), where it had stopped in
+  the third band on two M6 spacing violations against VSS. Its own check of untouched wires was wrong and is
+  fixed (run record `closure_second`), and the stage has not yet written a database from end to end.
 
 - The layout of the present RTL (run `closure_second`) is in detailed routing; setup, hold, slew, port
   skew and the SRAM clock arrivals are to be read from its sign-off. The fixes that it carries for the
@@ -89,6 +90,10 @@ Open:
   The present RTL's synthesized cells and macros fill 49.8% of its core, and with the buffers of the tree
   and the repairs 54.6% at global route, which `make check-floorplan` fails (50% within 3 points). The
   check in CI runs on the placed database, which is within it.
+- Port registers in the second closure run: the controller W data register (`u_mc_w.out_data`) is clocked
+  68 ps before the mean at SS on its tree and global route databases (estimated clock wires), against 47 ps
+  allowed; the tree stage's port step gave none of its leaves a buffer, although it logged -42.8 ps as the
+  earliest after the step. Port skew is expected to fail there until the step is traced.
 - At the tree of the second closure run, the key-power macro is clocked 37 ps before its target and one
   tensor descriptor macro 26 ps after its target, against a tolerance of 25 ps (`make check-layout`).
 - Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
