@@ -624,8 +624,11 @@ a buffer of the ungated ``core_clk`` tree and one beside the macro's pins, so
 that its long wire loads no shared tree net. The tap is the tree net whose
 arrival plus the feed's delay comes nearest the macro's target arrival, and a
 macro that lands more than 12 ps off is fed again with the feed's measured
-delay. No two macros share a tap, since two context-sum macros that did were
-clocked 28 and 45 ps later after routing than the tree stage estimated.
+delay, and goes back to its first tap if that lands it further off. No two
+macros share a tap, since two context-sum macros that did were clocked 28 and
+45 ps later after routing than the tree stage estimated. The tree's buffers
+are legalized before any of these arrivals is read, because the legalizer's
+moves had made one gated branch 37 ps earlier than read.
 ``cfg_clk`` has few flops and a shallow tree, so buffers at its pin delay it
 to ``core_clk``'s mean arrival.
 
@@ -635,7 +638,8 @@ every corner. In the first routed layouts 31 of about 2,630 were not, the
 worst the controller's W data register at 48.2 ps early. After the tree, the
 port registers clocked more than 30 ps early at SS get a BUFx12 ahead of
 their clock pins, one for the early registers of each leaf net, which makes
-them about 25 ps later, and those more than 30 ps late move up the tree to
+them about 25 ps later (a second one where that is not enough), and those
+more than 30 ps late move up the tree to
 the input net of the buffer that drives them, one buffer at a time and at
 most three. Repairs run with the tree's buffers and nets
 held by ``dont_touch``, because the global route's repair once put 20 buffers

@@ -35,6 +35,10 @@ repair_clock_nets -max_wire_length 50
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# The tree's buffers are legalized before any arrival is read: the legalizer moved the controller W
+# data gate's buffers far enough to make its port registers 37 ps earlier than the port step had read.
+detailed_placement
 estimate_parasitics -placement
 
 source $::env(MIE_ROOT)/flow/repair_common.tcl
@@ -151,9 +155,12 @@ dict for {name iterms} $macro_pins {
 }
 estimate_parasitics -placement
 
+set first_feeds $feeds
+set first_arrivals [dict create]
 dict for {name feed} $feeds {
   lassign $feed tap buffers target
   set arrival [arrival_ps [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"] slow]
+  dict set first_arrivals $name $arrival
   if {abs($arrival - $target) <= 12.0} continue
   set macro [$block findInst $name]
   set measured [expr {$arrival - [lindex $tap 4] - 0.3 * [tap_distance $tap $macro]}]
@@ -163,6 +170,20 @@ dict for {name feed} $feeds {
   move_feed $buffers $macro $tap
   dict set feeds $name [list $tap $buffers $target $measured]
   puts [format "%s fed again: %.1f ps against %.1f, feed %.1f ps" $name $arrival $target $measured]
+}
+estimate_parasitics -placement
+
+# A second feed that lands further from its target than the first goes back to the first tap (the
+# key-power macro went from +19 to -37 ps in one run).
+dict for {name feed} $feeds {
+  lassign $feed tap buffers target
+  set first [dict get $first_feeds $name]
+  if {[lindex $first 0] eq $tap} continue
+  set arrival [arrival_ps [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"] slow]
+  if {abs($arrival - $target) <= abs([dict get $first_arrivals $name] - $target)} continue
+  move_feed $buffers [$block findInst $name] [lindex $first 0]
+  dict set feeds $name $first
+  puts [format "%s back on its first tap: %.1f ps against %.1f" $name $arrival $target]
 }
 estimate_parasitics -placement
 

@@ -73,7 +73,7 @@ proc sta_pin {iterm} {
 # The port budgets count from core_clk's mean arrival, and the specification allows a register on a
 # port path 47 ps from it at every corner. Port registers clocked more than the threshold early at the
 # slow corner get a buffer ahead of their clock pins, one for each leaf net, which makes them about
-# 25 ps later. Port registers as late move up to the input net of the buffer that drives them, one
+# 25 ps later, and a second one if that is not enough. Port registers as late move up to the input net of the buffer that drives them, one
 # buffer at a time; those hung on a clock gate's own output stay. Registers on port paths are found by
 # walking combinational cells from the NoC and controller ports and core_rst_n, forward from inputs
 # and backward from outputs.
@@ -162,36 +162,41 @@ proc balance_port_registers {block threshold} {
     set offsets [dict merge $offsets [port_offsets $port_registers $core_mean [dict keys $moved]]]
   }
 
-  set early [dict create]
-  dict for {name offset} $offsets {
-    if {$offset < -$threshold} {
-      set clock_pin [dict get $port_registers $name]
-      dict lappend early [[$clock_pin getNet] getName] $clock_pin
+  # An early register gets a buffer a pass, up to two.
+  set delayed [dict create]
+  set buffers 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set early [dict create]
+    dict for {name offset} $offsets {
+      if {$offset < -$threshold} {
+        set clock_pin [dict get $port_registers $name]
+        dict lappend early [[$clock_pin getNet] getName] $clock_pin
+        dict set delayed $name 1
+      }
     }
-  }
-  dict for {net pins} $early {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[$pin getInst] getLocation] px py
-      incr x $px
-      incr y $py
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[$pin getInst] getLocation] px py
+        incr x $px
+        incr y $py
+      }
+      set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
+      insert_buffer -load_pins [lmap pin $pins {sta_pin $pin}] -buffer_cell BUFx12_ASAP7_75t_L -location $location \
+        -buffer_name clkbuf_port -net_name clknet_port
+      estimate_parasitics -placement
+      incr buffers
     }
-    set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
-    set index 0
-    while {[$block findInst clkbuf_port_$index] ne "NULL"} {
-      incr index
-    }
-    insert_buffer -load_pins [lmap pin $pins {sta_pin $pin}] -buffer_cell BUFx12_ASAP7_75t_L -location $location \
-      -buffer_name clkbuf_port_$index -net_name clknet_port_$index
-    estimate_parasitics -placement
+    set offsets [dict merge $offsets [port_offsets $port_registers $core_mean [dict keys $delayed]]]
   }
 
   set after [dict values [port_offsets $port_registers [mean_clock_arrival core_clk slow]]]
   puts [format "port registers %d: %.1f to %.1f ps off the mean before, %.1f to %.1f after; %d late ones moved\
-    up, %d early ones on %d leaf nets delayed" [dict size $port_registers] [tcl::mathfunc::min {*}$before] \
+    up, %d early ones delayed by %d buffers" [dict size $port_registers] [tcl::mathfunc::min {*}$before] \
     [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [dict size $moved] \
-    [llength [concat {*}[dict values $early]]] [dict size $early]]
+    [dict size $delayed] $buffers]
 }
 
 # HOLD AT SINGLE PINS
