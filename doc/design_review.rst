@@ -305,8 +305,10 @@ mutant applied by hand fails that run on this check.
        more than 47 ps (5% of the period) from ``core_clk``'s mean at SS,
        the worst the controller W data register at 48.2 ps early.
      - moderate
-     - After the tree, port registers more than 30 ps early at SS get a
-       buffer ahead of their clock pins, one for each leaf net.
+     - After the tree, which is legalized first, port registers more than
+       30 ps early at SS get up to two buffers ahead of their clock pins,
+       one for each leaf net, and those more than 30 ps late move up the
+       tree.
      - ``signoff`` clocks (port skew)
    * - L-6
      - The global route's repair put 20 buffers into clock nets, three of

@@ -110,6 +110,39 @@ gives -42.8 ps as the earliest after its step. The step's choice of early
 registers is to be traced before the next tree; at the sign-off run, port
 skew is expected to fail for that register.
 
+The cause was found by running the tree stage again on this run's placement
+and stopping it after the port step: there the controller W data register
+``u_mc_w.out_data[105]`` was 29.9 ps early, just inside the step's threshold,
+and the legalization that follows moved its gated branch's buffers and made
+it 37 ps earlier (gate output from 248.8 to 224.5 ps, the flop from 360.8 to
+323.4 ps). The tree stage now legalizes the tree before it reads any arrival,
+gives an early register a second buffer where one is not enough, and sends a
+second SRAM feed back to its first tap when that lands further off. Runs of
+the tree stage alone on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - port registers before the step
+     - after the step
+     - key-power macro against its target
+   * - this run's
+     - -65.2 to +67.4 ps
+     - -42.8 to +44.4 ps (logged), -68.4 ps on the database
+     - -37 ps
+   * - tree legalized first
+     - -68.9 to +68.9 ps
+     - -47.4 to +44.3 ps
+     - -37 ps
+   * - and a second buffer, and feeds back to their first tap
+     - -68.9 to +68.9 ps
+     - -31.3 to +43.8 ps (80 buffers)
+     - +19 ps
+
+The last version's database has not been read after its repairs, and this
+run's detailed route carries the tree stage as it ran.
+
 Detailed route
 --------------
 
