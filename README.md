@@ -92,8 +92,10 @@ Open:
   check in CI runs on the placed database, which is within it.
 - Port registers in the second closure run: the controller W data register (`u_mc_w.out_data`) is clocked
   68 ps before the mean at SS on its tree and global route databases (estimated clock wires), against 47 ps
-  allowed; the tree stage's port step gave none of its leaves a buffer, although it logged -42.8 ps as the
-  earliest after the step. Port skew is expected to fail there until the step is traced.
+  allowed, so port skew is expected to fail in that run. The legalization after the tree stage's port step
+  had moved its branch; the tree stage now legalizes first and gives up to two buffers, which took the port
+  registers to -31.3..+43.8 ps at the step on the same placement (run record `closure_second`), in a run of
+  the tree stage alone.
 - At the tree of the second closure run, the key-power macro is clocked 37 ps before its target and one
   tensor descriptor macro 26 ps after its target, against a tolerance of 25 ps (`make check-layout`).
 - Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
