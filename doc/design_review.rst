@@ -347,7 +347,10 @@ mutant applied by hand fails that run on this check.
        violations and 76 shorts, between routed and held nets and between
        held wires and moved cells.
      - serious
-     - Open: held nets over moved, added or resized cells must be routed
-       again, the scratch block's held wires checked against the database,
-       and the spliced result checked in the full database.
+     - Changed: the route of changed nets in a scratch session is dropped.
+       The repair stage and the floorplan revision give the router the whole
+       die, with the changed nets unrouted on new guides and every other net
+       on its wires; this costs a detailed route's time (about 1 h 45 min at
+       8 threads) and memory (about 30 GB). Open until a routed result of each
+       passes ``signoff`` routing and lvs.
      - ``signoff`` routing and lvs

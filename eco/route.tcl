@@ -6,18 +6,19 @@ set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 
 # DETAILED ROUTE
-# The nets that the revision changed are those left without wires. Only they are routed, in a scratch
-# session that holds every other wire fixed (up to 8 GB), so the route waits until 12 GB are free. A
-# held net in the way of a changed one is routed again with it; those nets are named in the log.
-source $::env(MIE_ROOT)/flow/route_changed.tcl
-
+# The nets that the revision changed are those left without wires; the global route gave them new
+# guides. The router is given the whole die, with every other net on its wires and guides, as the
+# repair stage of mie does: its first pass works over every net, so the route takes about as long as a
+# first detailed route and needs as much memory (about 30 GB at 8 threads), and it waits until 34 GB
+# are free. The route of changed nets alone, in a scratch session that held the other wires, left
+# shorts between held and new wires in the revision's trial.
 proc free_gigabytes {} {
   set file [open /proc/meminfo]
   regexp {MemAvailable:\s+(\d+)} [read $file] match kilobytes
   close $file
   return [expr {$kilobytes / 1048576.0}]
 }
-while {[free_gigabytes] < 12} {
+while {[free_gigabytes] < 34} {
   puts [format "waiting for memory: %.1f GB free" [free_gigabytes]]
   after 60000
 }
@@ -35,14 +36,9 @@ puts $file [join $changed \n]
 close $file
 
 # Settings as in the flow's detailed route.
-set routed [route_changed $eco_dir/eco_nets.txt $eco_dir/eco_route \
-  "detailed_route_set_unidirectional_layer M6\ndetailed_route_set_unidirectional_layer M7" \
-  {-droute_end_iter 16 -verbose 1}]
-puts "detailed route: [llength $changed] changed and [expr {[llength $routed] - [llength $changed]}] held nets routed"
-foreach report [glob $eco_dir/eco_route/band_*/attempt_*/drc.rpt] {
-  regexp {band_([0-9]+)/attempt_([0-9]+)} $report -> band attempt
-  file copy -force $report $eco_dir/logs/eco_drc_${band}_$attempt.rpt
-}
+set start [clock seconds]
+detailed_route -output_drc $eco_dir/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
+puts "detailed route: [llength $changed] changed nets, die-wide route in [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
 check_antennas -report_file $eco_dir/logs/eco_antennas.rpt

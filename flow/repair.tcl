@@ -220,50 +220,18 @@ puts "repair: $added cells added, $resized resized, [llength $changed] nets to r
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Only the changed nets are routed, in a scratch session that holds every other wire fixed. A held net
-# in the way of a changed one is routed again with it; those nets are named in the log.
-source $::env(MIE_ROOT)/flow/route_changed.tcl
-
-# Wires are compared by their decoded paths, about 20 s for every net.
-proc wire_shapes {} {
-  set shapes [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set shapes [$net getName] [wire_shape [wire_text $wire]]
-    }
-  }
-  return $shapes
-}
-
+# The router is given the whole die: the changed nets have no wires and new guides, every other net
+# keeps its wires and guides. The router's first pass works over every net of the die, so this takes
+# about as long as the first detailed route (the route of changed nets alone, in a scratch session
+# holding the other wires, left shorts between held and new wires in the revision's trial). The log
+# gives the count of changed nets and the time.
 set file [open $::env(FLOW_DIR)/repair_nets.txt w]
 puts $file [join [lmap net $changed {$net getName}] \n]
 close $file
-set wires_before [wire_shapes]
 set start [clock seconds]
-set routed [route_changed $::env(FLOW_DIR)/repair_nets.txt $::env(FLOW_DIR)/repair_route {} {-droute_end_iter 16 -verbose 1}]
+detailed_route -output_drc $::env(FLOW_DIR)/logs/repair_drc.rpt -droute_end_iter 64 -verbose 1
 set route_time [expr {[clock seconds] - $start}]
-foreach log [glob $::env(FLOW_DIR)/repair_route/band_*/attempt_*/scratch.log] {
-  regexp {band_([0-9]+)/attempt_([0-9]+)} $log -> band attempt
-  file copy -force $log $::env(FLOW_DIR)/logs/repair_droute_${band}_$attempt.log
-  file copy -force [file dirname $log]/drc.rpt $::env(FLOW_DIR)/logs/repair_drc_${band}_$attempt.rpt
-}
-
-set moved 0
-set routed_names [dict create]
-foreach name $routed {
-  dict set routed_names $name 1
-}
-dict for {name shapes} [wire_shapes] {
-  if {![dict exists $routed_names $name] && [dict exists $wires_before $name] && [dict get $wires_before $name] ne $shapes} {
-    incr moved
-  }
-}
-puts "detailed route: [llength $changed] changed and [expr {[llength $routed] - [llength $changed]}] held nets\
-  routed in $route_time s, 0 violations, wires of $moved other nets changed"
-if {$moved} {
-  error "the detailed route changed the wires of $moved nets that it was not given"
-}
+puts "detailed route: [llength $changed] changed nets, die-wide route in $route_time s"
 
 # ANTENNAS
 # The kit's LEF gives no antenna rules, so the check is expected to find nothing; it runs regardless.
