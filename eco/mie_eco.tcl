@@ -57,7 +57,8 @@ proc net_pins {} {
     set signature {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend signature "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
+      set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+      lappend signature "[$inst getName]/[[$iterm getMTerm] getName] $master [$inst getLocation]"
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
@@ -204,12 +205,40 @@ foreach name $r_ports {
 }
 puts "R channel: [llength $moved] cells moved toward the new pins"
 
+# PARASITICS OF MOVED NETS
+# The base's extracted parasitics no longer hold for nets whose pins moved: in the trial the repair read
+# the worst R input at +4.6 ps on them, and the routed revision had -17.3 ps. Those nets are estimated
+# from placement, as are the nets that a repair changes; every other net keeps its extraction. Opening
+# an incremental global route makes the repairs build on global routes, which a moved net's stale route
+# breaks (RSZ-0074), so the estimate is set again in each round.
+proc estimate_moved {label} {
+  global base_nets eco_dir
+  set moved_nets {}
+  dict for {name signature} [net_pins] {
+    if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $signature} continue
+    lappend moved_nets $name
+  }
+  set file [open $eco_dir/moved_nets.txt w]
+  puts $file [join $moved_nets \n]
+  close $file
+  exec python3 $::env(MIE_ROOT)/eco/spef_without.py $::env(ECO_BASE_SPEF) $eco_dir/moved_nets.txt \
+    $eco_dir/base_kept.spef >@ stdout 2>@ stderr
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/base_kept.spef
+  }
+  file delete $eco_dir/base_kept.spef
+  puts "parasitics, $label: [llength $moved_nets] changed nets estimated from placement"
+}
+estimate_moved "after the moves"
+report_slack "after the moves"
+
 # NOC BUDGETS
 # The revision's budgets leave the NoC inputs short where they reach clock gate enables and control
 # flops through logic. Repair is held to paths from NoC ports and to NoC outputs by declaring every
 # other start point false in this session only, so that no other path is touched. A first pass aims
-# 10 ps above the budget, and a second one sizes toward 40 ps, since the moved nets keep their old
-# parasitics here. Buffering stays in the first pass: with the global routes open during the ECO, a
+# 10 ps above the budget, and a second one sizes toward 40 ps, since the moved and new nets have only
+# placement estimates here. Buffering stays in the first pass: with the global routes open during the ECO, a
 # buffering pass at 40 ps stopped on a net whose route reached only some of its pins (RSZ-0074).
 set other_inputs [get_ports -filter "direction == input" {mc_* csr_* core_rst_n cfg_rst_n scan_*}]
 set other_outputs [get_ports -filter "direction == output" {mc_* csr_* scan_*}]
@@ -258,29 +287,81 @@ unset_path_exceptions -from [all_registers -clock_pins]
 unset_path_exceptions -from $macro_clocks
 unset_path_exceptions -from $other_inputs
 unset_path_exceptions -to $other_outputs
+
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
 }
 
 # LEGALIZATION
-# Only moved, new and resized cells may move: every other cell is locked around the legalizer.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name] || $inst in $moved} continue
-  if {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Only cells that the step moved, added or resized may move: every other cell is locked around the
+# legalizer. The step's cells are those not in the snapshot given, or with another master.
+proc snapshot_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  return $cells
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+proc legalize {before free} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || $inst in $free} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-check_placement -verbose
 
-# CHANGED NETS
+# Nets whose pins changed since the snapshot lose their wires, and the incremental route closes.
+proc close_route {before label} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name signature} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+    incr changed
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$label: $changed nets changed"
+  global_route -end_incremental
+}
+
+legalize $base_cells $moved
+close_route $base_nets "moves and NoC repair"
+
+# SLEW AND LOAD
+# Moved cells drive longer nets than before (301 slew misses at SS in the trial), and the repair above
+# sees only NoC paths. repair_design mends slew and load on every net in a second incremental round, so
+# that it builds its buffer trees on the global routes of the moved nets (in the first round, it stopped
+# on a moved net whose route reached one of its two pins, RSZ-0074). The clock gates stay free, since it
+# stops (RSZ-3006) where it would buffer the enable net of a held gate; the rest of the tree is held.
+# The scan enable's case analysis is lifted while it runs, as the shift mode times those nets.
+set round_cells [snapshot_cells]
+set round_nets [net_pins]
+global_route -start_incremental
+source $::env(MIE_ROOT)/flow/repair_common.tcl
+set tree [clock_tree $block]
+hold_clock_tree $block $tree 1
+estimate_moved "after the first round"
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+hold_clock_tree $block $tree 0
+legalize $round_cells {}
+close_route $round_nets "slew and load repair"
+report_slack "after the repair"
+
+# CHANGED CELLS AND NETS
 set added 0
 set moved_count 0
 set resized 0
@@ -299,18 +380,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO cells: $added added, $moved_count moved, $resized resized"
-
-set changed {}
+set changed 0
 dict for {name signature} [net_pins] {
-  if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $signature} continue
-  lappend changed $name
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne $signature} {
+    incr changed
   }
 }
-puts "ECO nets: [llength $changed] to route again"
-global_route -end_incremental
+puts "ECO nets: $changed to route again"
 
 # GLOBALLY ROUTED DATABASE
 # Slack is read only after extraction. Estimates from the incremental global route read far from the

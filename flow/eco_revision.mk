@@ -24,7 +24,7 @@ $(ECO_DIR)/mie_shift.sdc: $(MIE_ROOT)/constraints/mie_shift.sdc
 
 # DATABASE
 # Rebuilt when the hash of the routed database, its parasitics, the script or the constraints changes.
-ECO_INPUTS = $(ECO_BASE) $(ECO_BASE_SPEF) $(MIE_ROOT)/eco/mie_eco.tcl $(ECO_DIR)/mie_func.sdc $(LIBRARY_SCRIPTS)
+ECO_INPUTS = $(ECO_BASE) $(ECO_BASE_SPEF) $(MIE_ROOT)/eco/mie_eco.tcl $(MIE_ROOT)/eco/spef_without.py $(REPAIR_SCRIPTS) $(ECO_DIR)/mie_func.sdc $(LIBRARY_SCRIPTS)
 
 $(ECO_DIR)/mie_eco.hash: FORCE | $(ECO_DIR)/mie_func.sdc
 	$(call input_hash,$(ECO_INPUTS),$(ECO_THREADS))
