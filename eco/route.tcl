@@ -6,12 +6,12 @@ set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 
 # DETAILED ROUTE
-# The nets that the revision changed are those left without wires; the global route gave them new
-# guides. The router is given the whole die, with every other net on its wires and guides, as the
-# repair stage of mie does: its first pass works over every net, so the route takes about as long as a
-# first detailed route and needs as much memory (about 30 GB at 8 threads), and it waits until 34 GB
-# are free. The route of changed nets alone, in a scratch session that held the other wires, left
-# shorts between held and new wires in the revision's trial.
+# The nets that the revision changed are those left without wires. The router has no incremental mode
+# here (see the repair stage of mie), and the route of changed nets alone, in a scratch session that
+# held the other wires, left shorts between held and new wires in the revision's trial. So every signal
+# wire is destroyed, the die is routed globally again with the route stage's settings, and the detailed
+# route runs as mie's first one did. It needs as much memory (about 30 GB at 8 threads), so it waits
+# until 34 GB are free.
 proc free_gigabytes {} {
   set file [open /proc/meminfo]
   regexp {MemAvailable:\s+(\d+)} [read $file] match kilobytes
@@ -37,8 +37,10 @@ close $file
 
 # Settings as in the flow's detailed route.
 set start [clock seconds]
+source $::env(MIE_ROOT)/flow/reroute.tcl
+reroute_die $block $eco_dir/logs/eco_congestion.rpt
 detailed_route -output_drc $eco_dir/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "detailed route: [llength $changed] changed nets, die-wide route in [expr {[clock seconds] - $start}] s"
+puts "detailed route: [llength $changed] changed nets, die routed again in [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
 check_antennas -report_file $eco_dir/logs/eco_antennas.rpt

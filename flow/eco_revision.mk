@@ -39,7 +39,7 @@ $(ECO_DIR)/mie_eco_groute.odb: $(ECO_DIR)/mie_eco.hash $(ECO_DIR)/mie_func.sdc
 	@if grep -E "^\[ERROR|^Error" $(ECO_DIR)/logs/eco.log; then rm -f $@; exit 1; fi
 	@grep -E "^(R pins|R channel|clock tree|ECO cells|ECO nets)" $(ECO_DIR)/logs/eco.log
 
-$(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl
+$(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl
 	@echo "eco: mie_eco, detailed route and fill"
 	cd $(MIE_ROOT) && $(ECO_ENV) $(ECO_RUN) eco/route.tcl > $(ECO_DIR)/logs/route.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/route.log; rm -f $@; exit 1; }

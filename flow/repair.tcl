@@ -220,18 +220,20 @@ puts "repair: $added cells added, $resized resized, [llength $changed] nets to r
 global_route -end_incremental
 
 # DETAILED ROUTE
-# The router is given the whole die: the changed nets have no wires and new guides, every other net
-# keeps its wires and guides. The router's first pass works over every net of the die, so this takes
-# about as long as the first detailed route (the route of changed nets alone, in a scratch session
-# holding the other wires, left shorts between held and new wires in the revision's trial). The log
-# gives the count of changed nets and the time.
+# The router has no incremental mode here: on a routed database with only the changed nets' wires
+# destroyed, its first iteration still visited every net of the die, and at half the pace of a first
+# route (first closure run's database). So every signal wire is destroyed, the die is routed globally
+# again with the route stage's settings, and the detailed route runs as the first one did. The log gives
+# the count of changed nets and the time.
 set file [open $::env(FLOW_DIR)/repair_nets.txt w]
 puts $file [join [lmap net $changed {$net getName}] \n]
 close $file
 set start [clock seconds]
+source $::env(MIE_ROOT)/flow/reroute.tcl
+reroute_die $block $::env(FLOW_DIR)/logs/repair_congestion.rpt
 detailed_route -output_drc $::env(FLOW_DIR)/logs/repair_drc.rpt -droute_end_iter 64 -verbose 1
 set route_time [expr {[clock seconds] - $start}]
-puts "detailed route: [llength $changed] changed nets, die-wide route in $route_time s"
+puts "detailed route: [llength $changed] changed nets, die routed again in $route_time s"
 
 # ANTENNAS
 # The kit's LEF gives no antenna rules, so the check is expected to find nothing; it runs regardless.
