@@ -7,6 +7,13 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SLACK_SPEF)
 }
+# The port budgets count from the register that is nearest the mean clock arrival when the SDC is read,
+# so the SDC is read again once the parasitics are in, and they after it, for the loads that it sets.
+read_sdc $::env(SLACK_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SLACK_SPEF)
+}
 
 # DESIGN
 foreach corner {slow fast} {

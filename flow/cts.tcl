@@ -113,20 +113,40 @@ proc move_feed {buffers macro tap} {
   $trunk setLocation [expr {$driver_x + ($pin_x > $driver_x ? 2000 : -2000)}] $driver_y
 }
 
-# A feed takes about 65 ps in its two buffers and 0.3 ps for each um between tap and macro.
-proc tap_distance {tap macro} {
-  lassign [$macro getLocation] x y
+# A feed takes about 65 ps in its two buffers and 0.3 ps for each um between tap and macro pin. That
+# holds for short feeds only: a key-power feed of 149 um, estimated here at 110 ps, took 218 ps in the
+# global route's estimate (second closure run's successor), so a tap is taken within 60 um of the
+# macro's clock pin, or the nearest ten where none is that near.
+proc clock_point {iterms} {
+  set box [[lindex $iterms 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tap_distance {tap point} {
+  lassign $point x y
   lassign $tap net driver driver_x driver_y
   return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
 }
 
-proc pick_tap {taps macro target feed_delay used} {
-  set best {}
-  set best_cost 0
+proc pick_tap {taps point target feed_delay used} {
+  set near {}
+  set all {}
   foreach tap $taps {
     if {[lindex $tap 0] in $used} continue
-    set distance [tap_distance $tap $macro]
-    set cost [expr {abs([lindex $tap 4] + $feed_delay + 0.3 * $distance - $target) + 0.1 * $distance}]
+    set distance [tap_distance $tap $point]
+    lappend all [list $distance $tap]
+    if {$distance <= 60.0} {
+      lappend near [list $distance $tap]
+    }
+  }
+  if {![llength $near]} {
+    set near [lrange [lsort -real -index 0 $all] 0 9]
+  }
+  set best {}
+  set best_cost 0
+  foreach candidate $near {
+    lassign $candidate distance tap
+    set cost [expr {abs([lindex $tap 4] + $feed_delay + 0.3 * $distance - $target) + 0.2 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best $tap
       set best_cost $cost
@@ -148,7 +168,7 @@ set index 0
 dict for {name iterms} $macro_pins {
   set macro [$block findInst $name]
   set target [expr {$core_mean + [macro_clock_target $name]}]
-  set tap [pick_tap $taps $macro $target $feed_delay $used]
+  set tap [pick_tap $taps [clock_point $iterms] $target $feed_delay $used]
   lappend used [lindex $tap 0]
   dict set feeds $name [list $tap [build_feed $macro $iterms $tap $index] $target $feed_delay]
   incr index
@@ -163,9 +183,10 @@ dict for {name feed} $feeds {
   dict set first_arrivals $name $arrival
   if {abs($arrival - $target) <= 12.0} continue
   set macro [$block findInst $name]
-  set measured [expr {$arrival - [lindex $tap 4] - 0.3 * [tap_distance $tap $macro]}]
+  set point [clock_point [dict get $macro_pins $name]]
+  set measured [expr {$arrival - [lindex $tap 4] - 0.3 * [tap_distance $tap $point]}]
   set used [lsearch -all -inline -not -exact $used [lindex $tap 0]]
-  set tap [pick_tap $taps $macro $target $measured $used]
+  set tap [pick_tap $taps $point $target $measured $used]
   lappend used [lindex $tap 0]
   move_feed $buffers $macro $tap
   dict set feeds $name [list $tap $buffers $target $measured]

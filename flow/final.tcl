@@ -59,6 +59,11 @@ write_verilog $::env(FLOW_DIR)/final.v
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef
+# The port budgets count from the register that is nearest the mean clock arrival when the SDC is read,
+# so the SDC is read again once the parasitics are in, and they after it, for the loads that it sets.
+read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(FLOW_DIR)/final.spef
 report_design_area
 foreach corner {slow fast} {
   puts [format "final, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

@@ -20,6 +20,11 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
+# The port budgets count from the register that is nearest the mean clock arrival when the SDC is read,
+# so the SDC is read again once the parasitics are in, and they after it, for the loads that it sets.
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(HANDOFF_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -22,6 +22,13 @@ proc extract_apart {database spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  # The port budgets count from the register that is nearest the mean clock arrival when the SDC is read,
+  # so the SDC is read again once the parasitics are in, and they after it, for the loads that it sets.
+  read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # The fanout count of the timer crashes here (sta::max_fanout_violation_count), so violators are

@@ -18,6 +18,11 @@ global_route -congestion_report_file $::env(FLOW_DIR)/logs/route_congestion.rpt 
 # Repairs run between full routes: inside an incremental route, repair_timing stopped with
 # GRT-0229 (an edge usage of 65535). Each repair is legalized and its nets routed again.
 estimate_parasitics -global_routing
+# The port budgets count from the register that is nearest the mean clock arrival when the SDC is read,
+# so the SDC is read again once the global route's parasitics are in, and they after it, for the loads
+# that it sets. Read before them, it chose a register 133 ps after the mean at SS.
+read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+estimate_parasitics -global_routing
 puts "before repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
