@@ -348,9 +348,31 @@ mutant applied by hand fails that run on this check.
        held wires and moved cells.
      - serious
      - Changed: the route of changed nets in a scratch session is dropped.
-       The repair stage and the floorplan revision give the router the whole
-       die, with the changed nets unrouted on new guides and every other net
-       on its wires; this costs a detailed route's time (about 1 h 45 min at
-       8 threads) and memory (about 30 GB). Open until a routed result of each
-       passes ``signoff`` routing and lvs.
+       Where the repair stage changed cells, and in the floorplan revision,
+       every signal wire is destroyed, the die is routed globally again with
+       the route stage's settings, and the detailed route runs from guides
+       as a first route does (on a routed database with only the changed
+       nets' wires destroyed, the router's first iteration visited every net
+       at half a first route's pace). This costs a detailed route's time
+       (about 1 h 45 min at 8 threads) and memory (about 30 GB). Open until a
+       routed result of each passes ``signoff`` routing and lvs.
      - ``signoff`` routing and lvs
+   * - L-11
+     - The key-power macro's clock feed ran 149 um from its tap to the
+       macro's pin buffer: the tree stage estimated it at about 110 ps from
+       placement, the global route at 218 ps, which left the lane reads at
+       -95.7 ps and the macro's input hold at -54.2 ps at FF (run record
+       ``closure_third``, first attempt).
+     - serious
+     - A feed's tap is taken within 60 um of the macro's clock pin, or among
+       the nearest ten taps where none is that near.
+     - ``make check-layout``, ``signoff`` slack
+   * - L-12
+     - The route, repair and final stages read the SDC before their
+       parasitics, so the port budgets' reference register (the one nearest
+       the mean clock arrival when the SDC is read) was chosen from arrivals
+       without wires.
+     - moderate
+     - Those stages, the floorplan revision and the hand-off views read the
+       SDC again once their parasitics are in, as the tree stage did.
+     - ``signoff`` port budgets

@@ -1,0 +1,68 @@
+Third closure run
+=================
+
+The third closure run rebuilds ``mie`` from the tree stage on the placement
+of ``closure_second`` (same RTL and scripts up to placement), with the tree
+stage fixed as that run's record describes (the tree legalized before any
+arrival is read, up to two buffers for an early port register, a second SRAM
+feed sent back to its first tap where it lands further off), and with the
+repair stage and the floorplan revision routing from guides after the route
+of changed nets was dropped (design review L-10).
+
+First attempt, stopped in the detailed route
+---------------------------------------------
+
+Scripts of commit a5cca7c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - cts
+     - 1,225 s
+     - setup -18.1 ps (TNS -562.5 ps) at SS and hold +9.6 ps at FF after
+       repair; core_clk insertion 392.5 ps at SS, 233.7 at FF; port registers
+       from -68.9..+68.9 ps off the mean to -31.3..+43.8 ps (436 early ones
+       delayed by 80 buffers, 8 late ones moved up); 4,847 hold buffers; key
+       powers 460.0 ps against its target of 440.8 at SS, every other macro
+       within 14 ps of its target
+   * - route
+     - 4,846 s
+     - 0 overflow; before repair setup -295.5 ps and hold -41.9 ps in the
+       global route's estimate, after the first round -99.6 ps and +10.6 ps,
+       after the second -76.4 ps (TNS -18.1 ns) at SS and hold +10.6 ps at FF;
+       design area 17,457 um2
+
+The detailed route was stopped after 15 minutes, since the global route's
+timing was far from met. A session of its own on the global route's
+database (global route again, its parasitics, the SDC read after them) gave
+setup -95.7 ps at SS and hold -54.2 ps at FF, both at the key-power macro:
+
+.. code-block:: text
+
+   clkbuf_leaf_33_core_clk/Y              401.2   tap of the key-power feed
+   clkbuf_macro_trunk_73142/Y      33.3   434.5   trunk buffer beside the tap, at (142.3, 28.9) um
+   clkbuf_macro_pin_73141/Y       185.2   619.8   pin buffer beside the macro, at (259.7, 60.5) um
+   u_mac_pipe.key_powers...macro/clk       624.2
+   ...macro/rd_out[16]            239.8   864.0
+   u_mac_pipe.lanes.even_lane.low[23]/D   1380.5  slack -95.7 ps (lane flops clocked at 373.8 ps)
+
+The feed's trunk buffer stood 149 um from the macro's clock pin, and its wire
+took 218 ps in the global route's estimate against about 110 ps that the tree
+stage had estimated from placement; the macro's address and write data pins
+then missed hold by up to 54.2 ps at FF, and its reads into the lane XOR
+trees missed setup. The tree stage now takes a feed's tap within 60 um of the
+macro's clock pin (or among the nearest ten taps where none is that near), and
+measures the distance to the pin rather than to the macro's corner. In the
+same attempt, the other feeds ran 15 to 115 um (tensor descriptor 0: 115 um).
+
+The same session also showed that the stages read the SDC before their
+parasitics: the port budgets count from the register nearest the mean clock
+arrival when the SDC is read, and the global route stage had chosen
+``u_noc_aw.out_data[39]``, while with the global route's parasitics in the
+choice is ``u_noc_ar.spare_data[11]``. On this database the two choices gave
+the same setup WNS (-95.7 ps) and TNS within 3%. The global route, repair and
+final stages, the floorplan revision and the hand-off views now read the SDC
+again once their parasitics are in, as the tree stage did already.
