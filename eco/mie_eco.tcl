@@ -270,30 +270,40 @@ foreach inst [$block getInsts] {
     }
   }
   if {$clocked} {
-    $inst setDoNotTouch 1
     lappend clock_cells $inst
   }
 }
-puts "clock tree: [llength $clock_cells] cells held"
+puts "clock tree: [llength $clock_cells] cells held in the NoC repairs"
 
-set_false_path -from [all_registers -clock_pins]
-set_false_path -from $macro_clocks
-set_false_path -from $other_inputs
-set_false_path -to $other_outputs
-report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 0 -digits 1
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 10 -max_passes 20
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -setup_margin 40 -max_passes 20
-report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 10 -digits 1
+proc noc_repair {label} {
+  global clock_cells macro_clocks other_inputs other_outputs
+  foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+  }
+  set_false_path -from [all_registers -clock_pins]
+  set_false_path -from $macro_clocks
+  set_false_path -from $other_inputs
+  set_false_path -to $other_outputs
+  puts "NoC repair, $label"
+  report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 0 -digits 1
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 10 -max_passes 20
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -setup_margin 40 -max_passes 20
+  report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 10 -digits 1
 
-# Faster input paths lose hold where their flops are clocked late, so hold is repaired in the same scope.
-report_checks -path_delay min -format end -group_path_count 40 -slack_max 5 -digits 1
-repair_timing -hold -skip_buffer_removal -hold_margin 5
-report_checks -path_delay min -format end -group_path_count 40 -slack_max 5 -digits 1
-report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 10 -digits 1
-unset_path_exceptions -from [all_registers -clock_pins]
-unset_path_exceptions -from $macro_clocks
-unset_path_exceptions -from $other_inputs
-unset_path_exceptions -to $other_outputs
+  # Faster input paths lose hold where their flops are clocked late, so hold is repaired in the same scope.
+  report_checks -path_delay min -format end -group_path_count 40 -slack_max 5 -digits 1
+  repair_timing -hold -skip_buffer_removal -hold_margin 5
+  report_checks -path_delay min -format end -group_path_count 40 -slack_max 5 -digits 1
+  report_checks -path_delay max -scene slow -format end -group_path_count 40 -slack_max 10 -digits 1
+  unset_path_exceptions -from [all_registers -clock_pins]
+  unset_path_exceptions -from $macro_clocks
+  unset_path_exceptions -from $other_inputs
+  unset_path_exceptions -to $other_outputs
+  foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+  }
+}
+noc_repair "first round"
 
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
@@ -364,6 +374,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 hold_clock_tree $block $tree 0
+# The slew repair's buffers change some NoC paths, and the first round's legalization moved its cells,
+# so the NoC paths are repaired once more.
+noc_repair "second round"
 legalize $round_cells {}
 close_route $round_nets "slew and load repair"
 report_slack "after the repair"
