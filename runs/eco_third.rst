@@ -56,3 +56,23 @@ that was at the southwest corner already in the base, so its miss is the
 base's at 490 ps rather than the move's. 183 added and 882 moved instances
 are within the 2,000 that the revision allows. The detailed route, the
 extraction and the sign-off checks were not run on this trial.
+
+Run again with the NoC repair repeated after the slew repair (commit
+4632b1e), same base:
+
+.. code-block:: text
+
+   NoC repair, second round
+   u_read_return.u_s_gate.gate/ENA   -4.6 before, +9.6 after (script's estimate, SS)
+   slew and load repair: 430 nets changed
+   ECO cells: 185 added, 883 moved, 100 resized
+   ECO nets: 1711 to route again
+
+So in the script's estimate every NoC path meets 490 ps on this base; the
+routed and extracted figure is still to be read.
+
+The repair stage was also run on the same base's detailed route up to its
+detailed route, to test its code (commit 6390fbc): 28 cells added and 71
+resized for 17 slew pins, hold -18.8 ps at SS and setup -42.2 ps, 221 nets
+changed, the wires of 75,700 nets destroyed and the die routed globally
+again with 0 overflow (M2 to M7 at 29.3% overall).
