@@ -66,3 +66,43 @@ choice is ``u_noc_ar.spare_data[11]``. On this database the two choices gave
 the same setup WNS (-95.7 ps) and TNS within 3%. The global route, repair and
 final stages, the floorplan revision and the hand-off views now read the SDC
 again once their parasitics are in, as the tree stage did already.
+
+Second attempt
+--------------
+
+Scripts of commit 6390fbc, from the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - cts
+     - 1,496 s
+     - setup -26.6 ps (TNS -666.8 ps) at SS and hold +10.0 ps at FF after
+       repair; core_clk insertion 392.4 ps at SS, 233.6 at FF; port registers
+       from -68.8..+69.1 ps off the mean to -31.1..+43.9 ps at the step (436
+       early ones delayed by 80 buffers, 8 late ones moved up); 3,923 hold
+       buffers. SRAM clocks against their targets at SS: key powers +33.7 ps
+       (fed again from a nearer tap: 403.8 ps at first, 474.5 after, against
+       440.8), the other eleven from -5.7 to +8.8 ps
+   * - route
+     - 3,023 s
+     - 0 overflow (M2 52.0%, M3 47.3%), 933,099 um of global route; before
+       repair setup -120.9 ps (TNS -10.2 ns) and hold -35.6 ps in the global
+       route's estimate, after the first round -20.5 ps (TNS -42.4 ps) and
+       +12.6 ps, after the second +0.5 ps (TNS 0) at SS and hold +12.6 ps at
+       FF; 387 buffers on 200 nets for slew and capacitance, 34 for setup,
+       25 for hold, 1,289 cells resized; 81,318 cells without tap cells,
+       design area 17,355 um2
+
+The key-power macro's second feed lands 33.7 ps after its target, beyond the
+25 ps that ``make check-layout`` allows, and the first one 37.0 ps before
+it; the stage keeps the nearer of the two. The first attempt showed that this
+macro's reads into the lane XOR trees are the paths that an early clock helps,
+so the target (+50 ps, from the first layout's balance of launch and capture
+slack) is to be moved earlier, with its reason in the plan; it is left as it
+is in this run.
+
+The detailed route started at 20:11.
