@@ -300,9 +300,15 @@ the sign-off checks ``frozen`` (clock tree cells, places and sinks equal to
 ``mie``'s) and ``equiv`` passed on its globally routed database. A routed
 trial on the first closure run's database (run record ``eco_second``) moved
 868 cells and added 6, and met 490 ps on every NoC path but the R input
-``noc_rready`` (-17.3 ps, extracted). Its route of the changed nets left 664
-routing violations and 76 shorts where held wires meet the moved R register,
-so the revision has no clean routed database, GDS or views yet, and its clock
+``noc_rready`` (-17.3 ps, extracted); its route of the changed nets left 664
+routing violations and 76 shorts, and that route was dropped. The script now
+estimates the moved nets from placement instead of the base's stale
+extraction, mends slew and load in a second round and repeats the NoC repair
+there, and the detailed route starts from guides after every signal wire is
+destroyed. Its third trial, on the same base and to global route only (run
+record ``eco_third``), added 185 instances, moved 883 and resized 100, and
+read every NoC path at +9.6 ps or better in its own estimate. The revision
+has no routed database, GDS or views on a present base yet, and its clock
 figures above are those of ``mie``.
 
 Open items
@@ -313,12 +319,13 @@ Open items
   setup (-42.2 ps at SS), hold on one port path (-18.5 ps at SS,
   ``core_rst_n``), 17 slew pins and port skew (48.2 ps against 47.2 at SS).
   IR drop, DRC, capacitance and clock-pin slew pass there.
-* The RTL has changed since (line write staging and the held write queue),
-  and the layout of the present RTL (run record ``closure_second``) has not
-  reached sign-off. Every figure in these notes is of the frozen RTL's
-  layout.
-* ``mie_eco`` has no clean routed database (above); its sign-off and its
-  hand-off views are open.
+* The RTL has changed since (line write staging and the held write queue).
+  The layout of the present RTL (run record ``closure_third``) met setup
+  (+0.5 ps at SS) and hold (+12.6 ps at FF) in its global route's estimate;
+  its detailed route and sign-off are open. Every other figure in these
+  notes is of the frozen RTL's layout.
+* ``mie_eco`` has no routed database on a present base (above); its sign-off
+  and its hand-off views are open.
 * The timing models, the abstract and the SPEF come from databases that are
   not signed off, and the SRAM arcs are estimates.
 * The constraints need the sign-off command's ``sdc.tcl``.
