@@ -99,10 +99,9 @@ Scripts of commit 6390fbc, from the same placement.
 
 The key-power macro's second feed lands 33.7 ps after its target, beyond the
 25 ps that ``make check-layout`` allows, and the first one 37.0 ps before
-it; the stage keeps the nearer of the two. The first attempt showed that this
-macro's reads into the lane XOR trees are the paths that an early clock helps,
-so the target (+50 ps, from the first layout's balance of launch and capture
-slack) is to be moved earlier, with its reason in the plan; it is left as it
-is in this run.
+it; the stage keeps the nearer of the two. With the short feed the global
+route met setup and hold (in the first attempt, 185 ps later at the macro,
+the lane reads had missed by 95.7 ps), so the target (+50 ps) stands; the
+feed's choice of tap is what misses it.
 
 The detailed route started at 20:11.

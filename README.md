@@ -95,9 +95,10 @@ Open:
   (port inputs with no minimum input delay), the tree and the repairs, about 55% at global route, which
   `make check-floorplan` fails (50% within 3 points). The check in CI runs on the placed database, which is
   within it.
-- The key-power macro's clock target: its second feed lands 33.7 ps after the target at the tree, over the
-  25 ps tolerance. Its reads into the lanes are the paths that an early clock helps, so the plan's target
-  (+50 ps) is to be moved earlier.
+- The key-power macro's clock arrival: the tree stage's two feeds landed 37.0 ps before and 33.7 ps after its
+  target, and it kept the second, over the 25 ps tolerance of `make check-layout`. The global route met
+  timing with it there, so the target stands; a third feed from the measured delay, or a finer choice of
+  taps, is open.
 - Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
   cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a controller
   latency of about 150 cycles. The default seed gives 64.28 there.
