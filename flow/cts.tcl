@@ -195,18 +195,44 @@ dict for {name feed} $feeds {
 estimate_parasitics -placement
 
 # A second feed that lands further from its target than the first goes back to the first tap (the
-# key-power macro went from +19 to -37 ps in one run).
+# key-power macro went from +19 to -37 ps in one run), and so does one that lands late beyond the
+# tolerance where the first was early, since an early feed can be padded and a late one can't (the
+# key-power macro went from -37.0 to +33.7 ps in another).
 dict for {name feed} $feeds {
   lassign $feed tap buffers target
   set first [dict get $first_feeds $name]
   if {[lindex $first 0] eq $tap} continue
   set arrival [arrival_ps [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"] slow]
-  if {abs($arrival - $target) <= abs([dict get $first_arrivals $name] - $target)} continue
+  set first_arrival [dict get $first_arrivals $name]
+  set late [expr {$arrival - $target > $macro_clock_tolerance && $first_arrival < $target}]
+  if {!$late && abs($arrival - $target) <= abs($first_arrival - $target)} continue
   move_feed $buffers [$block findInst $name] [lindex $first 0]
-  dict set feeds $name $first
+  dict set feeds $name [lreplace $first 1 1 $buffers]
   puts [format "%s back on its first tap: %.1f ps against %.1f" $name $arrival $target]
 }
 estimate_parasitics -placement
+
+# FEED PADS
+# A feed still more than 12 ps early gets up to three BUFx12 beside its pin buffer, about 20 ps each.
+set pads 0
+dict for {name feed} $feeds {
+  lassign $feed tap buffers target
+  set pin [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"]
+  set pin_buffer [lindex $buffers 1]
+  for {set count 0} {$count < 3} {incr count} {
+    set arrival [arrival_ps $pin slow]
+    if {$target - $arrival <= 12.0} break
+    lassign [$pin_buffer getLocation] x y
+    insert_buffer -load_pins [list [sta_pin [$pin_buffer findITerm A]]] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + 0.27}]] \
+      -buffer_name clkbuf_macro_pad_$pads -net_name clknet_macro_pad_$pads
+    incr pads
+    estimate_parasitics -placement
+  }
+  if {$count} {
+    puts [format "%s padded by %d buffers: %.1f ps against %.1f" $name $count [arrival_ps $pin slow] $target]
+  }
+}
 
 dict for {name feed} $feeds {
   lassign $feed tap buffers target

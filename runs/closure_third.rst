@@ -105,3 +105,20 @@ the lane reads had missed by 95.7 ps), so the target (+50 ps) stands; the
 feed's choice of tap is what misses it.
 
 The detailed route started at 20:11.
+
+Feed pads
+---------
+
+After this run's tree stage, a feed that lands late beyond the tolerance where
+its first try was early goes back to the first tap, and a feed still more than
+12 ps early gets up to three BUFx12 beside its pin buffer. The tree stage of
+commit 0a0a0a0 run alone on this run's placement and stopped after the feeds:
+
+.. code-block:: text
+
+   u_mac_pipe.key_powers.powers.g_64x256.macro fed again: 403.8 ps against 440.8, feed 60.0 ps
+   u_mac_pipe.key_powers.powers.g_64x256.macro back on its first tap: 474.5 ps against 440.8
+   u_mac_pipe.key_powers.powers.g_64x256.macro padded by 2 buffers: 448.4 ps against 440.8
+
+The other eleven macros are as in the run (-5.7 to +8.8 ps). The rest of that
+tree stage, and the global route after it, were not run.
