@@ -112,7 +112,7 @@ Feed pads
 After this run's tree stage, a feed that lands late beyond the tolerance where
 its first try was early goes back to the first tap, and a feed still more than
 12 ps early gets up to three BUFx12 beside its pin buffer. The tree stage of
-commit 0a0a0a0 run alone on this run's placement and stopped after the feeds:
+commit 9458fa2 run alone on this run's placement and stopped after the feeds:
 
 .. code-block:: text
 
