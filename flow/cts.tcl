@@ -115,8 +115,8 @@ proc move_feed {buffers macro tap} {
 
 # A feed takes about 65 ps in its two buffers and 0.3 ps for each um between tap and macro pin. That
 # holds for short feeds only: a key-power feed of 149 um, estimated here at 110 ps, took 218 ps in the
-# global route's estimate (second closure run's successor), so a tap is taken within 60 um of the
-# macro's clock pin, or the nearest ten where none is that near.
+# global route's estimate, so a tap is taken within 60 um of the macro's clock pin, or among the nearest
+# ten where none is that near.
 proc clock_point {iterms} {
   set box [[lindex $iterms 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
