@@ -91,9 +91,10 @@ Open:
   since the route of changed nets left shorts (design review L-10). Where the repair stage changes cells this
   adds a full detailed route (about 1 h 45 min, 30 GB); no routed result of either has been signed off.
 - Utilization: the outline is held at the specification's die-area goal, sized at RTL freeze. The present
-  RTL's synthesized cells and macros fill 49.8% of its core; with 3,923 hold buffers from the tree stage
-  (port inputs with no minimum input delay), the tree and the repairs, about 55% at global route, which
-  `make check-floorplan` fails (50% within 3 points). The check in CI runs on the placed database, which is
+  RTL's synthesized cells and macros fill 49.8% of its core; with the tree, the repairs and 5,361 hold
+  buffers after the tree stage (3,923 inserted there; the chains start behind flops for 2,209 of them, behind
+  NoC and controller inputs, whose minimum input delay is 0, for 2,074, and behind logic for 1,078), about
+  55% at global route, which `make check-floorplan` fails (50% within 3 points). The check in CI runs on the placed database, which is
   within it.
 - The key-power macro's clock arrival: the tree stage's two feeds landed 37.0 ps before and 33.7 ps after its
   target, and it kept the second, over the 25 ps tolerance of `make check-layout`. The global route met
