@@ -104,7 +104,20 @@ route met setup and hold (in the first attempt, 185 ps later at the macro,
 the lane reads had missed by 95.7 ps), so the target (+50 ps) stands; the
 feed's choice of tap is what misses it.
 
-The detailed route started at 20:11.
+The detailed route took 7,823 s (2 h 10 min) at 8 threads and 30.8 GB at its
+peak. Its iterations left 27,362, 4,346, 3,030, 128, 15 and then 3
+violations, and the three stayed through all 64 iterations:
+
+.. code-block:: text
+
+   Metal Spacing  M2  (149.027, 95.760) - (149.040, 95.778)   net2097 and an obstruction
+   Metal Spacing  M6  (148.971, 99.328) - (149.040, 99.360)   net1982 and an obstruction
+   Metal Spacing  M4  (148.979, 102.960) - (149.040, 102.984) u_mc_w.u_gate.enable and an obstruction
+
+All three end at x = 149.04 um, the L's inner edge at the notch, against the
+notch's blockage. They are to be fixed on the routed database by a scripted
+step before sign-off; the repair stage, the GDS and the sign-off run of this
+database had not finished at this commit.
 
 Feed pads
 ---------
