@@ -151,3 +151,13 @@ blank until a run reaches those stages.
      -
      - 78,895 cells at global route (67,437 at synthesis)
      - 17,161 (design area at global route)
+   * - closure_third
+     - present RTL; SRAM feeds within 60 um of their tap, SDC read after parasitics, repair stage routing from guides
+     - detailed route (three spacing violations left); repair stage and sign-off not finished
+     - +0.5 (global route)
+     - 0 (global route)
+     - +12.6 at FF (global route)
+     - 0
+     - 3 (router)
+     - 81,318 cells at global route (67,437 at synthesis)
+     - 17,355 (design area at global route)

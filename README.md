@@ -20,7 +20,8 @@ The design is not signed off. The figures below come from these runs, and each r
   It is the last whole sign-off run, so its layout figures are of the frozen RTL.
 - The third closure run (run record `closure_third`), on the present RTL with the flow of commit 6390fbc:
   tree stage and global route (setup +0.5 ps at SS and hold +12.6 ps at FF in the global route's estimate,
-  0 overflow). Its detailed route was running at this commit; it has no sign-off figures yet.
+  0 overflow), and a detailed route of 2 h 10 min that left three metal spacing violations at the L's notch
+  edge. Its repair stage, GDS and sign-off run had not finished at this commit.
 - The floorplan revision `mie_eco` has trials only, on the first closure run's database: a routed one whose
   route of changed nets was dropped (run record `eco_second`) and one to global route with the present
   scripts (run record `eco_third`).
@@ -61,7 +62,7 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | scan | 8 chains, every chain shifts | 8 chains of 106 to 1,607 flops; all shift | `closure_first` | not run | |
 | control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_first` | not run | |
 | global route | no overflow | 0 overflow (M2 52.0%, M3 47.3% in `closure_third`) | `closure_first`, `closure_third` | 0 overflow | `eco_third` |
-| detailed route | no violation | 0 after 7 iterations (1 h 44 min) | `closure_first` | | |
+| detailed route | no violation | 0 after 7 iterations (1 h 44 min); present RTL **3 spacing violations** after 64 iterations (2 h 10 min) | `closure_first`; `closure_third` | | |
 | cells | 49,000 placed was an estimate | 64,137 (frozen RTL) and 67,437 (present RTL) at synthesis, 74,556 in the frozen RTL's routed design, 81,318 at the present RTL's global route; the plan's size is the measured one | `closure_first`, `closure_third` | | |
 
 ## Status
@@ -85,8 +86,10 @@ Closed since the first closure run:
 
 Open:
 
-- `mie` sign-off on the present RTL: the third closure run's detailed route, repair stage, GDS and whole
-  `signoff run` had not finished at this commit.
+- `mie` sign-off on the present RTL: the third closure run's repair stage, GDS and whole `signoff run` had
+  not finished at this commit. Its detailed route left three metal spacing violations (M2, M4 and M6 at
+  x = 149.04 um, nets `net2097`, `net1982` and `u_mc_w.u_gate.enable` against the notch's blockage), which
+  need a scripted fix on the routed database.
 - The repair stage and the floorplan revision now route from guides after destroying every signal wire,
   since the route of changed nets left shorts (design review L-10). Where the repair stage changes cells this
   adds a full detailed route (about 1 h 45 min, 30 GB); no routed result of either has been signed off.
