@@ -116,8 +116,22 @@ violations, and the three stayed through all 64 iterations:
 
 All three end at x = 149.04 um, the L's inner edge at the notch, against the
 notch's blockage. They are to be fixed on the routed database by a scripted
-step before sign-off; the repair stage, the GDS and the sign-off run of this
-database had not finished at this commit.
+step before sign-off.
+
+The repair stage's extraction of the detailed route, with the SDC read after
+the parasitics:
+
+.. code-block:: text
+
+   before repair, slow: setup WNS -13.8 ps, TNS -72.5 ps, hold WNS 19.2 ps, TNS 0.0 ps
+   before repair, slow, functional: violators of max slew 5, max capacitance 0, max fanout 0
+   before repair, fast: setup WNS 150.9 ps, TNS 0.0 ps, hold WNS 2.2 ps, TNS 0.0 ps
+   flavor swaps: 0 cells
+
+Setup came out 14.3 ps worse than the global route's estimate, and hold at
+FF 10.4 ps worse. Since slew also misses, the stage went on to its buffered
+repair, which routes the die again from guides; that repair, the GDS and the
+sign-off run had not finished at this commit.
 
 Feed pads
 ---------

@@ -21,7 +21,8 @@ The design is not signed off. The figures below come from these runs, and each r
 - The third closure run (run record `closure_third`), on the present RTL with the flow of commit 6390fbc:
   tree stage and global route (setup +0.5 ps at SS and hold +12.6 ps at FF in the global route's estimate,
   0 overflow), and a detailed route of 2 h 10 min that left three metal spacing violations at the L's notch
-  edge. Its repair stage, GDS and sign-off run had not finished at this commit.
+  edge. Extracted, that route reads setup -13.8 ps (TNS -72.5 ps) at SS, hold +2.2 ps at FF and 5 slew pins
+  at SS. Its repair stage, GDS and sign-off run had not finished at this commit.
 - The floorplan revision `mie_eco` has trials only, on the first closure run's database: a routed one whose
   route of changed nets was dropped (run record `eco_second`) and one to global route with the present
   scripts (run record `eco_third`).
@@ -41,13 +42,13 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted | | | pass | `eco_second` |
 | instances added plus moved | at most 2,000 | | | 1,068 (185 added, 883 moved, 100 resized) | `eco_third` |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 | | |
-| setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns); present RTL +0.5 ps at global route | `closure_first`; `closure_third` | **-42.2 ps** (the base's) | `eco_second` |
-| hold, both modes | at least 0 | **-18.5 ps at SS, -14.6 at TT, -14.8 at FF**, one endpoint (`core_rst_n`); present RTL +12.6 ps at FF at global route | `closure_first`; `closure_third` | **-22.4 ps at SS** (the base's) | `eco_second` |
+| setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns); present RTL **-13.8 ps** (TNS -72.5 ps) on its detailed route before repair, extracted by the flow | `closure_first`; `closure_third` | **-42.2 ps** (the base's) | `eco_second` |
+| hold, both modes | at least 0 | **-18.5 ps at SS, -14.6 at TT, -14.8 at FF**, one endpoint (`core_rst_n`); present RTL +2.2 ps at FF on its detailed route before repair | `closure_first`; `closure_third` | **-22.4 ps at SS** (the base's) | `eco_second` |
 | setup at TT and FF | at least 0 | met | `closure_first` | not read | |
 | port budgets | as the specification | pass (NoC at 396 ps) | `closure_first` | NoC at 490 ps: **R input -17.3 ps** routed; +9.6 ps in the revision script's own estimate | `eco_second`; `eco_third` |
 | port registers near the mean clock arrival | within 47.2 ps at every corner | **48.2 ps at SS** (31 of 2,630 port registers over); present RTL -31.1 to +43.9 ps at the tree | `closure_first`; `closure_third` | not read | |
 | clock-pin slew at TT | at most 60 ps | pass | `closure_first` | not read | |
-| slew, capacitance | Liberty's limits | **17 slew pins (worst 387 ps)**; capacitance met | `closure_first` | **301 slew pins** (the script now repairs them: 134 found in `eco_third`) | `eco_second` |
+| slew, capacitance | Liberty's limits | **17 slew pins (worst 387 ps)**; capacitance met; present RTL **5 slew pins** at SS before repair | `closure_first`; `closure_third` | **301 slew pins** (the script now repairs them: 134 found in `eco_third`) | `eco_second` |
 | static IR drop | 2% a rail, SRAMs at 3 mW | VDD 1.18% (8.2 mV), VSS 1.05% (7.3 mV) | `closure_first` | pass | `eco_second` |
 | DRC | no class beyond a stock block's | no class beyond a stock block's, in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `closure_first` | not run | |
 | routing, LVS | clean | pass (LVS traced; the kit has no antenna rules) | `closure_first` | **664 routing violations, 76 shorts** (route of changed nets, now dropped) | `eco_second` |
