@@ -6,12 +6,9 @@ set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 
 # DETAILED ROUTE
-# The nets that the revision changed are those left without wires. The router has no incremental mode
-# here (see the repair stage of mie), and the route of changed nets alone, in a scratch session that
-# held the other wires, left shorts between held and new wires in the revision's trial. So every signal
-# wire is destroyed, the die is routed globally again with the route stage's settings, and the detailed
-# route runs as mie's first one did. It needs as much memory (about 30 GB at 8 threads), so it waits
-# until 34 GB are free.
+# The nets that the revision changed are those left without wires; the incremental global route gave
+# them guides. They are routed in place with every other wire held (flow/reroute.tcl), which needs
+# about 30 GB at 8 threads, so the route waits until 34 GB are free.
 proc free_gigabytes {} {
   set file [open /proc/meminfo]
   regexp {MemAvailable:\s+(\d+)} [read $file] match kilobytes
@@ -28,19 +25,16 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
-    lappend changed [$net getName]
+    lappend changed $net
   }
 }
 set file [open $eco_dir/eco_nets.txt w]
-puts $file [join $changed \n]
+puts $file [join [lmap net $changed {$net getName}] \n]
 close $file
 
-# Settings as in the flow's detailed route.
-set start [clock seconds]
 source $::env(MIE_ROOT)/flow/reroute.tcl
-reroute_die $block $eco_dir/logs/eco_congestion.rpt
-detailed_route -output_drc $eco_dir/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "detailed route: [llength $changed] changed nets, die routed again in [expr {[clock seconds] - $start}] s"
+set left [route_nets $block $changed $eco_dir/logs/eco_drc.rpt]
+puts "detailed route: [llength $changed] changed nets, $left violations left"
 
 # ANTENNAS
 check_antennas -report_file $eco_dir/logs/eco_antennas.rpt

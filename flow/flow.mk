@@ -74,7 +74,7 @@ $(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIP
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/macro_clocks.tcl))
 $(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS)))
 $(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-$(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/reroute.tcl))
+$(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/reroute.tcl $(FLOW_DIR)/logs/droute_drc.rpt))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb

@@ -78,11 +78,6 @@ proc violators {} {
   return $count
 }
 
-proc misses {} {
-  return [list [expr {min([sta::worst_slack -scene slow -max], [sta::worst_slack -scene fast -max]) < 0}] \
-    [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min]) < 0}] [violators]]
-}
-
 # CLOCK TREE
 source $::env(MIE_ROOT)/flow/repair_common.tcl
 set tree [clock_tree $block]
@@ -91,23 +86,85 @@ hold_clock_tree $block $tree 1
 puts "clock tree: [dict size $clock_cells] cells and [llength $clock_nets] nets held"
 
 # FLAVOR SWAPS
-# Where only setup misses, it is mended first by swapping cells between the R, L and SL flavors of one
-# cell, which share their layout, so that no wire changes. Any other change of master stops the stage.
-# Hold and electrical misses need buffers, so the buffered repair then follows at once.
+# Setup and slew misses are mended first by swapping cells between the R, L and SL flavors of one cell,
+# which share their layout, so that no wire changes: repair_timing's flavor move for setup, and the SL
+# flavor for the driver of each net over the slew limit. Any other change of master stops the stage.
+# What is left then goes to the buffered repair.
+# Hold is a miss below the margin that the buffered repair works to (sta::worst_slack gives ps).
+set hold_margin 5.0
+proc misses {} {
+  return [list [expr {min([sta::worst_slack -scene slow -max], [sta::worst_slack -scene fast -max]) < 0}] \
+    [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min]) < $::hold_margin}] \
+    [violators]]
+}
+
+# Drivers of the pins over the slew limit, in both modes and at both corners.
+proc slew_drivers {} {
+  set drivers {}
+  foreach corner {slow fast} {
+    foreach mode {functional shift} {
+      if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+      }
+      sta::redirect_string_begin
+      report_check_types -scenes $corner -max_slew -violators
+      set text [sta::redirect_string_end]
+      set_case_analysis 0 [get_ports scan_en]
+      foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+          error "slew report names pin $name, which the timer does not find"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+          set inst [get_full_name [get_cells -of_objects $driver]]
+          if {$inst ni $drivers} {
+            lappend drivers $inst
+          }
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+proc swap_slew_drivers {block tree} {
+  set swapped 0
+  foreach name [slew_drivers] {
+    set inst [$block findInst $name]
+    if {[dict exists [lindex $tree 0] $name] || $name in [lindex $tree 2]} {
+      puts "slew driver $name is in the clock tree and stays"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master match base]} continue
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$faster eq "NULL" || [string match *DFF* $base] || [string match SDF* $base]} continue
+    $inst swapMaster $faster
+    puts "slew driver $name: $master to [$faster getName]"
+    incr swapped
+  }
+  return $swapped
+}
+
 lassign [misses] setup_miss hold_miss electrical
 set flavors_before [dict create]
 foreach inst [$block getInsts] {
   dict set flavors_before [$inst getName] [[$inst getMaster] getName]
 }
 # Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet), so
-# the incremental route opens here and closes after the buffered repair.
+# the swaps run inside one. It closes before the buffered repair, whose repair_design otherwise builds
+# on the global routes of the swapped cells' nets and stops (RSZ-0074).
 global_route -start_incremental
-hold_clock_gates $block $tree 1
-if {$setup_miss && !$hold_miss && !$electrical} {
+if {$setup_miss} {
+  hold_clock_gates $block $tree 1
   repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp \
     -skip_buffer_removal -skip_size_down -repair_tns 100
+  hold_clock_gates $block $tree 0
 }
-hold_clock_gates $block $tree 0
+if {$electrical} {
+  swap_slew_drivers $block $tree
+}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -123,19 +180,12 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "flavor swaps: $swapped cells"
+global_route -end_incremental
 lassign [misses] setup_miss hold_miss electrical
 report_figures "after flavor swaps"
-
-if {!$setup_miss && !$hold_miss && !$electrical} {
-  puts "repair: no miss is left after the flavor swaps, so no cell is added or moved and no net is routed again"
-  global_route -end_incremental
-  hold_clock_tree $block $tree 0
-  write_db $::env(FLOW_DIR)/repair.odb
-  extract_apart $::env(FLOW_DIR)/repair.odb $::env(FLOW_DIR)/repair.spef
-  report_figures "after repair"
-  report_checks -path_delay max -scene slow -digits 1
-  report_checks -path_delay min -scene fast -digits 1
-  exit
+set buffered [expr {$setup_miss || $hold_miss || $electrical}]
+if {!$buffered} {
+  puts "repair: no miss is left after the flavor swaps, so no cell is added or moved"
 }
 
 # PIN SIGNATURES
@@ -163,34 +213,36 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Nets that are constant under the scan enable's case analysis are skipped by repair_design, yet the
 # shift mode times them, so the case analysis is lifted while it runs.
-set start [clock seconds]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-hold_clock_gates $block $tree 1
-repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 5
-hold_clock_gates $block $tree 0
+if {$buffered} {
+  global_route -start_incremental
+  set start [clock seconds]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  hold_clock_gates $block $tree 1
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  hold_clock_gates $block $tree 0
+  mend_hold 0
+  puts "repair [expr {[clock seconds] - $start}] s"
 
-mend_hold 0
-puts "repair [expr {[clock seconds] - $start}] s"
-
-# LEGALIZE
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # LEGALIZE
+  # Unchanged cells are locked, so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 foreach name [dict keys $clock_cells] {
   set inst [$block findInst $name]
@@ -204,6 +256,8 @@ foreach net $clock_nets {
 }
 
 # CHANGED NETS
+# A net whose pins changed instance, master or place loses its wires; the incremental global route
+# gives it new guides.
 set changed {}
 dict for {name signature} [net_pins] {
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
@@ -224,23 +278,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "repair: $added cells added, $resized resized, [llength $changed] nets to route again"
-global_route -end_incremental
+if {$buffered} {
+  global_route -end_incremental
+}
 
 # DETAILED ROUTE
-# The router has no incremental mode here: on a routed database with only the changed nets' wires
-# destroyed, its first iteration still visited every net of the die, and at half the pace of a first
-# route (first closure run's database). So every signal wire is destroyed, the die is routed globally
-# again with the route stage's settings, and the detailed route runs as the first one did. The log gives
-# the count of changed nets and the time.
-set file [open $::env(FLOW_DIR)/repair_nets.txt w]
-puts $file [join [lmap net $changed {$net getName}] \n]
-close $file
-set start [clock seconds]
+# The changed nets, and the nets at the violations that the detailed route stage left, are routed in
+# place with every other wire held (flow/reroute.tcl). The log gives the count of nets and the time.
 source $::env(MIE_ROOT)/flow/reroute.tcl
-reroute_die $block $::env(FLOW_DIR)/logs/repair_congestion.rpt
-detailed_route -output_drc $::env(FLOW_DIR)/logs/repair_drc.rpt -droute_end_iter 64 -verbose 1
-set route_time [expr {[clock seconds] - $start}]
-puts "detailed route: [llength $changed] changed nets, die routed again in $route_time s"
+set violating [violation_nets $block $::env(FLOW_DIR)/logs/droute_drc.rpt]
+puts "repair: [llength $violating] nets at the detailed route's violations: [lmap net $violating {$net getName}]"
+set to_route $changed
+foreach net $violating {
+  if {$net ni $to_route} {
+    lappend to_route $net
+  }
+}
+set file [open $::env(FLOW_DIR)/repair_nets.txt w]
+puts $file [join [lmap net $to_route {$net getName}] \n]
+close $file
+if {[llength $to_route]} {
+  set left [route_nets $block $to_route $::env(FLOW_DIR)/logs/repair_drc.rpt]
+  puts "detailed route: [llength $changed] changed nets and [llength $violating] at violations, $left violations left"
+} else {
+  puts "detailed route: no net to route"
+  close [open $::env(FLOW_DIR)/logs/repair_drc.rpt w]
+}
 
 # ANTENNAS
 # The kit's LEF gives no antenna rules, so the check is expected to find nothing; it runs regardless.
