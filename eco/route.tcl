@@ -28,11 +28,20 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
+# The base's last route left nets at the notch wall's spacing violations: the wall gets its guard
+# (flow/notch_guard.tcl), and those nets lose their wires and are routed with the changed ones.
+source $::env(MIE_ROOT)/flow/notch_guard.tcl
+source $::env(MIE_ROOT)/flow/reroute.tcl
+guard_notch_wall $block
+foreach net [violation_nets $block $::env(ECO_BASE_DRC)] {
+  if {$net ni $changed} {
+    lappend changed $net
+  }
+}
 set file [open $eco_dir/eco_nets.txt w]
 puts $file [join [lmap net $changed {$net getName}] \n]
 close $file
 
-source $::env(MIE_ROOT)/flow/reroute.tcl
 set left [route_nets $block $changed $eco_dir/logs/eco_drc.rpt]
 puts "detailed route: [llength $changed] changed nets, $left violations left"
 

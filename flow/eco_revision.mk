@@ -4,9 +4,10 @@
 ECO_DIR := $(MIE_ROOT)/build/eco
 ECO_BASE := $(FLOW_DIR)/final.odb
 ECO_BASE_SPEF := $(FLOW_DIR)/final.spef
+ECO_BASE_DRC := $(FLOW_DIR)/logs/repair_drc.rpt
 ECO_THREADS := 8
 ECO_RUN = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
-ECO_ENV = MIE_ROOT=$(MIE_ROOT) ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) \
+ECO_ENV = MIE_ROOT=$(MIE_ROOT) ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) ECO_BASE_DRC=$(ECO_BASE_DRC) \
   ECO_SDC=$(ECO_DIR)/mie_func.sdc
 
 .PHONY: mie-eco
@@ -39,7 +40,8 @@ $(ECO_DIR)/mie_eco_groute.odb: $(ECO_DIR)/mie_eco.hash $(ECO_DIR)/mie_func.sdc
 	@if grep -E "^\[ERROR|^Error" $(ECO_DIR)/logs/eco.log; then rm -f $@; exit 1; fi
 	@grep -E "^(R pins|R channel|clock tree|ECO cells|ECO nets)" $(ECO_DIR)/logs/eco.log
 
-$(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl
+$(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl \
+  $(MIE_ROOT)/flow/notch_guard.tcl $(ECO_BASE_DRC)
 	@echo "eco: mie_eco, detailed route and fill"
 	cd $(MIE_ROOT) && $(ECO_ENV) $(ECO_RUN) eco/route.tcl > $(ECO_DIR)/logs/route.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/route.log; rm -f $@; exit 1; }

@@ -75,5 +75,7 @@ set core [list $margin $margin \
   $margin [expr {$height - $margin}]]
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
+source $::env(MIE_ROOT)/flow/notch_guard.tcl
+guard_notch_wall $block
 
 write_db $::env(FLOW_DIR)/floorplan.odb

@@ -66,7 +66,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	  then rm -f $$@; exit 1; fi
 endef
 
-$(eval $(call flow_stage,floorplan,$(FLOW_DIR)/1_synth.v,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
+$(eval $(call flow_stage,floorplan,$(FLOW_DIR)/1_synth.v,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(MIE_ROOT)/flow/notch_guard.tcl))
 $(eval $(call flow_stage,macros,$(FLOW_DIR)/floorplan.odb,))
 $(eval $(call flow_stage,pins,$(FLOW_DIR)/macros.odb,))
 $(eval $(call flow_stage,power,$(FLOW_DIR)/pins.odb,))

@@ -215,6 +215,14 @@ foreach inst [$block getInsts] {
 # shift mode times them, so the case analysis is lifted while it runs.
 if {$buffered} {
   global_route -start_incremental
+  # The repair estimates the nets that it changes from placement, not from the incremental global
+  # route, whose routes of the swapped cells' nets it could not follow (RSZ-0074); every other net
+  # keeps the extracted parasitics, read again after the estimate.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_DIR)/repair_start.spef
+  }
+  report_figures "extracted parasitics read again"
   set start [clock seconds]
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
