@@ -351,11 +351,17 @@ mutant applied by hand fails that run on this check.
        Where the repair stage changed cells, and in the floorplan revision,
        every signal wire is destroyed, the die is routed globally again with
        the route stage's settings, and the detailed route runs from guides
-       as a first route does (on a routed database with only the changed
-       nets' wires destroyed, the router's first iteration visited every net
-       at half a first route's pace). This costs a detailed route's time
-       (about 1 h 45 min at 8 threads) and memory (about 30 GB). Open until a
-       routed result of each passes ``signoff`` routing and lvs.
+       as a first route does. Changed again after the third closure run:
+       the changed nets lose their wires in the routed database itself and
+       are routed in place with every other wire held, by the router's own
+       steps (one incremental step, then steps that rip up only nets at a
+       violation; ``flow/reroute.tcl``). In the third closure run's repair
+       stage, 39 nets took 4,819 s: the incremental step visits the whole
+       die (2,129 s) and left 1,892 violations, the next steps 247, 4 and 3.
+       That is not much faster than a full route (7,823 s), and the
+       violations that the incremental step leaves across the die are not
+       understood. Open until a routed result of each passes ``signoff``
+       routing and lvs.
      - ``signoff`` routing and lvs
    * - L-11
      - The key-power macro's clock feed ran 149 um from its tap to the
@@ -376,3 +382,42 @@ mutant applied by hand fails that run on this check.
      - Those stages, the floorplan revision and the hand-off views read the
        SDC again once their parasitics are in, as the tree stage did.
      - ``signoff`` port budgets
+   * - L-13
+     - The detailed route of the third closure run left three metal spacing
+       violations on M2, M4 and M6 through 64 iterations, all at the L's
+       inner wall (x = 149.04 um): signal wires ran up the last M3, M5 or M7
+       track beside the wall and ended in vias whose enclosure on the layer
+       across came within the spacing of the area outside the die. Routed in
+       place again, the same three nets gave the same violations elsewhere
+       on the wall.
+     - moderate
+     - From the floorplan on, M3, M5 and M7 are obstructed 0.1 um wide along
+       the wall (``flow/notch_guard.tcl``); the notch's west pins are on M4
+       and M6. The floorplan revision adds the guard to the routed base and
+       routes the base's violating nets again. The third closure run
+       predates the guard, so its base keeps the three violations.
+     - ``signoff`` routing
+   * - L-14
+     - The repair stage swapped flavors only where setup alone missed, so
+       five slew pins sent it to the buffered repair, which then also
+       changed cells for setup.
+     - minor
+     - Flavor swaps run first for any setup or slew miss: repair_timing's
+       flavor move for setup, and the SL flavor for each driver of a net
+       over the slew limit (third closure run: 17 cells, slew misses 5 to 0,
+       setup -13.8 to -3.9 ps). The buffered repair then takes what is left,
+       hold under its 5 ps margin included, and estimates the nets that it
+       changes from placement with the extracted parasitics read again
+       (it stopped with RSZ-0074 on the global routes of the swapped cells'
+       nets).
+     - ``make repair`` log, ``signoff`` slack and electrical
+   * - L-15
+     - On the third closure run's repaired route, 8 clock pins of
+       ``u_read_return`` had 156 ps of slew at TT (limit 60 ps): the tree
+       stage's port register step had moved those late port registers up to
+       a parent clock net whose BUFx12 stands about 80 um away.
+     - serious
+     - A late port register climbs only to a parent net whose driver stands
+       within 40 um of it (``flow/repair_common.tcl``). Not yet run through
+       the tree stage.
+     - ``signoff`` clocks

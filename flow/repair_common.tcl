@@ -152,6 +152,19 @@ proc balance_port_registers {block threshold} {
         }
       }
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      # The parent net's driver must stand near the register: in the third closure run a climb to a
+      # buffer about 80 um away put 156 ps of slew on the register's clock pin at TT (limit 60 ps).
+      # The wire's delay grows with the square of its length, so the climb stops beyond 40 um.
+      set parent ""
+      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set parent [$iterm getInst]
+        }
+      }
+      if {$parent eq ""} continue
+      lassign [$parent getLocation] parent_x parent_y
+      lassign [[$clock_pin getInst] getLocation] register_x register_y
+      if {abs($parent_x - $register_x) + abs($parent_y - $register_y) > 40 * [$block getDbUnitsPerMicron]} continue
       $clock_pin disconnect
       $clock_pin connect [[$driver findITerm A] getNet]
       dict set moved $name 1

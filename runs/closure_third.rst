@@ -129,9 +129,110 @@ the parasitics:
    flavor swaps: 0 cells
 
 Setup came out 14.3 ps worse than the global route's estimate, and hold at
-FF 10.4 ps worse. Since slew also misses, the stage went on to its buffered
-repair, which routes the die again from guides; that repair, the GDS and the
-sign-off run had not finished at this commit.
+FF 10.4 ps worse. That first try of the repair stage (buffered repair, then a
+full route from guides) died with its session before its detailed route ended.
+
+Repair stage, GDS and sign-off
+------------------------------
+
+The stages up to the detailed route are those above (commit 6390fbc); the
+repair stage is that of commit 6bede93 (flavor swaps first, changed nets
+routed in place; design review L-10 and L-14). From its log:
+
+.. code-block:: text
+
+   slew driver _073749_: AO21x1_ASAP7_75t_R to AO21x1_ASAP7_75t_SL
+   slew driver _066110_: NAND2x1_ASAP7_75t_R to NAND2x1_ASAP7_75t_SL
+   slew driver _067060_: NAND2x1_ASAP7_75t_R to NAND2x1_ASAP7_75t_SL
+   flavor swaps: 17 cells
+   after flavor swaps, slow: setup WNS -3.9 ps, TNS -3.9 ps, hold WNS 19.2 ps, TNS 0.0 ps
+   after flavor swaps, fast: setup WNS 152.9 ps, TNS 0.0 ps, hold WNS 2.2 ps, TNS 0.0 ps
+   [INFO RSZ-0038] Inserted 8 buffers in 8 nets.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   repair: 16 cells added, 1 resized, 36 nets to route again
+   repair: 3 nets at the detailed route's violations: net2097 net1982 u_mc_w.u_gate.enable
+   route in place: incremental step, 1892 violations, 2129 s
+   route in place: violation step 0, 247 violations, 4346 s
+   route in place: violation step 1, 4 violations, 4622 s
+   route in place: 39 nets routed in 4819 s, 3 violations left
+   after repair, slow: setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 22.6 ps, TNS 0.0 ps
+   after repair, fast: setup WNS 161.2 ps, TNS 0.0 ps, hold WNS 4.2 ps, TNS 0.0 ps
+
+The flavor swaps mended the five slew pins, and setup from -13.8 to -3.9 ps;
+the buffered repair took setup and hold to their margins. The stage took
+5,803 s, 4,819 of them in the route in place, whose incremental step visits
+the whole die and left 1,892 violations that the next steps mended. The three
+nets at the L's inner wall came back with the same violations further along
+the wall (design review L-13). The final stage (fill) took 213 s.
+
+``signoff run signoff/mie.toml --record`` on that database (report
+``build/signoff/full``) gave SIGNOFF FAIL. Beside the pending rows that no
+longer failed (slack, electrical and gate-level runs), these failed:
+
+.. code-block:: text
+
+   routing  rules/Metal_Spacing/M2: net2097 and obstruction at 149.034 93.420 um
+   routing  rules/Metal_Spacing/M4: u_mc_w.u_gate.enable and obstruction at 149.010 93.420 um
+   routing  rules/Metal_Spacing/M6: net1982 and obstruction at 149.005 82.768 um
+   clocks   port_skew/func/SS/core_clk: 68.3 ps (at most 47.15), u_read_return.beat_data[63]; 131 of 2636 port registers over
+   clocks   port_skew/func/TT/core_clk: 56.2 ps, 68 over; port_skew/func/FF/core_clk: 48.8 ps, 26 over
+   clocks   slew/func/TT and slew/shift/TT: 156.0 ps (at most 60), u_read_return.r0_id[5]; 8 of 12270 pins over
+
+Every other check passed: bench (16 of 16), coverage, mutants, gate-level
+runs (24 items), equivalence, rtl, structure, crossings, placement, macros,
+grid, power (119.5 mW), IR drop (1.23%, 8.6 mV; picture
+``pictures/closure_third_ir_drop.png``), DRC (no class beyond a stock
+block's, default draw), LVS, corners, parasitics, slack, electrical, SDC,
+constraints, exceptions and goals. Figures from ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS / TT / FF
+     - +0.4 / +107.4 / +159.2 ps
+   * - hold WNS, func, SS / TT / FF
+     - +22.6 / +16.5 / +4.2 ps
+   * - setup WNS, shift, SS
+     - +4,994 ps
+   * - cells placed; at synthesis
+     - 81,322; 67,425
+   * - wire length, vias
+     - 791,517 um, 982,371
+   * - clock insertion (mean), flop skew, spread of the port registers
+     - 403.7 ps, 148.0 ps, 90.9 ps
+   * - IR drop
+     - 1.23% (8.6 mV)
+   * - power
+     - 119.5 mW (macros 91.8 mW, clock 7.4 mW, leakage 1.7 mW)
+
+Worst paths (signoff's reports): setup at SS +0.4 ps from
+``u_match_table.write[3]`` to ``u_csr.registers.logged_first[3]``, then
++1.4 ps from the key-power macro into ``u_mac_pipe.lanes.even_lane.low[37]``;
+hold at FF +4.2 ps from ``u_write_path.staged_data[16]`` to
+``u_mc_w.out_data[16]``.
+
+The project's own checks on the same database: ``make scan-sim`` (8 chains
+shift, and a broken chain fails) and ``make reset-sim`` pass;
+``make check-floorplan`` fails on utilization (55.3% against 50% within 3
+points); ``make check-layout`` passes the SLVT share (10.6%), insertion
+(393.8 ps), flop skew (148.0 ps) and the two clocks' balance (9.8 ps at SS),
+and fails on five SRAM clock arrivals at SS: context pads 0 and 1 at +68.4 and
++68.9 ps, context sums 1 and 2 at +32.1 and +34.0 ps, key powers at +33.6 ps
+(limit 25 ps). At the tree stage all but key powers were within 9 ps, so the
+routed feeds are slower than the tree stage's placement estimate.
+
+The clock-pin slew has this cause: the tree stage's
+port register step moved late port registers of ``u_read_return`` (``r0_id``,
+``rbeat_last``) up to ``clknet_1_0_0_u_read_return.r0_clk``, whose BUFx12
+stands at (143, 90) um, about 80 um from those flops at (61 to 72, 46 to
+60) um; the net carries 29.4 fF of wire. A climb to a parent net does not look
+at the distance to its driver. The worst port register for skew,
+``u_read_return.beat_data[63]``, hangs on a leaf of the same branch
+(``clknet_4_8_0_u_read_return.r0_clk``, 8 flops, 4.5 fF of wire); its path
+from the root was not traced. Neither is fixed in this run.
 
 Feed pads
 ---------

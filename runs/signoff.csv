@@ -1,19 +1,22 @@
 name,figure,value
-mie,bench_cycles,42493
-mie,bench_cycles_per_chunk,64.39
+mie,bench_cycles,42351
+mie,bench_cycles_per_chunk,64.06
+mie,bench_cycles_per_chunk_latency_150,64.16
+mie,bench_cycles_per_chunk_latency_60,64.14
 mie,bench_read_forward_cycles,3
+mie,bench_single_id_cycles_per_chunk,74
 mie,bench_verdict_cycles,7
-mie,bench_workload_from_ns,7400.7
-mie,bench_workload_to_ns,38912
-mie,cell_area_um2,10897.3
+mie,bench_workload_from_ns,7411
+mie,bench_workload_to_ns,38761.1
+mie,cell_area_um2,11773.8
 mie,core_area_um2,42512.9
 mie,die_area_um2,44425.8
 mie,excepted_endpoints,0
 mie,exceptions,1
-mie,hold_slack_ns,-0.018461
+mie,hold_slack_ns,0.004173
 mie,period_ns,0.943
-mie,power_mw,118.292
-mie,setup_slack_ns,-0.042222
-mie,synth_cells,64137
-mie,timed_endpoints,60070
-mie,wire_length_um,744868
+mie,power_mw,119.461
+mie,setup_slack_ns,0.000362
+mie,synth_cells,67425
+mie,timed_endpoints,64685
+mie,wire_length_um,791517
