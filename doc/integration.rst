@@ -210,10 +210,10 @@ budget is shared out. The specification gives the block 2% of the supply on
 each rail, from its M9 pins to every cell, and the levels above must keep
 their own share to the chip's budget less that 2%. The block's grid brings
 both rails in over 41 M9 pin shapes each, a VDD and a VSS stripe 1.6 um wide
-every 7.2 um. In the closure run (run record ``closure_first``) the block
-takes 1.18% on VDD (8.2 mV) and 1.05% on VSS (7.3 mV), with every SRAM at
-the specification's 3 mW and the ``workload`` run's activity (118.3 mW), fed
-ideally at every pin shape. The block therefore uses 1.2% of its 2% share;
+every 7.2 um. In the third closure run (run record ``closure_third``) the
+block takes 1.23% on VDD (8.6 mV) and 1.17% on VSS (8.2 mV), with every SRAM
+at the specification's 3 mW and the ``workload`` run's activity (119.5 mW),
+fed ideally at every pin shape. The block therefore uses 1.23% of its 2% share;
 the levels above are given the chip's budget less 2%, as the specification
 allots. The drop grows if the chip's bumps feed the M9 stripes at fewer
 points than their whole length.

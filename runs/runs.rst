@@ -152,12 +152,12 @@ blank until a run reaches those stages.
      - 78,895 cells at global route (67,437 at synthesis)
      - 17,161 (design area at global route)
    * - closure_third
-     - present RTL; SRAM feeds within 60 um of their tap, SDC read after parasitics, repair stage routing from guides
-     - detailed route (three spacing violations left); repair stage and sign-off not finished
-     - +0.5 (global route)
-     - 0 (global route)
-     - +12.6 at FF (global route)
+     - present RTL; SRAM feeds within 60 um of their tap, SDC read after parasitics; repair stage with flavor swaps first and the route in place
+     - sign-off (SIGNOFF FAIL: routing, clocks, and three pending rows that no longer failed)
+     - +0.4 (sign-off)
+     - 0 (sign-off)
+     - +4.2 at FF (sign-off)
      - 0
-     - 3 (router)
-     - 81,318 cells at global route (67,437 at synthesis)
-     - 17,355 (design area at global route)
+     - 3 (router and sign-off routing); deck: none beyond a stock block's
+     - 81,322 placed (67,425 at synthesis)
+     - 17,357 (design area), 55.3% of the L

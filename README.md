@@ -7,118 +7,114 @@ on writes, and checks it on reads, where a failed chunk's last beat is poisoned 
 in flight in a match table; software reaches the keys, the tensor table and the error log over AXI4-Lite.
 The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilization, with 12 SRAM macros.
 
-![routed layout, cells of each unit highlighted](runs/pictures/final_layout.png)
+![routed layout of the third closure run, cells of each unit highlighted](runs/pictures/closure_third_layout.png)
 
 ## Targets and results
 
-The design is not signed off. The figures below come from these runs, and each row names its run:
+The design is not signed off: the last whole `signoff run` of `mie` gave `SIGNOFF FAIL`. The figures
+below come from these runs, and each row names its run:
 
-- The function checks on the present RTL (`signoff run --only lock,design,bench,coverage,mutants` on
-  commit 2d0171b, whose RTL and bench are those of this commit): bench, throughput, coverage and mutants.
-- The first closure run (run record `closure_first`): the flow of commit f46d6d9 on the RTL frozen at 7b00419,
-  and the whole `signoff run` on its detailed route without the repair stage. It gave `SIGNOFF FAIL`.
-  It is the last whole sign-off run, so its layout figures are of the frozen RTL.
-- The third closure run (run record `closure_third`), on the present RTL with the flow of commit 6390fbc:
-  tree stage and global route (setup +0.5 ps at SS and hold +12.6 ps at FF in the global route's estimate,
-  0 overflow), and a detailed route of 2 h 10 min that left three metal spacing violations at the L's notch
-  edge. Extracted, that route reads setup -13.8 ps (TNS -72.5 ps) at SS, hold +2.2 ps at FF and 5 slew pins
-  at SS. Its repair stage, GDS and sign-off run had not finished at this commit.
-- The floorplan revision `mie_eco` has trials only, on the first closure run's database: a routed one whose
-  route of changed nets was dropped (run record `eco_second`) and one to global route with the present
-  scripts (run record `eco_third`).
+- The third closure run (run record `closure_third`), on the present RTL: the flow of commit 6390fbc up to
+  the detailed route, then the repair stage of commit 6bede93 (flavor swaps first, changed nets routed in
+  place), fill, GDS, the project's own checks and a whole `signoff run --record` on that database. The
+  flow of this commit differs from that run in the tree stage (feed pads, the port register step's
+  distance limit), the floorplan (the notch wall guard) and nothing else up to the detailed route; those
+  changes have not been run through a whole flow.
+- The function checks on the present RTL are part of that sign-off run (bench, throughput, coverage,
+  mutants).
+- The floorplan revision `mie_eco`: see the column of its own and the status below.
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
 | target | specification | `mie` | run | `mie_eco` | run |
 | --- | --- | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | function checks, present RTL | same RTL and bench | |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06 (controller latency 30 to 50 cycles); 64.14 at about 60 cycles, 64.16 at about 150 | function checks, present RTL | same RTL | |
-| read beat forward latency | at most 3 cycles | 3 | function checks, present RTL | same RTL | |
-| verdict latency | at most 8 cycles | 7 | function checks, present RTL | same RTL | |
-| RTL line and branch coverage | 90% | 99.87%, 99.53% | function checks, present RTL | same RTL | |
-| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | function checks, present RTL | same RTL | |
-| gate-level runs | all pass | **not run on the present RTL**; 22 of 24 on the frozen RTL's netlists (its `single_id` latency phases) | `closure_first` | not run | |
-| equivalence, crossings, structure | proved, no unlisted fault | pass | `closure_first` | equivalence proved | `eco_second` |
-| frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted | | | pass | `eco_second` |
-| instances added plus moved | at most 2,000 | | | 1,068 (185 added, 883 moved, 100 resized) | `eco_third` |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | `closure_third` | same RTL and bench | |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06 (controller latency 30 to 50 cycles); 64.14 at about 60 cycles, 64.16 at about 150 | `closure_third` | same RTL | |
+| read beat forward latency | at most 3 cycles | 3 | `closure_third` | same RTL | |
+| verdict latency | at most 8 cycles | 7 | `closure_third` | same RTL | |
+| RTL line and branch coverage | 90% | pass | `closure_third` | same RTL | |
+| mutants, all and control | 85%, 70% | 96.7%, 100% | `closure_third` | same RTL | |
+| gate-level runs | all pass | pass (24 items) | `closure_third` | ECO_GATESIM | ECO_RUN |
+| equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_third` | ECO_EQUIV | ECO_RUN |
+| frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted | | | ECO_FROZEN | ECO_RUN |
+| instances added plus moved | at most 2,000 | | | ECO_CELLS | ECO_RUN |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 | | |
-| setup at SS, both modes | WNS at least 0 | **-42.2 ps** (100 of 23,832 endpoints, TNS -1.06 ns); present RTL **-13.8 ps** (TNS -72.5 ps) on its detailed route before repair, extracted by the flow | `closure_first`; `closure_third` | **-42.2 ps** (the base's) | `eco_second` |
-| hold, both modes | at least 0 | **-18.5 ps at SS, -14.6 at TT, -14.8 at FF**, one endpoint (`core_rst_n`); present RTL +2.2 ps at FF on its detailed route before repair | `closure_first`; `closure_third` | **-22.4 ps at SS** (the base's) | `eco_second` |
-| setup at TT and FF | at least 0 | met | `closure_first` | not read | |
-| port budgets | as the specification | pass (NoC at 396 ps) | `closure_first` | NoC at 490 ps: **R input -17.3 ps** routed; +9.6 ps in the revision script's own estimate | `eco_second`; `eco_third` |
-| port registers near the mean clock arrival | within 47.2 ps at every corner | **48.2 ps at SS** (31 of 2,630 port registers over); present RTL -31.1 to +43.9 ps at the tree | `closure_first`; `closure_third` | not read | |
-| clock-pin slew at TT | at most 60 ps | pass | `closure_first` | not read | |
-| slew, capacitance | Liberty's limits | **17 slew pins (worst 387 ps)**; capacitance met; present RTL **5 slew pins** at SS before repair | `closure_first`; `closure_third` | **301 slew pins** (the script now repairs them: 134 found in `eco_third`) | `eco_second` |
-| static IR drop | 2% a rail, SRAMs at 3 mW | VDD 1.18% (8.2 mV), VSS 1.05% (7.3 mV) | `closure_first` | pass | `eco_second` |
-| DRC | no class beyond a stock block's | no class beyond a stock block's, in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `closure_first` | not run | |
-| routing, LVS | clean | pass (LVS traced; the kit has no antenna rules) | `closure_first` | **664 routing violations, 76 shorts** (route of changed nets, now dropped) | `eco_second` |
-| grid, placement, macros | clean | pass | `closure_first` | pass | `eco_second` |
-| power | | 118.3 mW on the workload | `closure_first` | pass | `eco_second` |
-| utilization on the L | 50% at RTL freeze | 52.5% routed (frozen RTL); present RTL: 49.8% of the core by its synthesized cells and macros, design area 17,355 um2 at global route, about 55%, **over the 3 points** that `make check-floorplan` allows | `closure_first`, `closure_third` | | |
-| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `closure_first`, `closure_third` | same outline | |
-| SLVT share of cells | at most 28% | 9.6% of 74,556 cells | `closure_first` | not read | |
-| clock tree | insertion at most 450 ps, spread at most 200 ps, both clocks within 30 ps | 369.5 ps; 123.9 ps; 4.2 ps apart at SS; present RTL 392.4 ps at the tree | `closure_first`; `closure_third` | cells as the base's | `eco_second` |
-| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 10 of 12; **context sums 0 and 1 at +31.6 and +49.5 ps**; present RTL at the tree: 11 of 12, **key powers +33.7 ps** | `closure_first`; `closure_third` | | |
-| pin sides, keep-outs, macro orientation | as the plan | pass | `closure_first` | R pins on the south edge | `eco_second` |
-| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,607 flops; all shift | `closure_first` | not run | |
-| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_first` | not run | |
-| global route | no overflow | 0 overflow (M2 52.0%, M3 47.3% in `closure_third`) | `closure_first`, `closure_third` | 0 overflow | `eco_third` |
-| detailed route | no violation | 0 after 7 iterations (1 h 44 min); present RTL **3 spacing violations** after 64 iterations (2 h 10 min) | `closure_first`; `closure_third` | | |
-| cells | 49,000 placed was an estimate | 64,137 (frozen RTL) and 67,437 (present RTL) at synthesis, 74,556 in the frozen RTL's routed design, 81,318 at the present RTL's global route; the plan's size is the measured one | `closure_first`, `closure_third` | | |
+| setup, both modes | WNS at least 0 | +0.4 ps at SS, +107.4 at TT, +159.2 at FF (functional); shift +4.99 ns | `closure_third` | ECO_SETUP | ECO_RUN |
+| hold, both modes | at least 0 | +22.6 ps at SS, +16.5 at TT, +4.2 at FF | `closure_third` | ECO_HOLD | ECO_RUN |
+| port budgets | NoC 396 ps, controller 377 ps (`mie_eco`: NoC 490 ps) | pass (in slack) | `closure_third` | ECO_PORTS | ECO_RUN |
+| port registers near the mean clock arrival | within 47.15 ps at every corner | **68.3 ps at SS** (131 of 2,636 over), 56.2 at TT, 48.8 at FF | `closure_third` | ECO_PORTSKEW | ECO_RUN |
+| clock-pin slew at TT | at most 60 ps | **156.0 ps** on 8 pins of `u_read_return` | `closure_third` | ECO_CLKSLEW | ECO_RUN |
+| slew, capacitance | Liberty's limits | pass | `closure_third` | ECO_ELEC | ECO_RUN |
+| static IR drop | 2% a rail, SRAMs at 3 mW | 1.23% (8.6 mV; VDD 8.6, VSS 8.2 mV) | `closure_third` | ECO_IR | ECO_RUN |
+| DRC | no class beyond a stock block's | pass (default draw of 90 of the 450 windows) | `closure_third` | ECO_DRC | ECO_RUN |
+| routing | no violation, no open or short | **3 metal spacing violations** at the L's inner wall | `closure_third` | ECO_ROUTING | ECO_RUN |
+| LVS | clean | pass (traced; the kit has no LVS deck and no antenna rules) | `closure_third` | ECO_LVS | ECO_RUN |
+| grid, placement, macros | clean | pass | `closure_third` | ECO_GRID | ECO_RUN |
+| power | | 119.5 mW on the workload (SRAMs 91.8 mW) | `closure_third` | ECO_POWER | ECO_RUN |
+| utilization on the L | 50% at RTL freeze (`make check-floorplan`: within 3 points) | **55.3%** routed | `closure_third` | | |
+| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `closure_third` | same outline | ECO_RUN |
+| SLVT share of cells | at most 28% | 10.6% of 81,322 cells | `closure_third` | ECO_SLVT | ECO_RUN |
+| clock tree | insertion at most 450 ps, flop skew at most 200 ps, both clocks within 30 ps | 393.8 ps; 148.0 ps; 9.8 ps apart at SS | `closure_third` | ECO_TREE | ECO_RUN |
+| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 7 of 12; **context pads 0 and 1 at +68.4 and +68.9 ps, context sums 1 and 2 at +32.1 and +34.0 ps, key powers at +33.6 ps** | `closure_third` | ECO_SRAM | ECO_RUN |
+| pin sides, keep-outs, macro orientation | as the plan | pass | `closure_third` | R pins on the south edge | ECO_RUN |
+| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,738 flops; all shift | `closure_third` | ECO_SCAN | ECO_RUN |
+| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_third` | ECO_RESET | ECO_RUN |
+| global route | no overflow | 0 overflow (M2 52.0%, M3 47.3%) | `closure_third` | | |
+| detailed route | no violation | 3 violations after 64 iterations (2 h 10 min), the same 3 after the repair stage's route in place | `closure_third` | ECO_DROUTE | ECO_RUN |
+| cells | 49,000 placed was an estimate | 67,425 at synthesis, 81,322 placed and routed; the plan's size is the measured one | `closure_third` | ECO_CELLCOUNT | ECO_RUN |
 
 ## Status
 
-The RTL was frozen at commit 7b00419. It has since changed, for the `single_id` run's failing latency
-phases (64.54 and 65.00 cycles a chunk at controller latencies near 60 and 150 cycles): a line write
-stages its eight MACs and sends its four beats back to back, and NoC W beats go on into the MAC pipeline
-during a line write and wait behind it in a held queue of four beats. The bench's controller model fails a
-W burst that presents its first beat before its AW, which catches the held queue's first-beat mutant.
+Nothing is signed off. The figures above come from the run record `closure_third` (flow of commit 6390fbc,
+repair stage of commit 6bede93) and ECO_STATUS_RUN.
 
-Closed since the first closure run:
+Closed in the third closure run:
 
-- Throughput at real controller latencies, at the RTL (function checks above). The bench, coverage and
-  mutants checks pass on the present RTL.
-- The key-power macro's clock feed: in the third closure run's first attempt it ran 149 um from its tap and
-  left the lane reads at -95.7 ps and the macro's input hold at -54.2 ps in the global route's estimate; with
-  taps taken within 60 um of the macro's clock pin, the second attempt's global route met setup and hold
-  (design review L-11).
-- The stages that time the routed design read the SDC again once their parasitics are in, so the port
-  budgets' reference register is chosen with wires (design review L-12).
+- Setup and hold at every corner and mode (design review L-11, L-12, L-14), slew and capacitance, and the
+  gate-level runs on the present netlist, in `signoff run`.
+- IR drop (1.23%), DRC, LVS, power, scan shift and the four-state reset run.
+- The repair stage is in the chain that `make gds` and `make signoff` build, swaps flavors before it adds
+  cells, and routes the nets that it changed in place, with every other wire held (L-10, L-14).
 
-Open:
+Open, each with its row in `signoff/pending` where `signoff` judges it:
 
-- `mie` sign-off on the present RTL: the third closure run's repair stage, GDS and whole `signoff run` had
-  not finished at this commit. Its detailed route left three metal spacing violations (M2, M4 and M6 at
-  x = 149.04 um, nets `net2097`, `net1982` and `u_mc_w.u_gate.enable` against the notch's blockage), which
-  need a scripted fix on the routed database.
-- The repair stage and the floorplan revision now route from guides after destroying every signal wire,
-  since the route of changed nets left shorts (design review L-10). Where the repair stage changes cells this
-  adds a full detailed route (about 1 h 45 min, 30 GB); no routed result of either has been signed off.
-- Utilization: the outline is held at the specification's die-area goal, sized at RTL freeze. The present
-  RTL's synthesized cells and macros fill 49.8% of its core; with the tree, the repairs and 5,361 hold
-  buffers after the tree stage (3,923 inserted there; the chains start behind flops for 2,209 of them, behind
-  NoC and controller inputs, whose minimum input delay is 0, for 2,074, and behind logic for 1,078), about
-  55% at global route, which `make check-floorplan` fails (50% within 3 points). The check in CI runs on the placed database, which is
-  within it.
-- The key-power macro's clock arrival: the tree stage's two feeds landed 37.0 ps before and 33.7 ps after its
-  target, and it kept the second, over the 25 ps tolerance of `make check-layout`. The global route met
-  timing with it there, so the target stands; a third feed from the measured delay, or a finer choice of
-  taps, is open.
+- Routing: three metal spacing violations at the L's inner wall (x = 149.04 um, on M2, M4 and M6), left by
+  the detailed route and again by the repair stage's route in place. The floorplan now guards the wall
+  (design review L-13); the floorplan revision adds the guard to its routed base and routes those nets
+  again (ECO_WALL).
+- Clocks: 8 clock pins of `u_read_return` at 156 ps of slew at TT, and 131 port registers more than
+  47.15 ps from the mean at SS. The slew comes from the tree stage's port register step, which moved late
+  port registers up to a clock buffer about 80 um away; the step now stops beyond 40 um (L-15), not yet run.
+- SRAM clock arrivals (`make check-layout`): five macros 32 to 69 ps after their targets at SS on the routed
+  database, although all but key powers were within 9 ps at the tree stage: their feeds' routed wires are
+  slower than the tree stage's estimate. The feed pads of the tree stage (not yet run through the flow)
+  address only the key-power feed.
+- Utilization (`make check-floorplan`): 55.3% routed against 50% within 3 points. The outline is held at
+  the specification's die-area goal, sized at RTL freeze; the present RTL's synthesized cells and macros
+  fill 49.8% of its core, and the rest is the tree, 5,361 hold buffers after the tree stage (the chains
+  start behind flops for 2,209 of them, behind NoC and controller inputs, whose minimum input delay is 0,
+  for 2,074, and behind logic for 1,078) and the repairs. The check in CI runs on the placed database,
+  which is within it.
+- Margins: setup at SS is +0.4 ps and hold at FF +4.2 ps at sign-off. Flat timing at the top may read
+  hold a few ps worse than the block alone.
+- The repair stage's route in place took 4,819 s for 39 nets: its incremental step visits the whole die
+  and left 1,892 violations that the later steps mended (L-10). It is barely faster than a full route.
+- DRC ran on the default draw of windows only; the seeds 2 and 3 draws were not run on this database.
+- `make signoff` from a clean checkout has not been run: the figures come from stages resumed from their
+  saved databases, in a work tree of the run's commits.
+- The run's recorded `signoff run` also failed on three pending rows of the previous run (slack, electrical,
+  gate-level runs) that no longer failed; `signoff/pending` now holds this run's rows, and no run has read
+  it since.
 - Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
   cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a controller
   latency of about 150 cycles. The default seed gives 64.28 there.
 - The held queue's first-beat mutant is caught by one run only (`basic` seed 2).
-- The floorplan revision `mie_eco`: no trial on a present base. On the first closure run's base its script
-  now estimates moved nets from placement, repairs slew and load, and repeats the NoC repair (run record
-  `eco_third`: 185 added, 883 moved, worst NoC path +9.6 ps in its estimate); its detailed route, sign-off
-  and hand-off views are not run.
-- Hand-off views of the present RTL's layout are not built.
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
 - Five outputs that qualify a VALID (`noc_rlast`, `noc_rresp`, `noc_ruser`, `noc_bresp`, `mc_wlast`) come
   from payload flops with no reset and stay unknown until the first transfer on their channel. AXI lets
   them take any value while VALID is low; `make reset-sim` checks them only while their VALID is high.
-
+ECO_OPEN
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It needs the installed tools: the `signoff` command
