@@ -250,3 +250,13 @@ commit 9458fa2 run alone on this run's placement and stopped after the feeds:
 
 The other eleven macros are as in the run (-5.7 to +8.8 ps). The rest of that
 tree stage, and the global route after it, were not run.
+
+Pictures of the repaired route (``make route-pictures`` on its databases):
+the layout with each unit's cells highlighted, and the global route's
+congestion map (the route stage's settings, rerun on its database).
+
+.. image:: pictures/closure_third_layout.png
+
+.. image:: pictures/closure_third_congestion.png
+
+.. image:: pictures/closure_third_ir_drop.png
