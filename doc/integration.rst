@@ -315,17 +315,17 @@ Open items
 ----------
 
 * Neither revision is signed off. The last whole sign-off run of ``mie``
-  (run record ``closure_first``, on the RTL frozen at 7b00419) is open on
-  setup (-42.2 ps at SS), hold on one port path (-18.5 ps at SS,
-  ``core_rst_n``), 17 slew pins and port skew (48.2 ps against 47.2 at SS).
-  IR drop, DRC, capacitance and clock-pin slew pass there.
-* The RTL has changed since (line write staging and the held write queue).
-  The layout of the present RTL (run record ``closure_third``) met setup
-  (+0.5 ps at SS) and hold (+12.6 ps at FF) in its global route's estimate;
-  its detailed route and sign-off are open. Every other figure in these
-  notes is of the frozen RTL's layout.
-* ``mie_eco`` has no routed database on a present base (above); its sign-off
-  and its hand-off views are open.
+  (run record ``closure_third``, present RTL) met setup (+0.4 ps at SS),
+  hold (+4.2 ps at FF), slew, capacitance, IR drop (1.23%), DRC and LVS, and
+  failed on three metal spacing violations at the L's inner wall and on the
+  clocks check: 8 clock pins of ``u_read_return`` at 156 ps of slew at TT,
+  and port registers up to 68.3 ps from the mean clock arrival at SS
+  (limit 47.15 ps). Its setup and hold margins are thin; a top-level flat
+  timing run may read hold a few ps worse than the block alone.
+* Five SRAMs are clocked 32 to 69 ps after their targets at SS on that
+  database; the paths through them meet timing there.
+* Utilization on the L is 55.3% against the specification's 50% within 3
+  points, on the specification's outline.
 * The timing models, the abstract and the SPEF come from databases that are
   not signed off, and the SRAM arcs are estimates.
 * The constraints need the sign-off command's ``sdc.tcl``.

@@ -1,0 +1,42 @@
+Floorplan revision, fourth run (on the third closure run's repaired base)
+========================================================================
+
+``eco/mie_eco.tcl`` and ``eco/route.tcl`` of commit 6bede93 on the routed,
+repaired and filled database of ``closure_third`` and its extracted
+parasitics. Changes against ``eco_third``: the route is in place (the changed
+nets lose their wires and are routed with every other wire held, design
+review L-10), and the L's inner wall gets its guard, with the base's three
+violating nets routed again (L-13).
+
+From the script's log:
+
+.. code-block:: text
+
+   base at the revision's budgets, slow: setup WNS -67.0 ps, TNS -528.4 ps, hold WNS 22.6 ps
+   base at the revision's budgets, fast: setup WNS 143.5 ps, TNS 0.0 ps, hold WNS 4.2 ps
+   R pins: 140 from x = 2.988 to 69.712 um
+   R channel: 824 cells moved toward the new pins
+   parasitics, after the moves: 1397 changed nets estimated from placement
+   NoC repair, first round: u_read_return.u_s_gate.gate/ENA -22.2 ps after it
+   moves and NoC repair: 1422 nets changed
+   [INFO RSZ-0034] Found 1 slew violations.
+   NoC repair, second round: u_read_return.u_s_gate.gate/ENA -31.0 ps before, -12.8 ps after
+   slew and load repair: 7 nets changed
+   after the repair, slow: setup WNS -12.8 ps, TNS -17.2 ps, hold WNS 22.6 ps
+   after the repair, fast: setup WNS 161.2 ps, TNS 0.0 ps, hold WNS 4.2 ps
+   ECO cells: 5 added, 827 moved, 37 resized
+   ECO nets: 1424 to route again
+
+At the revision's NoC budget of 490 ps the base misses by 67.0 ps, on NoC
+inputs into clock gate enables and the write credit counters. The script's
+repairs leave one endpoint: the R input ``noc_rready`` into the clock gate
+``u_read_return.u_s_gate``, at -12.8 ps in its own estimate. The clock gate
+is part of the held tree, and the buffering of the input's net failed
+(RSZ-0075, makeBufferedNet on ``_099354_/Y``). 5 added and 827 moved
+instances are within the 2,000 that the revision allows.
+
+The route in place took 1,498 nets (the 1,424 changed ones, the base's three
+at the inner wall, and nets whose wires the moves left open). Its
+incremental step left 6,721 violations (the base's run left 1,892). That
+route, the extraction, the GDS, the project's own checks, ``signoff run`` and
+the hand-off views had not finished at the commit of this record.

@@ -34,39 +34,39 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | verdict latency | at most 8 cycles | 7 | `closure_third` | same RTL | |
 | RTL line and branch coverage | 90% | pass | `closure_third` | same RTL | |
 | mutants, all and control | 85%, 70% | 96.7%, 100% | `closure_third` | same RTL | |
-| gate-level runs | all pass | pass (24 items) | `closure_third` | ECO_GATESIM | ECO_RUN |
-| equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_third` | ECO_EQUIV | ECO_RUN |
-| frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted | | | ECO_FROZEN | ECO_RUN |
-| instances added plus moved | at most 2,000 | | | ECO_CELLS | ECO_RUN |
+| gate-level runs | all pass | pass (24 items) | `closure_third` | not run | `eco_fourth` |
+| equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_third` | not run on this revision | `eco_fourth` |
+| frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted | | | not run on this revision | `eco_fourth` |
+| instances added plus moved | at most 2,000 | | | 832 (5 added, 827 moved; 37 resized), from the script's log | `eco_fourth` |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 | | |
-| setup, both modes | WNS at least 0 | +0.4 ps at SS, +107.4 at TT, +159.2 at FF (functional); shift +4.99 ns | `closure_third` | ECO_SETUP | ECO_RUN |
-| hold, both modes | at least 0 | +22.6 ps at SS, +16.5 at TT, +4.2 at FF | `closure_third` | ECO_HOLD | ECO_RUN |
-| port budgets | NoC 396 ps, controller 377 ps (`mie_eco`: NoC 490 ps) | pass (in slack) | `closure_third` | ECO_PORTS | ECO_RUN |
-| port registers near the mean clock arrival | within 47.15 ps at every corner | **68.3 ps at SS** (131 of 2,636 over), 56.2 at TT, 48.8 at FF | `closure_third` | ECO_PORTSKEW | ECO_RUN |
-| clock-pin slew at TT | at most 60 ps | **156.0 ps** on 8 pins of `u_read_return` | `closure_third` | ECO_CLKSLEW | ECO_RUN |
-| slew, capacitance | Liberty's limits | pass | `closure_third` | ECO_ELEC | ECO_RUN |
-| static IR drop | 2% a rail, SRAMs at 3 mW | 1.23% (8.6 mV; VDD 8.6, VSS 8.2 mV) | `closure_third` | ECO_IR | ECO_RUN |
-| DRC | no class beyond a stock block's | pass (default draw of 90 of the 450 windows) | `closure_third` | ECO_DRC | ECO_RUN |
-| routing | no violation, no open or short | **3 metal spacing violations** at the L's inner wall | `closure_third` | ECO_ROUTING | ECO_RUN |
-| LVS | clean | pass (traced; the kit has no LVS deck and no antenna rules) | `closure_third` | ECO_LVS | ECO_RUN |
-| grid, placement, macros | clean | pass | `closure_third` | ECO_GRID | ECO_RUN |
-| power | | 119.5 mW on the workload (SRAMs 91.8 mW) | `closure_third` | ECO_POWER | ECO_RUN |
+| setup, both modes | WNS at least 0 | +0.4 ps at SS, +107.4 at TT, +159.2 at FF (functional); shift +4.99 ns | `closure_third` | **-12.8 ps** at SS in the script's own estimate, not extracted | `eco_fourth` |
+| hold, both modes | at least 0 | +22.6 ps at SS, +16.5 at TT, +4.2 at FF | `closure_third` | +4.2 ps at FF in the script's own estimate | `eco_fourth` |
+| port budgets | NoC 396 ps, controller 377 ps (`mie_eco`: NoC 490 ps) | pass (in slack) | `closure_third` | **-12.8 ps** at 490 ps on the R input `noc_rready` into `u_read_return.u_s_gate`, in the script's own estimate | `eco_fourth` |
+| port registers near the mean clock arrival | within 47.15 ps at every corner | **68.3 ps at SS** (131 of 2,636 over), 56.2 at TT, 48.8 at FF | `closure_third` | not read | `eco_fourth` |
+| clock-pin slew at TT | at most 60 ps | **156.0 ps** on 8 pins of `u_read_return` | `closure_third` | not read | `eco_fourth` |
+| slew, capacitance | Liberty's limits | pass | `closure_third` | not read | `eco_fourth` |
+| static IR drop | 2% a rail, SRAMs at 3 mW | 1.23% (8.6 mV; VDD 8.6, VSS 8.2 mV) | `closure_third` | not run | `eco_fourth` |
+| DRC | no class beyond a stock block's | pass (default draw of 90 of the 450 windows) | `closure_third` | not run | `eco_fourth` |
+| routing | no violation, no open or short | **3 metal spacing violations** at the L's inner wall | `closure_third` | not run | `eco_fourth` |
+| LVS | clean | pass (traced; the kit has no LVS deck and no antenna rules) | `closure_third` | not run | `eco_fourth` |
+| grid, placement, macros | clean | pass | `closure_third` | not run | `eco_fourth` |
+| power | | 119.5 mW on the workload (SRAMs 91.8 mW) | `closure_third` | not run | `eco_fourth` |
 | utilization on the L | 50% at RTL freeze (`make check-floorplan`: within 3 points) | **55.3%** routed | `closure_third` | | |
-| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `closure_third` | same outline | ECO_RUN |
-| SLVT share of cells | at most 28% | 10.6% of 81,322 cells | `closure_third` | ECO_SLVT | ECO_RUN |
-| clock tree | insertion at most 450 ps, flop skew at most 200 ps, both clocks within 30 ps | 393.8 ps; 148.0 ps; 9.8 ps apart at SS | `closure_third` | ECO_TREE | ECO_RUN |
-| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 7 of 12; **context pads 0 and 1 at +68.4 and +68.9 ps, context sums 1 and 2 at +32.1 and +34.0 ps, key powers at +33.6 ps** | `closure_third` | ECO_SRAM | ECO_RUN |
-| pin sides, keep-outs, macro orientation | as the plan | pass | `closure_third` | R pins on the south edge | ECO_RUN |
-| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,738 flops; all shift | `closure_third` | ECO_SCAN | ECO_RUN |
-| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_third` | ECO_RESET | ECO_RUN |
+| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `closure_third` | same outline | `eco_fourth` |
+| SLVT share of cells | at most 28% | 10.6% of 81,322 cells | `closure_third` | not read | `eco_fourth` |
+| clock tree | insertion at most 450 ps, flop skew at most 200 ps, both clocks within 30 ps | 393.8 ps; 148.0 ps; 9.8 ps apart at SS | `closure_third` | cells held as the base's in the script | `eco_fourth` |
+| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 7 of 12; **context pads 0 and 1 at +68.4 and +68.9 ps, context sums 1 and 2 at +32.1 and +34.0 ps, key powers at +33.6 ps** | `closure_third` | not read | `eco_fourth` |
+| pin sides, keep-outs, macro orientation | as the plan | pass | `closure_third` | R pins on the south edge | `eco_fourth` |
+| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,738 flops; all shift | `closure_third` | not run | `eco_fourth` |
+| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_third` | not run | `eco_fourth` |
 | global route | no overflow | 0 overflow (M2 52.0%, M3 47.3%) | `closure_third` | | |
-| detailed route | no violation | 3 violations after 64 iterations (2 h 10 min), the same 3 after the repair stage's route in place | `closure_third` | ECO_DROUTE | ECO_RUN |
-| cells | 49,000 placed was an estimate | 67,425 at synthesis, 81,322 placed and routed; the plan's size is the measured one | `closure_third` | ECO_CELLCOUNT | ECO_RUN |
+| detailed route | no violation | 3 violations after 64 iterations (2 h 10 min), the same 3 after the repair stage's route in place | `closure_third` | route in place of 1,498 nets not finished at this commit | `eco_fourth` |
+| cells | 49,000 placed was an estimate | 67,425 at synthesis, 81,322 placed and routed; the plan's size is the measured one | `closure_third` | not read | `eco_fourth` |
 
 ## Status
 
 Nothing is signed off. The figures above come from the run record `closure_third` (flow of commit 6390fbc,
-repair stage of commit 6bede93) and ECO_STATUS_RUN.
+repair stage of commit 6bede93) and the run record `eco_fourth` (floorplan revision on that base, scripts of commit 6bede93).
 
 Closed in the third closure run:
 
@@ -81,7 +81,7 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 - Routing: three metal spacing violations at the L's inner wall (x = 149.04 um, on M2, M4 and M6), left by
   the detailed route and again by the repair stage's route in place. The floorplan now guards the wall
   (design review L-13); the floorplan revision adds the guard to its routed base and routes those nets
-  again (ECO_WALL).
+  again (its route had not finished at this commit).
 - Clocks: 8 clock pins of `u_read_return` at 156 ps of slew at TT, and 131 port registers more than
   47.15 ps from the mean at SS. The slew comes from the tree stage's port register step, which moved late
   port registers up to a clock buffer about 80 um away; the step now stops beyond 40 um (L-15), not yet run.
@@ -114,7 +114,11 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 - Five outputs that qualify a VALID (`noc_rlast`, `noc_rresp`, `noc_ruser`, `noc_bresp`, `mc_wlast`) come
   from payload flops with no reset and stay unknown until the first transfer on their channel. AXI lets
   them take any value while VALID is low; `make reset-sim` checks them only while their VALID is high.
-ECO_OPEN
+- The floorplan revision `mie_eco` (run record `eco_fourth`): its script ran on the third closure run's repaired
+  base and left the R input `noc_rready` into the clock gate `u_read_return.u_s_gate` at -12.8 ps at 490 ps
+  in its own estimate (RSZ-0075 on the buffering of that net). Its route in place, extraction, GDS, own
+  checks, sign-off and hand-off views had not finished at this commit.
+- Hand-off views of the present layout are not built.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It needs the installed tools: the `signoff` command
