@@ -35,8 +35,9 @@ is part of the held tree, and the buffering of the input's net failed
 (RSZ-0075, makeBufferedNet on ``_099354_/Y``). 5 added and 827 moved
 instances are within the 2,000 that the revision allows.
 
-The route in place took 1,498 nets (the 1,424 changed ones, the base's three
-at the inner wall, and nets whose wires the moves left open). Its
+The route in place took 1,498 nets: those that the script left without wires
+(1,424 of them counted as changed by their pins; the other 71 were not traced)
+and the base's three at the inner wall. Its
 incremental step left 6,721 violations (the base's run left 1,892). That
 route, the extraction, the GDS, the project's own checks, ``signoff run`` and
 the hand-off views had not finished at the commit of this record.
