@@ -214,6 +214,10 @@ Worst paths (signoff's reports): setup at SS +0.4 ps from
 hold at FF +4.2 ps from ``u_write_path.staged_data[16]`` to
 ``u_mc_w.out_data[16]``.
 
+``signoff run signoff/mie.toml --only drc`` with seeds 2 and 3 (each its own
+output folder) on the same GDS: both pass, 3 of 3 items each; 35,795 and
+36,841 markers lie in rules that stock blocks break too and are not judged.
+
 The project's own checks on the same database: ``make scan-sim`` (8 chains
 shift, and a broken chain fails) and ``make reset-sim`` pass;
 ``make check-floorplan`` fails on utilization (55.3% against 50% within 3

@@ -46,7 +46,7 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | clock-pin slew at TT | at most 60 ps | **156.0 ps** on 8 pins of `u_read_return` | `closure_third` | not read | `eco_fourth` |
 | slew, capacitance | Liberty's limits | pass | `closure_third` | not read | `eco_fourth` |
 | static IR drop | 2% a rail, SRAMs at 3 mW | 1.23% (8.6 mV; VDD 8.6, VSS 8.2 mV) | `closure_third` | not run | `eco_fourth` |
-| DRC | no class beyond a stock block's | pass (default draw of 90 of the 450 windows) | `closure_third` | not run | `eco_fourth` |
+| DRC | no class beyond a stock block's | pass in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `closure_third` | not run | `eco_fourth` |
 | routing | no violation, no open or short | **3 metal spacing violations** at the L's inner wall | `closure_third` | not run | `eco_fourth` |
 | LVS | clean | pass (traced; the kit has no LVS deck and no antenna rules) | `closure_third` | not run | `eco_fourth` |
 | grid, placement, macros | clean | pass | `closure_third` | not run | `eco_fourth` |
@@ -99,7 +99,6 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
   hold a few ps worse than the block alone.
 - The repair stage's route in place took 4,819 s for 39 nets: its incremental step visits the whole die
   and left 1,892 violations that the later steps mended (L-10). It is barely faster than a full route.
-- DRC ran on the default draw of windows only; the seeds 2 and 3 draws were not run on this database.
 - `make signoff` from a clean checkout has not been run: the figures come from stages resumed from their
   saved databases, in a work tree of the run's commits.
 - The run's recorded `signoff run` also failed on three pending rows of the previous run (slack, electrical,
