@@ -80,7 +80,8 @@ The insertion delay below is the arrival at the flops' clock pins, counted
 from the clock pin with an ideal edge. Each flop's arrival is taken midway
 between its early and late arrival, so that the 5% derates do not count as
 spread. It was measured in the sessions that wrote the ``mie`` timing models
-(``make handoff``) on the routed database of the current main flow.
+(``make handoff``) on the routed database of the third closure run (run
+record ``closure_third``).
 
 .. list-table::
    :header-rows: 1
@@ -91,22 +92,22 @@ spread. It was measured in the sessions that wrote the ``mie`` timing models
      - TT mean (min to max)
      - FF mean (min to max)
    * - ``core_clk``
-     - 11,247
-     - 317.5 ps (276.5 to 406.0)
-     - 241.6 ps (212.4 to 298.4)
-     - 198.5 ps (172.4 to 238.7)
+     - 12,164
+     - 377.4 ps (320.9 to 468.9)
+     - 284.6 ps (242.9 to 363.1)
+     - 232.0 ps (197.8 to 303.0)
    * - ``cfg_clk``
      - 106
-     - 331.8 ps (327.3 to 335.0)
-     - 246.2 ps (241.7 to 249.3)
-     - 196.1 ps (191.5 to 199.3)
+     - 399.0 ps (394.9 to 403.5)
+     - 295.6 ps (291.6 to 299.9)
+     - 234.4 ps (230.3 to 238.9)
 
-The spread within ``core_clk`` is 129.5 ps at SS, 86.0 ps at TT and 66.3 ps
-at FF, and within ``cfg_clk`` under 8 ps at every corner. With the BUFx4
-driving cell of the sign-off constraints at the clock pins, ``make
-check-layout`` reads a ``core_clk`` mean of 341.5 ps at SS, so that driver
-adds about 24 ps. The two clocks' means lie within 15 ps of each other at every
-corner.
+The spread within ``core_clk`` is 148.0 ps at SS, 120.1 ps at TT and
+105.1 ps at FF, and within ``cfg_clk`` under 9 ps at every corner. With the
+BUFx4 driving cell of the sign-off constraints at the clock pins, ``make
+check-layout`` reads a ``core_clk`` mean of 393.8 ps at SS, so that driver
+adds about 16 ps. The two clocks' means lie 21.6 ps apart at SS, 11.0 ps at
+TT and 2.4 ps at FF.
 
 * ``core_rst_n`` must be asserted for at least 16 ``core_clk`` cycles, and
   together with the resets of the NoC stop and the channel controller, so
