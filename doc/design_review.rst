@@ -360,8 +360,10 @@ mutant applied by hand fails that run on this check.
        die (2,129 s) and left 1,892 violations, the next steps 247, 4 and 3.
        That is not much faster than a full route (7,823 s), and the
        violations that the incremental step leaves across the die are not
-       understood. Open until a routed result of each passes ``signoff``
-       routing and lvs.
+       understood. In the floorplan revision (run record ``eco_fourth``,
+       1,498 nets) the steps left 6,721, 4,397, 244 and 75 violations, and the
+       router then stopped with DRT-1231 on a moved flop's scan enable pin.
+       Open until a routed result of each passes ``signoff`` routing and lvs.
      - ``signoff`` routing and lvs
    * - L-11
      - The key-power macro's clock feed ran 149 um from its tap to the
@@ -421,3 +423,12 @@ mutant applied by hand fails that run on this check.
        within 40 um of it (``flow/repair_common.tcl``). Not yet run through
        the tree stage.
      - ``signoff`` clocks
+   * - L-16
+     - The floorplan revision's route in place stopped in its third
+       violation step with DRT-1231: the scan enable pin of the moved flop
+       ``u_read_return.s_data[26]`` had no access point. No database was
+       written.
+     - serious
+     - Open. The known cure is to destroy the wires of the named pin's net
+       as well and route again; the route script does not do it yet.
+     - ``make mie-eco``

@@ -37,7 +37,23 @@ instances are within the 2,000 that the revision allows.
 
 The route in place took 1,498 nets: those that the script left without wires
 (1,424 of them counted as changed by their pins; the other 71 were not traced)
-and the base's three at the inner wall. Its
-incremental step left 6,721 violations (the base's run left 1,892). That
-route, the extraction, the GDS, the project's own checks, ``signoff run`` and
-the hand-off views had not finished at the commit of this record.
+and the base's three at the inner wall. From the end of its log (the rest was
+overwritten when the target was started again):
+
+.. code-block:: text
+
+   route in place: incremental step, 6721 violations, 3044 s
+   route in place: violation step 0, 4397 violations, 5691 s
+   route in place: violation step 1, 244 violations, 6183 s
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 60% with 75 violations.
+   [ERROR DRT-1231] Pin u_read_return.s_data\[26\]$_DFF_P_/SE does not have access point
+   Error: route.tcl, 45 DRT-1231
+
+The router stopped in its third violation step, after 6,183 s and with the
+count falling (6,721, 4,397, 244, 75), because a scan enable pin of a moved R
+channel flop had no access point. The stage wrote no database. The cure that
+``signoff help closing`` gives for DRT-1231 in an ECO's detailed route is to
+destroy the wires of the named pin's net too and route again; ``eco/route.tcl``
+does not do that yet. The extraction, the GDS, the project's own checks,
+``signoff run`` and the hand-off views of the revision were not run.

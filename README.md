@@ -60,7 +60,7 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | scan | 8 chains, every chain shifts | 8 chains of 106 to 1,738 flops; all shift | `closure_third` | not run | `eco_fourth` |
 | control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_third` | not run | `eco_fourth` |
 | global route | no overflow | 0 overflow (M2 52.0%, M3 47.3%) | `closure_third` | | |
-| detailed route | no violation | 3 violations after 64 iterations (2 h 10 min), the same 3 after the repair stage's route in place | `closure_third` | route in place of 1,498 nets not finished at this commit | `eco_fourth` |
+| detailed route | no violation | 3 violations after 64 iterations (2 h 10 min), the same 3 after the repair stage's route in place | `closure_third` | **stopped** in its route in place with DRT-1231 (a moved flop's scan enable pin without access point) after 6,183 s, at 75 violations and falling | `eco_fourth` |
 | cells | 49,000 placed was an estimate | 67,425 at synthesis, 81,322 placed and routed; the plan's size is the measured one | `closure_third` | not read | `eco_fourth` |
 
 ## Status
@@ -81,7 +81,7 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 - Routing: three metal spacing violations at the L's inner wall (x = 149.04 um, on M2, M4 and M6), left by
   the detailed route and again by the repair stage's route in place. The floorplan now guards the wall
   (design review L-13); the floorplan revision adds the guard to its routed base and routes those nets
-  again (its route had not finished at this commit).
+  again (its route in place stopped before it finished (below)).
 - Clocks: 8 clock pins of `u_read_return` at 156 ps of slew at TT, and 131 port registers more than
   47.15 ps from the mean at SS. The slew comes from the tree stage's port register step, which moved late
   port registers up to a clock buffer about 80 um away; the step now stops beyond 40 um (L-15), not yet run.
@@ -114,10 +114,13 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
   from payload flops with no reset and stay unknown until the first transfer on their channel. AXI lets
   them take any value while VALID is low; `make reset-sim` checks them only while their VALID is high.
 - The floorplan revision `mie_eco` (run record `eco_fourth`): its script ran on the third closure run's repaired
-  base and left the R input `noc_rready` into the clock gate `u_read_return.u_s_gate` at -12.8 ps at 490 ps
-  in its own estimate (RSZ-0075 on the buffering of that net). Its route in place, extraction, GDS, own
-  checks, sign-off and hand-off views had not finished at this commit.
-- Hand-off views of the present layout are not built.
+  base (5 added, 827 moved, 37 resized) and left the R input `noc_rready` into the clock gate
+  `u_read_return.u_s_gate` at -12.8 ps at 490 ps in its own estimate (RSZ-0075 on the buffering of that net;
+  the base misses 490 ps by 67.0 ps on NoC inputs into clock gate enables). Its route in place stopped with
+  DRT-1231 on the scan enable pin of the moved flop `u_read_return.s_data[26]` (design review L-16), so it has
+  no routed database, GDS, own checks, sign-off or hand-off views.
+- Hand-off views: those of `mie` were built by `make handoff-mie` from the third closure run's database
+  (clock figures in the integration notes); those of `mie_eco` are not built.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It needs the installed tools: the `signoff` command
