@@ -308,9 +308,13 @@ extraction, mends slew and load in a second round and repeats the NoC repair
 there, and the detailed route starts from guides after every signal wire is
 destroyed. Its third trial, on the same base and to global route only (run
 record ``eco_third``), added 185 instances, moved 883 and resized 100, and
-read every NoC path at +9.6 ps or better in its own estimate. The revision
-has no routed database, GDS or views on a present base yet, and its clock
-figures above are those of ``mie``.
+read every NoC path at +9.6 ps or better in its own estimate. On the third
+closure run's repaired base (run record ``eco_fourth``) the script added 5
+instances, moved 827 and resized 37, and left the R input ``noc_rready`` into
+the clock gate ``u_read_return.u_s_gate`` at -12.8 ps at 490 ps in its own
+estimate; its route in place stopped with DRT-1231 before it finished. The
+revision has no routed database, GDS or views on a present base yet, and its
+clock figures above are those of ``mie``.
 
 Open items
 ----------
@@ -323,6 +327,9 @@ Open items
   and port registers up to 68.3 ps from the mean clock arrival at SS
   (limit 47.15 ps). Its setup and hold margins are thin; a top-level flat
   timing run may read hold a few ps worse than the block alone.
+* ``mie_eco`` has no routed database on the present base: its route in
+  place stopped (above), and its R input misses 490 ps by 12.8 ps in the
+  script's estimate.
 * Five SRAMs are clocked 32 to 69 ps after their targets at SS on that
   database; the paths through them meet timing there.
 * Utilization on the L is 55.3% against the specification's 50% within 3
