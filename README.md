@@ -80,8 +80,8 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 
 - Routing: three metal spacing violations at the L's inner wall (x = 149.04 um, on M2, M4 and M6), left by
   the detailed route and again by the repair stage's route in place. The floorplan now guards the wall
-  (design review L-13); the floorplan revision adds the guard to its routed base and routes those nets
-  again (its route in place stopped before it finished (below)).
+  (design review L-13), and the floorplan revision adds the guard to its routed base and routes those nets
+  again; no routed result shows the guard's effect yet.
 - Clocks: 8 clock pins of `u_read_return` at 156 ps of slew at TT, and 131 port registers more than
   47.15 ps from the mean at SS. The slew comes from the tree stage's port register step, which moved late
   port registers up to a clock buffer about 80 um away; the step now stops beyond 40 um (L-15), not yet run.
@@ -121,6 +121,7 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
   no routed database, GDS, own checks, sign-off or hand-off views.
 - Hand-off views: those of `mie` were built by `make handoff-mie` from the third closure run's database
   (clock figures in the integration notes); those of `mie_eco` are not built.
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It needs the installed tools: the `signoff` command
