@@ -153,7 +153,7 @@ blank until a run reaches those stages.
      - 17,161 (design area at global route)
    * - closure_third
      - present RTL; SRAM feeds within 60 um of their tap, SDC read after parasitics; repair stage with flavor swaps first and the route in place
-     - sign-off (SIGNOFF FAIL: routing, clocks, and three pending rows that no longer failed)
+     - sign-off (SIGNOFF OPEN: routing and clocks open; 26 checks passed)
      - +0.4 (sign-off)
      - 0 (sign-off)
      - +4.2 at FF (sign-off)

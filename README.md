@@ -11,12 +11,14 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 ## Targets and results
 
-The design is not signed off: the last whole `signoff run` of `mie` gave `SIGNOFF FAIL`. The figures
+The design is not signed off: the last whole `signoff run` of `mie` gave `SIGNOFF OPEN` (26 checks passed;
+routing and clocks open, each with its row in `signoff/pending`). The figures
 below come from these runs, and each row names its run:
 
 - The third closure run (run record `closure_third`), on the present RTL: the flow of commit 6390fbc up to
   the detailed route, then the repair stage of commit 6bede93 (flavor swaps first, changed nets routed in
-  place), fill, GDS, the project's own checks and a whole `signoff run --record` on that database. The
+  place), fill, GDS, the project's own checks and two whole `signoff run --record` on that database (the
+  second after `signoff/pending` was brought up to date; same figures). The
   flow of this commit differs from that run in the tree stage (feed pads, the port register step's
   distance limit), the floorplan (the notch wall guard) and nothing else up to the detailed route; those
   changes have not been run through a whole flow.
@@ -101,9 +103,9 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
   and left 1,892 violations that the later steps mended (L-10). It is barely faster than a full route.
 - `make signoff` from a clean checkout has not been run: the figures come from stages resumed from their
   saved databases, in a work tree of the run's commits.
-- The run's recorded `signoff run` also failed on three pending rows of the previous run (slack, electrical,
-  gate-level runs) that no longer failed; `signoff/pending` now holds this run's rows, and no run has read
-  it since.
+- The first recorded `signoff run` of that database failed on three pending rows of the previous run
+  (slack, electrical, gate-level runs) that no longer failed; with `signoff/pending` brought up to date, the
+  second gave `SIGNOFF OPEN`. `make check-floorplan` and `make check-layout` fail as listed above.
 - Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
   cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a controller
   latency of about 150 cycles. The default seed gives 64.28 there.
