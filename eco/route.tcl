@@ -7,7 +7,7 @@ set eco_dir $::env(ECO_DIR)
 
 # DETAILED ROUTE
 # The nets that the revision changed are those left without wires; the incremental global route gave
-# them guides. They are routed in place with every other wire held (flow/reroute.tcl), which needs
+# them guides. A pin without an access point (DRT-1231) restarts the router (flow/reroute.tcl). They are routed in place with every other wire held (flow/reroute.tcl), which needs
 # about 30 GB at 8 threads, so the route waits until 34 GB are free.
 proc free_gigabytes {} {
   set file [open /proc/meminfo]
@@ -38,6 +38,20 @@ foreach net [violation_nets $block $::env(ECO_BASE_DRC)] {
     lappend changed $net
   }
 }
+# Held nets with Metal1 or Metal2 wires over changed cells (eco/held_over_moved.py) are routed with them.
+set file [open $eco_dir/held_over_moved.txt]
+set held_over [split [string trim [read $file]] \n]
+close $file
+foreach name $held_over {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "held net $name over a changed cell is not in the database"
+  }
+  if {$net ni $changed} {
+    lappend changed $net
+  }
+}
+puts "route in place: [llength $held_over] held nets over changed cells"
 set file [open $eco_dir/eco_nets.txt w]
 puts $file [join [lmap net $changed {$net getName}] \n]
 close $file

@@ -41,8 +41,10 @@ $(ECO_DIR)/mie_eco_groute.odb: $(ECO_DIR)/mie_eco.hash $(ECO_DIR)/mie_func.sdc
 	@grep -E "^(R pins|R channel|clock tree|ECO cells|ECO nets)" $(ECO_DIR)/logs/eco.log
 
 $(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl \
-  $(MIE_ROOT)/flow/notch_guard.tcl $(ECO_BASE_DRC)
+  $(MIE_ROOT)/flow/notch_guard.tcl $(MIE_ROOT)/eco/held_over_moved.py $(ECO_BASE_DRC)
 	@echo "eco: mie_eco, detailed route and fill"
+	cd $(MIE_ROOT) && openroad -python -no_init -no_splash -exit eco/held_over_moved.py $< $(ECO_DIR)/held_over_moved.txt \
+	  > $(ECO_DIR)/logs/held_over_moved.log 2>&1 || { tail -20 $(ECO_DIR)/logs/held_over_moved.log; rm -f $@; exit 1; }
 	cd $(MIE_ROOT) && $(ECO_ENV) $(ECO_RUN) eco/route.tcl > $(ECO_DIR)/logs/route.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/route.log; rm -f $@; exit 1; }
 	@if grep -E "^\[ERROR|^Error" $(ECO_DIR)/logs/route.log; then rm -f $@; exit 1; fi
