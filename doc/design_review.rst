@@ -362,8 +362,13 @@ mutant applied by hand fails that run on this check.
        violations that the incremental step leaves across the die are not
        understood. In the floorplan revision (run record ``eco_fourth``,
        1,498 nets) the steps left 6,721, 4,397, 244 and 75 violations, and the
-       router then stopped with DRT-1231 on a moved flop's scan enable pin.
-       Open until a routed result of each passes ``signoff`` routing and lvs.
+       router then stopped with DRT-1231 on an unmoved flop's scan enable
+       pin (L-16). In its fifth run (``eco_fifth``, 1,980 nets with the held
+       nets over changed cells) the incremental step left 7,065, the route
+       took 11,597 s with one restart, and ``signoff`` routing and lvs passed
+       on the result. For ``mie`` the repair stage's route in place kept the
+       three wall violations of L-13 (``closure_third``); open until a run
+       with the wall guard passes ``signoff`` routing.
      - ``signoff`` routing and lvs
    * - L-11
      - The key-power macro's clock feed ran 149 um from its tap to the
@@ -420,15 +425,64 @@ mutant applied by hand fails that run on this check.
        a parent clock net whose BUFx12 stands about 80 um away.
      - serious
      - A late port register climbs only to a parent net whose driver stands
-       within 40 um of it (``flow/repair_common.tcl``). Not yet run through
-       the tree stage.
+       within 40 um of it (``flow/repair_common.tcl``). In the tree stage
+       of the fourth closure run no late port register climbed, and the late
+       ones stayed up to +51.0 ps off the mean (over the 47.15 ps that
+       ``clocks`` allows) before routing; the late side stays open. That run
+       stopped in its route stage, so the clock-pin slew was not read.
      - ``signoff`` clocks
    * - L-16
-     - The floorplan revision's route in place stopped in its third
-       violation step with DRT-1231: the scan enable pin of the moved flop
-       ``u_read_return.s_data[26]`` had no access point. No database was
-       written.
+     - The floorplan revision's route in place stops with DRT-1231 (a pin
+       without access point) on scan pins of R channel flops that the script
+       did not move and whose nets it did not touch: the scan enable pin of
+       ``u_read_return.s_data[26]`` in its fourth run (third violation step,
+       after 6,183 s; no database was written) and the scan input of
+       ``u_read_return.g_hold[2].h_data_q[38]`` in its fifth (second
+       violation step, after 6,581 s). The router had ripped up their nets
+       at a violation nearby.
      - serious
-     - Open. The known cure is to destroy the wires of the named pin's net
-       as well and route again; the route script does not do it yet.
-     - ``make mie-eco``
+     - The route in place catches DRT-1231, writes the routes so far back to
+       the database, destroys the wires of every net on the named pin's cell
+       and starts the router again (incremental step, then violation
+       steps), up to three times (``flow/reroute.tcl``); the fifth run
+       restarted once. Why the router finds no access point on an
+       unchanged cell is not known, and each restart costs a whole-die
+       incremental step.
+     - ``make mie-eco`` log, ``signoff`` routing
+   * - L-17
+     - The floorplan revision's repairs see only paths from NoC inputs and to
+       NoC outputs, so register paths that its moves lengthened are not
+       repaired. Its fifth run signed off with setup at -12.3 ps at SS on
+       three endpoints: ``u_read_return.h_read_pointer[1]`` into the enable
+       of the clock gate ``u_noc_r.u_gate``, and ``noc_rready`` into the
+       enable of ``u_read_return.u_s_gate`` (-11.2 ps at the 490 ps budget).
+       Two trials that moved the cells of the ``noc_rready`` enable path
+       (onto the line from the pin to the gate, or beside the gate) met the
+       NoC paths in the script's own estimate but left other paths, which its
+       repairs do not see, at -55.6 and -25.2 ps, against -12.8 ps without
+       the moves.
+     - serious
+     - Open. The repair's scope is to take in every path through a moved
+       cell, as well as the NoC paths.
+     - ``signoff`` slack of ``mie_eco``
+   * - L-18
+     - The floorplan revision's fifth run ended its route in place with 58
+       violations in the router's own report (9 shorts, 11 metal spacing,
+       13 end-of-line keep-out, 19 rechecks and others), all within x = 22
+       to 51 um and y = 7 to 32 um, where the moved R output flops stand
+       packed in a narrow column, each at the 25 um reach from its leaf
+       clock buffer. The router's violation steps from the seventh on
+       changed nothing and took no time. ``signoff``'s routing and lvs
+       checks passed on that database.
+     - moderate
+     - Open. The moved flops are to be spread along their paths rather than
+       each set at the reach, and the route in place is to stop when a step
+       changes nothing.
+     - router report, ``signoff`` routing of ``mie_eco``
+   * - L-19
+     - The fourth closure run's route stage stopped with a segmentation fault
+       in its second round's repair_timing, after 10,563 s, with no
+       database written.
+     - serious
+     - Open: not yet reproduced or understood.
+     - ``make route``

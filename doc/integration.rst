@@ -313,8 +313,17 @@ closure run's repaired base (run record ``eco_fourth``) the script added 5
 instances, moved 827 and resized 37, and left the R input ``noc_rready`` into
 the clock gate ``u_read_return.u_s_gate`` at -12.8 ps at 490 ps in its own
 estimate; its route in place stopped with DRT-1231 before it finished. The
-revision has no routed database, GDS or views on a present base yet, and its
-clock figures above are those of ``mie``.
+same globally routed database, routed in place again with the router
+restarted after a DRT-1231 (run record ``eco_fifth``), was filled, streamed
+and signed off: ``frozen`` (ports, logic, clock tree cells, outline, pins and
+pin order of ``mie``, the R pins and their two edge neighbours excepted) and
+``equiv`` pass, as do routing, LVS, DRC, IR drop (1.23%), the gate-level runs
+and 832 instances added or moved (limit 2,000). Setup misses by 12.3 ps at
+SS on three endpoints: a register path into the enable of the clock gate
+``u_noc_r.u_gate``, and ``noc_rready`` into the enable of
+``u_read_return.u_s_gate`` (-11.2 ps at 490 ps). Its ``clocks`` check fails
+as ``mie``'s does, on the tree that it keeps. Its views come from that
+database; since the clock tree is ``mie``'s, so are its clock figures above.
 
 Open items
 ----------
@@ -327,11 +336,12 @@ Open items
   and port registers up to 68.3 ps from the mean clock arrival at SS
   (limit 47.15 ps). Its setup and hold margins are thin; a top-level flat
   timing run may read hold a few ps worse than the block alone.
-* ``mie_eco`` has no routed database on the present base: its route in
-  place stopped (above), and its R input misses 490 ps by 12.8 ps in the
-  script's estimate.
-* Five SRAMs are clocked 32 to 69 ps after their targets at SS on that
-  database; the paths through them meet timing there.
+* ``mie_eco`` (run record ``eco_fifth``) misses setup by 12.3 ps at SS on
+  three endpoints, among them the R input ``noc_rready`` at -11.2 ps at its
+  490 ps budget, and fails ``clocks`` on ``mie``'s tree. The top level should
+  not budget the R input at 490 ps until that is closed.
+* Five SRAMs are clocked 32 to 69 ps after their targets at SS on the third
+  closure run's database; the paths through them meet timing there.
 * Utilization on the L is 55.3% against the specification's 50% within 3
   points, on the specification's outline.
 * The timing models, the abstract and the SPEF come from databases that are

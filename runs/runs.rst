@@ -161,3 +161,13 @@ blank until a run reaches those stages.
      - 3 (router and sign-off routing); deck: none beyond a stock block's
      - 81,322 placed (67,425 at synthesis)
      - 17,357 (design area), 55.3% of the L
+   * - closure_fourth
+     - present RTL; wall guard, feed pads, 40 um limit on late port registers
+     - global route; stopped by a segmentation fault in the route stage's second repair round
+     - -17.5 (global route, after the first round)
+     - -39.4
+     - +8.6
+     - 0
+     -
+     -
+     -
