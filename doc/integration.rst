@@ -109,6 +109,12 @@ check-layout`` reads a ``core_clk`` mean of 393.8 ps at SS, so that driver
 adds about 16 ps. The two clocks' means lie 21.6 ps apart at SS, 11.0 ps at
 TT and 2.4 ps at FF.
 
+``mie_eco`` keeps ``mie``'s tree. Its views (``make handoff``, on the routed
+database of run record ``eco_fifth``) give ``core_clk`` means of 377.9 ps at
+SS (321.2 to 469.0), 284.9 ps at TT (242.6 to 363.1) and 232.3 ps at FF
+(197.6 to 303.0), within 0.5 ps of ``mie``'s, since its moved flops' clock
+wires were routed again; ``cfg_clk`` reads as in ``mie`` within 0.1 ps.
+
 * ``core_rst_n`` must be asserted for at least 16 ``core_clk`` cycles, and
   together with the resets of the NoC stop and the channel controller, so
   that no burst is open across it. ``cfg_rst_n`` must be asserted for at

@@ -12,63 +12,87 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 ## Targets and results
 
 The design is not signed off: the last whole `signoff run` of `mie` gave `SIGNOFF OPEN` (26 checks passed;
-routing and clocks open, each with its row in `signoff/pending`). The figures
-below come from these runs, and each row names its run:
+routing and clocks open, each with its row in `signoff/pending`), and that of the floorplan revision
+`mie_eco` gave `SIGNOFF OPEN` (27 checks passed; slack and clocks open, each with its row in `signoff/pending`). The figures below come from these runs, and each row names its run:
 
 - The third closure run (run record `closure_third`), on the present RTL: the flow of commit 6390fbc up to
   the detailed route, then the repair stage of commit 6bede93 (flavor swaps first, changed nets routed in
   place), fill, GDS, the project's own checks and two whole `signoff run --record` on that database (the
   second after `signoff/pending` was brought up to date; same figures). The
   flow of this commit differs from that run in the tree stage (feed pads, the port register step's
-  distance limit), the floorplan (the notch wall guard) and nothing else up to the detailed route; those
-  changes have not been run through a whole flow.
+  distance limit), the floorplan (the notch wall guard) and the route in place (restart after DRT-1231);
+  the fourth closure run (run record `closure_fourth`) took the first three through the tree stage and
+  stopped in the route stage.
 - The function checks on the present RTL are part of that sign-off run (bench, throughput, coverage,
   mutants).
-- The floorplan revision `mie_eco`: see the column of its own and the status below.
+- The floorplan revision `mie_eco` (run record `eco_fifth`), on the third closure run's repaired base: its
+  routed database, GDS, own checks and a whole `signoff run --record`.
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
 | target | specification | `mie` | run | `mie_eco` | run |
 | --- | --- | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | `closure_third` | same RTL and bench | |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06 (controller latency 30 to 50 cycles); 64.14 at about 60 cycles, 64.16 at about 150 | `closure_third` | same RTL | |
-| read beat forward latency | at most 3 cycles | 3 | `closure_third` | same RTL | |
-| verdict latency | at most 8 cycles | 7 | `closure_third` | same RTL | |
-| RTL line and branch coverage | 90% | pass | `closure_third` | same RTL | |
-| mutants, all and control | 85%, 70% | 96.7%, 100% | `closure_third` | same RTL | |
-| gate-level runs | all pass | pass (24 items) | `closure_third` | not run | `eco_fourth` |
-| equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_third` | not run on this revision | `eco_fourth` |
-| frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted | | | not run on this revision | `eco_fourth` |
-| instances added plus moved | at most 2,000 | | | 832 (5 added, 827 moved; 37 resized), from the script's log | `eco_fourth` |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | `closure_third` | 12 of 12, same RTL and bench | `eco_fifth` |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06 (controller latency 30 to 50 cycles); 64.14 at about 60 cycles, 64.16 at about 150 | `closure_third` | same figures | `eco_fifth` |
+| read beat forward latency | at most 3 cycles | 3 | `closure_third` | 3 | `eco_fifth` |
+| verdict latency | at most 8 cycles | 7 | `closure_third` | 7 | `eco_fifth` |
+| RTL line and branch coverage | 90% | pass | `closure_third` | pass | `eco_fifth` |
+| mutants, all and control | 85%, 70% | 96.7%, 100% | `closure_third` | 96.7%, 100% | `eco_fifth` |
+| gate-level runs | all pass | pass (24 items) | `closure_third` | pass (24 items) | `eco_fifth` |
+| equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_third` | pass (netlist against the frozen RTL) | `eco_fifth` |
+| frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted | | | pass (R pins and their two edge neighbours excepted) | `eco_fifth` |
+| instances added plus moved | at most 2,000 | | | 832 (5 added, 827 moved; 37 resized, 0 removed; 4,782 nets rerouted) | `eco_fifth` |
 | protocol models | no error, no deadlock | pass; 7 broken variants give their counterexamples | `make model`, 373db90 | | |
-| setup, both modes | WNS at least 0 | +0.4 ps at SS, +107.4 at TT, +159.2 at FF (functional); shift +4.99 ns | `closure_third` | **-12.8 ps** at SS in the script's own estimate, not extracted | `eco_fourth` |
-| hold, both modes | at least 0 | +22.6 ps at SS, +16.5 at TT, +4.2 at FF | `closure_third` | +4.2 ps at FF in the script's own estimate | `eco_fourth` |
-| port budgets | NoC 396 ps, controller 377 ps (`mie_eco`: NoC 490 ps) | pass (in slack) | `closure_third` | **-12.8 ps** at 490 ps on the R input `noc_rready` into `u_read_return.u_s_gate`, in the script's own estimate | `eco_fourth` |
-| port registers near the mean clock arrival | within 47.15 ps at every corner | **68.3 ps at SS** (131 of 2,636 over), 56.2 at TT, 48.8 at FF | `closure_third` | not read | `eco_fourth` |
-| clock-pin slew at TT | at most 60 ps | **156.0 ps** on 8 pins of `u_read_return` | `closure_third` | not read | `eco_fourth` |
-| slew, capacitance | Liberty's limits | pass | `closure_third` | not read | `eco_fourth` |
-| static IR drop | 2% a rail, SRAMs at 3 mW | 1.23% (8.6 mV; VDD 8.6, VSS 8.2 mV) | `closure_third` | not run | `eco_fourth` |
-| DRC | no class beyond a stock block's | pass in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `closure_third` | not run | `eco_fourth` |
-| routing | no violation, no open or short | **3 metal spacing violations** at the L's inner wall | `closure_third` | not run | `eco_fourth` |
-| LVS | clean | pass (traced; the kit has no LVS deck and no antenna rules) | `closure_third` | not run | `eco_fourth` |
-| grid, placement, macros | clean | pass | `closure_third` | not run | `eco_fourth` |
-| power | | 119.5 mW on the workload (SRAMs 91.8 mW) | `closure_third` | not run | `eco_fourth` |
-| utilization on the L | 50% at RTL freeze (`make check-floorplan`: within 3 points) | **55.3%** routed | `closure_third` | | |
-| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `closure_third` | same outline | `eco_fourth` |
-| SLVT share of cells | at most 28% | 10.6% of 81,322 cells | `closure_third` | not read | `eco_fourth` |
-| clock tree | insertion at most 450 ps, flop skew at most 200 ps, both clocks within 30 ps | 393.8 ps; 148.0 ps; 9.8 ps apart at SS | `closure_third` | cells held as the base's in the script | `eco_fourth` |
-| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 7 of 12; **context pads 0 and 1 at +68.4 and +68.9 ps, context sums 1 and 2 at +32.1 and +34.0 ps, key powers at +33.6 ps** | `closure_third` | not read | `eco_fourth` |
-| pin sides, keep-outs, macro orientation | as the plan | pass | `closure_third` | R pins on the south edge | `eco_fourth` |
-| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,738 flops; all shift | `closure_third` | not run | `eco_fourth` |
-| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_third` | not run | `eco_fourth` |
-| global route | no overflow | 0 overflow (M2 52.0%, M3 47.3%) | `closure_third` | | |
-| detailed route | no violation | 3 violations after 64 iterations (2 h 10 min), the same 3 after the repair stage's route in place | `closure_third` | **stopped** in its route in place with DRT-1231 (a moved flop's scan enable pin without access point) after 6,183 s, at 75 violations and falling | `eco_fourth` |
-| cells | 49,000 placed was an estimate | 67,425 at synthesis, 81,322 placed and routed; the plan's size is the measured one | `closure_third` | not read | `eco_fourth` |
+| setup, both modes | WNS at least 0 | +0.4 ps at SS, +107.4 at TT, +159.2 at FF (functional); shift +4.99 ns | `closure_third` | **-12.3 ps** at SS (3 endpoints), +104.4 at TT, +159.3 at FF (functional); shift +4.99 ns | `eco_fifth` |
+| hold, both modes | at least 0 | +22.6 ps at SS, +16.5 at TT, +4.2 at FF | `closure_third` | +21.7 ps at SS, +15.9 at TT, +5.2 at FF | `eco_fifth` |
+| port budgets | NoC 396 ps, controller 377 ps (`mie_eco`: NoC 490 ps) | pass (in slack) | `closure_third` | **-11.2 ps** at 490 ps on the R input `noc_rready` into `u_read_return.u_s_gate`; every other NoC path met | `eco_fifth` |
+| port registers near the mean clock arrival | within 47.15 ps at every corner | **68.3 ps at SS** (131 of 2,636 over), 56.2 at TT, 48.8 at FF | `closure_third` | **68.2 ps at SS** (131 of 2,636 over), 56.1 at TT, 48.7 at FF: the base's tree | `eco_fifth` |
+| clock-pin slew at TT | at most 60 ps | **156.0 ps** on 8 pins of `u_read_return` | `closure_third` | **156.0 ps** on 8 pins of `u_read_return`: the base's tree | `eco_fifth` |
+| slew, capacitance | Liberty's limits | pass | `closure_third` | pass | `eco_fifth` |
+| static IR drop | 2% a rail, SRAMs at 3 mW | 1.23% (8.6 mV; VDD 8.6, VSS 8.2 mV) | `closure_third` | 1.23% (8.6 mV) | `eco_fifth` |
+| DRC | no class beyond a stock block's | pass in three draws of 90 of the 450 windows (default seed, seeds 2 and 3) | `closure_third` | pass (default seed) | `eco_fifth` |
+| routing | no violation, no open or short | **3 metal spacing violations** at the L's inner wall | `closure_third` | pass (the router's own report listed 58 violations near the moved flops) | `eco_fifth` |
+| LVS | clean | pass (traced; the kit has no LVS deck and no antenna rules) | `closure_third` | pass (traced) | `eco_fifth` |
+| grid, placement, macros | clean | pass | `closure_third` | pass | `eco_fifth` |
+| power | | 119.5 mW on the workload (SRAMs 91.8 mW) | `closure_third` | 119.6 mW on the workload | `eco_fifth` |
+| utilization on the L | 50% at RTL freeze (`make check-floorplan`: within 3 points) | **55.3%** routed | `closure_third` | not checked: `make check-floorplan` holds `mie`'s pin sides; 5 cells more than the base | `eco_fifth` |
+| outline | bounding box at most 44,426 um2 | 298.08 x 149.04 um (44,426 um2) | `closure_third` | same outline | `eco_fifth` |
+| SLVT share of cells | at most 28% | 10.6% of 81,322 cells | `closure_third` | 10.7% of 81,327 cells | `eco_fifth` |
+| clock tree | insertion at most 450 ps, flop skew at most 200 ps, both clocks within 30 ps | 393.8 ps; 148.0 ps; 9.8 ps apart at SS | `closure_third` | cells, places and sinks as the base's (`frozen`); 394.3 ps; 147.7 ps; 9.4 ps apart | `eco_fifth` |
+| SRAM clock arrivals | each within 25 ps of its target at SS (plan, SRAM clock arrivals) | 7 of 12; **context pads 0 and 1 at +68.4 and +68.9 ps, context sums 1 and 2 at +32.1 and +34.0 ps, key powers at +33.6 ps** | `closure_third` | 7 of 12; **the same five as the base's, +67.9 to +68.5 (context pads), +31.6 and +33.3 (context sums 1, 2), +32.9 ps (key powers)** | `eco_fifth` |
+| pin sides, keep-outs, macro orientation | as the plan | pass | `closure_third` | R pins on the south edge | `eco_fifth` |
+| scan | 8 chains, every chain shifts | 8 chains of 106 to 1,738 flops; all shift | `closure_third` | 8 chains of 106 to 1,738 flops; all shift | `eco_fifth` |
+| control outputs after reset | never unknown (four-state) | none unknown in 89 samples (five AXI qualifiers only while their VALID is low) | `closure_third` | none unknown in 89 samples (same five qualifiers) | `eco_fifth` |
+| global route | no overflow | 0 overflow (M2 52.0%, M3 47.3%) | `closure_third` | incremental, in the script; its overflow is not logged | `eco_fourth` |
+| detailed route | no violation | 3 violations after 64 iterations (2 h 10 min), the same 3 after the repair stage's route in place | `closure_third` | 58 violations in the router's report after 11,597 s, one restart after DRT-1231 (design review L-16, L-18) | `eco_fifth` |
+| cells | 49,000 placed was an estimate | 67,425 at synthesis, 81,322 placed and routed; the plan's size is the measured one | `closure_third` | 81,327 placed and routed | `eco_fifth` |
 
 ## Status
 
-Nothing is signed off. The figures above come from the run record `closure_third` (flow of commit 6390fbc,
-repair stage of commit 6bede93) and the run record `eco_fourth` (floorplan revision on that base, scripts of commit 6bede93).
+Nothing is signed off, and release 1.0 is not made: `signoff run --release` was not run, since neither
+revision gives `SIGNOFF PASS`, and no whole `make signoff` from a clean checkout has been run. The figures
+above come from the run record `closure_third` (flow of commit 6390fbc, repair stage of commit 6bede93)
+and the run record `eco_fifth` (floorplan revision on that base: the globally routed database of `eco_fourth`, scripts of commit 6bede93, routed in place by the scripts of commit 2749857).
+
+Open in the floorplan revision and the fourth closure run:
+
+- The floorplan revision `mie_eco` (run record `eco_fifth`): `signoff` gives `SIGNOFF OPEN` (27 checks passed; slack and clocks open). `frozen`,
+  `equiv`, routing, LVS, DRC, IR drop, the gate-level runs and the instance goal (832 added or moved of
+  2,000) pass. Setup misses by 12.3 ps at SS on three endpoints: the register path
+  `u_read_return.h_read_pointer[1]` into the enable of the clock gate `u_noc_r.u_gate`, and the R input
+  `noc_rready` into the enable of `u_read_return.u_s_gate` (-11.2 ps at its 490 ps budget). The script's
+  repairs see only NoC paths, so register paths that its moves lengthen are not repaired (design review
+  L-17); two trials that moved the enable logic toward the gate met the NoC path but left other paths at
+  -55.6 and -25.2 ps in the script's estimate. Its `clocks` check fails on the base's tree, which it keeps.
+  The route in place took 11,597 s, restarted once after DRT-1231 (L-16), and left 58 violations in the
+  router's own report near the packed R output flops (L-18), which `signoff`'s routing check does not find.
+- The fourth closure run (run record `closure_fourth`), with the wall guard, the feed pads and the 40 um
+  limit on late port registers, stopped in its route stage with a segmentation fault in the second round's
+  repair_timing (L-19). At its tree stage no late port register climbed and the late ones stayed up to
+  +51.0 ps off the mean, over the 47.15 ps limit, so the port register spread needs another cure.
+- Hand-off views: those of `mie` were built by `make handoff-mie` from the third closure run's database,
+  those of `mie_eco` by `make handoff` from the fifth revision run's (clock figures in the integration notes);
+  neither database is signed off.
 
 Closed in the third closure run:
 
@@ -82,15 +106,21 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 
 - Routing: three metal spacing violations at the L's inner wall (x = 149.04 um, on M2, M4 and M6), left by
   the detailed route and again by the repair stage's route in place. The floorplan now guards the wall
-  (design review L-13), and the floorplan revision adds the guard to its routed base and routes those nets
-  again; no routed result shows the guard's effect yet.
+  (design review L-13). The floorplan revision adds the guard to its routed base and routes those nets
+  again, and its routing passes (run record `eco_fifth`); `mie` keeps them until a run of the present flow
+  reaches the detailed route, which the fourth closure run did not.
 - Clocks: 8 clock pins of `u_read_return` at 156 ps of slew at TT, and 131 port registers more than
   47.15 ps from the mean at SS. The slew comes from the tree stage's port register step, which moved late
-  port registers up to a clock buffer about 80 um away; the step now stops beyond 40 um (L-15), not yet run.
+  port registers up to a clock buffer about 80 um away; the step now stops beyond 40 um (L-15). In the
+  fourth closure run's tree stage no late register climbed, and the late ones stayed up to +51.0 ps off the
+  mean (before routing, which added about 17 ps in the third run): the late side needs another cure. Every
+  closure run has missed this target: 48.2 ps in `closure_first`'s sign-off, -68.4 ps (early) in
+  `closure_second`'s global route, 68.3 ps in `closure_third`'s sign-off, +51.0 ps at `closure_fourth`'s
+  tree stage, each after a different fix; each run record gives its cause.
 - SRAM clock arrivals (`make check-layout`): five macros 32 to 69 ps after their targets at SS on the routed
   database, although all but key powers were within 9 ps at the tree stage: their feeds' routed wires are
-  slower than the tree stage's estimate. The feed pads of the tree stage (not yet run through the flow)
-  address only the key-power feed.
+  slower than the tree stage's estimate. With the tree stage's feed pads, the fourth closure run's tree
+  stage put key powers 28.2 ps after its target and the other eleven within 10 ps; it was not routed.
 - Utilization (`make check-floorplan`): 55.3% routed against 50% within 3 points. The outline is held at
   the specification's die-area goal, sized at RTL freeze; the present RTL's synthesized cells and macros
   fill 49.8% of its core, and the rest is the tree, 5,361 hold buffers after the tree stage (the chains
@@ -115,14 +145,6 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
 - Five outputs that qualify a VALID (`noc_rlast`, `noc_rresp`, `noc_ruser`, `noc_bresp`, `mc_wlast`) come
   from payload flops with no reset and stay unknown until the first transfer on their channel. AXI lets
   them take any value while VALID is low; `make reset-sim` checks them only while their VALID is high.
-- The floorplan revision `mie_eco` (run record `eco_fourth`): its script ran on the third closure run's repaired
-  base (5 added, 827 moved, 37 resized) and left the R input `noc_rready` into the clock gate
-  `u_read_return.u_s_gate` at -12.8 ps at 490 ps in its own estimate (RSZ-0075 on the buffering of that net;
-  the base misses 490 ps by 67.0 ps on NoC inputs into clock gate enables). Its route in place stopped with
-  DRT-1231 on the scan enable pin of the moved flop `u_read_return.s_data[26]` (design review L-16), so it has
-  no routed database, GDS, own checks, sign-off or hand-off views.
-- Hand-off views: those of `mie` were built by `make handoff-mie` from the third closure run's database
-  (clock figures in the integration notes); those of `mie_eco` are not built.
 
 ## Building and testing
 
