@@ -462,8 +462,14 @@ mutant applied by hand fails that run on this check.
        repairs do not see, at -55.6 and -25.2 ps, against -12.8 ps without
        the moves.
      - serious
-     - Open. The repair's scope is to take in every path through a moved
-       cell, as well as the NoC paths.
+     - Partly changed: after its second NoC repair the script sizes and
+       swaps flavors on every path, with the clock tree held. In a trial to
+       global route on the same base (the script of the commit that made
+       the change), that took the register path into ``u_noc_r.u_gate``
+       from -4.4 ps to met in the script's estimate, with 51 cells resized,
+       and left only ``noc_rready`` into ``u_read_return.u_s_gate`` at
+       -12.8 ps, which sizing cannot reach. Not yet routed; the
+       ``noc_rready`` path stays open.
      - ``signoff`` slack of ``mie_eco``
    * - L-18
      - The floorplan revision's fifth run ended its route in place with 58

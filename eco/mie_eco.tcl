@@ -377,6 +377,20 @@ hold_clock_tree $block $tree 0
 # The slew repair's buffers change some NoC paths, and the first round's legalization moved its cells,
 # so the NoC paths are repaired once more.
 noc_repair "second round"
+
+# PATHS THROUGH MOVED CELLS
+# The NoC repairs see only NoC paths, but the moves also lengthen register paths through the moved
+# cells (the fifth run signed off at -12.3 ps on u_read_return.h_read_pointer[1] into the enable of
+# u_noc_r.u_gate). Every path is repaired here by sizes and flavors only, with the clock tree held.
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+report_checks -path_delay max -scene slow -format end -group_path_count 20 -slack_max 10 -digits 1
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -setup_margin 10 -max_passes 20
+report_checks -path_delay max -scene slow -format end -group_path_count 20 -slack_max 10 -digits 1
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 legalize $round_cells {}
 close_route $round_nets "slew and load repair"
 report_slack "after the repair"

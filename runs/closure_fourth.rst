@@ -52,7 +52,7 @@ What the run shows, and what it leaves open:
 - The route stage's hold repair took most of the stage's time (2,263
   endpoints, TNS -10.4 ns in the estimate, four times that of
   ``closure_third``), and the crash came in the second round's setup
-  repair. Its cause is not known; the stage was not run again in this
-  session, since a rerun to global route costs about three hours.
+  repair. Its cause is not known; the stage has not been run again (a rerun
+  to global route takes about three hours).
 - The detailed route, repair stage, fill, GDS, the project's own checks and
   ``signoff`` were not run on this run.
