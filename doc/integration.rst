@@ -298,8 +298,9 @@ the script ``eco/mie_eco.tcl`` and the constraint patch
 ``eco/mie_func_sdc.patch``. The script moves the R pins, moves the R output
 flops, their output inverters and the cells that feed only their D pins
 toward the new pins (no more than 25 um from their leaf clock buffers), puts
-each port buffer at its pin, repairs the NoC paths alone at the new budgets,
-routes only the changed nets and fills again. The clock tree, the RTL, every
+each port buffer at its pin, repairs the NoC paths at the new budgets (and,
+since the commit after run record ``eco_fifth``, sizes every other path with
+the tree held), routes the changed nets in place and fills again. The clock tree, the RTL, every
 latency and every other pin stay as in ``mie``.
 
 The first run (run record ``eco_first``) moved 848 cells and added 4, and

@@ -81,8 +81,9 @@ Open in the floorplan revision and the fourth closure run:
   2,000) pass. Setup misses by 12.3 ps at SS on three endpoints: the register path
   `u_read_return.h_read_pointer[1]` into the enable of the clock gate `u_noc_r.u_gate`, and the R input
   `noc_rready` into the enable of `u_read_return.u_s_gate` (-11.2 ps at its 490 ps budget). The script's
-  repairs see only NoC paths, so register paths that its moves lengthen are not repaired (design review
-  L-17); two trials that moved the enable logic toward the gate met the NoC path but left other paths at
+  repairs saw only NoC paths, so register paths that its moves lengthen were not repaired (design review
+  L-17); the script of this commit also sizes every path after its NoC repairs, which in a trial to global
+  route met the register path and left `noc_rready` at -12.8 ps (not yet routed). Two trials that moved the enable logic toward the gate met the NoC path but left other paths at
   -55.6 and -25.2 ps in the script's estimate. Its `clocks` check fails on the base's tree, which it keeps.
   The route in place took 11,597 s, restarted once after DRT-1231 (L-16), and left 58 violations in the
   router's own report near the packed R output flops (L-18), which `signoff`'s routing check does not find.
