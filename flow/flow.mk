@@ -2,6 +2,12 @@ MIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DIR := $(MIE_ROOT)/build/flow
 FLOW_THREADS := 8
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+# The detailed router's stages take 12 threads: at 8 the first detailed route of the third closure run
+# took 2 h 7 min at 7.3 cores on average and 31 GB. A stage's thread count is part of its hash, since
+# the router's result depends on it.
+THREADS_droute := 12
+THREADS_repair := 12
+stage_threads = $(or $(THREADS_$(1)),$(FLOW_THREADS))
 
 export MIE_ROOT
 export FLOW_DIR
@@ -26,7 +32,7 @@ define input_hash
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place cts route droute repair final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
+.PHONY: synth floorplan place cts groute route droute repair final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
 FORCE:
 
 # SYNTHESIS
@@ -50,16 +56,18 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 SDC_FUNC = $(MIE_ROOT)/constraints/mie_func.sdc
 LIBRARY_SCRIPTS = $(MIE_ROOT)/flow/libraries.tcl $(MIE_ROOT)/flow/physical.tcl
 REPAIR_SCRIPTS = $(MIE_ROOT)/flow/repair_common.tcl
+ROUTE_SCRIPTS = $(MIE_ROOT)/flow/route_common.tcl
 
 define flow_stage
 $(FLOW_DIR)/$(1).hash: FORCE | $(2)
-	$$(call input_hash,$(2) $(MIE_ROOT)/flow/$(1).tcl $(3))
+	$$(call input_hash,$(2) $(MIE_ROOT)/flow/$(1).tcl $(3),$$(if $$(THREADS_$(1)),threads $$(THREADS_$(1))))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "flow: $(1)"
 	@start=$$$$(date +%s); \
-	cd $(MIE_ROOT) && $(OPENROAD_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	cd $(MIE_ROOT) && FLOW_THREADS=$$(call stage_threads,$(1)) openroad -no_init -no_splash \
+	  -threads $$(call stage_threads,$(1)) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; rm -f $$@; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 	@if grep -E "^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_DIR)/logs/$(1).log; \
@@ -72,9 +80,10 @@ $(eval $(call flow_stage,pins,$(FLOW_DIR)/macros.odb,))
 $(eval $(call flow_stage,power,$(FLOW_DIR)/pins.odb,))
 $(eval $(call flow_stage,place,$(FLOW_DIR)/power.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,cts,$(FLOW_DIR)/place.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/macro_clocks.tcl))
-$(eval $(call flow_stage,route,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS)))
+$(eval $(call flow_stage,groute,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(ROUTE_SCRIPTS)))
+$(eval $(call flow_stage,route,$(FLOW_DIR)/groute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(ROUTE_SCRIPTS)))
 $(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
-$(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/reroute.tcl $(FLOW_DIR)/logs/droute_drc.rpt))
+$(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/reroute.tcl $(MIE_ROOT)/flow/port_rehang.tcl $(MIE_ROOT)/eco/spef_without.py $(FLOW_DIR)/logs/droute_drc.rpt))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb
@@ -82,6 +91,8 @@ floorplan: $(FLOW_DIR)/power.odb
 place: $(FLOW_DIR)/place.odb
 
 cts: $(FLOW_DIR)/cts.odb
+
+groute: $(FLOW_DIR)/groute.odb
 
 route: $(FLOW_DIR)/route.odb
 

@@ -58,7 +58,60 @@ proc report_figures {label} {
 }
 
 extract_apart $::env(FLOW_DIR)/droute.odb $::env(FLOW_DIR)/repair_start.spef
+set start_spef $::env(FLOW_DIR)/repair_start.spef
 report_figures "before repair"
+
+# PORT REGISTERS
+# Registers on port paths must be clocked within 47.15 ps of core_clk's mean arrival at every corner.
+# On the third closure run's routed tree 131 were over at SS, up to +68.3 ps, all in u_read_return's
+# gated branch (r0_clk); swapping 15 of that branch's clock cells to the SL flavor, the nearest first,
+# brought them to +35.7 ps in a trial on that database, with the earliest at -36.2 ps and the extracted
+# parasitics unchanged (the flavors share their layout). Registers that another net of their branch
+# would clock nearer the mean are hung on it first; their two nets are routed again below. Both run
+# at 40 ps, 7 ps inside the limit (flow/port_rehang.tcl).
+source $::env(MIE_ROOT)/flow/repair_common.tcl
+source $::env(MIE_ROOT)/flow/port_rehang.tcl
+proc port_spread {label} {
+  set port_registers [dict create]
+  dict for {name inst} [dict merge [port_cone [ord::get_db_block] INPUT] [port_cone [ord::get_db_block] OUTPUT]] {
+    set clock_pin [$inst findITerm CLK]
+    if {![string match {*DF*} [[$inst getMaster] getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set port_registers $name $clock_pin
+  }
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival core_clk $corner]
+    set offsets {}
+    dict for {name clock_pin} $port_registers {
+      lappend offsets [expr {[arrival_ps [sta_pin $clock_pin] $corner] - $mean}]
+    }
+    puts [format "port registers %s, %s: %d, %.1f to %.1f ps off the mean of %.1f ps" $label $corner [llength $offsets] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+}
+port_spread "before the port step"
+set port_tree [clock_tree $block]
+# Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet).
+global_route -start_incremental
+set port_nets [rehang_port_registers $block [lindex $port_tree 1] 40.0]
+set port_swaps [speed_late_port_registers $block 40.0 47.15]
+global_route -end_incremental
+if {[llength $port_nets]} {
+  # The nets whose registers moved are estimated from placement until they are routed again; every
+  # other net keeps its extraction.
+  set file [open $::env(FLOW_DIR)/repair_port_nets.txt w]
+  puts $file [join [lmap net $port_nets {$net getName}] \n]
+  close $file
+  set start_spef $::env(FLOW_DIR)/repair_start_kept.spef
+  exec python3 $::env(MIE_ROOT)/eco/spef_without.py $::env(FLOW_DIR)/repair_start.spef \
+    $::env(FLOW_DIR)/repair_port_nets.txt $start_spef >@ stdout 2>@ stderr
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $start_spef
+  }
+}
+puts "port step: [llength $port_nets] clock nets changed, [llength $port_swaps] clock cells swapped to SL"
+port_spread "after the port step"
+report_figures "after the port step"
 
 # MISSES
 proc violators {} {
@@ -79,7 +132,6 @@ proc violators {} {
 }
 
 # CLOCK TREE
-source $::env(MIE_ROOT)/flow/repair_common.tcl
 set tree [clock_tree $block]
 lassign $tree clock_cells clock_nets
 hold_clock_tree $block $tree 1
@@ -220,7 +272,7 @@ if {$buffered} {
   # keeps the extracted parasitics, read again after the estimate.
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/repair_start.spef
+    read_spef -corner $corner $start_spef
   }
   report_figures "extracted parasitics read again"
   set start [clock seconds]
@@ -268,8 +320,8 @@ foreach net $clock_nets {
 # gives it new guides.
 set changed {}
 dict for {name signature} [net_pins] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
   set net [$block findNet $name]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature && $net ni $port_nets} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

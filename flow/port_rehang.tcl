@@ -1,0 +1,209 @@
+# PORT REGISTERS ON THE ROUTED TREE
+# The specification allows a register on a port path 47.15 ps (5% of the period) from core_clk's mean
+# arrival at every corner. The tree stage balances port registers on placement estimates; on the
+# routed tree a few still stand apart. In the fourth closure run's tree stage the eight late ones
+# (+40 to +51 ps at SS) were registers of u_read_return's gated branch placed more than 50 um from
+# their leaf buffer, behind one or two wire repeaters that repair_clock_nets had put on the leaf wire.
+# Such a register is hung on another net of its own branch (below the same clock gate, with no
+# inverter between), whose driver stands within 40 um of it and whose registers are clocked nearer
+# the mean; the tree's cells stay as they are. Needs repair_common.tcl (arrival_ps, sta_pin).
+
+# The clock gate (or clock port) above a clock pin, and the count of inverters on the way.
+proc clock_branch {iterm} {
+  set inverters 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      return [list [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "none"}] $inverters]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list "gate [$driver getName]" $inverters]
+    }
+    if {[string match INV* $master]} {
+      incr inverters
+    } elseif {![string match BUF* $master]} {
+      return [list "cell [$driver getName]" $inverters]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list none $inverters]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Registers on port paths more than the threshold (ps) from the mean at SS move to the net whose
+# registers' median arrival is nearest the mean, if that gains at least 5 ps. A net takes at most four
+# new registers. Returns the changed nets.
+proc rehang_port_registers {block clock_nets threshold} {
+  set units [$block getDbUnitsPerMicron]
+  set mean [mean_clock_arrival core_clk slow]
+  set port_registers [dict create]
+  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
+    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set port_registers $name $clock_pin
+  }
+  set offsets [port_offsets $port_registers $mean]
+  set far [dict filter $offsets script {name offset} {expr {abs($offset) > $threshold}}]
+  puts [format "port registers on the routed tree: %d, %.1f to %.1f ps off the mean at SS, %d beyond %.1f ps" \
+    [dict size $offsets] [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]] \
+    [dict size $far] $threshold]
+  if {![dict size $far]} {
+    return {}
+  }
+
+  # Leaf nets of the tree: their registers' median arrival, their driver's place and branch.
+  set leaves {}
+  foreach net $clock_nets {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set arrivals {}
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} continue
+      if {[catch {arrival_ps [sta_pin $iterm] slow} arrival]} continue
+      lappend arrivals $arrival
+      set sink $iterm
+    }
+    if {![llength $arrivals]} continue
+    lappend leaves [list $net [$driver getLocation] [clock_branch $sink] [expr {[median $arrivals] - $mean}]]
+  }
+
+  set changed {}
+  set taken [dict create]
+  dict for {name offset} $far {
+    set clock_pin [dict get $port_registers $name]
+    set branch [clock_branch $clock_pin]
+    lassign [[$clock_pin getInst] getLocation] x y
+    set best ""
+    set best_offset $offset
+    foreach leaf $leaves {
+      lassign $leaf net place leaf_branch leaf_offset
+      if {$leaf_branch ne $branch || $net eq [$clock_pin getNet]} continue
+      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
+      lassign $place driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > 40 * $units} continue
+      if {abs($leaf_offset) + 5.0 < abs($best_offset)} {
+        set best $net
+        set best_offset $leaf_offset
+      }
+    }
+    if {$best eq ""} {
+      puts [format "port register %s at %+.1f ps: no net of its branch within 40 um is nearer the mean" $name $offset]
+      continue
+    }
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr taken [$best getName]
+    foreach net [list $old $best] {
+      if {$net ni $changed} {
+        lappend changed $net
+      }
+    }
+    puts [format "port register %s at %+.1f ps: from %s to %s, whose registers are at %+.1f ps" $name $offset \
+      [$old getName] [$best getName] $best_offset]
+  }
+  return $changed
+}
+
+# The clock cells from a clock pin up to the clock port, nearest first.
+proc clock_path_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    lappend cells $driver
+    set master [[$driver getMaster] getName]
+    set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+  }
+  return $cells
+}
+
+# Late port registers that no other net takes get a faster clock path: the clock cells above them
+# are swapped to the SL flavor, which has the same layout, so that no wire changes, the nearest cell
+# first. A cell is swapped only while every port register below it stays 10 ps inside the limit on
+# the early side, and one swap at a time, each timed before the next. Returns the swapped cells.
+proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
+  set port_registers [dict create]
+  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
+    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set port_registers $name $clock_pin
+  }
+  set swapped {}
+  set tried [dict create]
+  for {set round 0} {$round < $max_swaps} {incr round} {
+    set offsets [port_offsets $port_registers [mean_clock_arrival core_clk slow]]
+    set worst ""
+    set worst_offset $threshold
+    dict for {name offset} $offsets {
+      if {$offset > $worst_offset} {
+        set worst $name
+        set worst_offset $offset
+      }
+    }
+    if {$worst eq ""} break
+    # The port registers below each clock cell on the worst one's path.
+    set path [clock_path_cells [dict get $port_registers $worst]]
+    set below [dict create]
+    dict for {name clock_pin} $port_registers {
+      if {![dict exists $offsets $name]} continue
+      foreach cell [clock_path_cells $clock_pin] {
+        if {$cell in $path} {
+          dict lappend below [$cell getName] [dict get $offsets $name]
+        }
+      }
+    }
+    set chosen ""
+    foreach cell $path {
+      set name [$cell getName]
+      if {[dict exists $tried $name]} continue
+      set master [[$cell getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master match base]} continue
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} continue
+      if {[tcl::mathfunc::min {*}[dict get $below $name]] < -$limit + 10.0} continue
+      set chosen $cell
+      break
+    }
+    if {$chosen eq ""} {
+      puts [format "port register %s at %+.1f ps: no clock cell above it can be swapped" $worst $worst_offset]
+      break
+    }
+    dict set tried [$chosen getName] 1
+    set before [[$chosen getMaster] getName]
+    $chosen swapMaster $faster
+    lappend swapped $chosen
+    puts [format "port register %s at %+.1f ps: %s from %s to %s (%d port registers below it)" $worst $worst_offset \
+      [$chosen getName] $before [$faster getName] [llength [dict get $below [$chosen getName]]]]
+  }
+  set offsets [dict values [port_offsets $port_registers [mean_clock_arrival core_clk slow]]]
+  puts [format "port registers after %d clock cell swaps: %.1f to %.1f ps off the mean at SS" [llength $swapped] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  return $swapped
+}
