@@ -309,6 +309,163 @@ foreach inst $clock_cells {
   $inst setDoNotTouch 0
 }
 
+# LATE NOC INPUTS
+# An input that still misses after the first repair gets to its endpoint through gates whose other
+# inputs come from registers. In the fifth run noc_rready reached the enable of u_read_return.u_s_gate
+# at -11.2 ps through a 94 um wire to those gates and a 39 um wire back to the gate, which stands
+# where the tree put it; the register paths into that enable had 57 ps or more. The chain of gates from
+# the input to the endpoint is built twice, with the input held at 0 and at 1 by tie cells, and an
+# AO22 beside the endpoint, with an inverter, selects between the two by the input itself (Shannon
+# expansion: f = r f(1) + r' f(0), which holds for any other path that the input may take into the
+# chain's side inputs). The input then reaches its endpoint through the inverter and the AO22 alone,
+# and the register paths gain the AO22. The original chain keeps the fanout that it has outside it, and
+# its last cells, which fed only the endpoint, serve the copy for 0. The new cells are named eco_split_*.
+proc path_iterms {path} {
+  set iterms {}
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} {
+      lappend iterms port
+    } else {
+      lappend iterms [sta::sta_to_db_pin $pin]
+    }
+  }
+  if {[lindex $iterms 0] ne "port"} {
+    set iterms [lreverse $iterms]
+  }
+  return $iterms
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+proc new_cell {master_name name location} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lassign $location x y
+  move_to $inst $x $y
+  return $inst
+}
+
+proc split_late_input {path index} {
+  set iterms [path_iterms $path]
+  if {[lindex $iterms 0] ne "port" || [llength $iterms] < 4} {
+    return "not from a port"
+  }
+  set endpoint [lindex $iterms end]
+  if {$endpoint eq "port"} {
+    return "ends at an output"
+  }
+  # Cells along the path, as pairs of input and output pins, after the port.
+  set cells {}
+  foreach {in out} [lrange $iterms 1 end-1] {
+    if {$in eq "port" || $out eq "port" || [$in getInst] ne [$out getInst]} {
+      return "unexpected pin order"
+    }
+    lappend cells [list [$in getInst] [[$in getMTerm] getName] $out]
+  }
+  while {[llength $cells] && [string match BUF* [[[lindex $cells 0 0] getMaster] getName]]} {
+    set cells [lrange $cells 1 end]
+  }
+  if {![llength $cells] || [llength $cells] > 8} {
+    return "[llength $cells] gates between the input's buffers and the endpoint"
+  }
+  foreach cell $cells {
+    set master [[lindex $cell 0] getMaster]
+    if {[regexp {^(SDF|DF|ICG|DLL|TIE)} [$master getName]] || [llength [lmap mterm [$master getMTerms] {
+          expr {[$mterm getIoType] eq "OUTPUT" ? $mterm : [continue]}}]] != 1} {
+      return "[[lindex $cell 0] getName] is not a single-output gate"
+    }
+  }
+  lassign [lindex $cells 0] first first_pin
+  set late [[$first findITerm $first_pin] getNet]
+  set prefix eco_split_$index
+  set first_place [centre $first]
+  set end_place [centre [$endpoint getInst]]
+
+  # The chain's last cells whose outputs feed only the next cell (or the endpoint) are taken into the
+  # copy for 0 as they stand, so that nothing is removed; the cells before them are copied.
+  set shared [llength $cells]
+  for {set i [expr {[llength $cells] - 1}]} {$i >= 0} {incr i -1} {
+    set output [[lindex $cells $i 2] getNet]
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1 || [llength [$output getBTerms]]} break
+    set shared $i
+  }
+
+  set block [ord::get_db_block]
+  set end_net [$endpoint getNet]
+  set outputs {}
+  set added 0
+  foreach value {0 1} tie {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} {
+    set tie_cell [new_cell $tie ${prefix}_tie$value $first_place]
+    set previous [new_net ${prefix}_tie${value}_net]
+    [$tie_cell findITerm [expr {$value ? "H" : "L"}]] connect $previous
+    incr added
+    set last [expr {$value ? [llength $cells] : $shared}]
+    for {set position 0} {$position < $last} {incr position} {
+      lassign [lindex $cells $position] original path_pin
+      set copy [new_cell [[$original getMaster] getName] ${prefix}_${value}_$position [centre $original]]
+      incr added
+      foreach iterm [$original getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          set output [new_net ${prefix}_${value}_${position}_net]
+          [$copy findITerm $mterm] connect $output
+        } elseif {$mterm eq $path_pin} {
+          [$copy findITerm $mterm] connect $previous
+        } elseif {[$iterm getNet] ne "NULL"} {
+          [$copy findITerm $mterm] connect [$iterm getNet]
+        }
+      }
+      set previous $output
+    }
+    if {!$value && $shared < [llength $cells]} {
+      lassign [lindex $cells $shared] original path_pin
+      set iterm [$original findITerm $path_pin]
+      $iterm disconnect
+      $iterm connect $previous
+      set previous $end_net
+    }
+    lappend outputs $previous
+  }
+
+  # The select beside the endpoint.
+  set inverter [new_cell INVx2_ASAP7_75t_SL ${prefix}_inv $end_place]
+  set inverted [new_net ${prefix}_inv_net]
+  [$inverter findITerm A] connect $late
+  [$inverter findITerm Y] connect $inverted
+  set select [new_cell AO22x2_ASAP7_75t_SL ${prefix}_select $end_place]
+  incr added 2
+  $endpoint disconnect
+  [$select findITerm A1] connect $late
+  [$select findITerm A2] connect [lindex $outputs 1]
+  [$select findITerm B1] connect $inverted
+  [$select findITerm B2] connect [lindex $outputs 0]
+  set result [new_net ${prefix}_net]
+  [$select findITerm Y] connect $result
+  $endpoint connect $result
+  return "split: $added cells added; [expr {[llength $cells] - $shared}] of the chain's [llength $cells] gates kept in the copy for 0"
+}
+
+set split_index 0
+set noc_inputs [get_ports -filter "direction == input" {noc_*}]
+foreach path [find_timing_paths -from $noc_inputs -path_delay max -scene slow -group_path_count 20 \
+                -endpoint_path_count 1 -slack_max 5e-12] {
+  set start [lindex [lmap pin [[$path path] pins] {expr {[$pin is_top_level_port] ? [get_full_name $pin] : [continue]}}] 0]
+  set name "$start to [get_full_name [$path pin]]"
+  puts "late input $name at [format %.1f [expr {[$path slack] * 1e12}]] ps: [split_late_input $path $split_index]"
+  incr split_index
+}
+global_connect
+
 # LEGALIZATION
 # Only cells that the step moved, added or resized may move: every other cell is locked around the
 # legalizer. The step's cells are those not in the snapshot given, or with another master.
