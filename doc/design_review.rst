@@ -428,8 +428,8 @@ mutant applied by hand fails that run on this check.
        within 40 um of it (``flow/repair_common.tcl``). In the tree stage
        of the fourth closure run no late port register climbed, and the late
        ones stayed up to +51.0 ps off the mean (over the 47.15 ps that
-       ``clocks`` allows) before routing; the late side stays open. That run
-       stopped in its route stage, so the clock-pin slew was not read.
+       ``clocks`` allows) before routing. The late side is mended on the
+       routed tree by the repair stage (L-20).
      - ``signoff`` clocks
    * - L-16
      - The floorplan revision's route in place stops with DRT-1231 (a pin
@@ -468,8 +468,17 @@ mutant applied by hand fails that run on this check.
        the change), that took the register path into ``u_noc_r.u_gate``
        from -4.4 ps to met in the script's estimate, with 51 cells resized,
        and left only ``noc_rready`` into ``u_read_return.u_s_gate`` at
-       -12.8 ps, which sizing cannot reach. Not yet routed; the
-       ``noc_rready`` path stays open.
+       -12.8 ps, which sizing cannot reach. A NoC input that still misses
+       after the first NoC repair is then split by Shannon expansion: the
+       gate chain from the input to its endpoint is built twice, with the
+       input held at 0 and at 1 by tie cells, and an AO22 with an inverter
+       beside the endpoint selects by the input, so that the input passes
+       two gates and the register paths one more (they had 57 ps or more).
+       In a trial to global route on the same base, ``noc_rready`` into
+       ``u_read_return.u_s_gate`` (-22.2 ps after the first repair in that
+       trial) met, and every path met at +10.0 ps at SS in the script's
+       estimate, with 15 cells added, 835 moved and 79 resized. Not yet
+       routed or signed off.
      - ``signoff`` slack of ``mie_eco``
    * - L-18
      - The floorplan revision's fifth run ended its route in place with 58
@@ -490,5 +499,28 @@ mutant applied by hand fails that run on this check.
        in its second round's repair_timing, after 10,563 s, with no
        database written.
      - serious
-     - Open: not yet reproduced or understood.
-     - ``make route``
+     - Not understood. The route stage is split in two, each writing its
+       database: the global route stage routes the die and makes the first
+       repair round, the route stage routes the die again from that
+       placement and makes the second round, so that a crash in the second
+       costs only that stage. Each step logs its time of day.
+     - ``make groute``, ``make route``
+   * - L-20
+     - On the third closure run's routed tree, 131 registers on port paths
+       were clocked more than 47.15 ps after core_clk's mean at SS (up to
+       +68.3 ps), all in ``u_read_return``'s gated branch ``r0_clk``; at the
+       fourth closure run's tree stage the late ones (+40 to +51 ps) were
+       eight registers of that branch hung behind the wire repeaters that
+       ``repair_clock_nets`` puts on leaf wires over 50 um.
+     - serious
+     - The repair stage, on the routed tree with its extracted parasitics,
+       hangs a port register on another net of its own clock branch (below
+       the same gate, driver within 40 um) whose registers are clocked
+       nearer the mean, and then swaps the clock cells above the latest
+       ones to the SL flavor, the nearest first, one at a time and timed
+       after each, while the earliest port register below the cell stays
+       10 ps inside the limit; a flavor swap changes no wire. In a trial on
+       the third closure run's routed database, 15 swaps in ``r0_clk``
+       took the latest port register from +68.3 to +35.7 ps, with the
+       earliest at -36.2 ps (``flow/port_rehang.tcl``).
+     - ``make repair`` log, ``signoff`` clocks

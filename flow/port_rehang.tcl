@@ -52,8 +52,9 @@ proc median {values} {
 }
 
 # Registers on port paths more than the threshold (ps) from the mean at SS move to the net whose
-# registers' median arrival is nearest the mean, if that gains at least 5 ps. A net takes at most four
-# new registers. Returns the changed nets.
+# registers' median arrival is nearest the mean, if that is within the threshold and gains at least
+# 5 ps, so that only moves that settle a register cost a route; the clock cell swaps below take the
+# rest. A net takes at most four new registers. Returns the changed nets.
 proc rehang_port_registers {block clock_nets threshold} {
   set units [$block getDbUnitsPerMicron]
   set mean [mean_clock_arrival core_clk slow]
@@ -105,7 +106,7 @@ proc rehang_port_registers {block clock_nets threshold} {
       if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
       lassign $place driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) > 40 * $units} continue
-      if {abs($leaf_offset) + 5.0 < abs($best_offset)} {
+      if {abs($leaf_offset) <= $threshold && abs($leaf_offset) + 5.0 < abs($best_offset)} {
         set best $net
         set best_offset $leaf_offset
       }

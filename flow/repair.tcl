@@ -82,7 +82,9 @@ proc port_spread {label} {
     set mean [mean_clock_arrival core_clk $corner]
     set offsets {}
     dict for {name clock_pin} $port_registers {
-      lappend offsets [expr {[arrival_ps [sta_pin $clock_pin] $corner] - $mean}]
+      # Registers of cfg_clk behind core_rst_n have no core_clk arrival.
+      if {[catch {arrival_ps [sta_pin $clock_pin] $corner} arrival]} continue
+      lappend offsets [expr {$arrival - $mean}]
     }
     puts [format "port registers %s, %s: %d, %.1f to %.1f ps off the mean of %.1f ps" $label $corner [llength $offsets] \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
