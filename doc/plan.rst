@@ -641,7 +641,15 @@ their clock pins, one for the early registers of each leaf net, which makes
 them about 25 ps later (a second one where that is not enough), and those
 more than 30 ps late move up the tree to
 the input net of the buffer that drives them, one buffer at a time and at
-most three. Repairs run with the tree's buffers and nets
+most three, where that net's driver stands within 40 um (a climb of about
+80 um put 156 ps of slew on clock pins at TT). Routing moves the arrivals
+again, so the repair stage takes the routed tree with its extracted
+parasitics and brings every port register within 40 ps of the mean at SS: a
+register is hung on another net of its own clock branch (below the same
+gate, driver within 40 um) where that alone settles it, and the clock cells
+above the latest registers are swapped to the SL flavor, which shares their
+layout, the nearest first and one at a time, while the earliest port
+register below the cell stays 10 ps inside the limit. Repairs run with the tree's buffers and nets
 held by ``dont_touch``, because the global route's repair once put 20 buffers
 into clock nets, and the clock gates are held while ``repair_timing`` runs,
 because its flavor swaps on gates moved whole gated branches by up to 15 ps.

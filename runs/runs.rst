@@ -171,3 +171,13 @@ blank until a run reaches those stages.
      -
      -
      -
+   * - closure_fifth
+     - present RTL; the fourth run's tree stage, route stage in two, port step on the routed tree
+     - route stage done; detailed route running
+     - +5.0 (global route, after the second round)
+     - 0
+     - +9.9
+     - 0
+     -
+     -
+     -

@@ -1,0 +1,57 @@
+Fifth closure run (in progress)
+===============================
+
+The fifth closure run takes the fourth closure run's database from the tree
+stage on (its synthesis to tree stages have the same inputs in this commit,
+so ``make`` kept them), with the route stage split in two (design review
+L-19), the detailed route and repair stages at 12 threads, and the repair
+stage's port step (L-20). Scripts of commit d5ff5a4 for the global route and
+route stages and of commit d784115 from the detailed route on; eight threads
+up to the route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - floorplan to tree stage
+     - as ``closure_fourth``
+     - the fourth closure run's databases (``closure_fourth``)
+   * - global route and first repair round (``groute``)
+     - 9,791 s
+     - pin access 4 min, global route 5 min: 0 overflow (M2 52.0%, M3
+       47.3%); before repair setup -382.8 ps (TNS -37.5 ns) and hold
+       -64.2 ps in the global route's estimate; slew and load repair 5 min
+       (375 buffers in 194 nets, 130 resized); setup repair 7 min (2,857
+       resized, 2,551 of them flavor swaps, 37 buffers); hold repair 2 h 20
+       min (2,263 endpoints, TNS -10.4 ns); after the round setup -17.5 ps
+       (TNS -39.4 ps) and hold +8.6 ps, as in ``closure_fourth``, which the
+       same scripts and thread count repeat exactly
+   * - route (second round)
+     - 1,110 s
+     - global route of the whole die again from the first round's
+       placement: 0 overflow (M2 52.6%, M3 48.3%); setup -67.1 ps (TNS
+       -1.3 ns) and hold -5.3 ps before the round, against -17.5 ps and
+       +8.6 ps in the first round's incremental estimate; setup repair 2 min
+       (340 endpoints, 332 resized, 179 of them flavor swaps, 3 buffers),
+       hold repair 2 min (162 endpoints), slew repair 70 buffers in 38
+       nets; after the round setup +5.0 ps (TNS 0) at SS, hold +9.9 ps at
+       FF, no segmentation fault
+   * - detailed route
+     - running (12 threads, from 12:54)
+     -
+   * - repair stage, fill, GDS
+     - not reached
+     -
+
+What the run shows so far:
+
+- The hold repair of the first round is most of the global route stage's
+  time: 2 h 20 min for 2,263 endpoints with a hold TNS of -10.4 ns, against
+  1,935 endpoints and -2.5 ns in ``closure_third``, whose whole route stage
+  took 3,023 s. The tree
+  stage's port register step delays early port registers (330 by 54
+  buffers in ``closure_fourth``), and an input with a minimum delay of 0 at
+  the mean then needs more delay to a later register; that would explain
+  part of the growth, which was not measured.

@@ -20,9 +20,10 @@ routing and clocks open, each with its row in `signoff/pending`), and that of th
   place), fill, GDS, the project's own checks and two whole `signoff run --record` on that database (the
   second after `signoff/pending` was brought up to date; same figures). The
   flow of this commit differs from that run in the tree stage (feed pads, the port register step's
-  distance limit), the floorplan (the notch wall guard) and the route in place (restart after DRT-1231);
-  the fourth closure run (run record `closure_fourth`) took the first three through the tree stage and
-  stopped in the route stage.
+  distance limit), the floorplan (the notch wall guard), the route stage (split in two), the repair stage
+  (a port register step on the routed tree) and the route in place (restart after DRT-1231). The fifth
+  closure run (run record `closure_fifth`), of this flow, has reached the detailed route; its figures are
+  not in the table yet.
 - The function checks on the present RTL are part of that sign-off run (bench, throughput, coverage,
   mutants).
 - The floorplan revision `mie_eco` (run record `eco_fifth`), on the third closure run's repaired base: its
@@ -74,7 +75,7 @@ revision gives `SIGNOFF PASS`, and no whole `make signoff` from a clean checkout
 above come from the run record `closure_third` (flow of commit 6390fbc, repair stage of commit 6bede93)
 and the run record `eco_fifth` (floorplan revision on that base: the globally routed database of `eco_fourth`, scripts of commit 6bede93, routed in place by the scripts of commit 2749857).
 
-Open in the floorplan revision and the fourth closure run:
+Open in the floorplan revision and the fifth closure run:
 
 - The floorplan revision `mie_eco` (run record `eco_fifth`): `signoff` gives `SIGNOFF OPEN` (27 checks passed; slack and clocks open). `frozen`,
   `equiv`, routing, LVS, DRC, IR drop, the gate-level runs and the instance goal (832 added or moved of
@@ -82,15 +83,23 @@ Open in the floorplan revision and the fourth closure run:
   `u_read_return.h_read_pointer[1]` into the enable of the clock gate `u_noc_r.u_gate`, and the R input
   `noc_rready` into the enable of `u_read_return.u_s_gate` (-11.2 ps at its 490 ps budget). The script's
   repairs saw only NoC paths, so register paths that its moves lengthen were not repaired (design review
-  L-17); the script of this commit also sizes every path after its NoC repairs, which in a trial to global
-  route met the register path and left `noc_rready` at -12.8 ps (not yet routed). Two trials that moved the enable logic toward the gate met the NoC path but left other paths at
-  -55.6 and -25.2 ps in the script's estimate. Its `clocks` check fails on the base's tree, which it keeps.
+  L-17). The script of this commit sizes every path after its NoC repairs, and splits a NoC input that still
+  misses after the first NoC repair by Shannon expansion (its gate chain built twice, with the input held
+  at 0 and at 1, and an AO22 beside the endpoint selecting by the input). In a trial to global route on the
+  same base, every path then met, at +10.0 ps at SS in the script's estimate (15 cells added, 835 moved, 79
+  resized); not yet routed or signed off. Its `clocks` check fails on the base's tree, which it keeps.
   The route in place took 11,597 s, restarted once after DRT-1231 (L-16), and left 58 violations in the
   router's own report near the packed R output flops (L-18), which `signoff`'s routing check does not find.
-- The fourth closure run (run record `closure_fourth`), with the wall guard, the feed pads and the 40 um
-  limit on late port registers, stopped in its route stage with a segmentation fault in the second round's
-  repair_timing (L-19). At its tree stage no late port register climbed and the late ones stayed up to
-  +51.0 ps off the mean, over the 47.15 ps limit, so the port register spread needs another cure.
+- The fifth closure run (run record `closure_fifth`) takes the fourth closure run's tree stage (wall guard,
+  feed pads, 40 um limit on late port registers) through the route stage, now split in two so that a crash
+  in the second repair round costs only that stage (the fourth run's single route stage stopped with a
+  segmentation fault there, L-19): 0 overflow, setup +5.0 ps at SS and hold +9.9 ps at FF after the second
+  round. The first round's hold repair took 2 h 20 min of the global route stage's 9,791 s. Its detailed
+  route runs at 12 threads. Its repair stage will first take the port registers within 40 ps of the mean
+  on the routed tree (L-20): in a trial of that step on the third closure run's routed database, 14 clock
+  cell swaps to the SL flavor and 48 registers hung on other nets of their branch took the port registers
+  from -37.0..+68.3 to -36.4..+33.9 ps off the mean at SS (-21.4..+26.2 at FF), with setup unchanged and
+  hold at -1.1 ps for the stage's hold repair to take.
 - Hand-off views: those of `mie` were built by `make handoff-mie` from the third closure run's database,
   those of `mie_eco` by `make handoff` from the fifth revision run's (clock figures in the integration notes);
   neither database is signed off.
@@ -109,19 +118,21 @@ Open, each with its row in `signoff/pending` where `signoff` judges it:
   the detailed route and again by the repair stage's route in place. The floorplan now guards the wall
   (design review L-13). The floorplan revision adds the guard to its routed base and routes those nets
   again, and its routing passes (run record `eco_fifth`); `mie` keeps them until a run of the present flow
-  reaches the detailed route, which the fourth closure run did not.
+  has been routed and signed off (the fifth closure run is in its detailed route).
 - Clocks: 8 clock pins of `u_read_return` at 156 ps of slew at TT, and 131 port registers more than
   47.15 ps from the mean at SS. The slew comes from the tree stage's port register step, which moved late
   port registers up to a clock buffer about 80 um away; the step now stops beyond 40 um (L-15). In the
   fourth closure run's tree stage no late register climbed, and the late ones stayed up to +51.0 ps off the
-  mean (before routing, which added about 17 ps in the third run): the late side needs another cure. Every
+  mean (before routing, which added about 17 ps in the third run). Every
   closure run has missed this target: 48.2 ps in `closure_first`'s sign-off, -68.4 ps (early) in
   `closure_second`'s global route, 68.3 ps in `closure_third`'s sign-off, +51.0 ps at `closure_fourth`'s
-  tree stage, each after a different fix; each run record gives its cause.
+  tree stage, each after a different fix; each run record gives its cause. The repair stage's port step on
+  the routed tree (L-20) is the fifth cure, tried so far only on the third closure run's database (above).
 - SRAM clock arrivals (`make check-layout`): five macros 32 to 69 ps after their targets at SS on the routed
   database, although all but key powers were within 9 ps at the tree stage: their feeds' routed wires are
   slower than the tree stage's estimate. With the tree stage's feed pads, the fourth closure run's tree
-  stage put key powers 28.2 ps after its target and the other eleven within 10 ps; it was not routed.
+  stage (which the fifth closure run continues) put key powers 28.2 ps after its target and the other
+  eleven within 10 ps; their routed arrivals are not read yet.
 - Utilization (`make check-floorplan`): 55.3% routed against 50% within 3 points. The outline is held at
   the specification's die-area goal, sized at RTL freeze; the present RTL's synthesized cells and macros
   fill 49.8% of its core, and the rest is the tree, 5,361 hold buffers after the tree stage (the chains
@@ -162,7 +173,7 @@ nothing in it is committed.
 | `make reference` | self-test of the reference model against the generated cases |
 | `make model` | the two Murphi models and their broken variants |
 | `make place` | synthesis, floorplan, macros, pins, power grid, placement with scan chains, and repair |
-| `make cts`, `make route`, `make droute`, `make repair`, `make final`, `make gds` | clock tree, global route, detailed route, repair on the routed database, fill, GDS |
+| `make cts`, `make groute`, `make route`, `make droute`, `make repair`, `make final`, `make gds` | clock tree, global route with the first repair round, global route again with the second, detailed route, repair on the routed database, fill, GDS |
 | `make mie-eco` | the floorplan revision `mie_eco` from the routed database of `mie` |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers |
