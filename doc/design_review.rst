@@ -521,6 +521,7 @@ mutant applied by hand fails that run on this check.
        after each, while the earliest port register below the cell stays
        10 ps inside the limit; a flavor swap changes no wire. In a trial on
        the third closure run's routed database, 15 swaps in ``r0_clk``
-       took the latest port register from +68.3 to +35.7 ps, with the
-       earliest at -36.2 ps (``flow/port_rehang.tcl``).
+       took the latest port register from +68.3 to +35.7 ps at SS, with the
+       earliest at -36.2 ps, and from +48.8 to +41.2 ps at FF, with setup and
+       hold unchanged (``flow/port_rehang.tcl``). The step aims at SS only.
      - ``make repair`` log, ``signoff`` clocks

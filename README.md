@@ -96,10 +96,11 @@ Open in the floorplan revision and the fifth closure run:
   segmentation fault there, L-19): 0 overflow, setup +5.0 ps at SS and hold +9.9 ps at FF after the second
   round. The first round's hold repair took 2 h 20 min of the global route stage's 9,791 s. Its detailed
   route runs at 12 threads. Its repair stage will first take the port registers within 40 ps of the mean
-  on the routed tree (L-20): in a trial of that step on the third closure run's routed database, 14 clock
-  cell swaps to the SL flavor and 48 registers hung on other nets of their branch took the port registers
-  from -37.0..+68.3 to -36.4..+33.9 ps off the mean at SS (-21.4..+26.2 at FF), with setup unchanged and
-  hold at -1.1 ps for the stage's hold repair to take.
+  on the routed tree (L-20): in a trial of that step, as committed, on the third closure run's routed
+  database with its extracted parasitics, 15 clock cell swaps to the SL flavor (no register hung on
+  another net) took the port registers from -37.0..+68.3 to -36.2..+35.7 ps off the mean at SS and from
+  -21.7..+48.8 to -21.5..+41.2 ps at FF, with setup (+0.4 ps) and hold (+4.2 ps at FF) unchanged. The
+  step aims at SS only, so FF keeps less margin (5.9 ps).
 - Hand-off views: those of `mie` were built by `make handoff-mie` from the third closure run's database,
   those of `mie_eco` by `make handoff` from the fifth revision run's (clock figures in the integration notes);
   neither database is signed off.
