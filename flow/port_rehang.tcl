@@ -130,6 +130,17 @@ proc rehang_port_registers {block clock_nets threshold} {
   return $changed
 }
 
+# Offsets from core_clk's mean at one corner; registers without a core_clk arrival are left out.
+proc port_offsets_at {port_registers corner} {
+  set mean [mean_clock_arrival core_clk $corner]
+  set offsets [dict create]
+  dict for {name clock_pin} $port_registers {
+    if {[catch {arrival_ps [sta_pin $clock_pin] $corner} arrival]} continue
+    dict set offsets $name [expr {$arrival - $mean}]
+  }
+  return $offsets
+}
+
 # The clock cells from a clock pin up to the clock port, nearest first.
 proc clock_path_cells {iterm} {
   set cells {}
@@ -146,8 +157,10 @@ proc clock_path_cells {iterm} {
 
 # Late port registers that no other net takes get a faster clock path: the clock cells above them
 # are swapped to the SL flavor, which has the same layout, so that no wire changes, the nearest cell
-# first. A cell is swapped only while every port register below it stays 10 ps inside the limit on
-# the early side, and one swap at a time, each timed before the next. Returns the swapped cells.
+# first. A register is late when it is beyond the threshold at SS or at FF (the third closure run's
+# trial with SS alone left FF at +41.2 ps). A cell is swapped only while every port register below it
+# stays 10 ps inside the limit on the early side at both corners, and one swap at a time, each timed
+# before the next. Returns the swapped cells.
 proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
   set port_registers [dict create]
   dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
@@ -159,7 +172,16 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
   set swapped {}
   set tried [dict create]
   for {set round 0} {$round < $max_swaps} {incr round} {
-    set offsets [port_offsets $port_registers [mean_clock_arrival core_clk slow]]
+    # The latest of each register's offsets at SS and FF, and the earliest, for the early side.
+    set slow [port_offsets $port_registers [mean_clock_arrival core_clk slow]]
+    set fast [port_offsets_at $port_registers fast]
+    set offsets [dict create]
+    set early [dict create]
+    dict for {name offset} $slow {
+      set other [expr {[dict exists $fast $name] ? [dict get $fast $name] : $offset}]
+      dict set offsets $name [expr {max($offset, $other)}]
+      dict set early $name [expr {min($offset, $other)}]
+    }
     set worst ""
     set worst_offset $threshold
     dict for {name offset} $offsets {
@@ -176,7 +198,7 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
       if {![dict exists $offsets $name]} continue
       foreach cell [clock_path_cells $clock_pin] {
         if {$cell in $path} {
-          dict lappend below [$cell getName] [dict get $offsets $name]
+          dict lappend below [$cell getName] [dict get $early $name]
         }
       }
     }
@@ -203,8 +225,10 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
     puts [format "port register %s at %+.1f ps: %s from %s to %s (%d port registers below it)" $worst $worst_offset \
       [$chosen getName] $before [$faster getName] [llength [dict get $below [$chosen getName]]]]
   }
-  set offsets [dict values [port_offsets $port_registers [mean_clock_arrival core_clk slow]]]
-  puts [format "port registers after %d clock cell swaps: %.1f to %.1f ps off the mean at SS" [llength $swapped] \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  foreach corner {slow fast} {
+    set offsets [dict values [port_offsets_at $port_registers $corner]]
+    puts [format "port registers after %d clock cell swaps, %s: %.1f to %.1f ps off the mean" [llength $swapped] \
+      $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
   return $swapped
 }
