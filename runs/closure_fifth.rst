@@ -39,13 +39,37 @@ up to the route stage.
        nets; after the round setup +5.0 ps (TNS 0) at SS, hold +9.9 ps at
        FF, no segmentation fault
    * - detailed route
-     - running (12 threads, from 12:54)
-     -
-   * - repair stage, fill, GDS
-     - not reached
-     -
+     - 6,189 s
+     - 12 threads, 64 iterations at most: 29,193 violations after the
+       first iteration, 4,394 after the second, 0 after the eighth
+       (router's report empty; none at the L's inner wall, which the
+       floorplan now guards, L-13); peak 32.3 GB; 1 h 39 min of routing
+       against 2 h 7 min at 8 threads in ``closure_third``, for 17 h of CPU
+       time against 15.4
+   * - repair stage
+     - running when this record was written
+     - extracted: setup -18.6 ps (TNS -112.8 ps) at SS, hold +2.3 ps at
+       FF, no slew, load or fanout violator in either mode; port registers
+       -33.7..+91.4 ps off core_clk's mean at SS and -22.3..+63.7 ps at FF,
+       57 beyond 40 ps at SS, the latest the eight ``u_read_return``
+       registers behind two wire repeaters (``rbeat_last`` and
+       ``r0_id[0..6]``, +79 to +91 ps, against +40 to +51 at the tree
+       stage); no other net of their branch stands within 40 um of them,
+       so the port step could only swap clock cells above them
 
 What the run shows so far:
+
+- The wall guard held: the detailed route ended with no violation, where
+  ``closure_third`` left three at the L's inner wall.
+- Routing moved the late port registers of ``u_read_return`` by about 40 ps
+  (+51 at the tree stage, +91 after the detailed route), against about 17 ps
+  in ``closure_third``: they hang behind two wire repeaters on a leaf wire
+  of over 50 um, whose global-route estimate was far from the routed wire.
+  Clock cell swaps gain about 4 ps each, and the swaps above the branch are
+  bounded by its earliest register (-19 ps at the tree stage), so the step
+  is not expected to bring them within 47.15 ps. The cure belongs in the
+  tree stage: a leaf of their own near them, or those registers placed
+  nearer their branch.
 
 - The hold repair of the first round is most of the global route stage's
   time: 2 h 20 min for 2,263 endpoints with a hold TNS of -10.4 ns, against

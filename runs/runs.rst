@@ -173,11 +173,11 @@ blank until a run reaches those stages.
      -
    * - closure_fifth
      - present RTL; the fourth run's tree stage, route stage in two, port step on the routed tree
-     - route stage done; detailed route running
-     - +5.0 (global route, after the second round)
+     - detailed route done; repair stage running
+     - -18.6 (extracted, before the repair stage)
+     - -112.8
+     - +2.3
      - 0
-     - +9.9
-     - 0
-     -
+     - 0 (router)
      -
      -

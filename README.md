@@ -95,8 +95,12 @@ Open in the floorplan revision and the fifth closure run:
   in the second repair round costs only that stage (the fourth run's single route stage stopped with a
   segmentation fault there, L-19): 0 overflow, setup +5.0 ps at SS and hold +9.9 ps at FF after the second
   round. The first round's hold repair took 2 h 20 min of the global route stage's 9,791 s. Its detailed
-  route runs at 12 threads. Its repair stage will first take the port registers within 40 ps of the mean
-  on the routed tree (L-20): in a trial of that step, as committed, on the third closure run's routed
+  route (6,189 s at 12 threads) ended with no violation, so the wall guard held; extracted, setup is
+  -18.6 ps at SS and hold +2.3 ps at FF before the repair stage. Routing moved eight late port registers
+  of `u_read_return` (behind two wire repeaters on a long leaf wire) from +51 ps at the tree stage to
+  +91.4 ps at SS, which the repair stage's port step (L-20), by clock cell swaps alone, is not expected to
+  bring within 47.15 ps; the repair stage was running when this commit was made, and no sign-off has been
+  run on this run. In a trial of that step, as committed, on the third closure run's routed
   database with its extracted parasitics, 15 clock cell swaps to the SL flavor (no register hung on
   another net) took the port registers from -37.0..+68.3 to -36.2..+35.7 ps off the mean at SS and from
   -21.7..+48.8 to -21.5..+41.2 ps at FF, with setup (+0.4 ps) and hold (+4.2 ps at FF) unchanged. The
