@@ -523,5 +523,14 @@ mutant applied by hand fails that run on this check.
        the third closure run's routed database, 15 swaps in ``r0_clk``
        took the latest port register from +68.3 to +35.7 ps at SS, with the
        earliest at -36.2 ps, and from +48.8 to +41.2 ps at FF, with setup and
-       hold unchanged (``flow/port_rehang.tcl``). The step aims at SS only.
+       hold unchanged (``flow/port_rehang.tcl``). A register is late at SS
+       or at FF. On the fifth closure run's routed tree the eight registers
+       behind two wire repeaters (``rbeat_last``, ``r0_id[0..6]``) were at
+       +91.4 ps at SS, against +51 at its tree stage, and no other net of
+       their branch stands within 40 um of them; swaps gain about 4 ps each
+       there, so they are not expected to reach 47.15 ps. Open: the cure for
+       them belongs in the tree stage (a leaf of their own, or the registers
+       placed nearer their branch). A swap that gains less than 1 ps is
+       taken back, and cells above half of the port registers or more are
+       left, since they move the mean with them.
      - ``make repair`` log, ``signoff`` clocks

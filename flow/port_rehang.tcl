@@ -206,6 +206,8 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
     foreach cell $path {
       set name [$cell getName]
       if {[dict exists $tried $name]} continue
+      # A cell above half of the port registers or more moves the mean with them, and gains nothing.
+      if {2 * [llength [dict get $below $name]] >= [dict size $offsets]} continue
       set master [[$cell getMaster] getName]
       if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master match base]} continue
       set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
@@ -219,11 +221,21 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
       break
     }
     dict set tried [$chosen getName] 1
-    set before [[$chosen getMaster] getName]
+    set before [$chosen getMaster]
     $chosen swapMaster $faster
+    # A swap that gains the register less than 1 ps at its worst corner is taken back.
+    set clock_pin [dict get $port_registers $worst]
+    set after [expr {max([arrival_ps [sta_pin $clock_pin] slow] - [mean_clock_arrival core_clk slow],
+                         [arrival_ps [sta_pin $clock_pin] fast] - [mean_clock_arrival core_clk fast])}]
+    if {$after > $worst_offset - 1.0} {
+      $chosen swapMaster $before
+      puts [format "port register %s at %+.1f ps: %s to %s gains %.1f ps, taken back" $worst $worst_offset \
+        [$chosen getName] [$faster getName] [expr {$worst_offset - $after}]]
+      continue
+    }
     lappend swapped $chosen
-    puts [format "port register %s at %+.1f ps: %s from %s to %s (%d port registers below it)" $worst $worst_offset \
-      [$chosen getName] $before [$faster getName] [llength [dict get $below [$chosen getName]]]]
+    puts [format "port register %s at %+.1f ps: %s from %s to %s (%d port registers below it), now %+.1f ps" $worst \
+      $worst_offset [$chosen getName] [$before getName] [$faster getName] [llength [dict get $below [$chosen getName]]] $after]
   }
   foreach corner {slow fast} {
     set offsets [dict values [port_offsets_at $port_registers $corner]]
