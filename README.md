@@ -99,12 +99,19 @@ Open in the floorplan revision and the fifth closure run:
   -18.6 ps at SS and hold +2.3 ps at FF before the repair stage. Routing moved eight late port registers
   of `u_read_return` (behind two wire repeaters on a long leaf wire) from +51 ps at the tree stage to
   +91.4 ps at SS, which the repair stage's port step (L-20), by clock cell swaps alone, is not expected to
-  bring within 47.15 ps; the repair stage was running when this commit was made, and no sign-off has been
-  run on this run. In a trial of that step, as committed, on the third closure run's routed
-  database with its extracted parasitics, 15 clock cell swaps to the SL flavor (no register hung on
+  bring within 47.15 ps (their cure belongs in the tree stage: a leaf of their own, or the registers placed
+  nearer their branch). Its repair stage (with the port step of commit 883a822) was running when this commit
+  was made; the step of this commit differs (swaps that gain under 1 ps are taken back, cells above half
+  of the port registers are left), so `make` runs the repair stage again from the saved detailed route. No
+  sign-off has been run on this run. In a trial of the step with SS alone, on the third closure run's
+  routed database with its extracted parasitics, 15 clock cell swaps to the SL flavor (no register hung on
   another net) took the port registers from -37.0..+68.3 to -36.2..+35.7 ps off the mean at SS and from
-  -21.7..+48.8 to -21.5..+41.2 ps at FF, with setup (+0.4 ps) and hold (+4.2 ps at FF) unchanged. The
-  step aims at SS only, so FF keeps less margin (5.9 ps).
+  -21.7..+48.8 to -21.5..+41.2 ps at FF, with setup (+0.4 ps) and hold (+4.2 ps at FF) unchanged; the
+  step now counts a register late at SS or at FF.
+- A whole `make signoff` from a clean checkout would take about 11 hours on this machine at the present
+  stage times (global route stage 2 h 43 min, detailed route 1 h 43 min, repair about 1 h 30 min, the
+  floorplan revision's route in place about 3 h, each sign-off about 40 min), more than a session; it has
+  not been run.
 - Hand-off views: those of `mie` were built by `make handoff-mie` from the third closure run's database,
   those of `mie_eco` by `make handoff` from the fifth revision run's (clock figures in the integration notes);
   neither database is signed off.
