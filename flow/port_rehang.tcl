@@ -65,7 +65,7 @@ proc rehang_port_registers {block clock_nets threshold} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     dict set port_registers $name $clock_pin
   }
-  set offsets [port_offsets $port_registers $mean]
+  set offsets [port_offsets_at $port_registers slow $mean]
   set far [dict filter $offsets script {name offset} {expr {abs($offset) > $threshold}}]
   puts [format "port registers on the routed tree: %d, %.1f to %.1f ps off the mean at SS, %d beyond %.1f ps" \
     [dict size $offsets] [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]] \
@@ -76,6 +76,7 @@ proc rehang_port_registers {block clock_nets threshold} {
 
   # Leaf nets of the tree: their registers' median arrival, their driver's place and branch.
   set leaves {}
+  sta::worst_slack -max
   foreach net $clock_nets {
     set driver [net_driver $net]
     if {$driver eq ""} continue
@@ -84,7 +85,7 @@ proc rehang_port_registers {block clock_nets threshold} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
       if {![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} continue
-      if {[catch {arrival_ps [sta_pin $iterm] slow} arrival]} continue
+      if {[catch {arrival_ps_timed [sta_pin $iterm] slow} arrival]} continue
       lappend arrivals $arrival
       set sink $iterm
     }
@@ -130,12 +131,27 @@ proc rehang_port_registers {block clock_nets threshold} {
   return $changed
 }
 
+# A register's core_clk arrival as the timer holds it, with no update: the caller brings the timing up to
+# date once (sta::worst_slack) before a batch of these. After the first clock cell swap each update that
+# arrival_ps makes took about 0.18 s even with nothing changed, so a round of the swap step, which reads
+# 2,665 registers at two corners, took 16 to 22 minutes in the fifth closure run, against seconds here.
+proc arrival_ps_timed {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk $corner]} {
+    error "[sta::get_full_name $pin] has no core_clk arrival at the $corner corner"
+  }
+  return [expr {1e12 * [dict get $times core_clk $corner]}]
+}
+
 # Offsets from core_clk's mean at one corner; registers without a core_clk arrival are left out.
-proc port_offsets_at {port_registers corner} {
-  set mean [mean_clock_arrival core_clk $corner]
+proc port_offsets_at {port_registers corner {mean {}}} {
+  if {$mean eq ""} {
+    set mean [mean_clock_arrival core_clk $corner]
+  }
+  sta::worst_slack -max
   set offsets [dict create]
   dict for {name clock_pin} $port_registers {
-    if {[catch {arrival_ps [sta_pin $clock_pin] $corner} arrival]} continue
+    if {[catch {arrival_ps_timed [sta_pin $clock_pin] $corner} arrival]} continue
     dict set offsets $name [expr {$arrival - $mean}]
   }
   return $offsets
@@ -173,7 +189,7 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
   set tried [dict create]
   for {set round 0} {$round < $max_swaps} {incr round} {
     # The latest of each register's offsets at SS and FF, and the earliest, for the early side.
-    set slow [port_offsets $port_registers [mean_clock_arrival core_clk slow]]
+    set slow [port_offsets_at $port_registers slow]
     set fast [port_offsets_at $port_registers fast]
     set offsets [dict create]
     set early [dict create]

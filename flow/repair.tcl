@@ -80,12 +80,8 @@ proc port_spread {label} {
   }
   foreach corner {slow fast} {
     set mean [mean_clock_arrival core_clk $corner]
-    set offsets {}
-    dict for {name clock_pin} $port_registers {
-      # Registers of cfg_clk behind core_rst_n have no core_clk arrival.
-      if {[catch {arrival_ps [sta_pin $clock_pin] $corner} arrival]} continue
-      lappend offsets [expr {$arrival - $mean}]
-    }
+    # Registers of cfg_clk behind core_rst_n have no core_clk arrival.
+    set offsets [dict values [port_offsets_at $port_registers $corner $mean]]
     puts [format "port registers %s, %s: %d, %.1f to %.1f ps off the mean of %.1f ps" $label $corner [llength $offsets] \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
   }
