@@ -534,3 +534,32 @@ mutant applied by hand fails that run on this check.
        taken back, and cells above half of the port registers or more are
        left, since they move the mean with them.
      - ``make repair`` log, ``signoff`` clocks
+   * - L-21
+     - The global route detours a few clock nets two to six times their
+       span: on the fifth closure run's tree, read at global route against
+       placement, ``clknet_macro_trunk_33145`` (16 um from trunk to pin
+       buffer) took 105 um and ``clknet_5_13_0_core_clk_regs`` 113 um for
+       47 um. Both cross the west context column (x = 161 to 167 um,
+       y = 11 to 64 um), whose macros block M1 to M4, and over which M6,
+       the only horizontal signal layer left, holds about six nets in every
+       global-route cell; the routes go round the column's south end. Clock
+       arrivals moved by +16.8 ps on average at FF and up to +88.7 ps (the
+       context-sum branch), so hold fell from +9.9 ps in the tree stage's
+       estimate to -64.2 ps before the global route stage's repair, whose
+       hold repair then took 2 h 20 min, and the macros of the column came
+       40 to 99 ps after their targets.
+     - serious
+     - The tree stage takes an SRAM feed's tap only where one of the two
+       L-shaped paths from trunk buffer to pin buffer crosses no macro
+       (``flow/cts.tcl``). In a trial of the tree stage on the fifth run's
+       placement, read at global route, the context pads went from +59.4
+       and +98.5 ps after their targets to within 2 ps, 10 of 12 macros
+       were within 25 ps (6 before), and hold before repair went from
+       -64.2 to -32.2 ps; the context sum 0 (+48.7 ps) and key powers
+       (+41.0 ps) stay late. Open: the tree's own nets across the column.
+       A trial with 4.32 um gaps between the stacked context macros, placed
+       again, took hold before repair to -23.9 ps and the sums within 25 ps,
+       but moved detours elsewhere and left descriptors 0 +64.7 ps late; it
+       is not in the floorplan (``runs/tree_detours``). Neither change has
+       run past the global route.
+     - tree stage and global route logs; ``make check-layout``

@@ -128,7 +128,56 @@ proc tap_distance {tap point} {
   return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
 }
 
-proc pick_tap {taps point target feed_delay used} {
+# A feed's wire runs from its trunk buffer beside the tap to its pin buffer beside the macro's pin. A
+# macro blocks M1 to M4, and across a column of macros the global route found M6 full: in the fifth
+# closure run a context pad feed of 16 um from tap to pin buffer crossed its macro's column and was
+# routed over 105 um, around the column's end, and the feeds of the pad macros came 68 ps late. A tap
+# is therefore taken only where one of the two L-shaped paths from trunk to pin buffer crosses no
+# macro; where no tap is left, every tap is a candidate as before.
+proc pin_buffer_point {macro iterms} {
+  set box [$macro getBBox]
+  lassign [clock_point $iterms] x y
+  set pin_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 3000 : [$box xMax] + 1000}]
+  return [list $pin_x $y]
+}
+
+proc segment_crosses_macro {x0 y0 x1 y1} {
+  set xl [expr {min($x0, $x1)}]
+  set xh [expr {max($x0, $x1)}]
+  set yl [expr {min($y0, $y1)}]
+  set yh [expr {max($y0, $y1)}]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$xl < $bx1 && $xh > $bx0 && $yl < $by1 && $yh > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc feed_crosses_macro {tap end} {
+  lassign $tap net driver driver_x driver_y
+  lassign $end x y
+  set trunk_x [expr {$driver_x + ($x > $driver_x ? 2000 : -2000)}]
+  set horizontal_first [expr {[segment_crosses_macro $trunk_x $driver_y $x $driver_y] || \
+                              [segment_crosses_macro $x $driver_y $x $y]}]
+  set vertical_first [expr {[segment_crosses_macro $trunk_x $driver_y $trunk_x $y] || \
+                            [segment_crosses_macro $trunk_x $y $x $y]}]
+  return [expr {$horizontal_first && $vertical_first}]
+}
+
+proc pick_tap {taps point target feed_delay used {end {}}} {
+  if {[llength $end]} {
+    set clear {}
+    foreach tap $taps {
+      if {[lindex $tap 0] ni $used && ![feed_crosses_macro $tap $end]} {
+        lappend clear $tap
+      }
+    }
+    if {[llength $clear]} {
+      set taps $clear
+    }
+  }
   set near {}
   set all {}
   foreach tap $taps {
@@ -155,6 +204,14 @@ proc pick_tap {taps point target feed_delay used} {
   return $best
 }
 
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 set core_mean [mean_clock_arrival core_clk slow]
 set taps [tree_taps $block]
 puts [format "core_clk mean flop arrival %.1f ps; %d tree nets to tap" $core_mean [llength $taps]]
@@ -168,9 +225,11 @@ set index 0
 dict for {name iterms} $macro_pins {
   set macro [$block findInst $name]
   set target [expr {$core_mean + [macro_clock_target $name]}]
-  set tap [pick_tap $taps [clock_point $iterms] $target $feed_delay $used]
+  set tap [pick_tap $taps [clock_point $iterms] $target $feed_delay $used [pin_buffer_point $macro $iterms]]
   lappend used [lindex $tap 0]
   dict set feeds $name [list $tap [build_feed $macro $iterms $tap $index] $target $feed_delay]
+  puts [format "%s: tap %s, its feed clear of every macro: %s" $name [[lindex $tap 0] getName] \
+    [expr {[feed_crosses_macro $tap [pin_buffer_point $macro $iterms]] ? "no" : "yes"}]]
   incr index
 }
 estimate_parasitics -placement
@@ -186,7 +245,7 @@ dict for {name feed} $feeds {
   set point [clock_point [dict get $macro_pins $name]]
   set measured [expr {$arrival - [lindex $tap 4] - 0.3 * [tap_distance $tap $point]}]
   set used [lsearch -all -inline -not -exact $used [lindex $tap 0]]
-  set tap [pick_tap $taps $point $target $measured $used]
+  set tap [pick_tap $taps $point $target $measured $used [pin_buffer_point $macro [dict get $macro_pins $name]]]
   lappend used [lindex $tap 0]
   move_feed $buffers $macro $tap
   dict set feeds $name [list $tap $buffers $target $measured]
