@@ -260,3 +260,20 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
   }
   return $swapped
 }
+
+# The spread of the port registers about core_clk's mean at both corners, for the log.
+proc port_spread {label} {
+  set port_registers [dict create]
+  dict for {name inst} [dict merge [port_cone [ord::get_db_block] INPUT] [port_cone [ord::get_db_block] OUTPUT]] {
+    set clock_pin [$inst findITerm CLK]
+    if {![string match {*DF*} [[$inst getMaster] getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set port_registers $name $clock_pin
+  }
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival core_clk $corner]
+    # Registers of cfg_clk behind core_rst_n have no core_clk arrival.
+    set offsets [dict values [port_offsets_at $port_registers $corner $mean]]
+    puts [format "port registers %s, %s: %d, %.1f to %.1f ps off the mean of %.1f ps" $label $corner [llength $offsets] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+}

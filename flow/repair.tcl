@@ -1,16 +1,6 @@
-read_db $::env(FLOW_DIR)/droute.odb
-source $::env(MIE_ROOT)/flow/libraries.tcl
-source $::env(MIE_ROOT)/flow/physical.tcl
-set ::clock_tree_built 1
-read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-
 # EXTRACTION
 # extract_parasitics drops the router's patches from the database in memory, so a routed database is
-# extracted in a session of its own. The kit has one set of extraction rules, so both corners read the
-# same SPEF, each under its own corner; read once for both, fast-corner hold came out 6 ps off.
+# extracted in a session of its own.
 proc extract_apart {database spef} {
   set script [file rootname $spef]_extract.tcl
   set file [open $script w]
@@ -19,17 +9,28 @@ proc extract_apart {database spef} {
   puts $file "write_spef $spef"
   close $file
   exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $script >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  # The port budgets count from the register that is nearest the mean clock arrival when the SDC is read,
-  # so the SDC is read again once the parasitics are in, and they after it, for the loads that it sets.
-  read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
-  set_propagated_clock [all_clocks]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
 }
+extract_apart $::env(FLOW_DIR)/droute.odb $::env(FLOW_DIR)/repair_start.spef
+
+# PORT REGISTERS
+# Registers on port paths must be clocked within 47.15 ps of core_clk's mean arrival at every corner.
+# The port step (flow/repair_ports.tcl) runs on the routed database in a session of its own and writes
+# the database that this session repairs, with the wires of the clock nets whose registers it moved
+# destroyed: kept, they missed the moved registers' pins, and the buffered repair's repair_timing
+# stopped on them (GRT-0703, no segment connects to the pin position) in the fifth closure run.
+exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::env(MIE_ROOT)/flow/repair_ports.tcl \
+  >@ stdout 2>@ stderr
+
+read_db $::env(FLOW_DIR)/repair_ports.odb
+source $::env(MIE_ROOT)/flow/libraries.tcl
+source $::env(MIE_ROOT)/flow/physical.tcl
+set ::clock_tree_built 1
+read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+source $::env(MIE_ROOT)/flow/repair_common.tcl
+source $::env(MIE_ROOT)/flow/port_rehang.tcl
 
 # The fanout count of the timer crashes here (sta::max_fanout_violation_count), so violators are
 # counted in the report.
@@ -57,57 +58,40 @@ proc report_figures {label} {
   }
 }
 
-extract_apart $::env(FLOW_DIR)/droute.odb $::env(FLOW_DIR)/repair_start.spef
-set start_spef $::env(FLOW_DIR)/repair_start.spef
-report_figures "before repair"
-
-# PORT REGISTERS
-# Registers on port paths must be clocked within 47.15 ps of core_clk's mean arrival at every corner.
-# On the third closure run's routed tree 131 were over at SS, up to +68.3 ps, all in u_read_return's
-# gated branch (r0_clk); swapping 15 of that branch's clock cells to the SL flavor, the nearest first,
-# brought them to +35.7 ps in a trial on that database, with the earliest at -36.2 ps and the extracted
-# parasitics unchanged (the flavors share their layout). Registers that another net of their branch
-# would clock nearer the mean are hung on it first; their two nets are routed again below. Both run
-# at 40 ps, 7 ps inside the limit (flow/port_rehang.tcl).
-source $::env(MIE_ROOT)/flow/repair_common.tcl
-source $::env(MIE_ROOT)/flow/port_rehang.tcl
-proc port_spread {label} {
-  set port_registers [dict create]
-  dict for {name inst} [dict merge [port_cone [ord::get_db_block] INPUT] [port_cone [ord::get_db_block] OUTPUT]] {
-    set clock_pin [$inst findITerm CLK]
-    if {![string match {*DF*} [[$inst getMaster] getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set port_registers $name $clock_pin
-  }
-  foreach corner {slow fast} {
-    set mean [mean_clock_arrival core_clk $corner]
-    # Registers of cfg_clk behind core_rst_n have no core_clk arrival.
-    set offsets [dict values [port_offsets_at $port_registers $corner $mean]]
-    puts [format "port registers %s, %s: %d, %.1f to %.1f ps off the mean of %.1f ps" $label $corner [llength $offsets] \
-      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+# The nets whose registers the port step moved are estimated from placement until they are routed
+# again; every other net keeps its extraction, which the flavor swaps leave valid. Both corners read
+# the same SPEF, each under its own corner (read once for both, fast-corner hold came out 6 ps off),
+# and the SDC is read again once the parasitics are in, since the port budgets count from the register
+# nearest the mean clock arrival when it is read.
+set port_nets {}
+set file [open $::env(FLOW_DIR)/repair_port_nets.txt]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name ne ""} {
+    lappend port_nets [$block findNet $name]
   }
 }
-port_spread "before the port step"
-set port_tree [clock_tree $block]
-# Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet).
-global_route -start_incremental
-set port_nets [rehang_port_registers $block [lindex $port_tree 1] 40.0]
-set port_swaps [speed_late_port_registers $block 40.0 47.15]
-global_route -end_incremental
+close $file
+# Their global-route guides go too: the incremental global route below takes the route stage's guides
+# as its routes, and a guide that misses a moved register's pin stopped repair_timing's first update
+# of it (GRT-0703, no segment connects to the pin position) in the fifth closure run.
+foreach net $port_nets {
+  $net clearGuides
+}
+set start_spef $::env(FLOW_DIR)/repair_start.spef
 if {[llength $port_nets]} {
-  # The nets whose registers moved are estimated from placement until they are routed again; every
-  # other net keeps its extraction.
-  set file [open $::env(FLOW_DIR)/repair_port_nets.txt w]
-  puts $file [join [lmap net $port_nets {$net getName}] \n]
-  close $file
   set start_spef $::env(FLOW_DIR)/repair_start_kept.spef
   exec python3 $::env(MIE_ROOT)/eco/spef_without.py $::env(FLOW_DIR)/repair_start.spef \
     $::env(FLOW_DIR)/repair_port_nets.txt $start_spef >@ stdout 2>@ stderr
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $start_spef
-  }
 }
-puts "port step: [llength $port_nets] clock nets changed, [llength $port_swaps] clock cells swapped to SL"
+foreach corner {slow fast} {
+  read_spef -corner $corner $start_spef
+}
+read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $start_spef
+}
 port_spread "after the port step"
 report_figures "after the port step"
 
@@ -202,10 +186,11 @@ set flavors_before [dict create]
 foreach inst [$block getInsts] {
   dict set flavors_before [$inst getName] [[$inst getMaster] getName]
 }
-# Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet), so
-# the swaps run inside one. It closes before the buffered repair, whose repair_design otherwise builds
-# on the global routes of the swapped cells' nets and stops (RSZ-0074).
-global_route -start_incremental
+# The swaps and the buffered repair run with no global route in the session; the changed nets get
+# their guides from one global route after the repair. Inside an incremental global route, which
+# takes the route stage's guides as its routes, repair_timing stopped at its first update of it in the
+# fifth closure run (GRT-0703, no segment connects to the pin position), with or without the guides
+# and wires of the changed nets destroyed and the new cells legalized first.
 if {$setup_miss} {
   hold_clock_gates $block $tree 1
   repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_last_gasp \
@@ -230,7 +215,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "flavor swaps: $swapped cells"
-global_route -end_incremental
 lassign [misses] setup_miss hold_miss electrical
 report_figures "after flavor swaps"
 set buffered [expr {$setup_miss || $hold_miss || $electrical}]
@@ -255,37 +239,9 @@ proc net_pins {} {
 }
 
 set nets_before [net_pins]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
 
-# REPAIR
-# Nets that are constant under the scan enable's case analysis are skipped by repair_design, yet the
-# shift mode times them, so the case analysis is lifted while it runs.
-if {$buffered} {
-  global_route -start_incremental
-  # The repair estimates the nets that it changes from placement, not from the incremental global
-  # route, whose routes of the swapped cells' nets it could not follow (RSZ-0074); every other net
-  # keeps the extracted parasitics, read again after the estimate.
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $start_spef
-  }
-  report_figures "extracted parasitics read again"
-  set start [clock seconds]
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
-  hold_clock_gates $block $tree 1
-  repair_timing -setup -skip_pin_swap -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  hold_clock_gates $block $tree 0
-  mend_hold 0
-  puts "repair [expr {[clock seconds] - $start}] s"
-
-  # LEGALIZE
-  # Unchanged cells are locked, so that only new and resized cells move.
+# New and resized cells are legalized with every unchanged cell locked, so that only they move.
+proc legalize_changed {block cells_before} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -299,6 +255,64 @@ if {$buffered} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# The wires of every net whose pins changed since nets_before are destroyed; the route in place routes
+# those nets again. Returns how many lost their wires.
+proc drop_changed_wires {block nets_before} {
+  set dropped 0
+  dict for {name signature} [net_pins] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
+    set net [$block findNet $name]
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "wires and guides of $dropped changed nets destroyed"
+  return $dropped
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Nets that are constant under the scan enable's case analysis are skipped by repair_design, yet the
+# shift mode times them, so the case analysis is lifted while it runs.
+if {$buffered} {
+  # The repair estimates the nets that it changes from placement; every other net keeps the extracted
+  # parasitics, read again after the estimate.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $start_spef
+  }
+  report_figures "extracted parasitics read again"
+  set start [clock seconds]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  # In the fifth closure run repair_design put three of its wire repeaters inside macros, where the
+  # incremental global route reaches no pin, and repair_timing's first update of it stopped there
+  # (GRT-0703, no segment connects to the pin position); so new cells are legalized after each repair.
+  # A net that a repair changed keeps routed wires that no longer reach its new pins; they go before
+  # each next repair, so that the incremental global route routes it afresh.
+  legalize_changed $block $cells_before
+  drop_changed_wires $block $nets_before
+  hold_clock_gates $block $tree 1
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  legalize_changed $block $cells_before
+  drop_changed_wires $block $nets_before
+  repair_timing -hold -hold_margin $hold_margin
+  hold_clock_gates $block $tree 0
+  legalize_changed $block $cells_before
+  drop_changed_wires $block $nets_before
+  mend_hold 0
+  puts "repair [expr {[clock seconds] - $start}] s"
+
+  # LEGALIZE
+  legalize_changed $block $cells_before
   check_placement -verbose
 }
 
@@ -314,8 +328,8 @@ foreach net $clock_nets {
 }
 
 # CHANGED NETS
-# A net whose pins changed instance, master or place loses its wires; the incremental global route
-# gives it new guides.
+# A net whose pins changed instance, master or place loses its wires; the global route below gives it
+# new guides.
 set changed {}
 dict for {name signature} [net_pins] {
   set net [$block findNet $name]
@@ -336,8 +350,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "repair: $added cells added, $resized resized, [llength $changed] nets to route again"
-if {$buffered} {
-  global_route -end_incremental
+if {[llength $changed]} {
+  # Guides for the changed nets, from a global route of the whole die as the global route stage makes
+  # it; the held nets keep their wires.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route
 }
 
 # DETAILED ROUTE
