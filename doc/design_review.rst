@@ -532,7 +532,13 @@ mutant applied by hand fails that run on this check.
        them belongs in the tree stage (a leaf of their own, or the registers
        placed nearer their branch). A swap that gains less than 1 ps is
        taken back, and cells above half of the port registers or more are
-       left, since they move the mean with them.
+       left, since they move the mean with them. On the fifth closure run's
+       routed tree the step hung 40 registers on other nets and swapped 14
+       clock cells, up to ``clkbuf_1_1_0_core_clk`` (351 port registers
+       below it): port registers -29.2 to +48.2 ps at SS and -20.9 to
+       +49.1 ps at FF, still over 47.15 ps at both, and setup at SS went
+       from -18.6 to -46.9 ps, which the repair stage's flavor swaps and
+       buffered repair then took back (L-22).
      - ``make repair`` log, ``signoff`` clocks
    * - L-21
      - The global route detours a few clock nets two to six times their
@@ -563,3 +569,24 @@ mutant applied by hand fails that run on this check.
        is not in the floorplan (``runs/tree_detours``). Neither change has
        run past the global route.
      - tree stage and global route logs; ``make check-layout``
+   * - L-22
+     - The repair stage of the fifth closure run did not finish: its port
+       step took 16 to 22 minutes a round once it had swapped a clock cell,
+       and, after the step, repair_timing stopped at the first update of the
+       buffered repair's incremental global route (GRT-0703, no segment
+       connects to the pin position).
+     - serious
+     - Each arrival that ``arrival_ps`` read updated the timing, which
+       after a swap took about 0.18 s with nothing changed; the step now
+       updates once a batch (two corners in 9.4 s, the same offsets for all
+       2,625 registers). GRT-0703 stayed with the port step in a session of
+       its own, with the wires and then the guides of the changed nets
+       destroyed, with the swaps and the repair in one incremental session,
+       and with repair_design's new cells (three of its wire repeaters lay
+       inside macros) legalized before repair_timing. The stage now runs the
+       flavor swaps and the buffered repair with no global route in the
+       session, legalizes new cells and destroys the wires and guides of
+       changed nets after each repair, and routes the die once afterwards
+       for the changed nets' guides; the swaps ran without the crash that
+       first put them inside an incremental route (``flow/repair.tcl``).
+     - ``make repair`` log

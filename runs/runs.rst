@@ -172,12 +172,12 @@ blank until a run reaches those stages.
      -
      -
    * - closure_fifth
-     - present RTL; the fourth run's tree stage, route stage in two, port step on the routed tree
-     - detailed route done; repair stage running
-     - -18.6 (extracted, before the repair stage)
-     - -112.8
-     - +2.3
+     - present RTL; the fourth run's tree stage, route stage in two, repair stage with the port step and no global route in its session
+     - sign-off (SIGNOFF FAIL: slack failed, clocks open; 26 checks passed)
+     - -29.0 (sign-off)
+     - -2,000 (sign-off, 168 endpoints)
+     - -1.9 at FF (sign-off)
      - 0
-     - 0 (router)
-     -
-     -
+     - 0 (router and sign-off routing); deck: none beyond a stock block's
+     - 82,767 placed (67,425 at synthesis)
+     - 17,325 (design area), 55.6% of the L
