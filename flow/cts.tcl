@@ -166,6 +166,25 @@ proc feed_crosses_macro {tap end} {
   return [expr {$horizontal_first && $vertical_first}]
 }
 
+# An early feed can be padded (FEED PADS below) and a late one can't, so a tap is judged by where its
+# feed lands after the pads that it would get. In a trial of this stage on the fifth closure run's
+# placement no tap within 60 um of the key-power macro's clock pin was clocked between 330 and 405 ps
+# at SS, and the tap taken, a leaf at 411 ps, left the macro 27 ps late on placement estimates (in the
+# fifth run itself it was 58 ps late after routing, and its read paths into the lanes were the block's
+# worst setup paths), while a tap at 323 ps with three pads would land within a few ps of the target.
+# Each pad counts 3 ps against its tap, for the spread that a longer feed has.
+set pad_delay 22.0
+proc feed_pads {arrival target} {
+  if {$target - $arrival <= 12.0} {
+    return 0
+  }
+  return [expr {min(3, max(0, round(($target - $arrival) / $::pad_delay)))}]
+}
+
+proc padded_offset {arrival target} {
+  return [expr {$arrival + $::pad_delay * [feed_pads $arrival $target] - $target}]
+}
+
 proc pick_tap {taps point target feed_delay used {end {}}} {
   if {[llength $end]} {
     set clear {}
@@ -195,7 +214,9 @@ proc pick_tap {taps point target feed_delay used {end {}}} {
   set best_cost 0
   foreach candidate $near {
     lassign $candidate distance tap
-    set cost [expr {abs([lindex $tap 4] + $feed_delay + 0.3 * $distance - $target) + 0.2 * $distance}]
+    set arrival [expr {[lindex $tap 4] + $feed_delay + 0.3 * $distance}]
+    set pads [feed_pads $arrival $target]
+    set cost [expr {abs($arrival + $::pad_delay * $pads - $target) + 0.2 * $distance + 3.0 * $pads}]
     if {$best eq "" || $cost < $best_cost} {
       set best $tap
       set best_cost $cost
@@ -240,7 +261,7 @@ dict for {name feed} $feeds {
   lassign $feed tap buffers target
   set arrival [arrival_ps [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"] slow]
   dict set first_arrivals $name $arrival
-  if {abs($arrival - $target) <= 12.0} continue
+  if {abs([padded_offset $arrival $target]) <= 12.0} continue
   set macro [$block findInst $name]
   set point [clock_point [dict get $macro_pins $name]]
   set measured [expr {$arrival - [lindex $tap 4] - 0.3 * [tap_distance $tap $point]}]
@@ -263,8 +284,8 @@ dict for {name feed} $feeds {
   if {[lindex $first 0] eq $tap} continue
   set arrival [arrival_ps [sta::find_pin "$name/[[[lindex [dict get $macro_pins $name] 0] getMTerm] getName]"] slow]
   set first_arrival [dict get $first_arrivals $name]
-  set late [expr {$arrival - $target > $macro_clock_tolerance && $first_arrival < $target}]
-  if {!$late && abs($arrival - $target) <= abs($first_arrival - $target)} continue
+  set late [expr {[padded_offset $arrival $target] > $macro_clock_tolerance && [padded_offset $first_arrival $target] < 0}]
+  if {!$late && abs([padded_offset $arrival $target]) <= abs([padded_offset $first_arrival $target])} continue
   move_feed $buffers [$block findInst $name] [lindex $first 0]
   dict set feeds $name [lreplace $first 1 1 $buffers]
   puts [format "%s back on its first tap: %.1f ps against %.1f" $name $arrival $target]
