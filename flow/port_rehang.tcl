@@ -1,41 +1,10 @@
 # PORT REGISTERS ON THE ROUTED TREE
 # The specification allows a register on a port path 47.15 ps (5% of the period) from core_clk's mean
 # arrival at every corner. The tree stage balances port registers on placement estimates; on the
-# routed tree a few still stand apart. In the fourth closure run's tree stage the eight late ones
-# (+40 to +51 ps at SS) were registers of u_read_return's gated branch placed more than 50 um from
-# their leaf buffer, behind one or two wire repeaters that repair_clock_nets had put on the leaf wire.
-# Such a register is hung on another net of its own branch (below the same clock gate, with no
-# inverter between), whose driver stands within 40 um of it and whose registers are clocked nearer
-# the mean; the tree's cells stay as they are. Needs repair_common.tcl (arrival_ps, sta_pin).
-
-# The clock gate (or clock port) above a clock pin, and the count of inverters on the way.
-proc clock_branch {iterm} {
-  set inverters 0
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      set bterms [$net getBTerms]
-      return [list [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "none"}] $inverters]
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [list "gate [$driver getName]" $inverters]
-    }
-    if {[string match INV* $master]} {
-      incr inverters
-    } elseif {![string match BUF* $master]} {
-      return [list "cell [$driver getName]" $inverters]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return [list none $inverters]
-}
+# routed tree a few still stand apart, such as the registers of u_read_return's gated branch placed far
+# from their leaf buffer behind wire repeaters. The repair stage's port step (flow/repair_ports.tcl)
+# swaps the clock cells above the late ones to a faster flavor. Needs repair_common.tcl (arrival_ps,
+# sta_pin, mean_clock_arrival, port_cone).
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -44,91 +13,6 @@ proc net_driver {net} {
     }
   }
   return ""
-}
-
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-# Registers on port paths more than the threshold (ps) from the mean at SS move to the net whose
-# registers' median arrival is nearest the mean, if that is within the threshold and gains at least
-# 5 ps, so that only moves that settle a register cost a route; the clock cell swaps below take the
-# rest. A net takes at most four new registers. Returns the changed nets.
-proc rehang_port_registers {block clock_nets threshold} {
-  set units [$block getDbUnitsPerMicron]
-  set mean [mean_clock_arrival core_clk slow]
-  set port_registers [dict create]
-  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
-    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set port_registers $name $clock_pin
-  }
-  set offsets [port_offsets_at $port_registers slow $mean]
-  set far [dict filter $offsets script {name offset} {expr {abs($offset) > $threshold}}]
-  puts [format "port registers on the routed tree: %d, %.1f to %.1f ps off the mean at SS, %d beyond %.1f ps" \
-    [dict size $offsets] [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]] \
-    [dict size $far] $threshold]
-  if {![dict size $far]} {
-    return {}
-  }
-
-  # Leaf nets of the tree: their registers' median arrival, their driver's place and branch.
-  set leaves {}
-  sta::worst_slack -max
-  foreach net $clock_nets {
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set arrivals {}
-    set sink ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-      if {![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} continue
-      if {[catch {arrival_ps_timed [sta_pin $iterm] slow} arrival]} continue
-      lappend arrivals $arrival
-      set sink $iterm
-    }
-    if {![llength $arrivals]} continue
-    lappend leaves [list $net [$driver getLocation] [clock_branch $sink] [expr {[median $arrivals] - $mean}]]
-  }
-
-  set changed {}
-  set taken [dict create]
-  dict for {name offset} $far {
-    set clock_pin [dict get $port_registers $name]
-    set branch [clock_branch $clock_pin]
-    lassign [[$clock_pin getInst] getLocation] x y
-    set best ""
-    set best_offset $offset
-    foreach leaf $leaves {
-      lassign $leaf net place leaf_branch leaf_offset
-      if {$leaf_branch ne $branch || $net eq [$clock_pin getNet]} continue
-      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
-      lassign $place driver_x driver_y
-      if {abs($driver_x - $x) + abs($driver_y - $y) > 40 * $units} continue
-      if {abs($leaf_offset) <= $threshold && abs($leaf_offset) + 5.0 < abs($best_offset)} {
-        set best $net
-        set best_offset $leaf_offset
-      }
-    }
-    if {$best eq ""} {
-      puts [format "port register %s at %+.1f ps: no net of its branch within 40 um is nearer the mean" $name $offset]
-      continue
-    }
-    set old [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $best
-    dict incr taken [$best getName]
-    foreach net [list $old $best] {
-      if {$net ni $changed} {
-        lappend changed $net
-      }
-    }
-    puts [format "port register %s at %+.1f ps: from %s to %s, whose registers are at %+.1f ps" $name $offset \
-      [$old getName] [$best getName] $best_offset]
-  }
-  return $changed
 }
 
 # A register's core_clk arrival as the timer holds it, with no update: the caller brings the timing up to
@@ -187,6 +71,8 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
   }
   set swapped {}
   set tried [dict create]
+  set setup_floor [sta::worst_slack -scene slow -max]
+  set hold_floor [sta::worst_slack -scene fast -min]
   for {set round 0} {$round < $max_swaps} {incr round} {
     # The latest of each register's offsets at SS and FF, and the earliest, for the early side.
     set slow [port_offsets_at $port_registers slow]
@@ -249,9 +135,23 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
         [$chosen getName] [$faster getName] [expr {$worst_offset - $after}]]
       continue
     }
+    # A swap also clocks every other register below the cell earlier, which takes time from the paths
+    # that they capture: in the fifth closure run the step's 14 swaps, four of them on the ungated tree
+    # above the late branch, took the setup WNS at SS from -18.6 to -46.9 ps, and the repair stage ended
+    # at -29.0 ps. A swap that lowers the setup WNS at SS or the hold WNS at FF by more than 1 ps, below
+    # what they were before the step, is taken back.
+    set setup [sta::worst_slack -scene slow -max]
+    set hold [sta::worst_slack -scene fast -min]
+    if {$setup < min($setup_floor, 0.0) - 1.0 || $hold < min($hold_floor, 0.0) - 1.0} {
+      $chosen swapMaster $before
+      puts [format "port register %s at %+.1f ps: %s to %s takes setup WNS to %.1f ps and hold WNS to %.1f ps, taken back" \
+        $worst $worst_offset [$chosen getName] [$faster getName] $setup $hold]
+      continue
+    }
     lappend swapped $chosen
-    puts [format "port register %s at %+.1f ps: %s from %s to %s (%d port registers below it), now %+.1f ps" $worst \
-      $worst_offset [$chosen getName] [$before getName] [$faster getName] [llength [dict get $below [$chosen getName]]] $after]
+    puts [format "port register %s at %+.1f ps: %s from %s to %s (%d port registers below it), now %+.1f ps; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $worst \
+      $worst_offset [$chosen getName] [$before getName] [$faster getName] [llength [dict get $below [$chosen getName]]] $after \
+      $setup $hold]
   }
   foreach corner {slow fast} {
     set offsets [dict values [port_offsets_at $port_registers $corner]]

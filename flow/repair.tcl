@@ -15,9 +15,7 @@ extract_apart $::env(FLOW_DIR)/droute.odb $::env(FLOW_DIR)/repair_start.spef
 # PORT REGISTERS
 # Registers on port paths must be clocked within 47.15 ps of core_clk's mean arrival at every corner.
 # The port step (flow/repair_ports.tcl) runs on the routed database in a session of its own and writes
-# the database that this session repairs, with the wires of the clock nets whose registers it moved
-# destroyed: kept, they missed the moved registers' pins, and the buffered repair's repair_timing
-# stopped on them (GRT-0703, no segment connects to the pin position) in the fifth closure run.
+# the database that this session repairs; it swaps clock cell flavors only, so every wire stays.
 exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::env(MIE_ROOT)/flow/repair_ports.tcl \
   >@ stdout 2>@ stderr
 
@@ -58,32 +56,11 @@ proc report_figures {label} {
   }
 }
 
-# The nets whose registers the port step moved are estimated from placement until they are routed
-# again; every other net keeps its extraction, which the flavor swaps leave valid. Both corners read
-# the same SPEF, each under its own corner (read once for both, fast-corner hold came out 6 ps off),
-# and the SDC is read again once the parasitics are in, since the port budgets count from the register
-# nearest the mean clock arrival when it is read.
-set port_nets {}
-set file [open $::env(FLOW_DIR)/repair_port_nets.txt]
-foreach name [split [string trim [read $file]] \n] {
-  if {$name ne ""} {
-    lappend port_nets [$block findNet $name]
-  }
-}
-close $file
-# Their global-route guides go too: the incremental global route below takes the route stage's guides
-# as its routes, and a guide that misses a moved register's pin stopped repair_timing's first update
-# of it (GRT-0703, no segment connects to the pin position) in the fifth closure run.
-foreach net $port_nets {
-  $net clearGuides
-}
+# Every net keeps its extraction, which the port step's and the repair's flavor swaps leave valid. Both
+# corners read the same SPEF, each under its own corner (read once for both, fast-corner hold came out
+# 6 ps off), and the SDC is read again once the parasitics are in, since the port budgets count from the
+# register nearest the mean clock arrival when it is read.
 set start_spef $::env(FLOW_DIR)/repair_start.spef
-if {[llength $port_nets]} {
-  set start_spef $::env(FLOW_DIR)/repair_start_kept.spef
-  exec python3 $::env(MIE_ROOT)/eco/spef_without.py $::env(FLOW_DIR)/repair_start.spef \
-    $::env(FLOW_DIR)/repair_port_nets.txt $start_spef >@ stdout 2>@ stderr
-  estimate_parasitics -placement
-}
 foreach corner {slow fast} {
   read_spef -corner $corner $start_spef
 }
@@ -333,7 +310,7 @@ foreach net $clock_nets {
 set changed {}
 dict for {name signature} [net_pins] {
   set net [$block findNet $name]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature && $net ni $port_nets} continue
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
