@@ -538,7 +538,18 @@ mutant applied by hand fails that run on this check.
        below it): port registers -29.2 to +48.2 ps at SS and -20.9 to
        +49.1 ps at FF, still over 47.15 ps at both, and setup at SS went
        from -18.6 to -46.9 ps, which the repair stage's flavor swaps and
-       buffered repair then took back (L-22).
+       buffered repair then took back (L-22). Read again on that database,
+       the loss came from the moves, not the swaps: the registers of
+       ``u_csr``'s response, clocked 27 ps earlier on their new nets, took
+       the paths from cfg_clk's ``write_sent`` to -46.9 ps, and every one
+       of the 48 moves, tried alone, lowered the setup WNS at SS (to -22.6
+       to -46.0 ps) or the hold WNS at FF (to as low as -33.7 ps, from
+       +2.3). The step now leaves the moves out and takes back a swap that
+       lowers the setup WNS at SS or the hold WNS at FF by more than 1 ps
+       below their values before the step; on the same database it kept
+       setup at -18.6 ps and hold at +0.3 ps, with 11 swaps and the port
+       registers at -29.3 to +53.8 ps at SS and up to +49.3 ps at FF
+       (from +91.4 and +63.7 ps), so the target is still missed there.
      - ``make repair`` log, ``signoff`` clocks
    * - L-21
      - The global route detours a few clock nets two to six times their
@@ -567,7 +578,15 @@ mutant applied by hand fails that run on this check.
        again, took hold before repair to -23.9 ps and the sums within 25 ps,
        but moved detours elsewhere and left descriptors 0 +64.7 ps late; it
        is not in the floorplan (``runs/tree_detours``). Neither change has
-       run past the global route.
+       run past the global route. The key-power macro's lateness had another
+       cause: no tap within 60 um of its clock pin was clocked between 330
+       and 405 ps at SS, and the cheapest tap, a leaf at 411 ps, left it
+       27 ps late on placement estimates. A tap is now judged by where its
+       feed lands after the pads that an early feed gets (up to three of
+       about 22 ps each), with 3 ps counted against each pad; in the sixth
+       closure run's tree stage the macro took an ungated leaf and landed
+       1.7 ps after its target, and every macro was within 19 ps of its
+       target at SS on placement estimates.
      - tree stage and global route logs; ``make check-layout``
    * - L-22
      - The repair stage of the fifth closure run did not finish: its port
