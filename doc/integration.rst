@@ -80,8 +80,8 @@ The insertion delay below is the arrival at the flops' clock pins, counted
 from the clock pin with an ideal edge. Each flop's arrival is taken midway
 between its early and late arrival, so that the 5% derates do not count as
 spread. It was measured in the sessions that wrote the ``mie`` timing models
-(``make handoff``) on the routed database of the third closure run (run
-record ``closure_third``).
+(``make handoff``) on the routed, repaired database of the fifth closure run
+(run record ``closure_fifth``).
 
 .. list-table::
    :header-rows: 1
@@ -93,21 +93,23 @@ record ``closure_third``).
      - FF mean (min to max)
    * - ``core_clk``
      - 12,164
-     - 377.4 ps (320.9 to 468.9)
-     - 284.6 ps (242.9 to 363.1)
-     - 232.0 ps (197.8 to 303.0)
+     - 387.4 ps (328.9 to 449.1)
+     - 291.4 ps (246.9 to 340.9)
+     - 237.1 ps (200.2 to 284.4)
    * - ``cfg_clk``
      - 106
-     - 399.0 ps (394.9 to 403.5)
-     - 295.6 ps (291.6 to 299.9)
-     - 234.4 ps (230.3 to 238.9)
+     - 399.9 ps (395.4 to 405.0)
+     - 296.5 ps (292.6 to 301.4)
+     - 235.5 ps (231.7 to 240.6)
 
-The spread within ``core_clk`` is 148.0 ps at SS, 120.1 ps at TT and
-105.1 ps at FF, and within ``cfg_clk`` under 9 ps at every corner. With the
-BUFx4 driving cell of the sign-off constraints at the clock pins, ``make
-check-layout`` reads a ``core_clk`` mean of 393.8 ps at SS, so that driver
-adds about 16 ps. The two clocks' means lie 21.6 ps apart at SS, 11.0 ps at
-TT and 2.4 ps at FF.
+The spread within ``core_clk`` is 120.2 ps at SS, 94.0 ps at TT and 84.2 ps
+at FF, and within ``cfg_clk`` under 10 ps at every corner. With the BUFx4
+driving cell of the sign-off constraints at the clock pins, ``make
+check-layout`` reads a ``core_clk`` mean of 394.3 ps at SS on the same
+database, so that driver adds about 7 ps. The two clocks' means lie 12.5 ps
+apart at SS, 5.1 ps at TT and 1.6 ps at FF. On the third closure run's
+database (run record ``closure_third``) the ``core_clk`` spread was 148.0 ps
+at SS.
 
 ``mie_eco`` keeps ``mie``'s tree. Its views (``make handoff``, on the routed
 database of run record ``eco_fifth``) give ``core_clk`` means of 377.9 ps at
@@ -217,10 +219,11 @@ budget is shared out. The specification gives the block 2% of the supply on
 each rail, from its M9 pins to every cell, and the levels above must keep
 their own share to the chip's budget less that 2%. The block's grid brings
 both rails in over 41 M9 pin shapes each, a VDD and a VSS stripe 1.6 um wide
-every 7.2 um. In the third closure run (run record ``closure_third``) the
-block takes 1.23% on VDD (8.6 mV) and 1.17% on VSS (8.2 mV), with every SRAM
-at the specification's 3 mW and the ``workload`` run's activity (119.5 mW),
-fed ideally at every pin shape. The block therefore uses 1.23% of its 2% share;
+every 7.2 um. In the fifth closure run (run record ``closure_fifth``) the
+block takes 1.18% on VDD (8.24 mV) and 1.15% on VSS (8.02 mV), with every SRAM
+at the specification's 3 mW and the ``workload`` run's activity (119.9 mW),
+fed ideally at every pin shape (the third closure run took 1.23% and 1.17%).
+The block therefore uses 1.18% of its 2% share;
 the levels above are given the chip's budget less 2%, as the specification
 allots. The drop grows if the chip's bumps feed the M9 stripes at fewer
 points than their whole length.
@@ -329,27 +332,40 @@ and 832 instances added or moved (limit 2,000). Setup misses by 12.3 ps at
 SS on three endpoints: a register path into the enable of the clock gate
 ``u_noc_r.u_gate``, and ``noc_rready`` into the enable of
 ``u_read_return.u_s_gate`` (-11.2 ps at 490 ps). Its ``clocks`` check fails
-as ``mie``'s does, on the tree that it keeps. Its views come from that
+as ``mie``'s does, on the tree that it keeps. On the fifth closure run's
+repaired base (run record ``eco_sixth``) the script added 62 instances, moved
+959 (1,021 of 2,000) and resized 724, split the late R input ``noc_rready``
+by Shannon expansion into the enable of ``u_read_return.u_s_gate``, and its
+route in place of 4,466 nets left no violation (5,093 s). Every NoC path
+meets 490 ps there, the worst at +35.0 ps (a W input) and ``noc_rready`` at
++55.0 ps; setup misses by 12.9 ps at SS on the base's own paths from the
+key-power macro into the MAC lanes, and hold by 1.9 ps at FF into a context
+sum macro, as in the base. Its views (``make handoff``) come from that
 database; since the clock tree is ``mie``'s, so are its clock figures above.
 
 Open items
 ----------
 
 * Neither revision is signed off. The last whole sign-off run of ``mie``
-  (run record ``closure_third``, present RTL) met setup (+0.4 ps at SS),
-  hold (+4.2 ps at FF), slew, capacitance, IR drop (1.23%), DRC and LVS, and
-  failed on three metal spacing violations at the L's inner wall and on the
-  clocks check: 8 clock pins of ``u_read_return`` at 156 ps of slew at TT,
-  and port registers up to 68.3 ps from the mean clock arrival at SS
-  (limit 47.15 ps). Its setup and hold margins are thin; a top-level flat
-  timing run may read hold a few ps worse than the block alone.
-* ``mie_eco`` (run record ``eco_fifth``) misses setup by 12.3 ps at SS on
-  three endpoints, among them the R input ``noc_rready`` at -11.2 ps at its
-  490 ps budget, and fails ``clocks`` on ``mie``'s tree. The top level should
-  not budget the R input at 490 ps until that is closed.
-* Five SRAMs are clocked 32 to 69 ps after their targets at SS on the third
-  closure run's database; the paths through them meet timing there.
-* Utilization on the L is 55.3% against the specification's 50% within 3
+  (run record ``closure_fifth``, present RTL) missed setup by 29.0 ps at SS
+  on 168 endpoints, the worst from the key-power macro into the MAC lanes,
+  and hold by 1.9 ps at FF on 16 endpoints into that macro, and left the
+  clocks check open: port registers up to 56.5 ps from the mean clock
+  arrival at SS (limit 47.15 ps) and 8 clock pins of
+  ``u_write_path.g_queue[0]`` at 64.2 ps of slew at TT (limit 60 ps).
+  Routing, slew, capacitance, IR drop (1.18%), DRC and LVS pass. The third
+  closure run (run record ``closure_third``) had met setup (+0.4 ps at SS)
+  and hold (+4.2 ps at FF), with three metal spacing violations at the L's
+  inner wall. The margins are thin; a top-level flat timing run may read
+  hold a few ps worse than the block alone.
+* ``mie_eco`` (run record ``eco_sixth``, on the fifth closure run's base)
+  meets every NoC budget at 490 ps, misses setup by 12.9 ps at SS and hold by
+  1.9 ps at FF on the base's own paths, and leaves ``clocks`` open on
+  ``mie``'s tree.
+* Five SRAMs are clocked 29 to 58 ps after their targets at SS on the fifth
+  closure run's database; the key-power macro's 58 ps is the cause of its
+  setup miss.
+* Utilization on the L is 55.6% against the specification's 50% within 3
   points, on the specification's outline.
 * The timing models, the abstract and the SPEF come from databases that are
   not signed off, and the SRAM arcs are estimates.

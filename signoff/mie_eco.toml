@@ -28,10 +28,11 @@ except = [
   "noc_rid*", "noc_rdata*", "noc_rresp*", "noc_rlast", "noc_ruser", "noc_rvalid", "noc_rready",
   # in place, with a moved R pin as their new neighbour along the edge
   "core_clk", "noc_bready",
-  # the late NoC input's chain built twice, with the input held at 0 and at 1, and the AO22 that selects
-  "eco_split_*",
+  # the registers below u_read_return.u_s_gate, whose enable the late NoC input noc_rready now reaches
+  # through its gate chain built twice, with the input held at 0 and at 1, and an AO22 that selects
+  "u_read_return.s_data", "u_read_return.s_id", "u_read_return.s_resp",
 ]
-reason = "the floorplan revision moves the NoC R channel from the west edge to the west half of the south edge, so core_clk and noc_bready, which stay in place, get new neighbours along their edges; noc_rready, now at the southwest corner, reaches the enable of u_read_return.u_s_gate through a Shannon expansion (eco_split_* cells: its gate chain copied with the input at 0 and at 1, an inverter and an AO22 beside the gate), which equiv proves equal to the frozen RTL"
+reason = "the floorplan revision moves the NoC R channel from the west edge to the west half of the south edge, so core_clk and noc_bready, which stay in place, get new neighbours along their edges; noc_rready, now at the southwest corner, reaches the enable of u_read_return.u_s_gate through a Shannon expansion (eco_split_* cells: its gate chain copied with the input at 0 and at 1, an inverter and an AO22 beside the gate), so the logic of the registers below that gate (s_data, s_id, s_resp) differs in structure from the base's; equiv and rtl prove the revision's netlist equal to the frozen RTL"
 
 # TOUCHED CELLS
 # At most 2,000 instances are added or moved. Sizes, removals and rerouted nets are recorded.
