@@ -609,3 +609,36 @@ mutant applied by hand fails that run on this check.
        for the changed nets' guides; the swaps ran without the crash that
        first put them inside an incremental route (``flow/repair.tcl``).
      - ``make repair`` log
+   * - L-23
+     - The floorplan revision's Shannon expansion of ``noc_rready`` (its
+       gate chain built twice with the input tied to 0 and to 1, and an
+       AO22 that selects) is not among the changes that ``frozen``'s logic
+       item allows (sizes, buffers, inverter pairs, cloned gates, swaps of
+       like pins). On the revision's sixth run the check named the 136
+       registers below ``u_read_return.u_s_gate``, whose enable the
+       expansion feeds, and not the added cells, so the exception
+       ``eco_split_*`` matched nothing and ``frozen`` failed.
+     - moderate
+     - ``signoff/mie_eco.toml`` excepts the three registers that the check
+       names (``u_read_return.s_data``, ``s_id``, ``s_resp``), with the
+       reason; ``equiv`` and ``rtl`` prove the revision's netlist equal to
+       the frozen RTL, and ``frozen`` then passed 7 of 7 items on the same
+       database.
+     - ``signoff`` frozen, equiv, rtl (run record ``eco_sixth``)
+   * - L-24
+     - In the sixth closure run's tree stage the key-power macro took an
+       ungated leaf (``clknet_leaf_27_core_clk``) at 323 ps on placement
+       estimates and landed 1.7 ps after its target with three pads; at the
+       route stage's global route the same leaf came at 391.5 ps and the
+       macro at 536.3 ps, about 86 ps after its target. The leaf hangs below
+       the ungated tree's delay buffers and two wire repeaters that
+       ``repair_clock_nets`` put on a long wire, whose delay the placement
+       estimate (clock wires on M5) understates. Setup at the route stage's
+       end was -23.9 ps at SS, from that macro into the MAC lanes.
+     - serious
+     - Open. The feeds are chosen on placement estimates of the tree; the
+       cure is to read the tree's arrivals after a global route of the
+       clock nets before the taps are chosen, or to keep taps off branches
+       with wire repeaters. The repair stage's sizing is what is left to
+       meet the paths on this run.
+     - route stage log; ``make check-layout``

@@ -112,10 +112,11 @@ database (run record ``closure_third``) the ``core_clk`` spread was 148.0 ps
 at SS.
 
 ``mie_eco`` keeps ``mie``'s tree. Its views (``make handoff``, on the routed
-database of run record ``eco_fifth``) give ``core_clk`` means of 377.9 ps at
-SS (321.2 to 469.0), 284.9 ps at TT (242.6 to 363.1) and 232.3 ps at FF
-(197.6 to 303.0), within 0.5 ps of ``mie``'s, since its moved flops' clock
-wires were routed again; ``cfg_clk`` reads as in ``mie`` within 0.1 ps.
+database of run record ``eco_sixth``, built on the same fifth closure run)
+give ``core_clk`` means of 388.5 ps at SS (329.7 to 449.5), 292.3 ps at TT
+(247.5 to 342.2) and 237.7 ps at FF (200.8 to 285.8), within 1.4 ps of
+``mie``'s, since its moved flops' clock wires were routed again; ``cfg_clk``
+reads as in ``mie`` within 0.3 ps.
 
 * ``core_rst_n`` must be asserted for at least 16 ``core_clk`` cycles, and
   together with the resets of the NoC stop and the channel controller, so
@@ -347,7 +348,11 @@ Open items
 ----------
 
 * Neither revision is signed off. The last whole sign-off run of ``mie``
-  (run record ``closure_fifth``, present RTL) missed setup by 29.0 ps at SS
+  (run record ``closure_sixth``, present RTL) missed setup by 10.0 ps at SS
+  on 6 endpoints and hold by 5.6 ps at FF on 12, and left ``clocks`` open
+  (port registers up to 60.4 ps from the mean at SS, clock-pin slew 63.7 ps
+  at TT); its views have not been written. The hand-off views come from the
+  fifth closure run (run record ``closure_fifth``), whose sign-off missed setup by 29.0 ps at SS
   on 168 endpoints, the worst from the key-power macro into the MAC lanes,
   and hold by 1.9 ps at FF on 16 endpoints into that macro, and left the
   clocks check open: port registers up to 56.5 ps from the mean clock

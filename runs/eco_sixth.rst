@@ -108,7 +108,13 @@ added cells, so the exception ``eco_split_*`` matched nothing. The
 configuration now excepts those three registers, with the reason; ``signoff
 run signoff/mie_eco.toml --only frozen`` with its own output folder then
 passed 7 of 7 items. ``equiv`` and ``rtl`` prove the netlist equal to the
-frozen RTL.
+frozen RTL. A second whole ``signoff run --record`` with the new exception
+and the revision's pending rows updated passed ``frozen`` (7 of 7) and every
+class it reached (lock to corners; slack open on its row, with the same
+figures) and was then stopped by the machine's memory limit, beside the
+sixth closure run's detailed route (the kernel's out-of-memory killer took
+the sign-off process, 7.6 GB); the revision's verdict with the new
+exception therefore rests on that partial run and on ``--only frozen``.
 
 Figures from the report: setup at SS -12.9 ps, TT +114.4 ps, FF +168.5 ps in
 the functional mode, +4.90 ns at SS in shift; hold +22.2 ps at SS, +13.9 at

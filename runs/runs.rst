@@ -181,3 +181,13 @@ blank until a run reaches those stages.
      - 0 (router and sign-off routing); deck: none beyond a stock block's
      - 82,767 placed (67,425 at synthesis)
      - 17,325 (design area), 55.6% of the L
+   * - closure_sixth
+     - present RTL; the fifth run's placement, SRAM feed taps judged after their pads, port step without register moves
+     - sign-off (SIGNOFF FAIL: slack failed, clocks open; 26 checks passed)
+     - -10.0 (sign-off)
+     - -27.3 (sign-off, 6 endpoints)
+     - -5.6 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw)
+     - 80,693 placed (67,425 at synthesis)
+     - 55.1% of the L

@@ -8,18 +8,18 @@ mie,bench_single_id_cycles_per_chunk,74
 mie,bench_verdict_cycles,7
 mie,bench_workload_from_ns,7411
 mie,bench_workload_to_ns,38761.1
-mie,cell_area_um2,11887.3
+mie,cell_area_um2,11730.4
 mie,core_area_um2,42512.9
 mie,die_area_um2,44425.8
 mie,excepted_endpoints,0
 mie,exceptions,1
-mie,hold_slack_ns,-0.001943
+mie,hold_slack_ns,-0.005567
 mie,period_ns,0.943
-mie,power_mw,119.889
-mie,setup_slack_ns,-0.029024
+mie,power_mw,119.288
+mie,setup_slack_ns,-0.009995
 mie,synth_cells,67425
 mie,timed_endpoints,64685
-mie,wire_length_um,796644
+mie,wire_length_um,780595
 mie_eco,bench_cycles,42351
 mie_eco,bench_cycles_per_chunk,64.06
 mie_eco,bench_cycles_per_chunk_latency_150,64.16
