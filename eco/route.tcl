@@ -98,6 +98,5 @@ if {$unrouted} {
 
 # DATABASE
 # Written before any extraction, which drops the router's patches.
-write_db $eco_dir/mie_eco.odb
-write_def $eco_dir/mie_eco.def
-write_verilog $eco_dir/mie_eco.v
+# The timing ECO (flow/fix.tcl) then writes the revision's database, DEF and netlist from this one.
+write_db $eco_dir/mie_eco_routed.odb

@@ -12,7 +12,7 @@ ECO_ENV = MIE_ROOT=$(MIE_ROOT) ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_BASE_
   ECO_SDC=$(ECO_DIR)/mie_func.sdc
 
 .PHONY: mie-eco
-mie-eco: $(ECO_DIR)/mie_eco.gds $(ECO_DIR)/mie_eco.spef $(ECO_DIR)/mie_shift.sdc
+mie-eco: $(ECO_DIR)/mie_eco.gds $(ECO_DIR)/mie_eco.odb $(ECO_DIR)/mie_shift.sdc
 
 # CONSTRAINTS
 $(ECO_DIR)/mie_func.sdc: $(MIE_ROOT)/constraints/mie_func.sdc $(MIE_ROOT)/eco/mie_func_sdc.patch
@@ -41,7 +41,7 @@ $(ECO_DIR)/mie_eco_groute.odb: $(ECO_DIR)/mie_eco.hash $(ECO_DIR)/mie_func.sdc
 	@if grep -E "^\[ERROR|^Error" $(ECO_DIR)/logs/eco.log; then rm -f $@; exit 1; fi
 	@grep -E "^(R pins|R channel|clock tree|ECO cells|ECO nets)" $(ECO_DIR)/logs/eco.log
 
-$(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl \
+$(ECO_DIR)/mie_eco_routed.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl \
   $(MIE_ROOT)/flow/notch_guard.tcl $(MIE_ROOT)/eco/held_over_moved.py $(ECO_BASE_DRC)
 	@echo "eco: mie_eco, detailed route and fill"
 	cd $(MIE_ROOT) && openroad -python -no_init -no_splash -exit eco/held_over_moved.py $< $(ECO_DIR)/held_over_moved.txt \
@@ -50,13 +50,25 @@ $(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl 
 	  || { tail -20 $(ECO_DIR)/logs/route.log; rm -f $@; exit 1; }
 	@if grep -E "^\[ERROR|^Error" $(ECO_DIR)/logs/route.log; then rm -f $@; exit 1; fi
 
-# PARASITICS AND TIMING
+# PARASITICS
 # Extracted in a session of its own, since extraction drops the router's patches from the database
-# in memory. The NoC slack is then read at the revision's budgets.
-$(ECO_DIR)/mie_eco.spef: $(ECO_DIR)/mie_eco.odb $(MIE_ROOT)/eco/extract.tcl $(MIE_ROOT)/eco/port_slack.tcl
+# in memory.
+$(ECO_DIR)/mie_eco.spef: $(ECO_DIR)/mie_eco_routed.odb $(MIE_ROOT)/eco/extract.tcl
 	cd $(MIE_ROOT) && $(ECO_ENV) $(ECO_RUN) eco/extract.tcl > $(ECO_DIR)/logs/extract.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/extract.log; rm -f $@; exit 1; }
-	cd $(MIE_ROOT) && SLACK_DB=$(ECO_DIR)/mie_eco.odb SLACK_SDC=$(ECO_DIR)/mie_func.sdc SLACK_SPEF=$@ \
+
+# TIMING ECO AND TIMING
+# The flow's timing ECO (flow/fix.tcl), flavor swaps of data cells with no clock cell swapped, since the
+# revision keeps the base's tree; it moves no cell and changes no wire, so the extraction above stays
+# valid. The NoC slack is then read at the revision's budgets.
+$(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_routed.odb $(ECO_DIR)/mie_eco.spef $(MIE_ROOT)/flow/fix.tcl \
+  $(MIE_ROOT)/flow/macro_clocks.tcl $(REPAIR_SCRIPTS) $(LIBRARY_SCRIPTS) $(MIE_ROOT)/eco/port_slack.tcl
+	cd $(MIE_ROOT) && FIX_DB=$(ECO_DIR)/mie_eco_routed.odb FIX_SPEF=$(ECO_DIR)/mie_eco.spef \
+	  FIX_SDC=$(ECO_DIR)/mie_func.sdc FIX_OUT=$@ FIX_DEF=$(ECO_DIR)/mie_eco.def FIX_CLOCK=0 \
+	  $(ECO_RUN) flow/fix.tcl > $(ECO_DIR)/logs/fix.log 2>&1 || { tail -20 $(ECO_DIR)/logs/fix.log; rm -f $@; exit 1; }
+	@if grep -E "^\[ERROR|^Error" $(ECO_DIR)/logs/fix.log; then rm -f $@; exit 1; fi
+	@grep -E "^(before|after|timing ECO)" $(ECO_DIR)/logs/fix.log
+	cd $(MIE_ROOT) && SLACK_DB=$@ SLACK_SDC=$(ECO_DIR)/mie_func.sdc SLACK_SPEF=$(ECO_DIR)/mie_eco.spef \
 	  $(ECO_RUN) eco/port_slack.tcl > $(ECO_DIR)/logs/slack.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/slack.log; rm -f $@; exit 1; }
 	@grep -E "^(slow|fast|noc)" $(ECO_DIR)/logs/slack.log

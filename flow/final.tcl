@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/repair.odb
+read_db $::env(FLOW_DIR)/fix.odb
 source $::env(MIE_ROOT)/flow/libraries.tcl
 source $::env(MIE_ROOT)/flow/physical.tcl
 set ::clock_tree_built 1
