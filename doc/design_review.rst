@@ -642,3 +642,34 @@ mutant applied by hand fails that run on this check.
        with wire repeaters. The repair stage's sizing is what is left to
        meet the paths on this run.
      - route stage log; ``make check-layout``
+   * - L-25
+     - The repair stage's estimate of the sixth closure run before its route
+       in place was +0.1 ps of setup at SS and +4.0 ps of hold at FF; the
+       new extraction after the route in place of 26 nets gave -10.0 ps
+       (6 endpoints: ``u_csr.registers.core_up`` into CSR stage clock-gate
+       enables, the ``u_r0_gate`` enable, a key-power address, a controller
+       W data bit) and -5.6 ps (12 endpoints into
+       ``u_csr.registers.response_data``, captured about 95 ps after the
+       stage words that launch them, with a long path from cfg_clk's
+       ``write_sent`` through the same last cells). No stage read the
+       routed database's extraction after the last repair.
+     - serious
+     - The timing ECO stage (``flow/fix.tcl``, ``make fix``) reads the
+       repair stage's routed database with its extraction at each corner
+       and swaps cells between the R, L and SL flavors, which share their
+       layout, so no cell moves and no wire changes. Each swap is kept only
+       if the setup and hold WNS and TNS stay where they were (a swap for
+       hold also keeps 2 ps of setup through the cell). A register short
+       on hold first gets the cells of its long setup path that are not on
+       the hold path faster, then its hold path's cells slower, then the
+       registers that launch its hold paths slower, and where that is not
+       enough, its leaf buffer faster. Read so, the stage's setup and hold
+       WNS matched the sign-off command's on the sixth run's database
+       (-10.0 and -5.6 ps). Without the launch registers the stage reached
+       +2.6 and +0.3 ps (37 swaps), the last hold path being one whose data
+       cells were all R already; with them, +2.6 and +1.1 ps with 44 swaps on
+       43 cells (8 registers slower, the line fetch macro's feed buffer and
+       one leaf buffer of the response registers faster). The floorplan revision runs it
+       on its routed database with no clock cell swapped.
+     - ``make fix`` log; ``signoff`` slack (run record
+       ``closure_sixth_timing_eco``)

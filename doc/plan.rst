@@ -654,6 +654,21 @@ held by ``dont_touch``, because the global route's repair once put 20 buffers
 into clock nets, and the clock gates are held while ``repair_timing`` runs,
 because its flavor swaps on gates moved whole gated branches by up to 15 ps.
 
+The repair stage's route in place and the extraction after it still move the
+slack by several ps (in the sixth closure run from +0.1 to -10.0 ps of setup
+at SS). The timing ECO stage (``make fix``) therefore reads the repaired
+database with its own extraction at each corner and mends what is left by
+flavor swaps alone: the R, L and SL flavors of a cell share their layout, so
+no cell moves, no wire changes and the extraction stays valid. Setup misses
+get their data cells one flavor faster, hold misses theirs one flavor slower
+(after the cells of the same register's long setup paths have gone faster to
+make room), then the registers that launch the hold paths go one flavor
+slower, and where that is not enough, the buffer of the capturing register's
+leaf goes faster; a macro clocked later than its
+tolerance less 3 ps gets its feed buffer faster. Every swap is kept only if
+the setup and hold WNS and TNS stay where they were. The floorplan revision
+runs the same stage on its routed database with no clock cell swapped.
+
 The targets, checked on the routed layout by ``make check-layout``:
 
 .. list-table::

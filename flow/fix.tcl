@@ -68,8 +68,8 @@ report_figures "before the swaps"
 
 # CELLS THAT MAY SWAP
 # Cells of the clock tree, the clock gates, registers, macros and physical cells keep their masters: a
-# swap on the tree or a gate moves the clock arrival of whole branches. The one exception is the
-# buffer that drives a capturing register's leaf, for hold (below).
+# swap on the tree or a gate moves the clock arrival of whole branches. The exceptions, for hold
+# (below), are registers that launch a hold path and the buffer that drives a capturing register's leaf.
 lassign [clock_tree $block] clock_cells clock_nets clock_gates
 set kept [dict create]
 foreach name [concat [dict keys $clock_cells] $clock_gates] {
@@ -171,6 +171,10 @@ proc try_swap {inst step endpoint {kind ""}} {
     if {![dict exists $::clock_cells [$inst getName]]} {
       return 0
     }
+  } elseif {$kind eq "launch"} {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [dict exists $::kept [$inst getName]]} {
+      return 0
+    }
   } elseif {![swappable $inst]} {
     return 0
   }
@@ -269,6 +273,19 @@ proc make_room {pin name hold_cells} {
 }
 
 set leaf_swaps 0
+set launch_swaps 0
+proc launch_register {pin} {
+  set ends [find_timing_paths -to $pin -path_delay min -scene fast]
+  if {![llength $ends]} {
+    return ""
+  }
+  set first [lindex [[[lindex $ends 0] path] pins] 0]
+  if {[$first is_top_level_port]} {
+    return ""
+  }
+  return [[sta::sta_to_db_pin $first] getInst]
+}
+
 proc leaf_driver {pin} {
   set register [[sta::sta_to_db_pin $pin] getInst]
   set clock [$register findITerm CLK]
@@ -311,6 +328,17 @@ proc mend_hold_flavors {} {
           incr count
           incr progress
         }
+      }
+      # Then the registers that launch the endpoint's hold paths go one flavor slower, the worst path's
+      # first, with the guards of a hold swap (2 ps of setup slack kept through the register's output):
+      # in the sixth closure run the 16 stage words of one response bit launched paths whose data cells
+      # were all R already.
+      for {set launch 0} {$launch < 40 && [endpoint_slack $pin min fast] < $::hold_target} {incr launch} {
+        set register [launch_register $pin]
+        if {$register eq "" || ![try_swap $register -1 $name launch]} break
+        incr count
+        incr progress
+        incr ::launch_swaps
       }
       # Where the data cells have no slower flavor left, the buffer that drives the capturing register's
       # leaf goes one flavor faster, so that the register is clocked earlier; it is swapped only with
@@ -423,7 +451,7 @@ set final [dict create]
 foreach entry $swaps {
   dict set final [lindex $entry 0] [lindex $entry 2]
 }
-puts "timing ECO: [llength $swaps] swaps on [dict size $final] cells ($leaf_swaps of them clock buffers: SRAM feeds and leaves of capturing registers), no cell added or moved, no net routed again"
+puts "timing ECO: [llength $swaps] swaps on [dict size $final] cells ($launch_swaps of them launching registers, $leaf_swaps clock buffers: SRAM feeds and leaves of capturing registers), no cell added or moved, no net routed again"
 
 lassign [figures] setup setup_tns hold hold_tns
 if {$setup < 0 || $hold < 0} {
