@@ -80,8 +80,8 @@ The insertion delay below is the arrival at the flops' clock pins, counted
 from the clock pin with an ideal edge. Each flop's arrival is taken midway
 between its early and late arrival, so that the 5% derates do not count as
 spread. It was measured in the sessions that wrote the ``mie`` timing models
-(``make handoff``) on the routed, repaired database of the fifth closure run
-(run record ``closure_fifth``).
+(``make handoff``) on the routed database of the sixth closure run after its
+timing ECO stage (run record ``closure_sixth_timing_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -93,30 +93,32 @@ spread. It was measured in the sessions that wrote the ``mie`` timing models
      - FF mean (min to max)
    * - ``core_clk``
      - 12,164
-     - 387.4 ps (328.9 to 449.1)
-     - 291.4 ps (246.9 to 340.9)
-     - 237.1 ps (200.2 to 284.4)
+     - 389.0 ps (326.7 to 452.7)
+     - 292.7 ps (244.9 to 348.0)
+     - 238.1 ps (198.3 to 291.2)
    * - ``cfg_clk``
      - 106
-     - 399.9 ps (395.4 to 405.0)
-     - 296.5 ps (292.6 to 301.4)
-     - 235.5 ps (231.7 to 240.6)
+     - 400.0 ps (395.5 to 405.0)
+     - 296.5 ps (292.5 to 301.3)
+     - 235.3 ps (231.5 to 240.4)
 
-The spread within ``core_clk`` is 120.2 ps at SS, 94.0 ps at TT and 84.2 ps
+The spread within ``core_clk`` is 125.9 ps at SS, 103.1 ps at TT and 92.8 ps
 at FF, and within ``cfg_clk`` under 10 ps at every corner. With the BUFx4
 driving cell of the sign-off constraints at the clock pins, ``make
-check-layout`` reads a ``core_clk`` mean of 394.3 ps at SS on the same
-database, so that driver adds about 7 ps. The two clocks' means lie 12.5 ps
-apart at SS, 5.1 ps at TT and 1.6 ps at FF. On the third closure run's
-database (run record ``closure_third``) the ``core_clk`` spread was 148.0 ps
-at SS.
+check-layout`` reads a ``core_clk`` mean of 396.2 ps at SS on the same
+database, so that driver adds about 7 ps. The two clocks' means lie 11.0 ps
+apart at SS, 3.8 ps at TT and 2.8 ps at FF. On the fifth closure run's
+database (run record ``closure_fifth``) the ``core_clk`` spread was 120.2 ps
+at SS, and on the third's (``closure_third``) 148.0 ps.
 
 ``mie_eco`` keeps ``mie``'s tree. Its views (``make handoff``, on the routed
-database of run record ``eco_sixth``, built on the same fifth closure run)
-give ``core_clk`` means of 388.5 ps at SS (329.7 to 449.5), 292.3 ps at TT
-(247.5 to 342.2) and 237.7 ps at FF (200.8 to 285.8), within 1.4 ps of
-``mie``'s, since its moved flops' clock wires were routed again; ``cfg_clk``
-reads as in ``mie`` within 0.3 ps.
+database of run record ``eco_seventh``, built on the same base) give
+``core_clk`` means of 389.6 ps at SS (326.9 to 453.4), 293.1 ps at TT (245.1
+to 348.0) and 238.4 ps at FF (198.4 to 291.2), within 0.6 ps of ``mie``'s,
+since its moved flops' clock wires were routed again; ``cfg_clk`` reads as in
+``mie`` within 0.4 ps. Both sets of views were written at commit 214cbd4 with
+only documents and the pending list edited in the checkout, which their
+manifests mark as a dirty tree.
 
 * ``core_rst_n`` must be asserted for at least 16 ``core_clk`` cycles, and
   together with the resets of the NoC stop and the channel controller, so
@@ -220,10 +222,11 @@ budget is shared out. The specification gives the block 2% of the supply on
 each rail, from its M9 pins to every cell, and the levels above must keep
 their own share to the chip's budget less that 2%. The block's grid brings
 both rails in over 41 M9 pin shapes each, a VDD and a VSS stripe 1.6 um wide
-every 7.2 um. In the fifth closure run (run record ``closure_fifth``) the
-block takes 1.18% on VDD (8.24 mV) and 1.15% on VSS (8.02 mV), with every SRAM
-at the specification's 3 mW and the ``workload`` run's activity (119.9 mW),
-fed ideally at every pin shape (the third closure run took 1.23% and 1.17%).
+every 7.2 um. In the sign-off run of record ``closure_sixth_timing_eco`` the
+block takes 1.18% on VDD (8.24 mV) and 1.16% on VSS (8.09 mV), with every SRAM
+at the specification's 3 mW and the ``workload`` run's activity (119.3 mW),
+fed ideally at every pin shape (the fifth closure run took 1.18% and 1.15%,
+the third 1.23% and 1.17%).
 The block therefore uses 1.18% of its 2% share;
 the levels above are given the chip's budget less 2%, as the specification
 allots. The drop grows if the chip's bumps feed the M9 stripes at fewer
@@ -247,15 +250,15 @@ the SRAM wrappers hold their enables low while it is high. Both clocks run at
    * - 0 to 6
      - ``core_clk``
      - ``scan_in[0:6]``, ``scan_out[0:6]``
-     - 1,606 (chains 0 and 3) or 1,607 (the others)
+     - 1,737 (chains 0 and 3) or 1,738 (the others)
    * - 7
      - ``cfg_clk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 106
 
 ``scan_en`` is held low by case analysis in the functional mode only. The
-shift mode leaves it free, so its buffer tree to the SE pins of the 11,353
-scan flops and 207 clock gates is timed for setup and hold at the 10 ns shift
+shift mode leaves it free, so its buffer tree to the SE pins of the 12,270
+scan flops and the clock gates is timed for setup and hold at the 10 ns shift
 clock, together with the shift paths into SI and the capture paths into D.
 Like every port in that mode, ``scan_en`` has an input budget of 0 to 4.0 ns
 from the mean clock arrival. The scan controller must therefore switch it
@@ -263,7 +266,10 @@ within 4.0 ns after a shift clock edge, and at least one shift period ahead
 of the capture pulse. In a sign-off slack run on the first routed database (the flow of
 commit 9938b72) the worst ``scan_en``
 paths have 5.19 ns of setup slack (into a context macro's read enable) and
-37 ps, 35 ps and 33 ps of hold slack at SS, TT and FF. The insertion delay
+37 ps, 35 ps and 33 ps of hold slack at SS, TT and FF; on the database of
+run record ``closure_sixth_timing_eco`` the shift mode's worst setup path
+is again from ``scan_en`` (4.97 ns at SS, into a context-sum macro's read
+enable). The insertion delay
 from the pin to the SE pins of the scan flops was measured with OpenSTA on the
 same routed database with the flow's extracted parasitics, without the OCV
 derate, as the later of the rising and falling arrivals:
@@ -289,8 +295,9 @@ database is 341 ps at SS and 208 ps at FF. No repair step of the flow times
 ``scan_en``, since each runs in the functional mode, so its hold margin is
 checked only by the sign-off run.
 
-The longest chain takes 1,607 shift cycles, 16.1 us at 100 MHz, to load or
-unload. ``scan_out`` is tied low in the RTL and driven by the last flop of
+The longest chain takes 1,738 shift cycles, 17.4 us at 100 MHz, to load or
+unload (chain lengths from ``make check-floorplan`` on the database of run
+record ``closure_sixth_timing_eco``). ``scan_out`` is tied low in the RTL and driven by the last flop of
 each chain after stitching. The floorplan revision keeps every chain, and
 the R output flops that it moves keep their places in their chains.
 
@@ -341,37 +348,39 @@ route in place of 4,466 nets left no violation (5,093 s). Every NoC path
 meets 490 ps there, the worst at +35.0 ps (a W input) and ``noc_rready`` at
 +55.0 ps; setup misses by 12.9 ps at SS on the base's own paths from the
 key-power macro into the MAC lanes, and hold by 1.9 ps at FF into a context
-sum macro, as in the base. Its views (``make handoff``) come from that
-database; since the clock tree is ``mie``'s, so are its clock figures above.
+sum macro, as in the base. On the sixth closure run's base after its timing
+ECO stage (run record ``eco_seventh``) the script added 16 instances, moved
+830 (846 of 2,000) and resized 62, split ``noc_rready`` again, and its route
+in place of 2,105 nets left no violation (3,900 s); the timing ECO stage then
+found nothing to swap. Every NoC path meets 490 ps, the worst at +40.9 ps (a W
+input), the R inputs at +54.3 ps and the R outputs at +89.6 ps; setup is
++8.6 ps at SS and hold +1.3 ps at FF, and ``signoff`` gives ``SIGNOFF OPEN``
+with 28 checks passed, ``frozen`` and ``equiv`` among them, and ``clocks``
+open on the tree that it keeps. Its views (``make handoff``) come from that
+database.
 
 Open items
 ----------
 
 * Neither revision is signed off. The last whole sign-off run of ``mie``
-  (run record ``closure_sixth``, present RTL) missed setup by 10.0 ps at SS
-  on 6 endpoints and hold by 5.6 ps at FF on 12, and left ``clocks`` open
-  (port registers up to 60.4 ps from the mean at SS, clock-pin slew 63.7 ps
-  at TT); its views have not been written. The hand-off views come from the
-  fifth closure run (run record ``closure_fifth``), whose sign-off missed setup by 29.0 ps at SS
-  on 168 endpoints, the worst from the key-power macro into the MAC lanes,
-  and hold by 1.9 ps at FF on 16 endpoints into that macro, and left the
-  clocks check open: port registers up to 56.5 ps from the mean clock
-  arrival at SS (limit 47.15 ps) and 8 clock pins of
-  ``u_write_path.g_queue[0]`` at 64.2 ps of slew at TT (limit 60 ps).
-  Routing, slew, capacitance, IR drop (1.18%), DRC and LVS pass. The third
-  closure run (run record ``closure_third``) had met setup (+0.4 ps at SS)
-  and hold (+4.2 ps at FF), with three metal spacing violations at the L's
-  inner wall. The margins are thin; a top-level flat timing run may read
-  hold a few ps worse than the block alone.
-* ``mie_eco`` (run record ``eco_sixth``, on the fifth closure run's base)
-  meets every NoC budget at 490 ps, misses setup by 12.9 ps at SS and hold by
-  1.9 ps at FF on the base's own paths, and leaves ``clocks`` open on
-  ``mie``'s tree.
-* Five SRAMs are clocked 29 to 58 ps after their targets at SS on the fifth
-  closure run's database; the key-power macro's 58 ps is the cause of its
-  setup miss.
-* Utilization on the L is 55.6% against the specification's 50% within 3
+  (run record ``closure_sixth_timing_eco``, present RTL) passed every class
+  but ``clocks``, which is open on its pending row: 40 of 2,636 port
+  registers lie more than 47.15 ps from the mean clock arrival at SS (the
+  latest 60.4 ps, u_csr's response registers), and 10 clock pins of
+  ``u_write_path.g_queue[0]`` have 63.7 ps of slew at TT (limit 60 ps), most
+  of it from the leaf net's wire. Setup is met by 2.6 ps at SS and hold by
+  1.1 ps at FF, on u_csr's response registers, whose clock comes about 95 ps
+  after the stage words that launch them; the margins are thin, and a
+  top-level flat timing run may read them a few ps differently. Routing,
+  slew, capacitance, IR drop (1.18%), DRC (three draws), LVS and the SRAM
+  clock targets pass.
+* ``mie_eco`` (run record ``eco_seventh``) meets every NoC budget at
+  490 ps, passes setup (+8.6 ps at SS) and hold (+1.3 ps at FF), ``frozen``
+  and ``equiv``, and leaves ``clocks`` open on ``mie``'s tree (40 port
+  registers over at SS; 10 clock pins at 64.0 ps of slew at TT, in
+  ``u_noc_w``'s output register).
+* Utilization on the L is 55.1% against the specification's 50% within 3
   points, on the specification's outline.
 * The timing models, the abstract and the SPEF come from databases that are
-  not signed off, and the SRAM arcs are estimates.
+  not signed off (``clocks`` open), and the SRAM arcs are estimates.
 * The constraints need the sign-off command's ``sdc.tcl``.

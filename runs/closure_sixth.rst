@@ -151,7 +151,8 @@ The key-power paths, the fifth run's worst, no longer miss. The setup miss
 is in u_csr's stage clock-gate enables and the hold miss at FF into u_csr's
 response registers, whose clock the port step's swaps made later relative
 to their launch; both are small enough for an ECO on the routed database,
-which has not been made.
+which was made afterwards by the timing ECO stage (run record
+``closure_sixth_timing_eco``).
 
 Own checks on the final database: ``make check-floorplan`` fails on
 utilization alone (55.1% of the L against 50% within 3 points); ``make

@@ -191,3 +191,13 @@ blank until a run reaches those stages.
      - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw)
      - 80,693 placed (67,425 at synthesis)
      - 55.1% of the L
+   * - closure_sixth_timing_eco
+     - present RTL; the sixth run's repaired database, then the timing ECO stage (flavor swaps, no cell moved, no wire changed)
+     - sign-off (SIGNOFF OPEN: clocks open on its pending row; 27 checks passed)
+     - +2.6 (sign-off)
+     - 0 (sign-off)
+     - +1.1 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw and seeds 2 and 3)
+     - 80,693 placed (67,425 at synthesis)
+     - 55.1% of the L
