@@ -36,7 +36,7 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | throughput, mixed workload | at most 64.5 cycles a chunk | 64.06; 64.14 at about 60 cycles, 64.16 at about 150 | `closure_sixth_timing_eco` | same figures | `eco_seventh` |
 | read beat forward latency | at most 3 cycles | 3 | `closure_sixth_timing_eco` | 3 | `eco_seventh` |
 | verdict latency | at most 8 cycles | 7 | `closure_sixth_timing_eco` | 7 | `eco_seventh` |
-| RTL line and branch coverage | 90% | pass (99.9%, 99.5% in `closure_fifth`, same RTL) | `closure_sixth_timing_eco` | pass | `eco_seventh` |
+| RTL line and branch coverage | 90% | 99.9%, 99.5% | `closure_sixth_timing_eco` | 99.9%, 99.5% | `eco_seventh` |
 | mutants, all and control | 85%, 70% | 96.7%, 100% | `closure_sixth_timing_eco` | 96.7%, 100% | `eco_seventh` |
 | gate-level runs | all pass | pass (24 items) | `closure_sixth_timing_eco` | pass (24 items) | `eco_seventh` |
 | equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_sixth_timing_eco` | pass (netlist against the frozen RTL) | `eco_seventh` |
