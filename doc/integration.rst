@@ -377,8 +377,8 @@ Open items
 * ``mie_eco`` (run record ``eco_seventh``) meets every NoC budget at
   490 ps, passes setup (+8.6 ps at SS) and hold (+1.3 ps at FF), ``frozen``
   and ``equiv``, and leaves ``clocks`` open on ``mie``'s tree (40 port
-  registers over at SS; 10 clock pins at 64.0 ps of slew at TT, in
-  ``u_noc_w``'s output register).
+  registers over at SS; 10 clock pins over 60 ps of slew at TT, the worst
+  64.0 ps in ``u_noc_w``'s output register, which is over in ``mie`` too).
 * Utilization on the L is 55.1% against the specification's 50% within 3
   points, on the specification's outline.
 * The timing models, the abstract and the SPEF come from databases that are

@@ -118,9 +118,12 @@ and every exception matches a change. Figures from the report:
   too);
 - clocks: the base's tree; port registers up to 59.7 ps from the mean at SS
   (40 over), 54.9 ps at TT and 52.8 ps at FF (36 over each); 10 clock pins at
-  64.0 ps of slew at TT, in ``u_noc_w``'s output register (in the base
-  the worst are ``u_write_path.g_queue[0]``'s, at 63.7 ps); why this leaf
-  is slower in the revision was not traced.
+  64.0 ps of slew at TT, the worst in ``u_noc_w``'s output register (in the
+  base the worst is ``u_write_path.g_queue[0]``'s, at 63.7 ps). That leaf
+  is over in the base too: OpenSTA at TT on each revision's extraction reads
+  its farthest pin, ``u_noc_w.out_data[56]``, about 42 um from the leaf
+  buffer, at 63.0 ps in the base and 63.3 ps in the revision, whose routing
+  nearby changed.
 
 Own checks
 ----------

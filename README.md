@@ -47,7 +47,7 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | hold, both modes | at least 0 | +32.2 ps at SS, +19.8 at TT, +1.1 at FF | `closure_sixth_timing_eco` | +32.5 ps at SS, +19.3 at TT, +1.3 at FF | `eco_seventh` |
 | port budgets | NoC 396 ps, controller 377 ps (`mie_eco`: NoC 490 ps) | pass (in slack) | `closure_sixth_timing_eco` | pass at 490 ps on every NoC path (worst +40.9 ps, a W input; R inputs +54.3 ps, R outputs +89.6 ps) | `eco_seventh` |
 | port registers near the mean clock arrival | within 47.15 ps at every corner | **60.4 ps at SS** (40 of 2,636 over), **55.3 at TT** (36 over), **53.1 at FF** (36 over) | `closure_sixth_timing_eco` | **59.7 ps at SS** (40 of 2,636 over), **54.9 at TT** (36 over), **52.8 at FF** (36 over): the base's tree | `eco_seventh` |
-| clock-pin slew at TT | at most 60 ps | **63.7 ps** on 10 pins of `u_write_path.g_queue[0]` | `closure_sixth_timing_eco` | **64.0 ps** on 10 pins of `u_noc_w`'s output register: the base's tree | `eco_seventh` |
+| clock-pin slew at TT | at most 60 ps | **63.7 ps** (10 pins over, the worst in `u_write_path.g_queue[0]`) | `closure_sixth_timing_eco` | **64.0 ps** (10 pins over, the worst in `u_noc_w`'s output register, over in the base too): the base's tree | `eco_seventh` |
 | slew, capacitance | Liberty's limits | pass | `closure_sixth_timing_eco` | pass | `eco_seventh` |
 | static IR drop | 2% a rail, SRAMs at 3 mW | 1.18% (VDD 8.24 mV, VSS 8.09 mV) | `closure_sixth_timing_eco` | 1.18% (VDD 8.24 mV, VSS 8.09 mV) | `eco_seventh` |
 | DRC | no class beyond a stock block's | pass in three draws of 90 of the 450 windows (default, seeds 2 and 3) | `closure_sixth_timing_eco` | pass (default draw) | `eco_seventh` |
@@ -92,9 +92,12 @@ Closed in `closure_sixth_timing_eco` (`signoff run --record`, `SIGNOFF OPEN`, cl
 Open:
 
 - Clocks (row `mie:clocks`): 40 of 2,636 port registers more than 47.15 ps from core_clk's mean at SS
-  (the latest 60.4 ps, `u_csr.registers.response_data[9]`), 36 at TT (55.3 ps) and 36 at FF (53.1 ps);
-  clock-pin slew 63.7 ps at TT on 10 pins of `u_write_path.g_queue[0]`, where the leaf buffer's own output
-  slew is about 16 ps and the rest is the leaf net's wire. Every closure run has missed the port register
+  (the latest 60.4 ps, `u_csr.registers.response_data[9]`), 36 at TT (55.3 ps) and 36 at FF (53.1 ps):
+  u_csr's response registers hang below a long clock wire that a repeater of the tree stage drives in
+  60 ps at SS. Clock-pin slew is over 60 ps at TT on 10 pins, the worst 63.7 ps in
+  `u_write_path.g_queue[0]`, whose leaf buffer's own output slew is about 16 ps (the rest is the leaf
+  net's wire), and `u_noc_w`'s output register leaf, whose farthest flop is about 42 um from its buffer,
+  reads 63.0 ps in OpenSTA. Every closure run has missed the port register
   target after a different fix (48.2 ps in `closure_first`, -68.4 ps at `closure_second`'s global route,
   68.3 ps in `closure_third`, +51.0 ps at `closure_fourth`'s tree stage, 56.5 ps in `closure_fifth`,
   60.4 ps in `closure_sixth`, where the tree stage already left 52.5 ps), each cause in its run record.
@@ -110,9 +113,9 @@ Open:
   worst +40.9 ps; the moved R inputs +54.3 ps and outputs +89.6 ps), 846 of 2,000 instances added or
   moved, `frozen` passes with its clock cells the base's, `equiv` proves its netlist, and setup and hold
   pass (+8.6 and +1.3 ps); `clocks` stays open on the base's tree (row `mie_eco:clocks`: port registers up
-  to 59.7 ps from the mean at SS, 10 clock pins at 64.0 ps of slew at TT in `u_noc_w`'s output register,
-  where the base's worst are `u_write_path.g_queue[0]`'s at 63.7 ps; why that leaf reads slower in the
-  revision was not traced).
+  to 59.7 ps from the mean at SS, 10 clock pins over 60 ps of slew at TT, the worst 64.0 ps in
+  `u_noc_w`'s output register, a leaf whose farthest flop is about 42 um from its buffer and which is over
+  in the base too: 63.0 ps there and 63.3 ps in the revision in OpenSTA).
 - Hand-off views (`make handoff`): those of `mie` from `closure_sixth_timing_eco`, those of
   `mie_eco` from `eco_seventh` (clock, IR and pin figures in the integration notes), both written at
   commit 214cbd4; neither database is signed off, since `clocks` is open on both.
