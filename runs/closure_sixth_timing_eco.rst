@@ -102,7 +102,9 @@ L against 50% within 3 points), as in the sixth run; ``make scan-sim``
 shifts 300 bits through each of the 8 chains and fails the broken one, as it
 must; ``make reset-sim`` finds no control output unknown in 89 samples (the
 five VALID-qualified outputs unknown only while their VALID is low) and
-fails the open ``noc_rvalid`` flop, as it must.
+fails the open ``noc_rvalid`` flop, as it must; ``make
+check-layout-selftest`` fails every bad input made from this database (a
+macro clocked 152 ps late among them), as it must.
 
 Pictures
 --------
