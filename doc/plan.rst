@@ -654,10 +654,34 @@ held by ``dont_touch``, because the global route's repair once put 20 buffers
 into clock nets, and the clock gates are held while ``repair_timing`` runs,
 because its flavor swaps on gates moved whole gated branches by up to 15 ps.
 
+Two clock misses of the routed tree are beyond flavor swaps, and the tree
+ECO stage (``make tree``, between the repair and timing ECO stages) mends them
+on the repaired database, routing in place only the clock nets that it
+changes. A late branch: a level-5 buffer west of the context macro column
+whose wire to its loads east of the column went south round the column's end
+(about 110 um of wire for a span of 49 um in the sixth closure run) put the
+port registers below it, ``u_csr``'s response registers among them, 60.4 ps
+after the mean at SS. The stage walks the latest port register's clock path
+from the leaf up (below its first gate, and above fewer than half of the
+port registers) and moves one cell's input to another net of the same clock,
+the same gates and root, off the SRAM feeds, whose load lies within 15 um of
+the cell; of the candidates that bring the latest register 8 ps inside the
+limit and keep the earliest below the cell 10 ps inside the early side, it
+takes the one that changes the arrival least, since an earlier clock takes
+time from the paths that the branch captures. Long leaves: a leaf whose
+buffer stands 15 to 40 um from some of its registers, which the wire alone
+takes over the clock-pin slew limit at TT. Where a leaf has a clock pin over
+63 ps at SS (about 58 ps at TT), the registers over 45 ps at SS go to a twin
+of the leaf buffer, placed at their centroid and fed from the leaf buffer's
+input net (the leaf buffer moves there instead if all of them are slow). New
+and moved cells are legalized with every other cell locked; held nets with
+Metal1 or Metal2 wires over them are routed again with the changed clock
+nets.
+
 The repair stage's route in place and the extraction after it still move the
 slack by several ps (in the sixth closure run from +0.1 to -10.0 ps of setup
-at SS). The timing ECO stage (``make fix``) therefore reads the repaired
-database with its own extraction at each corner and mends what is left by
+at SS). The timing ECO stage (``make fix``) therefore reads the tree ECO
+stage's database with its own extraction at each corner and mends what is left by
 flavor swaps alone: the R, L and SL flavors of a cell share their layout, so
 no cell moves, no wire changes and the extraction stays valid. Setup misses
 get their data cells one flavor faster, hold misses theirs one flavor slower

@@ -4,7 +4,7 @@
 ECO_DIR := $(MIE_ROOT)/build/eco
 ECO_BASE := $(FLOW_DIR)/final.odb
 ECO_BASE_SPEF := $(FLOW_DIR)/final.spef
-ECO_BASE_DRC := $(FLOW_DIR)/logs/repair_drc.rpt
+ECO_BASE_DRC := $(FLOW_DIR)/logs/tree_drc.rpt
 # The route in place takes the detailed router's 12 threads, as the flow's detailed route does.
 ECO_THREADS := 12
 ECO_RUN = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit

@@ -1,20 +1,20 @@
 # TIMING ECO ON THE ROUTED DATABASE
-# The setup and hold misses that the repair stage leaves, read from the extraction of its routed
-# database, are mended by swapping cells between the R, L and SL flavors of one cell. The three
-# flavors of a cell share their layout, so no cell moves and no wire changes: the repair stage's
+# The setup and hold misses that the repair and tree ECO stages leave, read from the extraction of the
+# tree ECO stage's routed database (flow/tree.tcl), are mended by swapping cells between the R, L and SL flavors of one cell. The three
+# flavors of a cell share their layout, so no cell moves and no wire changes: the tree ECO stage's
 # extraction stays valid for every net, and no net is routed again. A swap is kept only if it leaves
 # every other figure at least where it was (the guards below); the log lists every swap with the
 # figures after it.
 #
-# The stage runs on the repair stage's database and extraction; the floorplan revision runs the same
+# The stage runs on the tree ECO stage's database and extraction; the floorplan revision runs the same
 # script on its routed database (flow/eco_revision.mk) with these set in the environment: FIX_DB, FIX_SPEF and
 # FIX_SDC for its database, extraction and constraints, FIX_OUT for the database written, FIX_DEF for
 # a DEF and a netlist beside it, and FIX_CLOCK=0, since the revision keeps the base's clock tree.
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
-set fix_db [setting FIX_DB $::env(FLOW_DIR)/repair.odb]
-set fix_spef [setting FIX_SPEF $::env(FLOW_DIR)/repair.spef]
+set fix_db [setting FIX_DB $::env(FLOW_DIR)/tree.odb]
+set fix_spef [setting FIX_SPEF $::env(FLOW_DIR)/tree.spef]
 set fix_sdc [setting FIX_SDC $::env(MIE_ROOT)/constraints/mie_func.sdc]
 set fix_out [setting FIX_OUT $::env(FLOW_DIR)/fix.odb]
 set fix_def [setting FIX_DEF ""]
@@ -33,7 +33,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source $::env(MIE_ROOT)/flow/repair_common.tcl
 
-# Each corner reads the repair stage's extraction under its own name, and the SDC is read again once
+# Each corner reads the tree ECO stage's extraction under its own name, and the SDC is read again once
 # the parasitics are in, as in the repair stage; read so, the slack at SS and FF is the sign-off
 # command's to 0.1 ps on the sixth closure run's database.
 foreach corner {slow fast} {

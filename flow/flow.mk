@@ -7,6 +7,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 # the router's result depends on it.
 THREADS_droute := 12
 THREADS_repair := 12
+THREADS_tree := 12
 stage_threads = $(or $(THREADS_$(1)),$(FLOW_THREADS))
 
 export MIE_ROOT
@@ -32,7 +33,7 @@ define input_hash
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place cts groute route droute repair fix final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
+.PHONY: synth floorplan place cts groute route droute repair tree fix final gds flow-ci check-floorplan check-floorplan-selftest early FORCE
 FORCE:
 
 # SYNTHESIS
@@ -84,7 +85,8 @@ $(eval $(call flow_stage,groute,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPT
 $(eval $(call flow_stage,route,$(FLOW_DIR)/groute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(ROUTE_SCRIPTS)))
 $(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/reroute.tcl $(MIE_ROOT)/flow/repair_ports.tcl $(MIE_ROOT)/flow/port_rehang.tcl $(MIE_ROOT)/eco/spef_without.py $(FLOW_DIR)/logs/droute_drc.rpt))
-$(eval $(call flow_stage,fix,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(FLOW_DIR)/repair.spef))
+$(eval $(call flow_stage,tree,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/port_rehang.tcl $(MIE_ROOT)/flow/reroute.tcl $(MIE_ROOT)/eco/held_over_moved.py $(FLOW_DIR)/repair.spef))
+$(eval $(call flow_stage,fix,$(FLOW_DIR)/tree.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(FLOW_DIR)/tree.spef))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/fix.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb
@@ -100,6 +102,8 @@ route: $(FLOW_DIR)/route.odb
 droute: $(FLOW_DIR)/droute.odb
 
 repair: $(FLOW_DIR)/repair.odb
+
+tree: $(FLOW_DIR)/tree.odb
 
 fix: $(FLOW_DIR)/fix.odb
 

@@ -150,7 +150,7 @@ nothing in it is committed.
 | `make reference` | self-test of the reference model against the generated cases |
 | `make model` | the two Murphi models and their broken variants |
 | `make place` | synthesis, floorplan, macros, pins, power grid, placement with scan chains, and repair |
-| `make cts`, `make groute`, `make route`, `make droute`, `make repair`, `make fix`, `make final`, `make gds` | clock tree, global route with the first repair round, global route again with the second, detailed route, repair on the routed database, timing ECO by flavor swaps on the repaired database, fill, GDS |
+| `make cts`, `make groute`, `make route`, `make droute`, `make repair`, `make tree`, `make fix`, `make final`, `make gds` | clock tree, global route with the first repair round, global route again with the second, detailed route, repair on the routed database, clock tree ECO on the repaired database (a late branch fed anew, long leaves split, the changed clock nets routed in place), timing ECO by flavor swaps, fill, GDS |
 | `make mie-eco` | the floorplan revision `mie_eco` from the routed database of `mie` |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers |
