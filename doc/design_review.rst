@@ -673,3 +673,42 @@ mutant applied by hand fails that run on this check.
        on its routed database with no clock cell swapped.
      - ``make fix`` log; ``signoff`` slack (run record
        ``closure_sixth_timing_eco``)
+   * - L-26
+     - After the timing ECO stage the sixth closure run still missed the
+       clock rows, which no flavor swap closes. Port registers: 40 of 2,636
+       more than 47.15 ps from core_clk's mean at SS (the latest 60.4 ps,
+       ``u_csr.registers.response_data[9]``), all below ``max_length3121``,
+       a wire repeater fed by ``clknet_5_13_0_core_clk_regs``, whose route
+       from its buffer west of the context macro column to its two loads
+       east of it went south round the column's end (about 110 um of wire
+       for a span of 49 um, 2.6 kOhm, 100 ps of slew at its loads at SS).
+       Clock-pin slew: 10 pins over 60 ps at TT (63.7 ps) in two leaves
+       whose buffer stood 15 to 40 um from most of their registers
+       (``u_write_path.g_queue[0]``'s and a leaf of ``u_noc_w``'s output
+       registers), the wire alone taking the slew over the limit.
+     - serious
+     - The tree ECO stage (``flow/tree.tcl``, ``make tree``, between the
+       repair and timing ECO stages) feeds the late branch anew and gives
+       each long leaf a twin buffer at its slow registers' centroid, on the
+       routed database, and routes in place only the changed clock nets and
+       the held nets over the new cells (plan, clock tree). On the sixth
+       run: ``max_length3121`` moved to ``clknet_5_14_0_core_clk_regs``
+       (its load ``wire3122`` 14.6 um away, estimated 21.9 ps earlier), and
+       two twins took 14 and 2 registers; the global route took
+       ``clknet_5_13_0_core_clk_regs`` straight across (guides 51.3 um for a
+       span of 39.3 um); 20 nets were routed in place in 3,316 s with no
+       violation left. From the new extraction, port registers -41.2 to
+       +45.5 ps at SS and -20.5 to +37.7 ps at FF, the twins' clock pins
+       about 22 ps of slew at SS; setup at SS went to -27.1 ps (the long
+       cfg_clk path from ``write_sent`` into the response registers, now
+       clocked about 20 ps earlier) and the timing ECO stage brought it to
+       +2.0 ps with 27 swaps, hold +0.9 ps at FF. ``signoff`` then passed
+       the clock-pin slew (58.4 ps at TT) and the port registers at TT and
+       FF, and left 4 of 2,636 port registers over at SS (57.4 ps): the
+       last registers of two scan chains, which drive ``scan_out[4]`` and
+       ``scan_out[5]`` and so are on port paths in the functional mode. The
+       repair and tree ECO stages take their port registers from the NoC,
+       controller and reset ports only, so neither saw them. Open: the port
+       register set of those stages is to take every timed port.
+     - ``make tree`` and ``make fix`` logs; ``signoff`` clocks and slack
+       (run record ``closure_sixth_tree_eco``)

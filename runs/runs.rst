@@ -201,3 +201,13 @@ blank until a run reaches those stages.
      - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw and seeds 2 and 3)
      - 80,693 placed (67,425 at synthesis)
      - 55.1% of the L
+   * - closure_sixth_tree_eco
+     - present RTL; the sixth run's repaired database, then the tree ECO stage (a late branch fed anew, two leaf twins, 20 nets routed in place) and the timing ECO stage
+     - sign-off (SIGNOFF OPEN: clocks open on its pending row, 4 scan-chain tail registers at SS; 27 checks passed)
+     - +2.4 (sign-off)
+     - 0 (sign-off)
+     - +0.9 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw)
+     - 80,695 placed (67,425 at synthesis)
+     - 55.1% of the L

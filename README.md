@@ -70,37 +70,46 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 ## Status
 
 Nothing is signed off, and release 1.0 is not made: `signoff run --release` was not run, since neither
-revision gives `SIGNOFF PASS`, and no whole `make signoff` from a clean checkout has been run. The figures
-above come from the run records `closure_sixth_timing_eco` (the sixth closure run's flow of commit
-18e4c44 to the repair stage, the timing ECO stage of commit 214cbd4) and `eco_seventh` (floorplan
-revision by the script of commit 214cbd4 on that base).
+revision gives `SIGNOFF PASS`, and no whole `make signoff` from a clean checkout has been run. The newest
+sign-off runs are `closure_sixth_tree_eco` (the sixth closure run's repaired database, then the tree ECO
+and timing ECO stages of commit 882ceec) and `eco_eighth` (the floorplan revision by the script of commit
+882ceec on that base); the table above still gives the figures of `closure_sixth_timing_eco` and
+`eco_seventh` (commits 18e4c44 and 214cbd4) where the newer runs did not change them, and the lines below
+give the newer runs' figures.
+
+In `closure_sixth_tree_eco` (`SIGNOFF OPEN`, 27 checks passed, clocks open on one item): the tree ECO
+stage (`make tree`, between the repair and timing ECO stages, design review L-26) fed the late branch of
+u_csr's response registers from an earlier net of its clock and split the two long leaves, and routed 20
+nets in place with no violation (3,316 s). The clock-pin slew at TT now passes (58.4 ps, from 63.7) and
+the port registers pass at TT (39.9 ps) and FF (37.7 ps); setup +2.4 ps at SS and hold +0.9 ps at FF
+after the timing ECO stage; IR 1.18%, DRC 0 markers beyond a stock block's (default draw), routing,
+LVS, power (119.3 mW) and every other class pass. `eco_eighth` gives the same verdict on the same item
+(846 of 2,000 instances added or moved, setup +7.4 ps, hold +1.0 ps, `frozen` and `equiv` pass).
 
 Closed in `closure_sixth_timing_eco` (`signoff run --record`, `SIGNOFF OPEN`, clocks open):
 
 - Setup and hold: +2.6 ps at SS and +1.1 ps at FF, from -10.0 and -5.6 ps in the sixth closure run. The
-  timing ECO stage (`make fix`, between the repair and final stages) reads the repaired database with its
+  timing ECO stage (`make fix`) reads the routed database with its
   extraction at each corner and swaps cells between the R, L and SL flavors, which share their layout, so
   no cell moves and no wire changes: 44 swaps on 43 cells, each kept only if the setup and hold WNS and TNS
   stay where they were (design review L-25).
 - SRAM clock arrivals: all 12 macros within their tolerance at SS and FF (`make check-layout` passes every
-  item; the line fetch macro, 0.1 ps over at FF before, is at +12.2 ps against 14.8 ps after one feed
-  buffer swap).
+  item; it passes on `closure_sixth_tree_eco` too).
 - Routing (0 violations after the detailed route and the route in place), IR drop (1.18% VDD, 1.16% VSS),
   DRC (default draw and seeds 2 and 3), LVS, slew and capacitance, power, equivalence, the gate-level
   runs, scan shift and the four-state reset run.
 
 Open:
 
-- Clocks (row `mie:clocks`): 40 of 2,636 port registers more than 47.15 ps from core_clk's mean at SS
-  (the latest 60.4 ps, `u_csr.registers.response_data[9]`), 36 at TT (55.3 ps) and 36 at FF (53.1 ps):
-  u_csr's response registers hang below a long clock wire that a repeater of the tree stage drives in
-  60 ps at SS. Clock-pin slew is over 60 ps at TT on 10 pins, the worst 63.7 ps in
-  `u_write_path.g_queue[0]`, whose leaf buffer's own output slew is about 16 ps (the rest is the leaf
-  net's wire), and `u_noc_w`'s output register leaf, whose farthest flop is about 42 um from its buffer,
-  reads 63.0 ps in OpenSTA. Every closure run has missed the port register
-  target after a different fix (48.2 ps in `closure_first`, -68.4 ps at `closure_second`'s global route,
-  68.3 ps in `closure_third`, +51.0 ps at `closure_fourth`'s tree stage, 56.5 ps in `closure_fifth`,
-  60.4 ps in `closure_sixth`, where the tree stage already left 52.5 ps), each cause in its run record.
+- Clocks (row `mie:clocks`): in `closure_sixth_tree_eco`, 4 of 2,636 port registers more than 47.15 ps
+  from core_clk's mean at SS, the latest 57.4 ps: the last registers of scan chains 4 and 5
+  (`u_pad_gen.schedule.g_bank[6].word[30]` and `g_bank[26].word[8]`), which drive `scan_out[4]` and
+  `scan_out[5]` and so are on port paths in the functional mode, below their key banks' clock gates. The
+  repair and tree ECO stages find port registers from the NoC, controller and reset ports only, so neither
+  saw them; their port register set is to take every timed port. Every closure run has missed the port
+  register target after a different fix (48.2 ps in `closure_first`, -68.4 ps at `closure_second`'s global
+  route, 68.3 ps in `closure_third`, +51.0 ps at `closure_fourth`'s tree stage, 56.5 ps in `closure_fifth`,
+  60.4 ps in `closure_sixth`, 57.4 ps in `closure_sixth_tree_eco`), each cause in its run record.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
   The outline is held at the specification's die-area goal, sized at RTL freeze; the present RTL's
   synthesized cells and macros fill 49.8% of its core, and the rest is the tree, the hold buffers and the
@@ -109,18 +118,17 @@ Open:
   words that launch them; a flat top-level run may read it a little differently.
 - The tree stage chooses SRAM feed taps on placement estimates: in the sixth run the key-power macro's
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
-- The floorplan revision `mie_eco` (run record `eco_seventh`): every NoC path meets its 490 ps budget (the
-  worst +40.9 ps; the moved R inputs +54.3 ps and outputs +89.6 ps), 846 of 2,000 instances added or
-  moved, `frozen` passes with its clock cells the base's, `equiv` proves its netlist, and setup and hold
-  pass (+8.6 and +1.3 ps); `clocks` stays open on the base's tree (row `mie_eco:clocks`: port registers up
-  to 59.7 ps from the mean at SS, 10 clock pins over 60 ps of slew at TT, the worst 64.0 ps in
-  `u_noc_w`'s output register, a leaf whose farthest flop is about 42 um from its buffer and which is over
-  in the base too: 63.0 ps there and 63.3 ps in the revision in OpenSTA).
-- Hand-off views (`make handoff`): those of `mie` from `closure_sixth_timing_eco`, those of
-  `mie_eco` from `eco_seventh` (clock, IR and pin figures in the integration notes), both written at
-  commit 214cbd4; neither database is signed off, since `clocks` is open on both.
+- The floorplan revision `mie_eco` (run records `eco_seventh` and `eco_eighth`): every NoC path meets its
+  490 ps budget in `eco_seventh` (the worst +40.9 ps), 846 of 2,000 instances added or moved, `frozen`
+  passes with its clock cells the base's, `equiv` proves its netlist, and setup and hold pass; `clocks`
+  stays open on the base's tree (row `mie_eco:clocks`: the same two scan-chain tail registers, 56.9 ps at
+  SS in `eco_eighth`).
+- Hand-off views (`make handoff`): rebuilt for both revisions from the `closure_sixth_tree_eco` and
+  `eco_eighth` databases at commit 882ceec; the integration notes' clock, IR and pin figures are still
+  those of `closure_sixth_timing_eco` and `eco_seventh`. Neither database is signed off, since `clocks` is
+  open on both.
 - Run time: the stage times of the sixth closure run (tree 24 min, global route stage 1 h 32 min, route
-  stage 27 min, detailed route 1 h 37 min, repair stage about an hour, timing ECO 5 min) and the
+  stage 27 min, detailed route 1 h 37 min, repair stage about an hour, tree ECO 1 h 2 min, timing ECO 5 min) and the
   revision's script, route in place and timing ECO (about 1 h 15 min) make a whole `make signoff` from a
   clean checkout about 8 to 9 hours with its sign-off runs, more than a session; it has not been run. Two
   detailed routes (or a detailed route and a repair stage's route in place, about 33 GB each) do not fit
