@@ -661,9 +661,14 @@ changes. A late branch: a level-5 buffer west of the context macro column
 whose wire to its loads east of the column went south round the column's end
 (about 110 um of wire for a span of 49 um in the sixth closure run) put the
 port registers below it, ``u_csr``'s response registers among them, 60.4 ps
-after the mean at SS. The stage walks the latest port register's clock path
-from the leaf up (below its first gate, and above fewer than half of the
-port registers) and moves one cell's input to another net of the same clock,
+after the mean at SS. The port registers are those on paths from and to the
+NoC, controller and reset ports and the heads and tails of the scan chains,
+which are timed against ``scan_in`` and ``scan_out`` in the functional mode
+too (two chain tails below key bank gates were 57.4 ps after the mean at SS
+once the first branch was mended). The stage walks the latest port
+register's clock path from the leaf up (as far as its first gate, whose
+clock input is the last candidate, and above fewer than half of the port
+registers) and moves one cell's input to another net of the same clock,
 the same gates and root, off the SRAM feeds, whose load lies within 15 um of
 the cell; of the candidates that bring the latest register 8 ps inside the
 limit and keep the earliest below the cell 10 ps inside the early side, it

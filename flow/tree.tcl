@@ -53,9 +53,42 @@ set feed_reach 15000
 set slew_trigger 63.0
 set slow_pin 45.0
 
+# The registers at the scan ports: the scan chains' heads and tails are timed against scan_in and
+# scan_out in the func mode too, so the specification's port-register row counts them (on the sixth
+# closure run's tree ECO the last register of chains 4 and 5 was 57.4 ps after the mean at SS). They
+# are found through the cells between port and register.
+proc scan_port_registers {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_in*} $name] && ![string match {scan_out*} $name] || [$bterm getNet] eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lreplace $nets end end]
+      foreach iterm [$net getITerms] {
+        if {[string match {scan_in*} $name] ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+          if {[string match {scan_in*} $name] ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc port_registers {block} {
   set registers [dict create]
-  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
+  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT] [scan_port_registers $block]] {
     if {![string match {*DF*} [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
@@ -178,7 +211,7 @@ while {1} {
       }
     }
   }
-  # Every cell of the path below its first gate, with every net of its clock that has a load within
+  # Every cell of the path up to its first gate, with every net of its clock that has a load within
   # reach, is a candidate. A feed's gain is the arrival at the cell's input less the arrival at that
   # load, less 0.2 ps for each um between them (the branch that the feed adds, at SS). The candidate
   # chosen is the one that leaves the latest register latest, 8 ps inside the limit or more, while the
@@ -186,8 +219,11 @@ while {1} {
   # mends the branch, since an earlier clock takes time from the paths that its registers capture.
   set chosen ""
   set chosen_offset ""
+  set previous ""
   foreach cell $path {
-    if {[string match ICG* [[$cell getMaster] getName]]} break
+    # The search stops above the first gate: the gate's clock input is the last candidate.
+    if {$previous ne "" && [string match ICG* [[$previous getMaster] getName]]} break
+    set previous $cell
     # A cell above half of the port registers or more moves the mean with them, and gains nothing.
     if {2 * [llength [dict get $below [$cell getName]]] >= [dict size $offsets]} break
     set input [input_iterm $cell]
