@@ -707,8 +707,18 @@ mutant applied by hand fails that run on this check.
        FF, and left 4 of 2,636 port registers over at SS (57.4 ps): the
        last registers of two scan chains, which drive ``scan_out[4]`` and
        ``scan_out[5]`` and so are on port paths in the functional mode. The
-       repair and tree ECO stages take their port registers from the NoC,
-       controller and reset ports only, so neither saw them. Open: the port
-       register set of those stages is to take every timed port.
+       repair and tree ECO stages took their port registers from the NoC,
+       controller and reset ports only, so neither saw them. The tree ECO
+       stage's port registers now include the scan chains' heads and tails,
+       and its walk up a late branch takes a clock gate's clock input as the
+       last candidate: on the same repaired database both key bank gates
+       moved to ``delaynet_20_core_clk``, the net above their leaf buffers
+       (about 29 ps earlier at SS), 28 nets were routed in place in 2,598 s
+       with no violation, and after the timing ECO stage (30 swaps)
+       ``signoff`` gave SIGNOFF PASS: port registers 45.7 ps at SS, 40.1 at
+       TT and 37.7 at FF, clock-pin slew 58.4 ps at TT, setup +2.4 ps at
+       SS, hold +0.7 ps at FF. The repair stage's own port register set
+       (used by its swaps) still leaves the scan ports out.
      - ``make tree`` and ``make fix`` logs; ``signoff`` clocks and slack
-       (run record ``closure_sixth_tree_eco``)
+       (run records ``closure_sixth_tree_eco`` and
+       ``closure_sixth_scan_ports``)

@@ -81,7 +81,8 @@ from the clock pin with an ideal edge. Each flop's arrival is taken midway
 between its early and late arrival, so that the 5% derates do not count as
 spread. It was measured in the sessions that wrote the ``mie`` timing models
 (``make handoff``) on the routed database of the sixth closure run after its
-timing ECO stage (run record ``closure_sixth_timing_eco``).
+tree ECO and timing ECO stages (run record ``closure_sixth_scan_ports``,
+signed off).
 
 .. list-table::
    :header-rows: 1
@@ -93,21 +94,23 @@ timing ECO stage (run record ``closure_sixth_timing_eco``).
      - FF mean (min to max)
    * - ``core_clk``
      - 12,164
-     - 389.0 ps (326.7 to 452.7)
-     - 292.7 ps (244.9 to 348.0)
-     - 238.1 ps (198.3 to 291.2)
+     - 388.6 ps (326.7 to 457.4)
+     - 292.4 ps (244.9 to 340.3)
+     - 237.8 ps (198.3 to 277.7)
    * - ``cfg_clk``
      - 106
-     - 400.0 ps (395.5 to 405.0)
-     - 296.5 ps (292.5 to 301.3)
-     - 235.3 ps (231.5 to 240.4)
+     - 399.6 ps (395.1 to 404.6)
+     - 296.2 ps (292.2 to 301.0)
+     - 235.1 ps (231.3 to 240.2)
 
-The spread within ``core_clk`` is 125.9 ps at SS, 103.1 ps at TT and 92.8 ps
+The spread within ``core_clk`` is 130.8 ps at SS, 95.4 ps at TT and 79.4 ps
 at FF, and within ``cfg_clk`` under 10 ps at every corner. With the BUFx4
 driving cell of the sign-off constraints at the clock pins, ``make
-check-layout`` reads a ``core_clk`` mean of 396.2 ps at SS on the same
+check-layout`` reads a ``core_clk`` mean of 395.8 ps at SS on the same
 database, so that driver adds about 7 ps. The two clocks' means lie 11.0 ps
-apart at SS, 3.8 ps at TT and 2.8 ps at FF. On the fifth closure run's
+apart at SS, 3.8 ps at TT and 2.7 ps at FF. On the same run before its tree
+ECO stage (run record ``closure_sixth_timing_eco``) the ``core_clk`` spread
+was 125.9 ps at SS; on the fifth closure run's
 database (run record ``closure_fifth``) the ``core_clk`` spread was 120.2 ps
 at SS, and on the third's (``closure_third``) 148.0 ps.
 
@@ -222,11 +225,11 @@ budget is shared out. The specification gives the block 2% of the supply on
 each rail, from its M9 pins to every cell, and the levels above must keep
 their own share to the chip's budget less that 2%. The block's grid brings
 both rails in over 41 M9 pin shapes each, a VDD and a VSS stripe 1.6 um wide
-every 7.2 um. In the sign-off run of record ``closure_sixth_timing_eco`` the
-block takes 1.18% on VDD (8.24 mV) and 1.16% on VSS (8.09 mV), with every SRAM
+every 7.2 um. In the sign-off run of record ``closure_sixth_scan_ports`` the
+block takes 1.18% on VDD (8.24 mV) and 1.16% on VSS (8.11 mV), with every SRAM
 at the specification's 3 mW and the ``workload`` run's activity (119.3 mW),
-fed ideally at every pin shape (the fifth closure run took 1.18% and 1.15%,
-the third 1.23% and 1.17%).
+fed ideally at every pin shape (``closure_sixth_timing_eco`` took 1.18% and
+1.16%, the fifth closure run 1.18% and 1.15%, the third 1.23% and 1.17%).
 The block therefore uses 1.18% of its 2% share;
 the levels above are given the chip's budget less 2%, as the specification
 allots. The drop grows if the chip's bumps feed the M9 stripes at fewer
@@ -267,9 +270,9 @@ of the capture pulse. In a sign-off slack run on the first routed database (the 
 commit 9938b72) the worst ``scan_en``
 paths have 5.19 ns of setup slack (into a context macro's read enable) and
 37 ps, 35 ps and 33 ps of hold slack at SS, TT and FF; on the database of
-run record ``closure_sixth_timing_eco`` the shift mode's worst setup path
-is again from ``scan_en`` (4.97 ns at SS, into a context-sum macro's read
-enable). The insertion delay
+run records ``closure_sixth_timing_eco`` and ``closure_sixth_scan_ports``
+the shift mode's worst setup path is again from ``scan_en`` (4.97 ns at SS,
+into a context-sum macro's read enable). The insertion delay
 from the pin to the SE pins of the scan flops was measured with OpenSTA on the
 same routed database with the flow's extracted parasitics, without the OCV
 derate, as the later of the rising and falling arrivals:

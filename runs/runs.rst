@@ -211,3 +211,13 @@ blank until a run reaches those stages.
      - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw)
      - 80,695 placed (67,425 at synthesis)
      - 55.1% of the L
+   * - closure_sixth_scan_ports
+     - present RTL; the sixth run's repaired database, then the tree ECO stage with the scan chains' heads and tails among the port registers (three late branches fed anew, two of them key bank gates; two leaf twins; 28 nets routed in place) and the timing ECO stage
+     - sign-off (SIGNOFF PASS, 28 checks passed)
+     - +2.4 (sign-off)
+     - 0 (sign-off)
+     - +0.7 at FF (sign-off)
+     - 0
+     - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw and seeds 2 and 3)
+     - 80,695 placed (67,425 at synthesis)
+     - 55.1% of the L

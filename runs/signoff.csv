@@ -13,13 +13,13 @@ mie,core_area_um2,42512.9
 mie,die_area_um2,44425.8
 mie,excepted_endpoints,0
 mie,exceptions,1
-mie,hold_slack_ns,0.000933
+mie,hold_slack_ns,0.000743
 mie,period_ns,0.943
-mie,power_mw,119.283
-mie,setup_slack_ns,0.002411
+mie,power_mw,119.284
+mie,setup_slack_ns,0.002439
 mie,synth_cells,67425
 mie,timed_endpoints,64685
-mie,wire_length_um,780493
+mie,wire_length_um,780515
 mie_eco,bench_cycles,42351
 mie_eco,bench_cycles_per_chunk,64.06
 mie_eco,bench_cycles_per_chunk_latency_150,64.16
