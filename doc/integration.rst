@@ -115,13 +115,14 @@ database (run record ``closure_fifth``) the ``core_clk`` spread was 120.2 ps
 at SS, and on the third's (``closure_third``) 148.0 ps.
 
 ``mie_eco`` keeps ``mie``'s tree. Its views (``make handoff``, on the routed
-database of run record ``eco_seventh``, built on the same base) give
-``core_clk`` means of 389.6 ps at SS (326.9 to 453.4), 293.1 ps at TT (245.1
-to 348.0) and 238.4 ps at FF (198.4 to 291.2), within 0.6 ps of ``mie``'s,
+database of run record ``eco_ninth``, built on the same base) give
+``core_clk`` means of 389.3 ps at SS (327.3 to 458.0), 292.8 ps at TT (245.4
+to 340.7) and 238.2 ps at FF (198.8 to 277.3), within 0.7 ps of ``mie``'s,
 since its moved flops' clock wires were routed again; ``cfg_clk`` reads as in
-``mie`` within 0.4 ps. Both sets of views were written at commit 214cbd4 with
-only documents and the pending list edited in the checkout, which their
-manifests mark as a dirty tree.
+``mie`` within 0.6 ps. The views of ``mie`` were written at commit 14adb99
+and those of ``mie_eco`` at commit baf7980, which changed only documents,
+run records and the pending list, with only those edited in the checkout,
+which their manifests mark as a dirty tree.
 
 * ``core_rst_n`` must be asserted for at least 16 ``core_clk`` cycles, and
   together with the resets of the NoC stop and the channel controller, so
@@ -359,31 +360,30 @@ found nothing to swap. Every NoC path meets 490 ps, the worst at +40.9 ps (a W
 input), the R inputs at +54.3 ps and the R outputs at +89.6 ps; setup is
 +8.6 ps at SS and hold +1.3 ps at FF, and ``signoff`` gives ``SIGNOFF OPEN``
 with 28 checks passed, ``frozen`` and ``equiv`` among them, and ``clocks``
-open on the tree that it keeps. Its views (``make handoff``) come from that
-database.
+open on the tree that it keeps. On the signed-off base of run record
+``closure_sixth_scan_ports`` (run record ``eco_ninth``) the script added 16
+instances, moved 830 (846 of 2,000) and resized 81, and its route in place
+of 2,204 nets left no violation (4,890 s). Every NoC path meets 490 ps, the
+worst at +42.1 ps (a W input), the R inputs at +57.3 ps and the R outputs
+at +102.8 ps, against -66.6 ps on the base before the script; setup is
++6.5 ps at SS and hold +0.8 ps at FF, and ``signoff`` gives ``SIGNOFF PASS``
+with 29 checks passed, ``frozen`` (its clock tree the base's) and ``equiv``
+among them. Its views (``make handoff``) come from that database.
 
 Open items
 ----------
 
-* Neither revision is signed off. The last whole sign-off run of ``mie``
-  (run record ``closure_sixth_timing_eco``, present RTL) passed every class
-  but ``clocks``, which is open on its pending row: 40 of 2,636 port
-  registers lie more than 47.15 ps from the mean clock arrival at SS (the
-  latest 60.4 ps, u_csr's response registers), and 10 clock pins of
-  ``u_write_path.g_queue[0]`` have 63.7 ps of slew at TT (limit 60 ps), most
-  of it from the leaf net's wire. Setup is met by 2.6 ps at SS and hold by
-  1.1 ps at FF, on u_csr's response registers, whose clock comes about 95 ps
-  after the stage words that launch them; the margins are thin, and a
-  top-level flat timing run may read them a few ps differently. Routing,
-  slew, capacitance, IR drop (1.18%), DRC (three draws), LVS and the SRAM
-  clock targets pass.
-* ``mie_eco`` (run record ``eco_seventh``) meets every NoC budget at
-  490 ps, passes setup (+8.6 ps at SS) and hold (+1.3 ps at FF), ``frozen``
-  and ``equiv``, and leaves ``clocks`` open on ``mie``'s tree (40 port
-  registers over at SS; 10 clock pins over 60 ps of slew at TT, the worst
-  64.0 ps in ``u_noc_w``'s output register, which is over in ``mie`` too).
+* Both revisions are signed off: ``mie`` (run record
+  ``closure_sixth_scan_ports``) and ``mie_eco`` (run record ``eco_ninth``)
+  give ``SIGNOFF PASS``. The margins are thin: setup +2.4 ps at SS in
+  ``mie`` and +6.5 ps in ``mie_eco``, hold +0.7 and +0.8 ps at FF (into
+  ``u_csr.registers.logged_first[3]``'s scan input), and the latest port
+  register 1.5 ps inside its 47.15 ps at SS; a top-level flat timing run may
+  read them a few ps differently.
+* No whole ``make signoff`` from a clean checkout has been run; the views
+  come from databases built stage by stage in one build folder.
 * Utilization on the L is 55.1% against the specification's 50% within 3
   points, on the specification's outline.
-* The timing models, the abstract and the SPEF come from databases that are
-  not signed off (``clocks`` open), and the SRAM arcs are estimates.
+* The SRAM arcs of the timing models are estimates, since the kit's macro
+  views are typical only.
 * The constraints need the sign-off command's ``sdc.tcl``.

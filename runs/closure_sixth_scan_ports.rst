@@ -117,3 +117,13 @@ files).
 .. image:: pictures/closure_sixth_scan_ports_congestion.png
 
 .. image:: pictures/closure_sixth_scan_ports_ir_drop.png
+
+Release run
+-----------
+
+``signoff run signoff/mie.toml --release -j 6`` on the same database, with
+its own ``--out`` (``build/signoff_release_mie.log``, 2,517 s, beside the
+floorplan revision's route in place and sign-off): ``SIGNOFF PASS mie: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its
+``record`` check compared the 23 figures of ``runs/signoff.csv`` that this
+run wrote and passed.

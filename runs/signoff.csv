@@ -33,15 +33,15 @@ mie_eco,cell_area_um2,11733.4
 mie_eco,core_area_um2,42512.9
 mie_eco,die_area_um2,44425.8
 mie_eco,eco_cells_removed,0
-mie_eco,eco_cells_resized,68
+mie_eco,eco_cells_resized,81
 mie_eco,eco_cells_touched,846
-mie_eco,eco_nets_rerouted,5044
+mie_eco,eco_nets_rerouted,5527
 mie_eco,excepted_endpoints,0
 mie_eco,exceptions,1
-mie_eco,hold_slack_ns,0.000953
+mie_eco,hold_slack_ns,0.000762
 mie_eco,period_ns,0.943
 mie_eco,power_mw,119.37
-mie_eco,setup_slack_ns,0.007428
+mie_eco,setup_slack_ns,0.006522
 mie_eco,synth_cells,67425
 mie_eco,timed_endpoints,64685
-mie_eco,wire_length_um,796657
+mie_eco,wire_length_um,796596
