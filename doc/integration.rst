@@ -379,9 +379,16 @@ Open items
   ``mie`` and +6.5 ps in ``mie_eco``, hold +0.7 and +0.8 ps at FF (into
   ``u_csr.registers.logged_first[3]``'s scan input), and the latest port
   register 1.5 ps inside its 47.15 ps at SS; a top-level flat timing run may
-  read them a few ps differently.
-* No whole ``make signoff`` from a clean checkout has been run; the views
-  come from databases built stage by stage in one build folder.
+  read them a few ps differently. In particular the block keeps no hold
+  allowance for flat timing at the top: a flat run that reads hold inside
+  the block a few ps worse than the block's own per-corner run finds misses
+  at FF there, which the top would repair on its side or hand back as an ECO
+  of the block.
+* A whole ``make signoff`` from a clean checkout (run record
+  ``release_first``, commit 917064e) is under way and has no verdict yet;
+  through the repair stage its logs are the same as those of the
+  stage-by-stage build. The views come from databases built stage by stage
+  in one build folder.
 * Utilization on the L is 55.1% against the specification's 50% within 3
   points, on the specification's outline.
 * The SRAM arcs of the timing models are estimates, since the kit's macro

@@ -221,3 +221,13 @@ blank until a run reaches those stages.
      - 0 (router and sign-off routing); deck: none beyond a stock block's (default draw and seeds 2 and 3)
      - 80,695 placed (67,425 at synthesis)
      - 55.1% of the L
+   * - release_first
+     - commit 917064e from a clean checkout, whole ``make signoff`` (under way)
+     - repair stage finished; tree ECO stage running when the session's work was recorded; no verdict yet
+     - -23.9 (route stage, global-route parasitics)
+     - -111.6 (route stage)
+     - +9.2 (route stage)
+     - 0
+     - 0 after the detailed route and the repair stage's route in place (router)
+     - same as ``closure_sixth`` through the repair stage
+     - same as ``closure_sixth``

@@ -72,9 +72,10 @@ Signed off: `mie`, by `signoff run --record` (`SIGNOFF PASS`, 28 passed) and `si
 (`SIGNOFF PASS`, 29 passed) on the database of run record `closure_sixth_scan_ports`, and `mie_eco`, by
 `signoff run --record` (`SIGNOFF PASS`, 29 passed) on the database of run record `eco_ninth`, and by `signoff run --release` (`SIGNOFF PASS`, 30 passed).
 Release 1.0 is not made yet: its last bar, a whole `make signoff` from a clean checkout of the release
-commit, has not been run (below). The figures above come from the flow and scripts of commit 14adb99
-(the stages before the tree ECO stage from commit 18e4c44, unchanged since), on databases built in one
-build folder.
+commit, is under way on commit 917064e (run record `release_first`) and had finished the repair stage, 4 h 35 min in, when these figures were written. The figures above
+come from the flow and scripts of commit 14adb99 (the stages before the tree ECO stage from commit
+18e4c44, unchanged since), on databases built stage by stage in one build folder; so far every stage of
+the whole run has written the same log as the signed-off run's, times and paths aside.
 
 Closed since `closure_sixth_tree_eco` (design review L-26):
 
@@ -94,18 +95,20 @@ Closed since `closure_sixth_tree_eco` (design review L-26):
 
 Open:
 
-- Whole `make signoff` from a clean checkout: not run. The sixth closure run's stage times (tree 24 min,
-  global route stage 1 h 32 min, route stage 27 min, detailed route 1 h 37 min, repair stage about an
-  hour, tree ECO 50 min, timing ECO 5 min), the revision's script, route in place and timing ECO (about
-  1 h 40 min) and the sign-off runs make it 8 to 9 hours, more than a session. The signed-off databases
-  were built stage by stage in one build folder, each stage redone when its inputs' content changed.
+- Whole `make signoff` from a clean checkout (run record `release_first`): started at 2026-12-28 20:37 UTC on
+  commit 917064e in an empty build folder. It takes about 10 hours (about 6 h 20 min to `mie`'s GDS, then
+  its checks and sign-off, the floorplan revision and its checks and sign-off), more than one working
+  session, so it goes on from the last stage that it finished, in the same checkout and build folder;
+  through the repair stage (synthesis, floorplan, placement, tree, global route, route, detailed
+  route, repair) every stage wrote the same log as the signed-off run's, and the tree ECO stage was running. Its verdicts are not in yet.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
   The outline is held at the specification's die-area goal, sized at RTL freeze; the present RTL's
   synthesized cells and macros fill 49.8% of its core, and the rest is the tree, the hold buffers and the
   repairs. The check in CI runs on the placed database, which is within it.
 - Thin margins: port registers 1.5 ps inside the limit at SS (`u_pad_gen.schedule.busy`, which no stage
   touched), hold +0.7 ps at FF in `mie` and +0.8 ps in `mie_eco`, setup +2.4 ps at SS in `mie`; a flat
-  top-level run may read them a few ps differently.
+  top-level run may read them a few ps differently, and the block keeps no hold allowance for a flat run
+  that reads hold inside it worse than its own per-corner run does.
 - The repair stage's own port register set (for its clock swaps) still leaves out the scan ports; only the
   tree ECO stage takes them.
 - The tree stage chooses SRAM feed taps on placement estimates: in the sixth run the key-power macro's
@@ -143,7 +146,7 @@ nothing in it is committed.
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | bench, coverage, mutants, reference, placement, floorplan check and its self-test, early sign-off |
-| `make signoff` | both revisions from a clean checkout to GDS, the project's own checks, then `signoff run` on each (hours) |
+| `make signoff` | `mie` from the checkout to GDS, its own checks and `signoff run`; then the floorplan revision, its checks and `signoff run` (about 10 hours in all, more than one session; a stopped run goes on from the last stage that it finished) |
 
 ## Documents
 
