@@ -386,7 +386,7 @@ Open items
   of the block.
 * A whole ``make signoff`` from a clean checkout (run record
   ``release_first``, commit 917064e) is under way and has no verdict yet;
-  through the repair stage its logs are the same as those of the
+  through the timing ECO stage its logs are the same as those of the
   stage-by-stage build. The views come from databases built stage by stage
   in one build folder.
 * Utilization on the L is 55.1% against the specification's 50% within 3

@@ -55,15 +55,20 @@ attributes):
    * - repair stage
      - 3,022 s
      - same log (route in place: 26 nets, 2,222 s, 0 violations), same antenna and DRC reports, same extraction (its date line aside)
+   * - tree ECO stage
+     - 2,414 s
+     - same log (three late branches fed anew, two leaf twins; route in place: 28 nets, 2,081 s, 0 violations)
+   * - timing ECO stage
+     - 268 s
+     - same log
 
 Where it stood
 --------------
 
-At 01:12 UTC on 2026-12-29, after 4 h 35 min, the run had finished the
-repair stage and started the tree ECO stage (about 50 minutes in the
-signed-off run); the timing ECO and final stages, GDS, ``mie``'s own checks
-and ``signoff run --record``, and the whole floorplan revision were still
-to come. The stages ran faster than in the sixth closure run (detailed
+At 01:51 UTC on 2026-12-29, after 5 h 14 min, the run had finished the
+timing ECO stage and started the final stage (fill); GDS, ``mie``'s own
+checks and ``signoff run --record``, and the whole floorplan revision were
+still to come. The stages ran faster than in the sixth closure run (detailed
 route 4,842 s against 5,838 s, repair 3,022 s against 3,899 s) at the same
 thread counts; no other heavy job ran beside them, while the sixth run's
 shared the machine with other runs.
@@ -78,8 +83,7 @@ verdicts rest on the stage-by-stage runs of run records
 
 What this shows so far: from an empty build folder, the committed flow
 writes the same logs, reports and extraction as the stage-by-stage build
-through the repair stage, so the signed-off databases do not depend on
-anything left in that build folder up to there. It does not show yet that
-the tree ECO, timing ECO and final stages, or the revision's script,
-repeat.
+through the timing ECO stage, so the signed-off database does not depend
+on anything left in that build folder up to there. It does not show yet
+that the final stage, the GDS or the revision's script repeat.
 

@@ -223,11 +223,11 @@ blank until a run reaches those stages.
      - 55.1% of the L
    * - release_first
      - commit 917064e from a clean checkout, whole ``make signoff`` (under way)
-     - repair stage finished; tree ECO stage running when the session's work was recorded; no verdict yet
+     - timing ECO stage finished, final stage running when recorded; no verdict yet
      - -23.9 (route stage, global-route parasitics)
      - -111.6 (route stage)
      - +9.2 (route stage)
      - 0
      - 0 after the detailed route and the repair stage's route in place (router)
-     - same as ``closure_sixth`` through the repair stage
+     - same logs as ``closure_sixth_scan_ports`` through the timing ECO stage
      - same as ``closure_sixth``

@@ -72,7 +72,7 @@ Signed off: `mie`, by `signoff run --record` (`SIGNOFF PASS`, 28 passed) and `si
 (`SIGNOFF PASS`, 29 passed) on the database of run record `closure_sixth_scan_ports`, and `mie_eco`, by
 `signoff run --record` (`SIGNOFF PASS`, 29 passed) on the database of run record `eco_ninth`, and by `signoff run --release` (`SIGNOFF PASS`, 30 passed).
 Release 1.0 is not made yet: its last bar, a whole `make signoff` from a clean checkout of the release
-commit, is under way on commit 917064e (run record `release_first`) and had finished the repair stage, 4 h 35 min in, when these figures were written. The figures above
+commit, is under way on commit 917064e (run record `release_first`) and had finished the timing ECO stage, 5 h 14 min in, when these figures were written. The figures above
 come from the flow and scripts of commit 14adb99 (the stages before the tree ECO stage from commit
 18e4c44, unchanged since), on databases built stage by stage in one build folder; so far every stage of
 the whole run has written the same log as the signed-off run's, times and paths aside.
@@ -99,8 +99,9 @@ Open:
   commit 917064e in an empty build folder. It takes about 10 hours (about 6 h 20 min to `mie`'s GDS, then
   its checks and sign-off, the floorplan revision and its checks and sign-off), more than one working
   session, so it goes on from the last stage that it finished, in the same checkout and build folder;
-  through the repair stage (synthesis, floorplan, placement, tree, global route, route, detailed
-  route, repair) every stage wrote the same log as the signed-off run's, and the tree ECO stage was running. Its verdicts are not in yet.
+  through the timing ECO stage (synthesis, floorplan, placement, tree, global route, route, detailed
+  route, repair, tree ECO, timing ECO) every stage wrote the same log as the signed-off run's, and the
+  final stage was running. Its verdicts are not in yet.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
   The outline is held at the specification's die-area goal, sized at RTL freeze; the present RTL's
   synthesized cells and macros fill 49.8% of its core, and the rest is the tree, the hold buffers and the
