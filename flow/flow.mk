@@ -63,9 +63,13 @@ define flow_stage
 $(FLOW_DIR)/$(1).hash: FORCE | $(2)
 	$$(call input_hash,$(2) $(MIE_ROOT)/flow/$(1).tcl $(3),$$(if $$(THREADS_$(1)),threads $$(THREADS_$(1))))
 
+# The hash is set aside while the stage runs and put back once it has passed, so that a stage that is
+# stopped after its script has written the database (final, repair, tree and fix write theirs before
+# their extraction and reports) runs again when the build is resumed.
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "flow: $(1)"
+	@mv $(FLOW_DIR)/$(1).hash $(FLOW_DIR)/$(1).hash.running
 	@start=$$$$(date +%s); \
 	cd $(MIE_ROOT) && FLOW_THREADS=$$(call stage_threads,$(1)) openroad -no_init -no_splash \
 	  -threads $$(call stage_threads,$(1)) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
@@ -73,6 +77,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 	@if grep -E "^\[ERROR|^Error|^\[WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(FLOW_DIR)/logs/$(1).log; \
 	  then rm -f $$@; exit 1; fi
+	@mv $(FLOW_DIR)/$(1).hash.running $(FLOW_DIR)/$(1).hash
 endef
 
 $(eval $(call flow_stage,floorplan,$(FLOW_DIR)/1_synth.v,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(MIE_ROOT)/flow/notch_guard.tcl))
