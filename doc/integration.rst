@@ -119,10 +119,14 @@ database of run record ``eco_ninth``, built on the same base) give
 ``core_clk`` means of 389.3 ps at SS (327.3 to 458.0), 292.8 ps at TT (245.4
 to 340.7) and 238.2 ps at FF (198.8 to 277.3), within 0.7 ps of ``mie``'s,
 since its moved flops' clock wires were routed again; ``cfg_clk`` reads as in
-``mie`` within 0.6 ps. The views of ``mie`` were written at commit 14adb99
-and those of ``mie_eco`` at commit baf7980, which changed only documents,
-run records and the pending list, with only those edited in the checkout,
-which their manifests mark as a dirty tree.
+``mie`` within 0.6 ps. The views of both revisions were written by
+``make handoff`` at commit 917064e, on the databases of the whole ``make
+signoff`` from a clean checkout of that commit (run record
+``release_first``), and their manifests name that commit. They are the
+files written before from the stage-by-stage builds (run records
+``closure_sixth_scan_ports`` and ``eco_ninth``), but for the date lines of
+the SPEF files and the date fields of the GDS records, so the figures above
+hold for them.
 
 * ``core_rst_n`` must be asserted for at least 16 ``core_clk`` cycles, and
   together with the resets of the NoC stop and the channel controller, so
@@ -384,13 +388,16 @@ Open items
   the block a few ps worse than the block's own per-corner run finds misses
   at FF there, which the top would repair on its side or hand back as an ECO
   of the block.
-* A whole ``make signoff`` from a clean checkout (run record
-  ``release_first``, commit 917064e) is under way and has no verdict yet;
-  through the timing ECO stage its logs are the same as those of the
-  stage-by-stage build. The views come from databases built stage by stage
-  in one build folder.
+* The whole ``make signoff`` from a clean checkout of commit 917064e (run
+  record ``release_first``) gave ``SIGNOFF PASS`` for both revisions, with
+  the same figures as the stage-by-stage builds, and the views come from
+  its databases. The target itself fails on ``make check-floorplan``
+  (utilization, below).
 * Utilization on the L is 55.1% against the specification's 50% within 3
-  points, on the specification's outline.
+  points, on the specification's outline. Of three attempts (run record
+  ``utilization_attempts``), two missed; the third, the platform's smallest
+  cell sizes, reached 50.7% at global route with setup and hold still to
+  close, and would change every view of both revisions if carried on.
 * The SRAM arcs of the timing models are estimates, since the kit's macro
   views are typical only.
 * The constraints need the sign-off command's ``sdc.tcl``.

@@ -16,8 +16,8 @@ content hash of its inputs is unchanged, so the run goes on in the same
 build folder and checkout from the last stage that it finished; the stages
 run before the stop are not redone.
 
-Stages so far
--------------
+Stages
+------
 
 Each stage's log was compared line by line with the log of the same stage
 of the signed-off run (run records ``closure_sixth`` and
@@ -61,29 +61,106 @@ attributes):
    * - timing ECO stage
      - 268 s
      - same log
+   * - final stage (fill, DEF, netlist, extraction)
+     - stopped with the first session, see below
+     - same database, DEF, netlist and extraction (the SPEF's date line aside); its log ends at the extraction
+   * - GDS
+     - 14 s
+     - same size (128,503,296 bytes); the same records but the date fields
+   * - ``mie``'s own checks
+     - about 20 min
+     - the same results: only ``check-floorplan`` fails (utilization 55.1%)
+   * - ``mie``'s ``signoff run --record``
+     - 24 min
+     - ``SIGNOFF PASS``, 27 passed; the same figures
+   * - floorplan revision: moves, repairs, global route
+     - 6 min
+     - same log (16 added, 830 moved, 81 resized; 1,453 nets to route again)
+   * - floorplan revision: route in place, fill
+     - 1 h 13 min
+     - same log (2,204 nets in 4,354 s at 12 threads, 0 violations)
+   * - floorplan revision: extraction, timing ECO, NoC slack, GDS
+     - 11 min
+     - same logs (no swap needed: setup +6.5 ps at SS, hold +0.8 ps at FF)
+   * - ``mie_eco``'s own checks
+     - 20 min
+     - the same results (scan shift, reset run, layout checks pass)
+   * - ``mie_eco``'s ``signoff run --record``
+     - 28 min
+     - ``SIGNOFF PASS``, 28 passed; the same figures
 
-Where it stood
+The stop and the resume
+-----------------------
+
+The first working session ended at about 01:53 UTC on 2026-12-29, 5 h 16 min
+into the run, while the final stage was computing its timing summary: its
+script had written ``final.odb``, ``final.def``, ``final.v`` and
+``final.spef``. ``make signoff`` was started again at 02:15 UTC in the same
+checkout and build folder (``run.sh``, unchanged). Every stage up to the
+timing ECO stage was skipped by its content hash, as intended; the final
+stage was skipped too, since its database was newer than its hash, although
+its script had not finished. Its outputs were compared with the signed-off
+build's before the run went on: the netlist and the DEF are the same byte
+for byte, and the extraction is the same but for its ``*DATE`` line. The
+only loss is the end of the stage's log (its timing summary), which no
+later step reads. The flow now sets a stage's hash aside while its script
+runs and puts it back once the stage has passed, so that a stage stopped so
+runs again on resume (commit 3d89a8c, with ``runs/trials/stage_stop.sh``,
+which stops the final stage after its database is written: with the
+previous flow the resumed build took the stage as done, with this one it
+runs it again).
+
+Verdicts
+--------
+
+From the run's log (``make signoff`` at commit 917064e), the last lines of
+each sign-off and of the target:
+
+.. code-block:: text
+
+   SIGNOFF PASS mie: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mie_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   make signoff: failed: check-floorplan
+   make signoff rc=2 end 2026-12-29T05:17:02Z
+
+Both revisions give ``SIGNOFF PASS``. ``lock`` was not applicable in this
+clone, which had no copy of the locked limits beside it to compare with; the
+limits files are those of the checkout where ``lock`` passes (run records
+``closure_sixth_scan_ports`` and ``eco_ninth``), and the other checks are
+the same ones, in the same results. Each sign-off's report was compared
+figure by figure with the stage-by-stage run's: they are equal but for the
+RTL simulation's time, the hashes of the synthesized netlist (the
+checkout's path in its ``src`` attributes) and of the GDS (dates), and the
+check times. ``--record`` wrote ``runs/signoff.csv`` as committed.
+
+``make signoff`` exits with failure because ``make check-floorplan`` fails
+on utilization alone (55.1% of the L against 50% within 3 points), the open
+target of run record ``utilization_attempts``; every other own check of
+both revisions passes, and their self-tests fail on their bad inputs as
+they must.
+
+Times: 5 h 16 min in the first session to the stop in the final stage, and
+3 h 2 min after the resume (``real 181m37.634s``), about 8 h 18 min of
+running at the committed thread counts, against about 10 h estimated from
+the sixth closure run, which shared the machine with other runs. Three
+utilization experiments at 2 to 4 threads and the hand-off of ``mie``
+shared the machine with the resumed part.
+
+Hand-off views
 --------------
 
-At 01:51 UTC on 2026-12-29, after 5 h 14 min, the run had finished the
-timing ECO stage and started the final stage (fill); GDS, ``mie``'s own
-checks and ``signoff run --record``, and the whole floorplan revision were
-still to come. The stages ran faster than in the sixth closure run (detailed
-route 4,842 s against 5,838 s, repair 3,022 s against 3,899 s) at the same
-thread counts; no other heavy job ran beside them, while the sixth run's
-shared the machine with other runs.
+``make handoff-mie`` and ``make handoff-mie_eco`` in the same clone, on the
+run's databases, wrote both revisions' views; their manifests name commit
+917064e with a clean tree. Against the views written before from the
+stage-by-stage builds, the abstract LEFs, netlists, Liberty models at SS,
+TT and FF, constraints, pin orders and the revision's script and patch are
+the same files; the SPEF files differ only in their ``*DATE`` lines, and the
+GDS files only in the date fields of their library and structure records
+(read record by record).
 
-The run stops with the working session. It is then taken up again with
-``make signoff`` in the same checkout and build folder, where every stage
-whose inputs hash the same is skipped; the record is completed with the
-rest of the stages, their times, and the verdicts of ``mie`` and
-``mie_eco``. Until then, the whole run has no verdict, and the README's
-verdicts rest on the stage-by-stage runs of run records
-``closure_sixth_scan_ports`` and ``eco_ninth``.
-
-What this shows so far: from an empty build folder, the committed flow
-writes the same logs, reports and extraction as the stage-by-stage build
-through the timing ECO stage, so the signed-off database does not depend
-on anything left in that build folder up to there. It does not show yet
-that the final stage, the GDS or the revision's script repeat.
-
+What this shows: from an empty build folder, the committed flow of commit
+917064e rebuilds both revisions to GDS and signs both off with the same
+figures as the stage-by-stage builds, so nothing left in that build folder
+was needed. It does not show that the run repeats at other thread counts:
+the detailed router's result depends on its thread count, which is part of
+each stage's hash.

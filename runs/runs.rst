@@ -222,12 +222,42 @@ blank until a run reaches those stages.
      - 80,695 placed (67,425 at synthesis)
      - 55.1% of the L
    * - release_first
-     - commit 917064e from a clean checkout, whole ``make signoff`` (under way)
-     - timing ECO stage finished, final stage running when recorded; no verdict yet
-     - -23.9 (route stage, global-route parasitics)
-     - -111.6 (route stage)
-     - +9.2 (route stage)
+     - commit 917064e from a clean checkout, whole ``make signoff`` (two sessions, resumed by content hashes)
+     - sign-off of both revisions: ``mie`` SIGNOFF PASS (27 passed, ``lock`` not applicable in that clone), ``mie_eco`` SIGNOFF PASS (28 passed); ``make signoff`` fails on ``check-floorplan`` (utilization 55.1%)
+     - +2.4 (sign-off, SS); ``mie_eco`` +6.5
+     - 0.0
+     - +0.7 (FF); ``mie_eco`` +0.8
      - 0
-     - 0 after the detailed route and the repair stage's route in place (router)
-     - same logs as ``closure_sixth_scan_ports`` through the timing ECO stage
+     - 0 after the detailed route and both routes in place (router); DRC check passes
+     - same as ``closure_sixth_scan_ports`` (80,695)
      - same as ``closure_sixth``
+   * - util_small_cells (in ``utilization_attempts``)
+     - 917064e's flow with the platform's ``*xp*`` and ``*x1p*`` cells allowed
+     - global route with its first repair round
+     - -28.4 (global-route parasitics)
+     - -1,480.7
+     - -7.3
+     - 0
+     -
+     - 64,499 at synthesis; SLVT 24.2% at global route
+     - 15,932 (50.7% of the L)
+   * - util_hold_cells (in ``utilization_attempts``)
+     - ``release_first``'s placement, hold buffers HB1xp67 to HB4xp67 allowed
+     - clock tree and repair
+     - -29.4
+     - -898.2
+     - +6.6 (FF)
+     -
+     -
+     - 912 hold buffers at the tree stage (base 3,470)
+     - 16,981 (54.1%)
+   * - util_downsize (in ``utilization_attempts``)
+     - ``release_first``'s final database, data cells sized down where the slack allows (estimate, not rerouted)
+     - routed database, no reroute
+     - +1.7 (extraction of the final stage)
+     - 0.0
+     - +0.7
+     -
+     -
+     - 3,027 cells smaller; 37 pins over the slew limit after
+     - 17,243 (54.9%)

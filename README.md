@@ -15,7 +15,9 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 ECO and timing ECO stages (run record `closure_sixth_scan_ports`) gave `SIGNOFF PASS`, 28 checks passed.
 The floorplan revision `mie_eco` on that database (run record `eco_ninth`) gave `SIGNOFF PASS` as well:
 29 checks passed, `frozen` and `equiv` among them.
-The figures below come from these runs, and each row names its run:
+A whole `make signoff` from a clean checkout of the release commit 917064e (run record `release_first`)
+gave both verdicts again with the same figures. The figures below come from these runs, and each row names
+its run:
 
 - `closure_sixth_scan_ports`: the sixth closure run's repaired database (run record `closure_sixth`: the
   fifth run's placement, then the tree stage, the two global-route stages, the detailed route and the
@@ -68,16 +70,19 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 
 ## Status
 
-Signed off: `mie`, by `signoff run --record` (`SIGNOFF PASS`, 28 passed) and `signoff run --release`
-(`SIGNOFF PASS`, 29 passed) on the database of run record `closure_sixth_scan_ports`, and `mie_eco`, by
-`signoff run --record` (`SIGNOFF PASS`, 29 passed) on the database of run record `eco_ninth`, and by `signoff run --release` (`SIGNOFF PASS`, 30 passed).
-Release 1.0 is not made yet: its last bar, a whole `make signoff` from a clean checkout of the release
-commit, is under way on commit 917064e (run record `release_first`) and had finished the timing ECO stage, 5 h 14 min in, when these figures were written. The figures above
-come from the flow and scripts of commit 14adb99 (the stages before the tree ECO stage from commit
-18e4c44, unchanged since), on databases built stage by stage in one build folder; so far every stage of
-the whole run has written the same log as the signed-off run's, times and paths aside.
+Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
+folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
+and resumed by the stages' content hashes on 2026-12-29) gave `SIGNOFF PASS` for `mie` (27 passed) and
+`SIGNOFF PASS` for `mie_eco` (28 passed); `lock` was not applicable in that clone, which had no copy of the
+locked limits beside it, and passes in the working checkout. `make signoff` itself ends with `failed: check-floorplan`: utilization, below,
+is the one open target. Every stage of that run wrote the same log, reports and extraction as the
+stage-by-stage builds of run records `closure_sixth_scan_ports` and `eco_ninth`, and both sign-off
+reports have the same figures, so the table's figures, which name those runs, are the release's.
+`signoff run --release` passed for both revisions on the stage-by-stage builds (29 and 30 passed); it was
+not run again on the release run's databases. Commits after 917064e change documents and run records, and
+the flow's resume after a stopped stage (3d89a8c), which changes no stage's output.
 
-Closed since `closure_sixth_tree_eco` (design review L-26):
+Closed since `closure_sixth_tree_eco` (design review L-26) and in the release run:
 
 - Clocks: the tree ECO stage's port registers now include the scan chains' heads and tails, which are
   timed against `scan_in` and `scan_out` in the functional mode, and its walk up a late branch takes a clock
@@ -89,23 +94,22 @@ Closed since `closure_sixth_tree_eco` (design review L-26):
   gate-level runs, scan shift, the four-state reset run and the SRAM clock targets pass. `mie_eco` meets
   490 ps on every NoC path (worst +42.1 ps), adds or moves 846 of 2,000 instances, and its `frozen`
   check finds its clock tree the base's.
-- Hand-off views (`make handoff`): both revisions' views built from the signed-off databases (`mie` at
-  commit 14adb99, `mie_eco` at commit baf7980, a documents-only commit after it); clock, IR and pin figures
-  in the integration notes.
+- Hand-off views (`make handoff`): both revisions' views rebuilt from the release run's databases; their
+  manifests name commit 917064e. Clock, IR and pin figures in the integration notes.
+- A stage stopped after its script had written its database was taken as done when the build was resumed
+  (the release run's final stage); the stage's hash is now set aside while it runs (3d89a8c).
 
 Open:
 
-- Whole `make signoff` from a clean checkout (run record `release_first`): started at 2026-12-28 20:37 UTC on
-  commit 917064e in an empty build folder. It takes about 10 hours (about 6 h 20 min to `mie`'s GDS, then
-  its checks and sign-off, the floorplan revision and its checks and sign-off), more than one working
-  session, so it goes on from the last stage that it finished, in the same checkout and build folder;
-  through the timing ECO stage (synthesis, floorplan, placement, tree, global route, route, detailed
-  route, repair, tree ECO, timing ECO) every stage wrote the same log as the signed-off run's, and the
-  final stage was running. Its verdicts are not in yet.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
-  The outline is held at the specification's die-area goal, sized at RTL freeze; the present RTL's
-  synthesized cells and macros fill 49.8% of its core, and the rest is the tree, the hold buffers and the
-  repairs. The check in CI runs on the placed database, which is within it.
+  The outline is held at the specification's die-area goal, sized at RTL freeze; the synthesized cells with
+  the SRAMs fill 46.3% of its core, full scan takes it to about 49%, and the tree, the hold buffers and the
+  repairs add the rest. Of three attempts (run record `utilization_attempts`), delay cells for hold (54.1%
+  at the tree stage, 29 ps of setup lost) and downsizing on the routed database (at most 54.9%) missed;
+  the platform's smallest cell sizes, which it bars, reached 50.7% at global route with setup at -28.4 ps
+  and hold at -7.3 ps there (the base: -20.3 and +8.2 ps) and SLVT at 24.2%, and were not carried to
+  routing or sign-off: that is a new build of both revisions, about ten hours. The check in CI runs on the
+  placed database, which is within it.
 - Thin margins: port registers 1.5 ps inside the limit at SS (`u_pad_gen.schedule.busy`, which no stage
   touched), hold +0.7 ps at FF in `mie` and +0.8 ps in `mie_eco`, setup +2.4 ps at SS in `mie`; a flat
   top-level run may read them a few ps differently, and the block keeps no hold allowance for a flat run
@@ -147,7 +151,7 @@ nothing in it is committed.
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | bench, coverage, mutants, reference, placement, floorplan check and its self-test, early sign-off |
-| `make signoff` | `mie` from the checkout to GDS, its own checks and `signoff run`; then the floorplan revision, its checks and `signoff run` (about 10 hours in all, more than one session; a stopped run goes on from the last stage that it finished) |
+| `make signoff` | `mie` from the checkout to GDS, its own checks and `signoff run`; then the floorplan revision, its checks and `signoff run` (about 8 h 20 min in all at the committed thread counts, run record `release_first`: more than one session; a stopped run goes on from the last stage that it finished) |
 
 ## Documents
 
