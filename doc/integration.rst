@@ -396,8 +396,7 @@ Open items
 * Utilization on the L is 55.1% against the specification's 50% within 3
   points, on the specification's outline. Of three attempts (run record
   ``utilization_attempts``), two missed; the third, the platform's smallest
-  cell sizes, reached 50.7% at global route with setup and hold still to
-  close, and would change every view of both revisions if carried on.
+  cell sizes, reached 51.0% at the route stage with setup still to close, and would change every view of both revisions if carried on.
 * The SRAM arcs of the timing models are estimates, since the kit's macro
   views are typical only.
 * The constraints need the sign-off command's ``sdc.tcl``.

@@ -233,14 +233,14 @@ blank until a run reaches those stages.
      - same as ``closure_sixth``
    * - util_small_cells (in ``utilization_attempts``)
      - 917064e's flow with the platform's ``*xp*`` and ``*x1p*`` cells allowed
-     - global route with its first repair round
-     - -28.4 (global-route parasitics)
-     - -1,480.7
-     - -7.3
+     - route stage (second global route and repair round)
+     - -20.6 (global-route parasitics)
+     - -271.2
+     - +12.6
      - 0
      -
-     - 64,499 at synthesis; SLVT 24.2% at global route
-     - 15,932 (50.7% of the L)
+     - 64,499 at synthesis; SLVT 24.3% at the route stage
+     - 16,003 (51.0% of the L)
    * - util_hold_cells (in ``utilization_attempts``)
      - ``release_first``'s placement, hold buffers HB1xp67 to HB4xp67 allowed
      - clock tree and repair

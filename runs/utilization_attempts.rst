@@ -62,8 +62,8 @@ smallest size that the platform allows, which bars every ``*xp*`` and
 both lists (``DONT_USE_CELLS`` on make's command line for synthesis, and
 ``set_dont_use`` in ``flow/physical.tcl``) keep only ``SDF*``, ``ICG*`` and
 ``DFFHQx4*`` (patch ``runs/trials/util_small_cells.patch``); synthesis, floorplan,
-placement, tree and global route at 4 threads in a scratch clone of
-commit 5943764.
+placement, tree, global route and route stage at 4 threads in a scratch
+clone of commit 5943764 (whose flow is 917064e's).
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +104,28 @@ commit 5943764.
    * - global-route stage time
      - 4,931 s at 8 threads
      - 5,693 s at 4 threads, 3.3 GB
+   * - route stage (second global route and repair round): utilization, SLVT
+     - 55.1%, 10.6%
+     - 51.0%, 24.3%
+   * - route stage: setup WNS, TNS at SS; hold WNS
+     - -23.9 ps, -111.6 ps; +9.2 ps
+     - -20.6 ps, -271.2 ps; +12.6 ps
+   * - route stage: overflow; time
+     - 0; 1,467 s at 8 threads
+     - 0; 1,306 s at 4 threads
 
 At global route (global-route parasitics, the stage's own figures in
 ``build/flow/logs/groute.log``) the attempt is 4.3 points below the base at the
 same stage: 10,494 um2 of cells, 50.7%. Its timing is behind the base's
 at the same point, by 8 ps of setup and 15.5 ps of hold, with SLVT at 24.2%
 of the 28% that the specification allows, since every repair reaches for
-SLVT sooner when the cells are weaker. The base came from -20.3 ps here to
-+2.4 ps at sign-off through the route, repair, tree ECO and timing ECO
-stages; whether this one does, and what those stages add to its 50.7%, was
-not run. Nor was its detailed route: the platform bars these cells, and
+SLVT sooner when the cells are weaker. The route stage (second global route
+and repair round) caught up: setup -20.6 ps against the base's -23.9 ps at
+that stage, hold +12.6 ps against +9.2 ps, at 51.0%, with TNS larger
+(-271.2 against -111.6 ps). The base came from there to +2.4 ps at sign-off
+through the detailed route, repair, tree ECO and timing ECO stages; whether
+this one does, and what those stages add to its 51.0% (the base gained 0.1
+point), was not run. Nor was its detailed route: the platform bars these cells, and
 whether their pins route clean at this density is the first thing that a
 detailed route would show.
 
@@ -161,11 +173,14 @@ What follows
 
 Attempts 2 and 3 missed (54.1% at the tree stage with 29 ps of setup lost,
 and at most 54.9% routed, against 53% at the edge of the tolerance);
-attempt 1 did not miss: it was not carried past global route. The requirements' three
-missed attempts are therefore not there, and utilization stays open as a
-listed miss of ``make check-floorplan`` (row ``check_floorplan`` of
+attempt 1 did not miss: it was not carried past the route stage. Three
+missed attempts, which would let the target stand aside with its best
+figure, are therefore not there, and utilization stays open as a listed
+miss of ``make check-floorplan`` (row ``check_floorplan`` of
 ``signoff/pending``, which names this record), not as a target set aside.
 Attempt 1 is the lead: a whole build of ``mie`` with the smallest sizes
 allowed, from synthesis to sign-off, and a new floorplan revision on it,
 takes about ten hours, more than a working session, and changes every
-figure of both revisions' sign-off. It was not started.
+figure of both revisions' sign-off. Its detailed route, the stages after
+it and the revision were not run; the route stage's database is the place
+to go on from.

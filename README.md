@@ -106,9 +106,9 @@ Open:
   the SRAMs fill 46.3% of its core, full scan takes it to about 49%, and the tree, the hold buffers and the
   repairs add the rest. Of three attempts (run record `utilization_attempts`), delay cells for hold (54.1%
   at the tree stage, 29 ps of setup lost) and downsizing on the routed database (at most 54.9%) missed;
-  the platform's smallest cell sizes, which it bars, reached 50.7% at global route with setup at -28.4 ps
-  and hold at -7.3 ps there (the base: -20.3 and +8.2 ps) and SLVT at 24.2%, and were not carried to
-  routing or sign-off: that is a new build of both revisions, about ten hours. The check in CI runs on the
+  the platform's smallest cell sizes, which it bars, reached 51.0% at the route stage with setup at -20.6 ps
+  and hold at +12.6 ps there (the base: -23.9 and +9.2 ps) and SLVT at 24.3%, and were not carried to
+  detailed routing or sign-off: that is a new build of both revisions, about ten hours. The check in CI runs on the
   placed database, which is within it.
 - Thin margins: port registers 1.5 ps inside the limit at SS (`u_pad_gen.schedule.busy`, which no stage
   touched), hold +0.7 ps at FF in `mie` and +0.8 ps in `mie_eco`, setup +2.4 ps at SS in `mie`; a flat
