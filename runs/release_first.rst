@@ -133,6 +133,15 @@ RTL simulation's time, the hashes of the synthesized netlist (the
 checkout's path in its ``src`` attributes) and of the GDS (dates), and the
 check times. ``--record`` wrote ``runs/signoff.csv`` as committed.
 
+``signoff run --release`` was then run on the same databases, each
+revision with its own output folder (``-j 4``, both at once, about 45
+minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS mie: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mie_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 ``make signoff`` exits with failure because ``make check-floorplan`` fails
 on utilization alone (55.1% of the L against 50% within 3 points), the open
 target of run record ``utilization_attempts``; every other own check of

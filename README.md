@@ -78,8 +78,8 @@ locked limits beside it, and passes in the working checkout. `make signoff` itse
 is the one open target. Every stage of that run wrote the same log, reports and extraction as the
 stage-by-stage builds of run records `closure_sixth_scan_ports` and `eco_ninth`, and both sign-off
 reports have the same figures, so the table's figures, which name those runs, are the release's.
-`signoff run --release` passed for both revisions on the stage-by-stage builds (29 and 30 passed); it was
-not run again on the release run's databases. Commits after 917064e change documents and run records, and
+`signoff run --release` passed for both revisions on the release run's databases as well (`SIGNOFF PASS`,
+28 and 29 passed, `lock` not applicable there as above; 29 and 30 on the stage-by-stage builds). Commits after 917064e change documents and run records, and
 the flow's resume after a stopped stage (3d89a8c), which changes no stage's output.
 
 Closed since `closure_sixth_tree_eco` (design review L-26) and in the release run:
