@@ -65,6 +65,8 @@ module mie_csr (
   logic [31:0] response_data;
   logic        response_arrived;
   logic        interrupt_pending;
+  logic        carry;             // handshaken write still owed to the core
+  logic        orphan;            // responses of the carried accesses are dropped
 
   // Protection, strobes and the byte offset are not used by the register map.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -75,10 +77,14 @@ module mie_csr (
 
   // LINK STATE
   // READY outputs follow both resets from a flop, so they fall at the first
-  // cfg_clk edge of either reset and rise at the first edge after it.
+  // cfg_clk edge of either reset and rise at the first edge after it. A write
+  // whose AW and W were both taken before a cfg reset is still carried to the
+  // core, so the link stays up until it has been answered there.
+  assign carry = core_rst_n && (write_sent || (aw_held && w_held && !csr_bvalid));
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      link_up   <= 1'b0;
+      link_up   <= carry;
       accepting <= 1'b0;
     end else begin
       link_up   <= 1'b1;
@@ -110,7 +116,7 @@ module mie_csr (
   assign response_arrived = core_rst_n && (write_sent || read_sent) && response_toggle != response_seen;
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_n && !carry) begin
       aw_held        <= 1'b0;
       w_held         <= 1'b0;
       ar_held        <= 1'b0;
@@ -118,20 +124,25 @@ module mie_csr (
       read_sent      <= 1'b0;
       request_toggle <= 1'b0;
       response_seen  <= 1'b0;
+      orphan         <= 1'b0;
       csr_bvalid     <= 1'b0;
       csr_bresp      <= OKAY;
       csr_rvalid     <= 1'b0;
       csr_rresp      <= OKAY;
       csr_rdata      <= '0;
     end else begin
-      if (csr_awvalid && csr_awready) begin
+      if (!cfg_rst_n) begin
+        orphan     <= 1'b1;
+        ar_held    <= 1'b0;
+        csr_rvalid <= 1'b0;
+      end else if (csr_arvalid && csr_arready) begin
+        ar_held <= 1'b1;
+      end
+      if (cfg_rst_n && csr_awvalid && csr_awready) begin
         aw_held <= 1'b1;
       end
-      if (csr_wvalid && csr_wready) begin
+      if (cfg_rst_n && csr_wvalid && csr_wready) begin
         w_held <= 1'b1;
-      end
-      if (csr_arvalid && csr_arready) begin
-        ar_held <= 1'b1;
       end
 
       if (!write_sent && !read_sent) begin
@@ -148,7 +159,13 @@ module mie_csr (
         response_seen <= response_toggle;
         write_sent    <= 1'b0;
         read_sent     <= 1'b0;
-        if (write_sent) begin
+        if (orphan || !cfg_rst_n) begin
+          if (write_sent) begin
+            aw_held <= 1'b0;
+            w_held  <= 1'b0;
+            orphan  <= 1'b0;
+          end
+        end else if (write_sent) begin
           csr_bvalid <= 1'b1;
           csr_bresp  <= response_error ? SLVERR : OKAY;
         end else begin

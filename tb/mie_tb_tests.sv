@@ -1735,6 +1735,40 @@ package mie_tb_tests_pkg;
       traffic_tensors.push_back(130);
       wait_cycles(2000);
       stop_traffic();
+      wait_idle();
+
+      note("a csr write taken on the last cfg_clk edges before a cfg reset takes effect");
+      csr_delay_pct = 0;
+      for (int early = 0; early < 2; early++) begin
+        csr_start(1'b1, REG_FLUSH_TIME, 32'(100 + early));
+        while (!(csr_awvalid && csr_wvalid)) begin
+          @(core_tick);
+        end
+        if (early == 1) begin
+          while (csr_state != 2) begin
+            @(core_tick);
+          end
+        end
+        cfg_reset(8);
+        csr_check(REG_FLUSH_TIME, 32'(100 + early), '1, "FLUSH_TIME written just before a cfg reset");
+      end
+      csr_write(REG_FLUSH_TIME, 32'd24);
+      csr_start(1'b1, REG_COMMAND, {19'd0, 9'(130), OP_BUMP});
+      while (!(csr_awvalid && csr_wvalid)) begin
+        @(core_tick);
+      end
+      cfg_reset(8);
+      tensor_version[130] = tensor_version[130] + 1;
+      wait_command();
+      begin
+        int s;
+        s = read_chunk(5, 130, 3);
+        wait_idle();
+        if (!request_poisoned[s]) begin
+          fail("a BUMP written on the last cfg_clk edge before a cfg reset was lost");
+        end
+      end
+      csr_delay_pct = 30;
     endtask
 
     // RESETS AT THEIR MINIMUM LENGTH
