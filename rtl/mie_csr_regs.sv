@@ -58,6 +58,7 @@ module mie_csr_regs (
   state_t       state;
   logic         request_seen;
   logic         take;
+  logic         stage_write;
   logic         take_command;
   logic         command_known;
   logic         finish;
@@ -97,7 +98,9 @@ module mie_csr_regs (
   // The toggles belong to the AXI4-Lite side, so a core reset leaves them and
   // only a cfg reset (link_up low) clears them. An access cut off by a cfg
   // reset then finishes with both toggles at zero, which gives no response.
-  assign take = core_up && link_up && state == IDLE && request_toggle != request_seen;
+  // A staging write waits while a command runs, which still reads the staging registers.
+  assign stage_write = request_write && request_address[13:4] == STAGE_FIRST_WORD[13:4];
+  assign take = core_up && link_up && state == IDLE && request_toggle != request_seen && !(stage_write && busy);
   assign take_command = take && request_write && request_address == COMMAND_WORD;
   assign command_known = command_op >= 4'd1 && command_op <= 4'd6;
   assign finish = (state == COMMAND_ISSUE && command_ready) || (state == COMMAND_WAIT && !busy && !command_known);

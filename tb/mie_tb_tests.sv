@@ -1576,6 +1576,23 @@ package mie_tb_tests_pkg;
       wait_idle();
       clear_log();
 
+      note("a waiting POWERS_WRITE uses the words staged when its COMMAND write was answered");
+      mc_hold_arm[longint'(chunk_address(base + 42))] = 300;
+      r = read_chunk(9, t, 42);
+      wait_at_controller(9);
+      powers_write(1'b1, 5, {4{64'h0f1e_2d3c_4b5a_6978}}, 1'b0);
+      csr_write(REG_POWERS0, 32'h0);
+      if (!request_done[r]) begin
+        fail("a staging write was answered while a POWERS_WRITE still waited for an older read");
+      end
+      wait_command();
+      w = write_chunk(10, t, 50);
+      wait_idle();
+      flush();
+      check_memory("tags after a POWERS_WRITE that waited");
+      powers_write(1'b1, 5, power_word(HASH_B, 5));
+      clear_log();
+
       note("key load of a slot in use, with older reads waiting");
       mc_hold_arm[longint'(chunk_address(int'(tensor_base[92]) + 1))] = 250;
       held.push_back(read_chunk(11, 92, 1));
