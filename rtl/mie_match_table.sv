@@ -138,6 +138,7 @@ module mie_match_table #(
   logic [CONTEXTS-1:0] tag_done;
   logic [CONTEXTS-1:0] no_tag;
   logic [CONTEXTS-1:0] data_b;
+  logic [CONTEXTS-1:0] b_wait;      // an older write of the ID waits for its data B
   logic [CONTEXTS-1:0] tag_flushed;
   logic [CONTEXTS-1:0] line_b;
   logic [CONTEXTS-1:0] responded;
@@ -293,11 +294,17 @@ module mie_match_table #(
   assign rbeat_context = encode(rbeat_hit);
 
   // CONTROLLER B MATCH
+  // The controller answers the writes of one ID in order, so an MC B belongs to the oldest write
+  // of its ID still without a data B. That order is kept apart from the NoC B order, which waits
+  // on noc_bready. A write has all its ID predecessors' data B once its own predecessor has, or
+  // has left the table.
   logic [CONTEXTS-1:0] mcb_hit;
+  logic [CONTEXTS-1:0] b_chain_done;
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      mcb_hit[i] = valid[i] && write[i] && !error[i] && issued[i] && !data_b[i] && !id_wait[i] && (id[i] == mcb_id);
+      mcb_hit[i]      = valid[i] && write[i] && !error[i] && issued[i] && !data_b[i] && !b_wait[i] && (id[i] == mcb_id);
+      b_chain_done[i] = !valid[i] || (!b_wait[i] && (error[i] || data_b[i]));
     end
   end
 
@@ -521,6 +528,7 @@ module mie_match_table #(
       tag_done    <= '0;
       no_tag      <= '0;
       data_b      <= '0;
+      b_wait      <= '0;
       tag_flushed <= '0;
       line_b      <= '0;
       responded   <= '0;
@@ -544,6 +552,7 @@ module mie_match_table #(
           tag_done[i]    <= 1'b0;
           no_tag[i]      <= 1'b0;
           data_b[i]      <= 1'b0;
+          b_wait[i]      <= claim_write && (|id_hit);
           tag_flushed[i] <= 1'b0;
           line_b[i]      <= 1'b0;
           responded[i]   <= 1'b0;
@@ -566,6 +575,9 @@ module mie_match_table #(
           if (write[i] ? (b_bus_valid && (b_bus_index == id_pred[i]))
                        : (read_done_valid && (read_done_index == id_pred[i]))) begin
             id_wait[i] <= 1'b0;
+          end
+          if (b_chain_done[id_pred[i]]) begin
+            b_wait[i] <= 1'b0;
           end
 
           // pad

@@ -681,6 +681,36 @@ package mie_tb_tests_pkg;
       if (!line_write_cycle.exists(int'(tensor_base[41] + 48) / 8) || line_write_cycle[int'(tensor_base[41] + 48) / 8] < start) begin
         fail("with FLUSH_TIME 0 the MAC line was not written when its tag arrived");
       end
+
+      note("controller B responses are taken while a NoC B waits on noc_bready");
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      w = write_chunk(1, 41, 0);
+      wait_request(w);
+      noc_bready_pct = 0;
+      s = write_chunk(2, 41, 8);
+      while (!noc_bvalid) begin
+        @(core_tick);
+      end
+      void'(write_chunk(3, 41, 16));
+      void'(write_chunk(3, 41, 24));
+      wait_cycles(300);
+      start = cycle;
+      command(OP_FLUSH, 0, 1'b0, 0);
+      begin
+        bit [31:0] status;
+        do begin
+          csr_read(REG_STATUS, status);
+          if (cycle - start > 2000) begin
+            fail("FLUSH did not finish within 2000 cycles while a NoC B waited on noc_bready");
+          end
+        end while (status[0]);
+        if (status[9:4] > 2) begin
+          fail($sformatf("%0d contexts still held after FLUSH, with two writes waiting for NoC B", status[9:4]));
+        end
+      end
+      noc_bready_pct = 100;
+      wait_idle();
+      csr_write(REG_FLUSH_TIME, 32'd0);
       check_log(1'b0, "ordering");
     endtask
 
