@@ -89,8 +89,12 @@ Both resets are synchronous and active low.
        rewritten, because their valid bits are clear)
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles)
-     - the AXI4-Lite side: a csr transfer in progress is dropped without a
-       response
+     - the AXI4-Lite side. A csr write whose handshake completed before the
+       reset (AW and W both taken on an edge before the first edge at which
+       ``cfg_rst_n`` is sampled low) still takes effect, and a command so
+       written completes, but its response is dropped. A read in progress
+       gets no response, and a handshake on the edge at which the reset
+       starts may be dropped.
      - every register of the map; NoC traffic runs on
 
 ``core_rst_n`` resets the engine together with its AXI partners on both sides
@@ -98,17 +102,30 @@ Both resets are synchronous and active low.
 While ``core_rst_n`` is low every NoC and MC VALID and READY that the engine
 drives is low. While either reset is low the csr READY outputs are low and no
 new csr response is raised. A response that was already valid stays valid
-until it is taken, as AXI requires. After a reset ends, a request can be presented in the
-first cycle. The engine answers it as it answers any request in that state:
-after a core reset every tensor is invalid, so a NoC request gets SLVERR.
+until it is taken, as AXI requires. While a csr write taken before a
+``cfg_rst_n`` is still being carried to the core, ``csr_awready`` and
+``csr_wready`` stay low after the reset ends until it has been carried (a
+few cycles). ``csr_irq`` is low while ``cfg_rst_n`` is low, from the first
+``cfg_clk`` edge of the reset to the first edge after it. IRQ_STATUS and
+IRQ_ENABLE are kept, so it rises again after the reset. After a reset ends,
+a request can be presented in the first cycle. The engine answers it as it
+answers any request in that state: after a core reset every tensor is
+invalid, so a NoC request gets SLVERR.
 
-A command that software wrote before a ``cfg_rst_n`` completes in the core.
-A command in progress at a ``core_rst_n`` is dropped. A COMMAND write that
-was waiting for the engine when ``core_rst_n`` fell is answered with SLVERR
-after the reset. A csr handshake can complete on the ``cfg_clk`` edge at
-which a reset starts, because READY comes from a flop: a ``cfg_rst_n`` then
-drops that transfer, and a ``core_rst_n`` holds its response until the reset
-ends.
+A command that software wrote before a ``cfg_rst_n`` completes in the core. A
+command in progress at a ``core_rst_n`` is dropped. A csr write reaches the
+register map on the third ``core_clk`` edge after its handshake (AW and W both
+taken, with no other csr access in progress), and the engine can take a
+command 2 cycles after that at the earliest. Take E as the first ``core_clk``
+edge at which ``core_rst_n`` is sampled low. A write handshaken 3 or more
+cycles before E reaches the map before the reset. A register write then takes
+effect and the reset clears it. A COMMAND write is answered with OKAY if the
+engine took its command before E, and otherwise with SLVERR after the reset,
+so one with a defined opcode handshaken 3 to 5 cycles before E always gets
+SLVERR. A command that the engine took is dropped unless it finished before E.
+A write handshaken later, which can be as late as the first ``cfg_clk`` edge
+of the reset because READY comes from a flop, reaches the map after the reset
+and is carried out then.
 
 NoC requests
 ------------
@@ -124,12 +141,14 @@ its length in chunks. A request is good when all of these hold:
 * the key slot named in the tensor's version word is valid.
 
 Any other request gets SLVERR, is logged, and never reaches the controller.
+Base + chunk index is not wrapped, so a sum past 2^22 - 1 matches no chunk
+number and the request fails with cause 3.
 A failed read returns AxLEN + 1 beats of zero data with RRESP SLVERR, RUSER 0
 and RLAST on the last. A failed write takes its W beats up to WLAST, drops
 them, and returns BRESP SLVERR.
 
-The W beats of a write are taken only after its AW has been accepted, in
-AW acceptance order, as AXI4 requires.
+The W beats of a write are taken only after its AW handshake, in AW order,
+as AXI4 requires, and up to two of them before the write has been accepted.
 
 Write strobes
 ~~~~~~~~~~~~~
@@ -181,8 +200,17 @@ holds. A line that holds tags is written
 * at once while a command waits, and on the FLUSH command.
 
 A line write carries every tag of its line that arrived before its first
-beat was taken on MC W. Tags that arrive later go in the next write of the
-line.
+beat was loaded for MC W, which is the cycle before that beat is presented
+on MC W, or earlier while an MC W beat ahead of it waits for ``mc_wready``.
+Tags that arrive later go in the next write of the line.
+
+The idle time is counted from the last tag stored in any line: the count is
+zero in the cycle after that tag is stored and rises by one a cycle. Once it
+reaches FLUSH_TIME, every line that holds tags is written, one line at a
+time. A line write waits for the end of the data burst on its way to MC W,
+so the AW of the first line written is presented at most 75 cycles after the
+count reached FLUSH_TIME, while the burst's W beats come one a cycle, no MC R
+beat takes the MAC pipeline and the controller takes AW and W at once.
 
 Write responses
 ~~~~~~~~~~~~~~~
@@ -193,6 +221,10 @@ or SLVERR for a write with a partial strobe. A later error on the MAC line
 write that holds the tag gives no further response: it is logged and raises
 the interrupt.
 
+The engine takes every controller B, data or MAC line, whatever
+``noc_bready`` does. A data B with ID {0, n} belongs to the oldest write of
+NoC ID n that is waiting for its data B.
+
 Ordering
 ~~~~~~~~
 
@@ -202,12 +234,12 @@ keeps its place. Beats of different IDs can interleave on NoC R, and R bursts
 and B responses of different IDs can come in any order.
 
 The table below gives the outcome wherever two requests meet on one address
-or resource. "Older" is earlier in acceptance order. AR and AW are separate
-channels, and the engine takes at most one request a cycle from them and the
-commands, so a read and a write presented close together are accepted in
-either order. A master that needs a read to see a write waits for the write's
-B, as AXI4 requires; the write is known to be accepted once its first W beat
-has been taken.
+or resource. "Older" is earlier in acceptance order. A request is accepted
+when it takes a context, at most one request or command a cycle. Each of NoC
+AR and AW holds up to two handshaken requests that wait for acceptance, so a
+read and a write are accepted in either order, whatever their handshake
+order. A master that needs a read to see a write waits for the write's B, as
+AXI4 requires.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +249,9 @@ has been taken.
    * - same chunk, any kinds
      - Executed one after another in acceptance order. A request waits until
        the older one has finished at the controller and, for a write, until
-       both its data B and its MAC line B have returned. A read after a write
-       returns the written data with RUSER 0.
+       both its data B and its MAC line B have returned and its NoC B has
+       been raised. A read after a write returns the written data with
+       RUSER 0.
    * - same MAC line, other chunks
      - No order between them. Each chunk's MAC is kept. A read never compares
        against a MAC fetched before an older write to its line was stored.
@@ -234,10 +267,12 @@ has been taken.
        descriptor and version, one accepted after uses the new.
    * - key load or key-power write
      - Acceptance order. The command waits for every older request to
-       finish, and no request is accepted until it is done.
+       finish.
    * - all contexts, fetched line slots or coalescing line slots in use
-     - The channel whose request needs the resource is held (READY low). The
-       other NoC channel and commands go on.
+     - Requests that need the resource wait, up to two in their channel's
+       buffer. READY of that channel is low once it holds two. The other NoC
+       channel goes on. A command waits until the waiting requests have been
+       accepted.
    * - controller read error (RRESP not OKAY)
      - Forwarded on that beat; the chunk's last beat is poisoned; logged.
    * - controller write error (data BRESP not OKAY)
@@ -321,9 +356,10 @@ that block's pad is 681edf34d206965e.
 Registers
 ---------
 
-Every register is 32 bits at a word address. Reads of undefined addresses
-return zero and writes to them are ignored, both with OKAY. WSTRB is ignored:
-every write writes the whole register. Fields not listed read zero.
+Every register is 32 bits at a word address, and address bits 1:0 are
+ignored. Reads of undefined addresses return zero and writes to them are
+ignored, both with OKAY. WSTRB is ignored: every write writes the whole
+register. Fields not listed read zero, and COMMAND and ERR_CLEAR read zero.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +375,8 @@ every write writes the whole register. Fields not listed read zero.
    * - 0x0004
      - STATUS
      - RO
-     - [0] command busy, [9:4] contexts in use, [17:16] key valid (slot 1,
-       slot 0)
+     - [0] command busy, [9:4] contexts in use (requests waiting in the NoC
+       AR and AW buffers are not counted), [17:16] key valid (slot 1, slot 0)
    * - 0x0008
      - MAC_BASE
      - RW
@@ -411,7 +447,11 @@ every write writes the whole register. Fields not listed read zero.
 The staging registers (0x0040 to 0x007C) reset to zero. A write to COMMAND
 is answered once the engine has taken the command, and STATUS[0] reads 1
 until it has finished. A write to COMMAND while a command is busy waits for
-it.
+it. While a command waits or runs, no NoC request is accepted, so a master
+must not make a write's W beats wait for one of its reads. A write to a
+staging register (TENSOR_BASE to POWERS7) while a command waits or runs is
+answered once the command is done (STATUS[0] low), so a command uses the
+staging registers as they were when its COMMAND write was answered.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +469,9 @@ it.
      - Waits until no context holds the tensor, then clears its valid bit.
    * - 3
      - BUMP
-     - Waits until no context holds the tensor, then writes version + 1 and
-       the command's key slot. Fails (logged) on an invalid tensor.
+     - Waits until no context holds the tensor, then writes version + 1,
+       modulo 2^56, and the command's key slot. Fails (logged) on an
+       invalid tensor.
    * - 4
      - KEY_LOAD
      - Waits until no context is in use, expands KEY0 to KEY3 into the
@@ -456,7 +497,8 @@ sources in one cycle add one each. The first error after
 a clear also fills ERR_INFO0 to 2. Of errors in one cycle, the one recorded is
 taken in this order: request checks (causes 1 to 4
 and 11), write strobes (5), read verdicts (6, 7, 9), data write responses (8),
-MAC line writes (10). A poisoned chunk is logged once, with cause 7 if a beat
+MAC line writes (10). A request that fails several checks is logged with the
+lowest cause number. A poisoned chunk is logged once, with cause 7 if a beat
 had an error, else 9 if its MAC line fetch had one, else 6.
 
 .. list-table::
@@ -487,6 +529,10 @@ had an error, else 9 if its MAC line fetch had one, else 6.
    * - 11
      - BUMP of an invalid tensor
 
+For cause 10 the write bit is 1, the ID and tensor are 0, and the chunk
+number is the first chunk of the line. For cause 11 only the tensor is
+filled.
+
 Rates
 -----
 
@@ -498,10 +544,10 @@ chunks.
 The engine is built with 24 chunk contexts (``CONTEXTS`` = 24), so at most 24
 chunks are in flight. A read holds its context from acceptance until its last
 beat has left on NoC R. A write holds its context until its data B and the B
-of the MAC line write that carries its tag have both returned, so writes
-whose lines are still filling take contexts that reads could otherwise use.
-While a request waits for a context, every line that holds tags is written
-at once.
+of the MAC line write that carries its tag have both returned and its NoC B
+has been raised, so writes whose lines are still filling take contexts that
+reads could otherwise use. While a request waits for a context, every line
+that holds tags is written at once.
 
 .. list-table::
    :header-rows: 1
@@ -509,25 +555,28 @@ at once.
    * - traffic
      - rate
    * - one NoC ID, reads
-     - one chunk per round trip: controller latency + 64 + about 10 cycles
+     - one chunk per round trip: controller latency + 64 to + 80 cycles
    * - reads on several IDs, sequential chunks
-     - about one chunk per 65.3 cycles while the controller latency stays
-       below about 65 x N - 74 cycles, where N is the number of IDs or
-       ``CONTEXTS``, whichever is smaller (about 450 cycles for 8 IDs). MC R
-       carries 64.5 beats a chunk, and a released last beat that meets a busy
-       MC R input register costs one more cycle.
+     - at most 66.5 cycles a chunk, or (controller latency + 80) / N cycles
+       where that is more, N being the number of IDs or ``CONTEXTS``,
+       whichever is smaller (so 66.5 up to a latency of 452 cycles for 8
+       IDs). MC R carries 64.5 beats a chunk, and a released last beat that
+       meets a busy MC R input register costs one more cycle.
    * - writes, sequential chunks
-     - about one chunk per 64.5 cycles, derived and not measured by a bench
-       run. MC W carries 64.5 beats a chunk, because a MAC line write sends
-       its four beats back to back.
+     - at most 65 cycles a chunk, derived and not measured by a bench run.
+       MC W carries 64.5 beats a chunk, because a MAC line write sends its
+       four beats back to back.
    * - mixed reads and writes, 8 or more IDs
      - one chunk per 64 to 64.5 cycles, the specification's limit
 
 We measure the mixed rate with the bench at three controller latencies.
-Reads and writes alternate on 16 NoC IDs with up to 32 requests outstanding
-at the NoC, and writes fill one tensor in chunk order. The figure is the
-mean spacing of request completions, leaving out the first 64 and the last
-16.
+Each measurement issues 600 requests, reads and writes in turn, with up to
+32 outstanding at the NoC. Request k uses NoC ID (k / 2) mod 16, so a read
+and the write after it share an ID. Writes fill one tensor in chunk order.
+In all three the bench's controller returns each response after a random
+latency in the range below, keeps the order within an ID, reorders responses
+across IDs and interleaves R beats of different IDs. The figure is the mean
+spacing of request completions, leaving out the first 64 and the last 16.
 
 .. list-table::
    :header-rows: 1
