@@ -214,8 +214,9 @@ Before a chunk is written again, its tensor's version must be bumped (BUMP),
 because a pad must never serve two different contents of one chunk. A read
 must carry the layer value that the chunk was written with. A key change
 loads the new key into the unused slot and then bumps each tensor to it.
-KEY_LOAD and POWERS_WRITE wait until no chunk is in flight, so they briefly
-stop traffic.
+No NoC request is accepted while a command waits or runs, and KEY_LOAD and
+POWERS_WRITE wait until no chunk is in flight, so commands briefly stop
+traffic.
 
 Power
 -----

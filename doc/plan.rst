@@ -114,6 +114,11 @@ claim, and the payload clock gates open for the lowest free entry rather than
 on the claim itself. Each user of the entry lookup (read issue, NoC B, error
 read, error log) has its own one-hot multiplexer.
 
+A request is accepted when it claims an entry. Until then it stays in the
+skid buffer of its NoC channel, which takes a second request behind it, and a
+request that finds no entry, line slot or space is picked again, taking
+turns with the other channel.
+
 An error request joins its ID chain but not its chunk chain. Its write beats
 are taken in AW order and dropped.
 
@@ -148,9 +153,10 @@ Issue rules:
   when a fetched slot waits on such a write, when a request is held for a
   context or a line slot, while a command waits or FLUSH runs, and when no
   tag has arrived for FLUSH_TIME cycles. A line write starts when its first
-  beat is taken on MC W and carries every tag of the slot present then. Tags
-  that arrive later wait for the next one, and a slot has at most one line
-  write outstanding.
+  beat is loaded for MC W, a cycle before that beat is presented there or
+  earlier while the beat ahead of it waits for ``mc_wready``, and carries
+  every tag of the slot present then. Tags that arrive later wait for the
+  next one, and a slot has at most one line write outstanding.
 * MC W carries whole bursts in AW order. A line write starts only after every
   beat of the data burst before it has gone to MC W. Data beats that enter
   the pipeline during the line wait behind it in the held queue, and a data
@@ -158,12 +164,14 @@ Issue rules:
 * A read entry retires when its last beat has left on NoC R.
 * A request answered with SLVERR takes an entry and keeps its place in its ID
   chain.
-* Commands wait at the head of acceptance: a tensor command until no entry
-  holds its tensor, a key command until no entry is in use.
+* A command is taken once the NoC AR and AW buffers are empty, and no
+  request is accepted while it waits or runs. A tensor command waits until
+  no entry holds its tensor, a key command until no entry is in use.
 
 The controller keeps one ID's responses in order, so an MC R beat with ID
 {0, n} belongs to the single read of NoC ID n at the controller, and an MC B
 with ID {0, n} to the oldest write of ID n that is waiting for its data B.
+Every MC B, data or MAC line, is taken whatever ``noc_bready`` does.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -179,9 +187,10 @@ because four with everything passed 47 million states in 10 minutes.
 contexts, two fetched and two coalescing slots, two IDs, two lines of two
 chunks and four requests, at scaled beat counts (two beats a chunk and a
 line, a two-beat MAC queue, a one-cycle pad and tag). A line write in the
-pipeline model takes its tags in the cycle of its first MC W beat, as the
-RTL does. They check ownership, data (no stale MAC, no mixed version and key
-slot), order and deadlock.
+pipeline model, which has no MC W backpressure, takes its tags in the cycle
+in which its first beat goes to MC W, as the RTL does when it loads that
+beat for MC W. They check ownership, data (no stale MAC, no mixed version
+and key slot), order and deadlock.
 
 Neither model covers controller error responses, resets, the TENSOR_SET,
 TENSOR_CLEAR, POWERS_WRITE and FLUSH commands, NoC or controller
@@ -246,11 +255,22 @@ A line write that is due first reads the eight MACs of its slot, one a
 cycle through the coalescing buffer's 64-bit port, into a 512-bit staging
 register. It then sends its four beats back to back, so it holds MC W for
 four cycles. A tag that arrives for the staged slot before the first beat is
-taken joins the line, and its word is read again before the line may go. A
-line takes MC W only between data bursts, once every beat of the burst before
-it has gone to MC W. A full or urgent line goes at the next burst boundary,
-and any other waits for a boundary at which an MC R beat holds the pipeline
-or no data beat is ready.
+loaded for MC W joins the line, and its word is read again before the line
+may go. A line takes MC W only between data bursts, once every beat of the
+burst before it has gone to MC W. A full or urgent line goes at the next
+burst boundary. Any other goes at a boundary at which an MC R beat holds the
+pipeline or no data beat is ready, and at the latest at the end of the data
+burst that is under way, or starts, when the line is ready.
+
+That bounds the flush after FLUSH_TIME. The idle test compares the next
+cycle's count, so the registered flush trigger is high in the cycle in which
+the count equals FLUSH_TIME, and the line engine starts then (cycle 0). It
+reads the eight MACs in cycles 1 to 8, the last word arrives in cycle 9, and
+the first beat is ready in cycle 10. A data burst whose first beat is
+dispatched in that cycle sends its 64 beats in cycles 10 to 73, the line is
+loaded for MC W in cycle 74, and its AW is presented from the MC AW output
+register in cycle 75. MC R beats, gaps in the NoC W beats and controller
+backpressure add their own cycles.
 
 While a line write holds MC W, NoC W beats still go into the MAC pipeline.
 They wait in a held queue of four beats and follow the line on MC W, so a
@@ -294,7 +314,8 @@ staging registers, ``mac_base``, ``flush_time``, the error log with five
 sources and the interrupt. Error sources are registered before the log, so
 the count, the first error and the interrupt change a cycle after the event.
 The register file leaves core reset one cycle after the engine, through a
-register, and a csr access in that cycle waits a cycle.
+register, and a csr access in that cycle waits a cycle. A staging register
+write waits while a command waits or runs.
 
 Memories
 --------
