@@ -234,6 +234,9 @@ module mie_write_path #(
   logic       staged_valid;
   logic       dispatch;
   logic       drop;
+  logic       line_ready;      // a line write has its first beat ready
+  logic       line_due;        // that line is full or urgent
+  logic       boundary;        // every beat ahead on controller W ends a burst
   logic       line_start;
   logic       line_aw;
   logic       first;
@@ -246,20 +249,26 @@ module mie_write_path #(
   logic       held_pop;
   logic       held_push;
   logic       direct;
+  logic [HELD-1:0] held_first;
+  logic [1:0]      held_read_pointer;
 
   assign first       = (count == 6'd0);
   assign final_beat  = (count == 6'd63);
   assign partial_now = partial || (w_strobe != 16'hFFFF);
   assign held_space  = (held_count != 3'(HELD));
 
-  // A line write that is not urgent starts at a burst boundary only while a read beat holds
-  // the MAC pipeline or no write beat could go. It starts only when every beat of the burst
-  // before it has gone to controller W, since the held beats behind it belong to the next burst.
-  assign line_start  = !line_busy && line_valid && line_first && !aw_full && !data_busy &&
-                       (held_count == 3'd0) && (line_urgent || r_beat_valid || !(head_ready && w_valid));
+  // A line write starts only when every beat of the burst before it has gone to controller W: the
+  // held queue is empty between bursts, or its head is a first beat whose AW has not gone yet. A
+  // line that is not full or urgent waits for a boundary at which a read beat holds the MAC pipeline
+  // or no write beat could go.
+  assign line_ready  = !line_busy && line_valid && line_first;
+  assign line_due    = line_ready && line_urgent;
+  assign boundary    = (held_count == 3'd0) ? !data_busy : (held_first[held_read_pointer] && aw_owed);
+  assign line_start  = line_ready && !aw_full && boundary && (line_urgent || r_beat_valid || !(head_ready && w_valid));
 
   // Controller R beats have the MAC pipeline first. Write beats go on into the MAC pipeline while a
-  // line write holds controller W, and wait in the held queue, so a line costs the pipeline no cycle.
+  // line write holds controller W, and wait in the held queue, so a line costs the pipeline a cycle
+  // only while that queue is full.
   assign dispatch  = head_ready && w_valid && !r_beat_valid && held_space;
   assign drop      = head_valid && head_error && w_valid;
   assign line_take = line_valid && !staged_valid && (line_busy || line_start);
@@ -295,10 +304,13 @@ module mie_write_path #(
 
   // CONTROLLER AW
   // The AW of a data burst whose first beat meets a line AW, or a full AW register, is owed and goes
-  // out in a later cycle. Its first W beat waits in the held queue until then.
+  // out in a later cycle. Its first W beat waits in the held queue until then. While a full or
+  // urgent line waits, the AW of a new burst is owed as well, so that the line goes ahead of that
+  // burst once the beats of the burst before it have left the held queue. Otherwise continuous NoC W
+  // would keep the held queue from ever emptying, and the line would wait until NoC W pauses.
   assign line_aw  = line_take && line_first;
-  assign data_aw  = dispatch && first && !aw_full && !line_aw;
-  assign owed_aw  = aw_owed && !aw_full && !line_aw;
+  assign data_aw  = dispatch && first && !aw_full && !line_aw && !line_due;
+  assign owed_aw  = aw_owed && !aw_full && !line_aw && !line_due;
   assign aw_valid = line_aw || data_aw || owed_aw;
   assign aw_data  = line_aw ? {line_id, line_address, 8'd3, 3'd4, 2'b01}
                             : {1'b0, head_id, head_chunk, 10'd0, 8'd63, 3'd4, 2'b01};
@@ -315,9 +327,7 @@ module mie_write_path #(
 
   // HELD DATA BEATS
   logic [HELD-1:0][144:0] held_data;
-  logic [HELD-1:0]        held_first;
   logic [1:0]             held_write_pointer;
-  logic [1:0]             held_read_pointer;
   logic [144:0]           beat_word;
 
   assign beat_word = {w_data, (partial_now ? 16'd0 : w_strobe), final_beat};

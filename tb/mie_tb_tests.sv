@@ -796,6 +796,10 @@ package mie_tb_tests_pkg;
       mc_line_first = 1'b0;
 
       model_cases();
+
+      note("MAC lines written at the next burst boundary under continuous NoC W");
+      lines_full_under_traffic();
+      lines_urgent_under_traffic();
     endtask
 
     // PROTOCOL MODEL COUNTEREXAMPLES
@@ -1883,6 +1887,195 @@ package mie_tb_tests_pkg;
       void'(read_chunk(4, 3, 5));
       void'(read_chunk(5, 17, 6));
       wait_idle();
+    endtask
+
+    // MAC LINES UNDER CONTINUOUS NOC W
+
+    // A full line's tag is in its slot 6 cycles after the write's last beat, the flush pick takes 2
+    // registered cycles and the eight MAC reads 10 more. The line then waits for the data burst in
+    // progress (64 beats) and for the held queue ahead of it (4 beats and the staging register), so
+    // its AW comes at most 6 + 2 + 10 + 64 + 5 + 3 = 90 cycles after the eighth write's last beat.
+    static task automatic lines_full_under_traffic();
+      int t;
+      int serials [$];
+      longint last_beat [$];
+      longint eighth;
+      longint delay;
+      int line;
+      int worst;
+      int lines;
+      bit checked [5];
+      int limit;
+      limit = 90;
+      lines = 5;
+      quiet_controller(15, 15);
+      mc_write_latency_min = 15;
+      mc_write_latency_max = 15;
+      t = 62;
+      define_tensor(t, 'h024000, 8 * lines, 1'b0, 23, 1'b0);
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      for (int i = 0; i < 8 * lines; i++) begin
+        serials.push_back(write_chunk(i % 16, t, i));
+        last_beat.push_back(-1);
+      end
+      worst = 0;
+      for (int m = 0; m < lines; m++) begin
+        checked[m] = 1'b0;
+      end
+
+      // The last line is followed by no traffic, so only the lines before it are held to the bound.
+      while (outstanding_requests > 0) begin
+        @(core_tick);
+        foreach (serials[i]) begin
+          if (last_beat[i] < 0 && request_beats[serials[i]] == 64) begin
+            last_beat[i] = cycle;
+          end
+        end
+        for (int m = 0; m < lines - 1; m++) begin
+          if (checked[m] || last_beat[8 * m + 7] < 0) begin
+            continue;
+          end
+          eighth = last_beat[8 * m + 7];
+          for (int i = 8 * m; i < 8 * m + 7; i++) begin
+            if (last_beat[i] < 0 || last_beat[i] > eighth) begin
+              fail("full lines: the writes of a line did not end in chunk order");
+            end
+          end
+          line = (int'(tensor_base[t]) + 8 * m) / 8;
+          if (line_write_cycle.exists(line) && line_write_cycle[line] >= eighth) begin
+            delay = line_write_cycle[line] - eighth;
+            worst = int'(delay) > worst ? int'(delay) : worst;
+            checked[m] = 1'b1;
+          end else if (cycle - eighth > limit) begin
+            fail($sformatf("full lines: line %0d of %0d not written within %0d cycles of its eighth write's last beat",
+                           m, lines, limit));
+            checked[m] = 1'b1;
+          end
+        end
+      end
+      for (int m = 0; m < lines - 1; m++) begin
+        if (!checked[m]) begin
+          fail($sformatf("full lines: line %0d of %0d was never checked", m, lines));
+        end
+      end
+      $display("FIGURE full_line_cycles %0d", worst);
+    endtask
+
+    // A read of a chunk whose write holds its tag in a coalescing slot, and a BUMP of that write's
+    // tensor, each make the line urgent while writes of another tensor keep NoC W busy. From a read's
+    // AR handshake the flush pick is at most 8 cycles away, and the line then needs what a full line
+    // needs after its tag, so it goes within 8 + 2 + 10 + 64 + 5 + 3 = 92 cycles. A BUMP is taken when
+    // the requests accepted ahead of it have claimed their entries, and the COMMAND write is answered
+    // then. Every line that holds tags is then urgent, and the line of the stream can take the next
+    // boundary first, so the line goes within 2 + 10 + 72 for the stream's line and 1 + 10 + 72 for
+    // its own, 167 cycles after that response. Four more writes of the stream are presented before
+    // the BUMP, so that NoC W stays busy for several bursts after the engine takes the command.
+    static int  stream_tensor = 0;
+    static int  stream_count = 0;
+    static longint stream_due = 0;
+    static bit  bump_returned = 1'b0;
+
+    static task automatic stream_tick();
+      @(core_tick);
+      if (cycle >= stream_due && stream_count < int'(tensor_length[stream_tensor])) begin
+        void'(write_chunk(8 + stream_count % 4, stream_tensor, stream_count));
+        stream_count++;
+        stream_due = cycle + 60;
+      end
+    endtask
+
+    static task automatic lines_urgent_under_traffic();
+      int t;
+      int w;
+      int r;
+      int line;
+      int limit;
+      int worst [2];
+      int saved_delay;
+      longint trigger;
+      longint start;
+      quiet_controller(30, 30);
+      mc_write_latency_min = 15;
+      mc_write_latency_max = 15;
+      stream_tensor = 63;
+      define_tensor(stream_tensor, 'h025000, 64, 1'b0, 24, 1'b0);
+      t = 64;
+      define_tensor(t, 'h026000, 32, 1'b0, 25);
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      saved_delay = csr_delay_pct;
+      csr_delay_pct = 0;
+      stream_count = 0;
+      stream_due = cycle;
+      worst[0] = 0;
+      worst[1] = 0;
+
+      // Steady state first: the stream's first full line has been written.
+      line = int'(tensor_base[stream_tensor]) / 8;
+      start = cycle;
+      while (!line_write_cycle.exists(line)) begin
+        stream_tick();
+        if (cycle - start > 2000) begin
+          fail("urgent lines: the stream's first full line was never written");
+          break;
+        end
+      end
+
+      for (int c = 0; c < 4; c++) begin
+        limit = c < 2 ? 92 : 167;
+        w = write_chunk(2, t, 8 * c + 1);
+        start = cycle;
+        while (!request_done[w]) begin
+          stream_tick();
+          if (cycle - start > 4000) begin
+            fail("urgent lines: the write was not answered within 4000 cycles");
+            break;
+          end
+        end
+        repeat (c % 2 == 0 ? 20 : 50) stream_tick();
+        if (c < 2) begin
+          r = read_chunk(3, t, 8 * c + 1);
+          while (!request_handshake[r]) begin
+            stream_tick();
+          end
+          trigger = request_handshake_cycle[r];
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            void'(write_chunk(8 + stream_count % 4, stream_tensor, stream_count));
+            stream_count++;
+          end
+          start = cycle;
+          bump_returned = 1'b0;
+          fork
+            begin
+              bump(t, 1'b0, 1'b0);
+              bump_returned = 1'b1;
+            end
+          join_none
+          while (!bump_returned) begin
+            stream_tick();
+          end
+          trigger = cycle;
+        end
+        line = (int'(tensor_base[t]) + 8 * c) / 8;
+        while (!(line_write_cycle.exists(line) && line_write_cycle[line] >= trigger)) begin
+          if (cycle - trigger > limit) begin
+            fail($sformatf("urgent lines: %0s of a chunk with a coalescing tag, line not written within %0d cycles",
+                           c < 2 ? "read" : "BUMP", limit));
+            break;
+          end
+          stream_tick();
+        end
+        if (line_write_cycle.exists(line) && line_write_cycle[line] >= trigger) begin
+          worst[c / 2] = int'(line_write_cycle[line] - trigger) > worst[c / 2] ? int'(line_write_cycle[line] - trigger)
+                                                                                 : worst[c / 2];
+        end
+      end
+      stream_count = int'(tensor_length[stream_tensor]);
+      wait_idle();
+      wait_command();
+      csr_delay_pct = saved_delay;
+      $display("FIGURE urgent_line_read_cycles %0d", worst[0]);
+      $display("FIGURE urgent_line_bump_cycles %0d", worst[1]);
     endtask
 
     // RUN
