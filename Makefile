@@ -21,7 +21,7 @@ lint:
 
 # FUNCTION
 
-.PHONY: bench function reference unit
+.PHONY: bench function reference unit rates
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
@@ -30,6 +30,9 @@ function:
 
 reference:
 	python3 model/test_ref.py
+
+rates:
+	scripts/rates.sh $(RATES_SEEDS)
 
 unit:
 	for unit in wrappers pad_gen clmul64 mac_pipe tensor_table csr; do tests/unit/run.sh $$unit verilator; done

@@ -2078,6 +2078,83 @@ package mie_tb_tests_pkg;
       $display("FIGURE urgent_line_bump_cycles %0d", worst[1]);
     endtask
 
+    // RATES
+    // Not a sign-off run. The rates target runs it over seeds, controller latencies and controller
+    // orders: reads and writes alternating as in the workload run, or writes alone.
+    static task automatic test_rates();
+      string traffic;
+      string order;
+      int latency_min;
+      int latency_max;
+      int write_latency_min;
+      int write_latency_max;
+      int total;
+      int reads;
+      int writes;
+      int first;
+      int last;
+      real per_chunk;
+      traffic = "mixed";
+      order = "in";
+      latency_min = 30;
+      latency_max = 50;
+      write_latency_min = 10;
+      write_latency_max = 20;
+      total = 600;
+      void'($value$plusargs("traffic=%s", traffic));
+      void'($value$plusargs("order=%s", order));
+      void'($value$plusargs("latency_min=%d", latency_min));
+      void'($value$plusargs("latency_max=%d", latency_max));
+      void'($value$plusargs("write_latency_min=%d", write_latency_min));
+      void'($value$plusargs("write_latency_max=%d", write_latency_max));
+      void'($value$plusargs("requests=%d", total));
+      if (traffic != "mixed" && traffic != "writes") begin
+        fail($sformatf("rates: unknown traffic %0s", traffic));
+      end
+      if (order != "in" && order != "any") begin
+        fail($sformatf("rates: unknown controller order %0s", order));
+      end
+
+      // "in" returns bursts in AR order and each burst whole; "any" picks any ready ID and
+      // interleaves beats of different IDs.
+      quiet_controller(latency_min, latency_max);
+      mc_write_latency_min = write_latency_min;
+      mc_write_latency_max = write_latency_max;
+      mc_reorder = order == "any";
+      mc_interleave = order == "any";
+      setup_engine(1'b0, 64);
+      define_tensor(5, 'h008000, total, 1'b0, 3);
+      define_tensor(6, 'h009000, total, 1'b0, 4, 1'b0);
+      completion_cycles.delete();
+      reads = 0;
+      writes = 0;
+      for (int i = 0; i < total; i++) begin
+        while (outstanding_requests >= 32) begin
+          @(core_tick);
+        end
+        if (traffic == "mixed" && i % 2 == 0) begin
+          void'(read_chunk((i / 2) % 16, 5, reads++));
+        end else if (traffic == "mixed") begin
+          void'(write_chunk((i / 2) % 16, 6, writes++));
+        end else begin
+          void'(write_chunk(i % 16, 6, writes++));
+        end
+      end
+      wait_idle();
+      first = 64;
+      last = completion_cycles.size() - 17;
+      per_chunk = real'(completion_cycles[last] - completion_cycles[first]) / real'(last - first);
+      $display("FIGURE rate_cycles_per_chunk %0.2f", per_chunk);
+
+      // Writes alone leave the read bounds unmeasured, so a few chunks are read back.
+      if (traffic == "writes") begin
+        for (int i = 0; i < 4; i++) begin
+          void'(read_chunk(i, 6, 8 * i));
+        end
+        wait_idle();
+      end
+    endtask
+
     // RUN
 
     static task automatic run();
@@ -2130,6 +2207,7 @@ package mie_tb_tests_pkg;
         "core_reset": test_core_reset();
         "cfg_reset": test_cfg_reset();
         "reset_min": test_reset_min();
+        "rates": test_rates();
         default: fail($sformatf("unknown test %0s", test_name));
       endcase
       finish_test();

@@ -1,0 +1,93 @@
+#!/bin/bash
+# Usage: scripts/rates.sh [seed ...]
+set -eo pipefail
+root=$(pwd)
+work=$root/build/rates
+seeds=${*:-1 2 3 4 5 6 7 8}
+jobs=${RATES_JOBS:-4}
+limit=64.5
+mkdir -p "$work/models" "$work/runs"
+
+# MODELS
+# The kit's fakeram_256x64 ORs each write into the old word, so it is corrected as for the unit
+# benches, and the clock gate gets a latch model.
+kit_ram=$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v
+sed -e '/^ *specify/,/endspecify/d' -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+  "$kit_ram" > "$work/models/fakeram_256x64.v"
+grep -q 'mem\[addr_in\] <= wd_in;' "$work/models/fakeram_256x64.v" \
+  || { echo "rates.sh: cannot correct $kit_ram" >&2; exit 1; }
+cat > "$work/models/ICGx1_ASAP7_75t_L.v" <<'MODEL'
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+  reg open;
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      open = ENA | SE;
+  /* verilator lint_on LATCH */
+  assign GCLK = CLK & open;
+endmodule
+MODEL
+
+# BUILD
+# The flags are those of the sign-off bench build.
+rtl=$(grep -v '^\s*\(#\|//\|$\)' rtl/files.f | sed "s#^#$root/#")
+verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe \
+  --prefix Vbench --top-module mie_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+  --output-split-cfuncs 1000 -I"$root/tb" -I"$root/rtl" -I"$root" \
+  "$work"/models/*.v "$root"/tb/macros/*.v $rtl \
+  "$root/tb/mie_tb_pkg.sv" "$root/tb/mie_tb_bench.sv" "$root/tb/mie_tb_tests.sv" "$root/tb/mie_tb.sv" \
+  > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
+make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$work/compile.log" 2>&1 \
+  || { tail -30 "$work/compile.log"; exit 1; }
+
+# RUNS
+# Mixed traffic at the three latencies of the interface's Rates section (read and MAC line
+# fetch, then write B), with the controller in order and reordering across IDs; then writes alone.
+: > "$work/list"
+for seed in $seeds; do
+  for order in in any; do
+    echo "mixed $order 30 50 10 20 600 $seed" >> "$work/list"
+    echo "mixed $order 52 68 52 68 600 $seed" >> "$work/list"
+    echo "mixed $order 130 170 130 170 600 $seed" >> "$work/list"
+    echo "writes $order 40 40 15 15 240 $seed" >> "$work/list"
+  done
+done
+
+run_one() {
+  local traffic=$1 order=$2 low=$3 high=$4 write_low=$5 write_high=$6 requests=$7 seed=$8
+  local log=$work/runs/$traffic-$order-$low-$seed.log
+  "$work/obj/bench" +verilator+seed+"$seed" +test=rates +seed="$seed" +traffic="$traffic" +order="$order" \
+    +latency_min="$low" +latency_max="$high" +write_latency_min="$write_low" +write_latency_max="$write_high" \
+    +requests="$requests" +period_ns=0.943 > "$log" 2>&1 || true
+}
+export -f run_one
+export work
+xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$work/list"
+
+# TABLE
+failed=0
+printf "%-7s %-6s %-10s %5s %9s\n" traffic order latency seed cycles
+while read -r traffic order low high write_low write_high requests seed; do
+  log=$work/runs/$traffic-$order-$low-$seed.log
+  figure=$(sed -n 's/^FIGURE rate_cycles_per_chunk //p' "$log")
+  if ! grep -q '^BENCH PASS$' "$log" || [ -z "$figure" ]; then
+    printf "%-7s %-6s %-10s %5s %9s\n" "$traffic" "$order" "$low-$high" "$seed" "FAIL"
+    grep -m 1 'BENCH FAIL\|rror' "$log" || true
+    failed=1
+    continue
+  fi
+  over=$(awk -v figure="$figure" -v limit="$limit" 'BEGIN { print (figure > limit) ? "over" : "" }')
+  printf "%-7s %-6s %-10s %5s %9s %s\n" "$traffic" "$order" "$low-$high" "$seed" "$figure" "$over"
+  [ -z "$over" ] || failed=1
+done < "$work/list"
+if [ "$failed" != 0 ]; then
+  echo "rates: a run failed or a figure is over $limit cycles a chunk"
+  exit 1
+fi
+echo "rates: every figure is within $limit cycles a chunk"
