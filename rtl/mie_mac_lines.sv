@@ -742,8 +742,23 @@ module mie_mac_lines #(
     assign staged_mac[k] = staged_mac_q;
   end
 
+  // A line that was due at once stays due until its first beat is taken. A request that waits for
+  // a context or slot is tried again every third cycle, so that trigger comes and goes, and without
+  // this the line would go only at a burst boundary that falls on one of those cycles.
+  logic engine_urgent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_urgent <= 1'b0;
+    end else if (commit || !(engine_busy || engine_start)) begin
+      engine_urgent <= 1'b0;
+    end else if (flush_urgent && (engine_start || (beat_index == 2'd0))) begin
+      engine_urgent <= 1'b1;
+    end
+  end
+
   assign line_valid   = beat_valid;
-  assign line_urgent  = flush_urgent || (engine_mask == 8'hFF);
+  assign line_urgent  = flush_urgent || engine_urgent || (engine_mask == 8'hFF);
   assign line_first   = (beat_index == 2'd0);
   assign line_last    = (beat_index == 2'd3);
   assign line_data    = {staged_mac[{beat_index, 1'b1}], staged_mac[{beat_index, 1'b0}]};

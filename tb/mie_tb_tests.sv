@@ -800,6 +800,7 @@ package mie_tb_tests_pkg;
       note("MAC lines written at the next burst boundary under continuous NoC W");
       lines_full_under_traffic();
       lines_urgent_under_traffic();
+      lines_slot_wait_under_traffic();
     endtask
 
     // PROTOCOL MODEL COUNTEREXAMPLES
@@ -2076,6 +2077,50 @@ package mie_tb_tests_pkg;
       csr_delay_pct = saved_delay;
       $display("FIGURE urgent_line_read_cycles %0d", worst[0]);
       $display("FIGURE urgent_line_bump_cycles %0d", worst[1]);
+    endtask
+
+    // Seventeen writes to seventeen lines: the last waits for a coalescing line slot while the W beats
+    // of the writes queued ahead of it keep NoC W busy. The claim of a request that waits is tried
+    // again every third cycle, and the lines must still go at once. After its AW handshake the write
+    // waits for space in the write queue, which the burst in progress frees within 64 cycles, and
+    // its claim 3 cycles more. A line then goes as a full line does after its tag, so the first line
+    // write comes within 64 + 3 + 1 + 2 + 10 + 64 + 5 + 3 = 152 cycles of that handshake.
+    static task automatic lines_slot_wait_under_traffic();
+      int t;
+      int s;
+      int limit;
+      longint trigger;
+      longint first_line;
+      limit = 152;
+      quiet_controller(30, 30);
+      mc_write_latency_min = 15;
+      mc_write_latency_max = 15;
+      t = 65;
+      define_tensor(t, 'h027000, 8 * 17, 1'b0, 26, 1'b0);
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      for (int i = 0; i < 17; i++) begin
+        s = write_chunk(i % 16, t, 8 * i);
+      end
+      while (!request_handshake[s]) begin
+        @(core_tick);
+      end
+      trigger = request_handshake_cycle[s];
+      first_line = -1;
+      while (first_line < 0) begin
+        for (int i = 0; i < 17; i++) begin
+          if (line_write_cycle.exists(int'(tensor_base[t]) / 8 + i) && line_write_cycle[int'(tensor_base[t]) / 8 + i] >= trigger) begin
+            first_line = line_write_cycle[int'(tensor_base[t]) / 8 + i];
+          end
+        end
+        if (first_line < 0 && cycle - trigger > limit) begin
+          fail($sformatf("slot wait: no MAC line written within %0d cycles of the AW of a write that waits for a line slot",
+                         limit));
+          break;
+        end
+        @(core_tick);
+      end
+      wait_idle();
+      $display("FIGURE slot_wait_line_cycles %0d", first_line - trigger);
     endtask
 
     // RATES
