@@ -368,7 +368,8 @@ module mie_accept (
   assign start_execute = command_active && (command_state == COMMAND_WAIT) && drained_q;
 
   assign drain_tensor  = command_tensor_q;
-  assign flush_request = command_active && (command_state != COMMAND_FINISH);
+  // A command that the register map holds waits as well, behind the requests ahead of it.
+  assign flush_request = command_valid || (command_active && (command_state != COMMAND_FINISH));
   assign command_done  = command_active && (command_state == COMMAND_FINISH);
 
   assign tensor_command_valid   = start_execute && tensor_op;

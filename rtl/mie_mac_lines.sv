@@ -548,7 +548,26 @@ module mie_mac_lines #(
   logic             commit;
 
   assign engine_start    = !engine_busy && (|flush_candidate);
-  assign snapshot_onehot = lowest(flush_candidate);
+  // The pick goes round the slots from the one picked last, so that a slot that keeps refilling
+  // cannot hold back the other lines of a flush.
+  logic [3:0]       last_slot;
+  logic [SLOTS-1:0] after_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_slot <= '0;
+    end else if (engine_start) begin
+      last_slot <= pick_slot;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      after_last[s] = flush_candidate[s] && (4'(s) > last_slot);
+    end
+  end
+
+  assign snapshot_onehot = (|after_last) ? lowest(after_last) : lowest(flush_candidate);
   assign pick_slot       = encode(snapshot_onehot);
   assign commit          = line_take && line_first;
   assign snapshot_valid  = commit;

@@ -2046,12 +2046,13 @@ package mie_tb_tests_pkg;
     // A read of a chunk whose write holds its tag in a coalescing slot, and a BUMP of that write's
     // tensor, each make the line urgent while writes of another tensor keep NoC W busy. From a read's
     // AR handshake the flush pick is at most 8 cycles away, and the line then needs what a full line
-    // needs after its tag, so it goes within 8 + 2 + 10 + 64 + 5 + 3 = 92 cycles. A BUMP is taken when
-    // the requests accepted ahead of it have claimed their entries, and the COMMAND write is answered
-    // then. Every line that holds tags is then urgent, and the line of the stream can take the next
-    // boundary first, so the line goes within 2 + 10 + 72 for the stream's line and 1 + 10 + 72 for
-    // its own, 167 cycles after that response. Four more writes of the stream are presented before
-    // the BUMP, so that NoC W stays busy for several bursts after the engine takes the command.
+    // needs after its tag, so it goes within 8 + 2 + 10 + 64 + 5 + 3 = 92 cycles. A BUMP waits until
+    // the requests ahead of it have claimed their entries, and every line that holds tags is urgent
+    // from the cycle the command reaches the register map, 8 cycles after the COMMAND write starts at
+    // most. The line of the stream can take the next boundary first, so the line goes within
+    // 8 + 2 + 10 + 72 for the stream's line and 1 + 10 + 72 for its own, 175 cycles after the COMMAND
+    // write starts. Four more writes of the stream are presented before the BUMP, so that NoC W stays
+    // busy for several bursts while the command waits.
     static int  stream_tensor = 0;
     static int  stream_count = 0;
     static longint stream_due = 0;
@@ -2103,7 +2104,7 @@ package mie_tb_tests_pkg;
       end
 
       for (int c = 0; c < 4; c++) begin
-        limit = c < 2 ? 92 : 167;
+        limit = c < 2 ? 92 : 175;
         w = write_chunk(2, t, 8 * c + 1);
         start = cycle;
         while (!request_done[w]) begin
@@ -2133,10 +2134,7 @@ package mie_tb_tests_pkg;
               bump_returned = 1'b1;
             end
           join_none
-          while (!bump_returned) begin
-            stream_tick();
-          end
-          trigger = cycle;
+          trigger = start;
         end
         line = (int'(tensor_base[t]) + 8 * c) / 8;
         while (!(line_write_cycle.exists(line) && line_write_cycle[line] >= trigger)) begin
@@ -2145,6 +2143,9 @@ package mie_tb_tests_pkg;
                            c < 2 ? "read" : "BUMP", limit));
             break;
           end
+          stream_tick();
+        end
+        while (c >= 2 && !bump_returned) begin
           stream_tick();
         end
         if (line_write_cycle.exists(line) && line_write_cycle[line] >= trigger) begin
