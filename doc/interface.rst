@@ -197,20 +197,26 @@ holds. A line that holds tags is written
   the same chunk, or a read that fetches the same line),
 * at once when a request waits for a context, a fetched line slot or a
   coalescing line slot,
-* at once while a command waits, and on the FLUSH command.
+* at once while a command waits, from the cycle its COMMAND write reaches
+  the register map, and on the FLUSH command.
 
 A line write carries every tag of its line that arrived before its first
 beat was loaded for MC W, which is the cycle before that beat is presented
 on MC W, or earlier while an MC W beat ahead of it waits for ``mc_wready``.
 Tags that arrive later go in the next write of the line.
 
+Lines are written one at a time, in turn from the slot after the one
+written last. A full line, and a line written at once, goes at the next data
+burst boundary on MC W, ahead of the next data burst's AW.
+
 The idle time is counted from the last tag stored in any line: the count is
 zero in the cycle after that tag is stored and rises by one a cycle. Once it
-reaches FLUSH_TIME, every line that holds tags is written, one line at a
-time. A line write waits for the end of the data burst on its way to MC W,
-so the AW of the first line written is presented at most 75 cycles after the
-count reached FLUSH_TIME, while the burst's W beats come one a cycle, no MC R
-beat takes the MAC pipeline and the controller takes AW and W at once.
+reaches FLUSH_TIME, every line that holds tags is written. Such a line waits
+for a data burst boundary at which an MC R beat holds the MAC pipeline or no
+write beat is ready. With no data burst under way, the AW of the first line
+is presented 11 cycles after the count reached FLUSH_TIME. While NoC W brings
+a beat every cycle and no MC R beat comes, the line waits until it is full, a
+request or command makes it due, or NoC W pauses.
 
 Write responses
 ~~~~~~~~~~~~~~~
@@ -563,9 +569,9 @@ that holds tags is written at once.
        IDs). MC R carries 64.5 beats a chunk, and a released last beat that
        meets a busy MC R input register costs one more cycle.
    * - writes, sequential chunks
-     - at most 65 cycles a chunk, derived and not measured by a bench run.
-       MC W carries 64.5 beats a chunk, because a MAC line write sends its
-       four beats back to back.
+     - at most 65 cycles a chunk (64.50 measured by ``make rates``). MC W
+       carries 64.5 beats a chunk, because a MAC line write sends its four
+       beats back to back.
    * - mixed reads and writes, 8 or more IDs
      - one chunk per 64 to 64.5 cycles, the specification's limit
 
@@ -588,15 +594,15 @@ spacing of request completions, leaving out the first 64 and the last 16.
    * - workload, ``cycles_per_chunk``
      - one tensor in chunk order
      - 30 to 50, 30 to 50, 10 to 20
-     - 64.06
+     - 64.08
    * - single_id, ``cycles_per_chunk_latency_60``
      - three tensors in turn, each in chunk order
      - 52 to 68 for all three
-     - 64.14 (64.04 to 64.31 over seeds 1 to 16)
+     - 64.18 (64.05 to 64.20 over seeds 1 to 16)
    * - single_id, ``cycles_per_chunk_latency_150``
      - three tensors in turn, each in chunk order
      - 130 to 170 for all three
-     - 64.16 (64.05 to 64.28 over seeds 1 to 16)
+     - 64.22 (64.02 to 64.38 over seeds 1 to 16)
 
 The single figures come from the bench runs of the sign-off configuration,
 and the ranges from the single_id run repeated with ``+seed=1`` to
@@ -608,6 +614,13 @@ phase at latency 60 ranges from 64.05 to 64.32 and the phase at latency 150
 from 64.04 to 64.51, over the limit on seed 12. There the first request
 comes 44 cycles later than on the bench check's reading, and the traffic
 differs from then on.
+
+``make rates`` repeats the mixed measurement on seeds 1 to 8 at the three
+latencies, once with a controller that answers in order and once with one
+that reorders and interleaves across IDs, and measures 240 writes alone on
+16 IDs (latency 40, write B 15). It fails on any figure over 64.5. The mixed
+figures range from 63.99 to 64.12 at 30 to 50, 64.06 to 64.21 at 52 to 68
+and 64.08 to 64.38 at 130 to 170, and writes alone give 64.50 on every seed.
 
 The pipeline loses a cycle only when neither an MC R beat nor a NoC W beat
 can enter it. A MAC line write holds MC W for four cycles, and NoC W beats

@@ -151,7 +151,8 @@ Issue rules:
 * A coalescing slot is written when its line holds all eight tags, when an
   entry waits through its chunk chain on a write whose tag is in the slot,
   when a fetched slot waits on such a write, when a request is held for a
-  context or a line slot, while a command waits or FLUSH runs, and when no
+  context or a line slot, while a command waits (from the cycle the register
+  map holds it) or FLUSH runs, and when no
   tag has arrived for FLUSH_TIME cycles. A line write starts when its first
   beat is loaded for MC W, a cycle before that beat is presented there or
   earlier while the beat ahead of it waits for ``mc_wready``, and carries
@@ -258,19 +259,20 @@ four cycles. A tag that arrives for the staged slot before the first beat is
 loaded for MC W joins the line, and its word is read again before the line
 may go. A line takes MC W only between data bursts, once every beat of the
 burst before it has gone to MC W. A full or urgent line goes at the next
-burst boundary. Any other goes at a boundary at which an MC R beat holds the
-pipeline or no data beat is ready, and at the latest at the end of the data
-burst that is under way, or starts, when the line is ready.
+burst boundary: while it waits, the AW of a new data burst is owed, so the
+line goes ahead of that burst once the burst before it has left the held
+queue. Any other line goes at a boundary at which an MC R beat holds the
+pipeline or no data beat is ready, so under continuous NoC W data it waits
+until it is full or urgent or NoC W pauses. The engine takes due slots in
+turn, from the slot after the one it took last, so that a slot that a write
+stream keeps refilling cannot hold back the other lines of a flush.
 
-That bounds the flush after FLUSH_TIME. The idle test compares the next
-cycle's count, so the registered flush trigger is high in the cycle in which
-the count equals FLUSH_TIME, and the line engine starts then (cycle 0). It
-reads the eight MACs in cycles 1 to 8, the last word arrives in cycle 9, and
-the first beat is ready in cycle 10. A data burst whose first beat is
-dispatched in that cycle sends its 64 beats in cycles 10 to 73, the line is
-loaded for MC W in cycle 74, and its AW is presented from the MC AW output
-register in cycle 75. MC R beats, gaps in the NoC W beats and controller
-backpressure add their own cycles.
+The idle test compares the next cycle's count, so the registered flush
+trigger is high in the cycle in which the count equals FLUSH_TIME, and the
+line engine starts then (cycle 0). It reads the eight MACs in cycles 1 to 8,
+the last word arrives in cycle 9, and the first beat is ready in cycle 10.
+With no data burst under way the line is loaded for MC W then and its AW is
+presented from the MC AW output register in cycle 11.
 
 While a line write holds MC W, NoC W beats still go into the MAC pipeline.
 They wait in a held queue of four beats and follow the line on MC W, so a
