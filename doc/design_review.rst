@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading the requirements and the
 plan only, working concrete cases through it and recomputing its budgets.
 A second round of cases came later from a reading of the plan. Each finding
 below held for the plan it was raised against. The fix is in the plan and the
-specification (doc/plan.rst, doc/interface.rst), and the last column names the
+specification (the plan of mie and the interface specification), and the last column names the
 bench run, model or flow run that covers it. Bench runs are named by their
 ``+test=`` argument.
 

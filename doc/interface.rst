@@ -11,7 +11,7 @@ it arrives, recomputes the MAC, compares it with the stored one and marks the
 chunk's last beat as poisoned in RUSER when they differ.
 
 This document gives what is seen at the ports and registers. The plan
-(doc/plan.rst) gives the implementation.
+of mie gives the implementation.
 
 Ports
 -----

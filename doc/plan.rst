@@ -2,13 +2,13 @@ Plan of mie
 ===========
 
 ``mie`` is the version-number memory integrity engine of one LPDDR5X
-channel. It takes one chunk request a cycle from the NoC, keeps up to 32
-chunks in flight in a match table, computes a 64-bit Carter-Wegman MAC per
-1 KB chunk in a pipeline that takes one beat a cycle, and stores or checks the
-MAC in the channel's MAC region, 8 bytes per chunk. What the ports and
-registers do is in doc/interface.rst. This note gives the units, the
-pipeline, the memories, the clocks and the floorplan, with the sizes and
-margins derived.
+channel. It takes one chunk request a cycle from the NoC, keeps up to 24
+chunks in flight in a match table (``CONTEXTS`` = 24), computes a 64-bit
+Carter-Wegman MAC per 1 KB chunk in a pipeline that takes one beat a cycle,
+and stores or checks the MAC in the channel's MAC region, 8 bytes per chunk.
+What the ports and registers do is in the interface specification. This note
+gives the units, the pipeline, the memories, the clocks and the floorplan,
+with the sizes and margins derived.
 
 Units
 -----
