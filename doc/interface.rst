@@ -609,11 +609,10 @@ and the ranges from the single_id run repeated with ``+seed=1`` to
 ``+seed=16``. In the two single_id phases each read meets another MAC line
 than the read before it. The single_id run fails while either phase is over
 64.5 cycles a chunk. On the RTL as the sign-off mutants check reads it, the
-default run gives 64.30 and 64.28. Over seeds 1 to 16 on that reading the
-phase at latency 60 ranges from 64.05 to 64.32 and the phase at latency 150
-from 64.04 to 64.51, over the limit on seed 12. There the first request
-comes 44 cycles later than on the bench check's reading, and the traffic
-differs from then on.
+default run gives 64.11 and 64.11, and over seeds 1 to 16 the phase at
+latency 60 ranges from 64.08 to 64.19 and the phase at latency 150 from 64.10
+to 64.32. The traffic differs between the two readings, because the first
+request comes at another cycle.
 
 ``make rates`` repeats the mixed measurement on seeds 1 to 8 at the three
 latencies, once with a controller that answers in order and once with one
