@@ -40,7 +40,7 @@ unit:
 # CI
 
 .PHONY: ci
-ci: function reference flow-ci early
+ci: function rates reference flow-ci early
 
 # SIGN-OFF
 # Both revisions are rebuilt from the checkout: mie to its GDS, then the floorplan revision mie_eco from
