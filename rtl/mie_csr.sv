@@ -65,6 +65,7 @@ module mie_csr (
   logic [31:0] response_data;
   logic        response_arrived;
   logic        interrupt_pending;
+  logic        core_seen;         // core_rst_n at the last cfg_clk edge
   logic        carry;             // handshaken write still owed to the core
   logic        orphan;            // responses of the carried accesses are dropped
 
@@ -79,8 +80,13 @@ module mie_csr (
   // READY outputs follow both resets from a flop, so they fall at the first
   // cfg_clk edge of either reset and rise at the first edge after it. A write
   // whose AW and W were both taken before a cfg reset is still carried to the
-  // core, so the link stays up until it has been answered there.
-  assign carry = core_rst_n && (write_sent || (aw_held && w_held && !csr_bvalid));
+  // core, so the link stays up until it has been answered there. The core reset port arrives late,
+  // so the carry reads it from a register rather than on the reset of every csr flop.
+  assign carry = core_seen && (write_sent || (aw_held && w_held && !csr_bvalid));
+
+  always_ff @(posedge cfg_clk) begin
+    core_seen <= core_rst_n;
+  end
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
