@@ -165,8 +165,12 @@ proc balance_port_registers {block threshold} {
       lassign [$parent getLocation] parent_x parent_y
       lassign [[$clock_pin getInst] getLocation] register_x register_y
       if {abs($parent_x - $register_x) + abs($parent_y - $register_y) > 40 * [$block getDbUnitsPerMicron]} continue
+      # The parent net takes at most 16 loads: with the RTL of commit 6cf56de, 159 late registers of
+      # the NoC R output climbed onto a few parent nets, whose clock slew then reached 1.1 ns.
+      set parent_net [[$driver findITerm A] getNet]
+      if {[llength [$parent_net getITerms]] > 16} continue
       $clock_pin disconnect
-      $clock_pin connect [[$driver findITerm A] getNet]
+      $clock_pin connect $parent_net
       dict set moved $name 1
       incr climbed
     }
