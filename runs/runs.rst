@@ -261,3 +261,13 @@ blank until a run reaches those stages.
      -
      - 3,027 cells smaller; 37 pins over the slew limit after
      - 17,243 (54.9%)
+   * - mended_rtl_first
+     - RTL of commit b486467 (mended after release 1.0), flow of commit bd60175
+     - global route, before timing repair (run stopped during repair)
+     - -148.8 (global-route parasitics)
+     - -21,000
+     - -29.2
+     - 0
+     -
+     - 68,545 at synthesis; 71,867 placed, SLVT 9.7%
+     - 51.8% utilization after placement

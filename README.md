@@ -11,7 +11,13 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 ## Targets and results
 
-`mie` is signed off: its whole `signoff run --record` on the sixth closure run's database after the tree
+Release 1.0 (commit 917064e) is signed off, and the layout rows below are its figures. The RTL has
+changed since: four defects found against the interface specification were mended (Status, below), so
+the present RTL has not been laid out or signed off yet. The function rows (bench, throughput, coverage,
+mutants) are of the present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make
+function`) and `make rates` on the RTL of commit b486467.
+
+For release 1.0, its whole `signoff run --record` on the sixth closure run's database after the tree
 ECO and timing ECO stages (run record `closure_sixth_scan_ports`) gave `SIGNOFF PASS`, 28 checks passed.
 The floorplan revision `mie_eco` on that database (run record `eco_ninth`) gave `SIGNOFF PASS` as well:
 29 checks passed, `frozen` and `equiv` among them.
@@ -26,19 +32,19 @@ its run:
 - `eco_ninth`: the floorplan revision `mie_eco` by the script of commit 14adb99 on that database (moves,
   NoC repairs, route in place, the timing ECO stage with no clock cell swapped, GDS), the revision's own
   checks and a whole `signoff run --record`.
-- The function checks on the present RTL are part of each sign-off run (bench, throughput, coverage,
-  mutants).
+- `function b486467`: `make function` and `make rates` on the RTL and bench of commit b486467 (later
+  commits change documents, run records and the tree stage's port register step, not the RTL or bench).
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
 | target | specification | `mie` | run | `mie_eco` | run |
 | --- | --- | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | `closure_sixth_scan_ports` | 12 of 12, same RTL and bench | `eco_ninth` |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.06; 64.14 at about 60 cycles, 64.16 at about 150 | `closure_sixth_scan_ports` | same figures | `eco_ninth` |
-| read beat forward latency | at most 3 cycles | 3 | `closure_sixth_scan_ports` | 3 | `eco_ninth` |
-| verdict latency | at most 8 cycles | 7 | `closure_sixth_scan_ports` | 7 | `eco_ninth` |
-| RTL line and branch coverage | 90% | pass (lines 99.9%, branches 99.5%) | `closure_sixth_scan_ports` | pass | `eco_ninth` |
-| mutants, all and control | 85%, 70% | 96.7%, 100% | `closure_sixth_scan_ports` | 96.7%, 100% | `eco_ninth` |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | `function b486467` | same RTL and bench | `function b486467` |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering): mixed 63.99 to 64.38, writes alone 64.50 | `function b486467` | same RTL | `function b486467` |
+| read beat forward latency | at most 3 cycles | 3 | `function b486467` | same RTL | `function b486467` |
+| verdict latency | at most 8 cycles | 7 | `function b486467` | same RTL | `function b486467` |
+| RTL line and branch coverage | 90% | pass (lines 99.9%, branches 99.4%) | `function b486467` | same RTL | `function b486467` |
+| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `function b486467` | same RTL | `function b486467` |
 | gate-level runs | all pass | pass (24 items) | `closure_sixth_scan_ports` | pass (24 items) | `eco_ninth` |
 | equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_sixth_scan_ports` | pass (netlist against the frozen RTL) | `eco_ninth` |
 | frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted |  |  | pass (R pins, their two edge neighbours and the three registers below `u_read_return.u_s_gate` excepted; every exception matches a change) | `eco_ninth` |
@@ -69,6 +75,31 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | cells | 49,000 placed was an estimate | 67,425 at synthesis, 80,695 placed and routed | `closure_sixth_scan_ports` | 80,711 placed and routed | `eco_ninth` |
 
 ## Status
+
+Since release 1.0 the RTL has these mends, each with a bench check that fails on the release RTL and
+passes now (commit messages give the failing lines):
+
+- A csr write whose AW and W were both taken before a `cfg_rst_n` (on the last `cfg_clk` edge, say) is
+  still carried to the core, and its response is dropped; before, it was lost (`mie_csr`; run
+  `cfg_reset`).
+- A staging register write waits while a command runs, so a command that waits for a drain uses the
+  staging registers as its COMMAND write left them (`mie_csr_regs`; run `commands`).
+- A full or urgent MAC line goes at the next data burst boundary under continuous NoC W data, a line
+  that was due stays due until it takes MC W, a command held in the register map makes the lines due,
+  and the line engine takes due slots in turn (`mie_write_path`, `mie_mac_lines`, `mie_accept`; run
+  `review`: full line 69 cycles, urgent read 58, BUMP 127 from its COMMAND write). Writes alone went from
+  65.21 to 64.50 cycles a chunk and the mixed rate at a controller latency of 130 to 170 from up to
+  64.82 to at most 64.38 (`make rates`).
+- Controller B responses are matched in their own ID order, whatever `noc_bready` does, so FLUSH and
+  finished writes no longer wait for the NoC master (`mie_match_table`; run `ordering`).
+
+The interface specification and the plan now also state acceptance through the two-entry NoC AR and AW
+buffers, the reset timing of csr writes, the line order and flush timing, and the measured rates.
+
+A first layout run on the mended RTL (run record `mended_rtl_first`, RTL of commit b486467, flow of commit
+bd60175) reached the repair step of global route before a working session ended: 68,545 cells at
+synthesis, 51.8% utilization after placement, setup -33.8 ps at SS after the tree stage (paths from
+`core_rst_n`), and 0 overflow at global route. It signs nothing off and gives no row of the table.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
@@ -101,6 +132,8 @@ Closed since `closure_sixth_tree_eco` (design review L-26) and in the release ru
 
 Open:
 
+- The mended RTL is not laid out: both revisions need a new run of `make signoff` (about 8 h 20 min at the
+  committed thread counts). Until then no layout figure above is of the present RTL.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
   The outline is held at the specification's die-area goal, sized at RTL freeze; the synthesized cells with
   the SRAMs fill 46.3% of its core, full scan takes it to about 49%, and the tree, the hold buffers and the
@@ -118,9 +151,17 @@ Open:
   tree ECO stage takes them.
 - The tree stage chooses SRAM feed taps on placement estimates: in the sixth run the key-power macro's
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
-- Throughput margin: the `single_id` run passes on seeds 1 to 16 on the bench's reading (at most 64.31
-  cycles a chunk), but on the RTL as the mutants check reads it seed 12 gives 64.51 at a controller
-  latency of about 150 cycles. The default seed gives 64.28 there.
+- Throughput margin: writes alone run at exactly 64.50 cycles a chunk, the limit, because MC W carries
+  64.5 beats a chunk; the mixed figures keep 0.12 cycles at most (64.38 at a controller latency of 130 to
+  170).
+- A line written because of FLUSH_TIME is not urgent: under steady NoC W data it waits until it is full,
+  a request or command makes it due, or NoC W pauses, and it holds the one line engine meanwhile (interface
+  specification, MAC lines). Making it urgent cost writes alone 66.01 cycles a chunk in a trial.
+- The review run's BUMP bound (175 cycles from the COMMAND write) allows two line writes, since the line
+  of a write stream can take the first boundary.
+- The cfg-reset path for a read whose response is in flight while a handshaken write waits behind it is
+  not exercised: the bench makes one csr access at a time (coverage: the else branch at the orphaned
+  response in `mie_csr`).
 - The held queue's first-beat mutant is caught by one run only (`basic` seed 2).
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
@@ -150,7 +191,8 @@ nothing in it is committed.
 | `make check-layout` | SLVT share, clock insertion delay, balance, skew and each SRAM's clock arrival against its target |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make early` | `signoff run --early` on the placed database |
-| `make ci` | bench, coverage, mutants, reference, placement, floorplan check and its self-test, early sign-off |
+| `make rates` | the interface's mixed rate on seeds 1 to 8 at three controller latencies, with the controller in order and reordering across IDs, and writes alone; fails on any figure over 64.5 cycles a chunk |
+| `make ci` | bench, coverage, mutants, rates, reference, placement, floorplan check and its self-test, early sign-off |
 | `make signoff` | `mie` from the checkout to GDS, its own checks and `signoff run`; then the floorplan revision, its checks and `signoff run` (about 8 h 20 min in all at the committed thread counts, run record `release_first`: more than one session; a stopped run goes on from the last stage that it finished) |
 
 ## Documents
