@@ -105,7 +105,8 @@ new csr response is raised. A response that was already valid stays valid
 until it is taken, as AXI requires. While a csr write taken before a
 ``cfg_rst_n`` is still being carried to the core, ``csr_awready`` and
 ``csr_wready`` stay low after the reset ends until it has been carried (a
-few cycles). ``csr_irq`` is low while ``cfg_rst_n`` is low, from the first
+few cycles; a COMMAND write until the engine has taken its command, after any
+busy command has finished), and a csr read waits behind it. ``csr_irq`` is low while ``cfg_rst_n`` is low, from the first
 ``cfg_clk`` edge of the reset to the first edge after it. IRQ_STATUS and
 IRQ_ENABLE are kept, so it rises again after the reset. After a reset ends,
 a request can be presented in the first cycle. The engine answers it as it
@@ -119,7 +120,8 @@ taken, with no other csr access in progress), and the engine can take a
 command 2 cycles after that at the earliest. Take E as the first ``core_clk``
 edge at which ``core_rst_n`` is sampled low. A write handshaken 3 or more
 cycles before E reaches the map before the reset. A register write then takes
-effect and the reset clears it. A COMMAND write is answered with OKAY if the
+effect and the reset clears it, except a staging register write that waits for
+a command, which takes effect after the reset. A COMMAND write is answered with OKAY if the
 engine took its command before E, and otherwise with SLVERR after the reset,
 so one with a defined opcode handshaken 3 to 5 cycles before E always gets
 SLVERR. A command that the engine took is dropped unless it finished before E.
@@ -549,7 +551,7 @@ chunks.
 
 The engine is built with 24 chunk contexts (``CONTEXTS`` = 24), so at most 24
 chunks are in flight. A read holds its context from acceptance until its last
-beat has left on NoC R. A write holds its context until its data B and the B
+beat is presented on NoC R. A write holds its context until its data B and the B
 of the MAC line write that carries its tag have both returned and its NoC B
 has been raised, so writes whose lines are still filling take contexts that
 reads could otherwise use. While a request waits for a context, every line

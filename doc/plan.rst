@@ -162,7 +162,7 @@ Issue rules:
   beat of the data burst before it has gone to MC W. Data beats that enter
   the pipeline during the line wait behind it in the held queue, and a data
   burst's first W beat never goes ahead of its AW.
-* A read entry retires when its last beat has left on NoC R.
+* A read entry retires when its last beat is presented on NoC R.
 * A request answered with SLVERR takes an entry and keeps its place in its ID
   chain.
 * A command is taken once the NoC AR and AW buffers are empty, and no
