@@ -768,6 +768,7 @@ module mie #(
   logic [63:0]  tag_write_data;
   logic         line_valid;
   logic         line_urgent;
+  logic         line_due;
   logic         line_first;
   logic         line_last;
   logic [127:0] line_data;
@@ -827,6 +828,7 @@ module mie #(
     .snapshot_slot        (snapshot_slot),
     .line_valid           (line_valid),
     .line_urgent          (line_urgent),
+    .line_due             (line_due),
     .line_first           (line_first),
     .line_last            (line_last),
     .line_data            (line_data),
@@ -968,6 +970,7 @@ module mie #(
     .tag_write_data     (tag_write_data),
     .line_valid         (line_valid),
     .line_urgent        (line_urgent),
+    .line_due           (line_due),
     .line_first         (line_first),
     .line_last          (line_last),
     .line_data          (line_data),

@@ -65,6 +65,7 @@ module mie_mac_lines #(
   // LINE WRITE BEATS
   output logic                line_valid,
   output logic                line_urgent,
+  output logic                line_due,
   output logic                line_first,
   output logic                line_last,
   output logic [127:0]        line_data,
@@ -776,8 +777,51 @@ module mie_mac_lines #(
     end
   end
 
+  // A staged line that is due holds off the AW of the next data burst. While a command or a request
+  // waits and a line write is on MC W, the AW is held as well if another line holds tags, through the
+  // staging of that line, so those lines go at one boundary rather than one per data burst. Full
+  // lines and lines that a read waits on are not chained, because MC W idles during each staging and
+  // the mixed workload would lose its rate.
+  logic             flush_waiting;
+  logic             more_due;
+  logic             more_due_q;
+  logic             chain_due;
+  logic             chained;
+  logic [SLOTS-1:0] other_slots;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      other_slots[s] = !(engine_busy && (engine_slot == 4'(s)));
+    end
+  end
+
+  assign more_due = flush_waiting && (|(flush_candidate & other_slots));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_waiting <= 1'b0;
+      more_due_q    <= 1'b0;
+      chain_due     <= 1'b0;
+    end else begin
+      flush_waiting <= flush_request || claim_waiting;
+      more_due_q    <= more_due;
+      chain_due     <= line_take && line_last && more_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chained <= 1'b0;
+    end else if (engine_start) begin
+      chained <= chain_due;
+    end else if (commit) begin
+      chained <= 1'b0;
+    end
+  end
+
   assign line_valid   = beat_valid;
   assign line_urgent  = flush_urgent || engine_urgent || (engine_mask == 8'hFF);
+  assign line_due     = engine_busy ? (line_first ? (line_urgent && (beat_valid || chained)) : more_due_q) : chain_due;
   assign line_first   = (beat_index == 2'd0);
   assign line_last    = (beat_index == 2'd3);
   assign line_data    = {staged_mac[{beat_index, 1'b1}], staged_mac[{beat_index, 1'b0}]};

@@ -67,6 +67,7 @@ module mie_write_path #(
   // LINE WRITE BEATS
   input  logic                line_valid,
   input  logic                line_urgent,
+  input  logic                line_due,
   input  logic                line_first,
   input  logic                line_last,
   input  logic [127:0]        line_data,
@@ -235,7 +236,6 @@ module mie_write_path #(
   logic       dispatch;
   logic       drop;
   logic       line_ready;      // a line write has its first beat ready
-  logic       line_due;        // that line is full or urgent
   logic       boundary;        // every beat ahead on controller W ends a burst
   logic       line_start;
   logic       line_aw;
@@ -262,7 +262,6 @@ module mie_write_path #(
   // line that is not full or urgent waits for a boundary at which a read beat holds the MAC pipeline
   // or no write beat could go.
   assign line_ready  = !line_busy && line_valid && line_first;
-  assign line_due    = line_ready && line_urgent;
   assign boundary    = (held_count == 3'd0) ? !data_busy : (held_first[held_read_pointer] && aw_owed);
   assign line_start  = line_ready && !aw_full && boundary && (line_urgent || r_beat_valid || !(head_ready && w_valid));
 

@@ -831,6 +831,7 @@ package mie_tb_tests_pkg;
       lines_full_under_traffic();
       lines_urgent_under_traffic();
       lines_slot_wait_under_traffic();
+      lines_due_together_under_traffic();
     endtask
 
     // PROTOCOL MODEL COUNTEREXAMPLES
@@ -2049,9 +2050,9 @@ package mie_tb_tests_pkg;
     // needs after its tag, so it goes within 8 + 2 + 10 + 64 + 5 + 3 = 92 cycles. A BUMP waits until
     // the requests ahead of it have claimed their entries, and every line that holds tags is urgent
     // from the cycle the command reaches the register map, 8 cycles after the COMMAND write starts at
-    // most. The line of the stream can take the next boundary first, so the line goes within
-    // 8 + 2 + 10 + 72 for the stream's line and 1 + 10 + 72 for its own, 175 cycles after the COMMAND
-    // write starts. Four more writes of the stream are presented before the BUMP, so that NoC W stays
+    // most. The line of the stream can take the next boundary first, and the line follows it at the
+    // same boundary 17 cycles later (see the lines due together below), so it goes within
+    // 8 + 2 + 10 + 72 + 17 = 109 cycles after the COMMAND write starts. Four more writes of the stream are presented before the BUMP, so that NoC W stays
     // busy for several bursts while the command waits.
     static int  stream_tensor = 0;
     static int  stream_count = 0;
@@ -2104,7 +2105,7 @@ package mie_tb_tests_pkg;
       end
 
       for (int c = 0; c < 4; c++) begin
-        limit = c < 2 ? 92 : 175;
+        limit = c < 2 ? 92 : 109;
         w = write_chunk(2, t, 8 * c + 1);
         start = cycle;
         while (!request_done[w]) begin
@@ -2159,6 +2160,106 @@ package mie_tb_tests_pkg;
       csr_delay_pct = saved_delay;
       $display("FIGURE urgent_line_read_cycles %0d", worst[0]);
       $display("FIGURE urgent_line_bump_cycles %0d", worst[1]);
+    endtask
+
+    // Lines that are due together go one after another at one burst boundary. Three lines of one
+    // tensor and the line of a write of another hold tags when a BUMP is written, while the stream
+    // keeps NoC W busy, so every line that holds tags is due. The first line goes as in the BUMP case
+    // above, within 8 + 2 + 10 + 72 = 92 cycles of the COMMAND write, and each further line 1 cycle
+    // after the last beat of the one before it starts staging: 8 MAC reads, 2 cycles to the staging
+    // register, 2 more when a tag joins the staged line, and its own 4 beats, so 17 cycles a line.
+    // Up to two lines of the stream can be due as well, so the last of the six goes within
+    // 92 + 5 * 17 = 177 cycles. Taken one per data burst, the fourth line would come near 290.
+    static task automatic lines_due_together_under_traffic();
+      int t;
+      int u;
+      int w;
+      int limit;
+      int line;
+      int worst;
+      int lines [4];
+      bit done [4];
+      int saved_delay;
+      longint start;
+      limit = 177;
+      flush();
+      quiet_controller(30, 30);
+      mc_write_latency_min = 15;
+      mc_write_latency_max = 15;
+      stream_tensor = 66;
+      define_tensor(stream_tensor, 'h02c000, 64, 1'b0, 27, 1'b0);
+      t = 67;
+      define_tensor(t, 'h02d000, 32, 1'b0, 28, 1'b0);
+      u = 68;
+      define_tensor(u, 'h02e000, 8, 1'b0, 29, 1'b0);
+      csr_write(REG_FLUSH_TIME, 32'hffff);
+      saved_delay = csr_delay_pct;
+      csr_delay_pct = 0;
+      stream_count = 0;
+      stream_due = cycle;
+
+      // Steady state first: the stream's first full line has been written.
+      line = int'(tensor_base[stream_tensor]) / 8;
+      start = cycle;
+      while (!line_write_cycle.exists(line)) begin
+        stream_tick();
+        if (cycle - start > 2000) begin
+          fail("lines due together: the stream's first full line was never written");
+          break;
+        end
+      end
+
+      // One write to each of three lines of t, then the write of u, all answered.
+      for (int k = 0; k < 4; k++) begin
+        w = k < 3 ? write_chunk(4 + k, t, 8 * k + 3) : write_chunk(7, u, 2);
+        lines[k] = k < 3 ? (int'(tensor_base[t]) + 8 * k) / 8 : int'(tensor_base[u]) / 8;
+        start = cycle;
+        while (!request_done[w]) begin
+          stream_tick();
+          if (cycle - start > 4000) begin
+            fail("lines due together: a write was not answered within 4000 cycles");
+            break;
+          end
+        end
+      end
+      repeat (20) stream_tick();
+      for (int k = 0; k < 4; k++) begin
+        void'(write_chunk(8 + stream_count % 4, stream_tensor, stream_count));
+        stream_count++;
+      end
+      start = cycle;
+      bump_returned = 1'b0;
+      fork
+        begin
+          bump(u, 1'b0, 1'b0);
+          bump_returned = 1'b1;
+        end
+      join_none
+
+      worst = 0;
+      done = '{default: 1'b0};
+      while (!(done[0] && done[1] && done[2] && done[3])) begin
+        for (int k = 0; k < 4; k++) begin
+          if (!done[k] && line_write_cycle.exists(lines[k]) && line_write_cycle[lines[k]] >= start) begin
+            done[k] = 1'b1;
+            worst = int'(line_write_cycle[lines[k]] - start) > worst ? int'(line_write_cycle[lines[k]] - start) : worst;
+          end
+        end
+        if (!(done[0] && done[1] && done[2] && done[3]) && cycle - start > limit) begin
+          fail($sformatf("lines due together: the four lines that held tags at a BUMP were not all written within %0d cycles of its COMMAND write",
+                         limit));
+          break;
+        end
+        stream_tick();
+      end
+      while (!bump_returned) begin
+        stream_tick();
+      end
+      stream_count = int'(tensor_length[stream_tensor]);
+      wait_idle();
+      wait_command();
+      csr_delay_pct = saved_delay;
+      $display("FIGURE lines_due_together_cycles %0d", worst);
     endtask
 
     // Seventeen writes to seventeen lines: the last waits for a coalescing line slot while the W beats
