@@ -33,38 +33,52 @@ module ICGx1_ASAP7_75t_L (
 endmodule
 MODEL
 
-# BUILD
-# The flags are those of the sign-off bench build.
+# BUILDS
+# The flags are those of the sign-off bench build. The second build has 32 contexts, the most that
+# the context macros hold.
 rtl=$(grep -v '^\s*\(#\|//\|$\)' rtl/files.f | sed "s#^#$root/#")
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe \
-  --prefix Vbench --top-module mie_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
-  --output-split-cfuncs 1000 -I"$root/tb" -I"$root/rtl" -I"$root" \
-  "$work"/models/*.v "$root"/tb/macros/*.v $rtl \
-  "$root/tb/mie_tb_pkg.sv" "$root/tb/mie_tb_bench.sv" "$root/tb/mie_tb_tests.sv" "$root/tb/mie_tb.sv" \
-  > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
-make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$work/compile.log" 2>&1 \
-  || { tail -30 "$work/compile.log"; exit 1; }
+build() {
+  local name=$1
+  shift
+  verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= "$@" --Mdir "$work/$name" --cc --main --exe \
+    --prefix Vbench --top-module mie_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
+    --output-split-cfuncs 1000 -I"$root/tb" -I"$root/rtl" -I"$root" \
+    "$work"/models/*.v "$root"/tb/macros/*.v $rtl \
+    "$root/tb/mie_tb_pkg.sv" "$root/tb/mie_tb_bench.sv" "$root/tb/mie_tb_tests.sv" "$root/tb/mie_tb.sv" \
+    > "$work/$name.build.log" 2>&1 || { tail -30 "$work/$name.build.log"; exit 1; }
+  make -s -C "$work/$name" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$work/$name.compile.log" 2>&1 \
+    || { tail -30 "$work/$name.compile.log"; exit 1; }
+}
+build obj
+build obj32 -DMIE_CONTEXTS=32
 
 # RUNS
 # Mixed traffic at the three latencies of the interface's Rates section (read and MAC line
 # fetch, then write B), with the controller in order and reordering across IDs; then writes alone.
+# At 130 to 170 the reads go to one tensor and to three tensors in turn. Both builds run the whole
+# list.
 : > "$work/list"
-for seed in $seeds; do
-  for order in in any; do
-    echo "mixed $order 30 50 10 20 600 $seed" >> "$work/list"
-    echo "mixed $order 52 68 52 68 600 $seed" >> "$work/list"
-    echo "mixed $order 130 170 130 170 600 $seed" >> "$work/list"
-    echo "writes $order 40 40 15 15 240 $seed" >> "$work/list"
+for contexts in 24 32; do
+  for seed in $seeds; do
+    for order in in any; do
+      echo "$contexts mixed $order 30 50 10 20 1 600 $seed" >> "$work/list"
+      echo "$contexts mixed $order 52 68 52 68 1 600 $seed" >> "$work/list"
+      echo "$contexts mixed $order 130 170 130 170 1 600 $seed" >> "$work/list"
+      echo "$contexts mixed $order 130 170 130 170 3 600 $seed" >> "$work/list"
+      echo "$contexts writes $order 40 40 15 15 1 240 $seed" >> "$work/list"
+    done
   done
 done
 
 run_one() {
-  local traffic=$1 order=$2 low=$3 high=$4 write_low=$5 write_high=$6 requests=$7 seed=$8
-  local log=$work/runs/$traffic-$order-$low-$seed.log
-  "$work/obj/bench" +verilator+seed+"$seed" +test=rates +seed="$seed" +traffic="$traffic" +order="$order" \
+  local contexts=$1 traffic=$2 order=$3 low=$4 high=$5 write_low=$6 write_high=$7 tensors=$8 requests=$9 seed=${10}
+  local obj=obj
+  [ "$contexts" = 24 ] || obj=obj$contexts
+  local log=$work/runs/$contexts-$traffic-$order-$low-$tensors-$seed.log
+  "$work/$obj/bench" +verilator+seed+"$seed" +test=rates +seed="$seed" +traffic="$traffic" +order="$order" \
     +latency_min="$low" +latency_max="$high" +write_latency_min="$write_low" +write_latency_max="$write_high" \
-    +requests="$requests" +period_ns=0.943 > "$log" 2>&1 || true
+    +read_tensors="$tensors" +requests="$requests" +period_ns=0.943 > "$log" 2>&1 || true
 }
 export -f run_one
 export work
@@ -72,18 +86,19 @@ xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$work/list"
 
 # TABLE
 failed=0
-printf "%-7s %-6s %-10s %5s %9s\n" traffic order latency seed cycles
-while read -r traffic order low high write_low write_high requests seed; do
-  log=$work/runs/$traffic-$order-$low-$seed.log
+printf "%-8s %-7s %-6s %-10s %-7s %5s %9s\n" contexts traffic order latency tensors seed cycles
+while read -r contexts traffic order low high write_low write_high tensors requests seed; do
+  log=$work/runs/$contexts-$traffic-$order-$low-$tensors-$seed.log
   figure=$(sed -n 's/^FIGURE rate_cycles_per_chunk //p' "$log")
   if ! grep -q '^BENCH PASS$' "$log" || [ -z "$figure" ]; then
-    printf "%-7s %-6s %-10s %5s %9s\n" "$traffic" "$order" "$low-$high" "$seed" "FAIL"
+    printf "%-8s %-7s %-6s %-10s %-7s %5s %9s\n" "$contexts" "$traffic" "$order" "$low-$high" "$tensors" "$seed" "FAIL"
     grep -m 1 'BENCH FAIL\|rror' "$log" || true
     failed=1
     continue
   fi
   over=$(awk -v figure="$figure" -v limit="$limit" 'BEGIN { print (figure > limit) ? "over" : "" }')
-  printf "%-7s %-6s %-10s %5s %9s %s\n" "$traffic" "$order" "$low-$high" "$seed" "$figure" "$over"
+  printf "%-8s %-7s %-6s %-10s %-7s %5s %9s %s\n" "$contexts" "$traffic" "$order" "$low-$high" "$tensors" "$seed" \
+    "$figure" "$over"
   [ -z "$over" ] || failed=1
 done < "$work/list"
 if [ "$failed" != 0 ]; then

@@ -99,7 +99,12 @@ module mie_tb;
   logic         csr_rready = 1'b0;
   logic         csr_irq;
 
+  // Gate-level netlists have no parameter, so the context count is set only when asked for.
+`ifdef MIE_CONTEXTS
+  mie #(.CONTEXTS(`MIE_CONTEXTS)) dut (.*);
+`else
   mie dut (.*);
+`endif
 
   // CLOCKS
 

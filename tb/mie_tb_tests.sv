@@ -2215,6 +2215,7 @@ package mie_tb_tests_pkg;
       int latency_max;
       int write_latency_min;
       int write_latency_max;
+      int read_tensors;
       int total;
       int reads;
       int writes;
@@ -2227,6 +2228,7 @@ package mie_tb_tests_pkg;
       latency_max = 50;
       write_latency_min = 10;
       write_latency_max = 20;
+      read_tensors = 1;
       total = 600;
       void'($value$plusargs("traffic=%s", traffic));
       void'($value$plusargs("order=%s", order));
@@ -2235,11 +2237,15 @@ package mie_tb_tests_pkg;
       void'($value$plusargs("write_latency_min=%d", write_latency_min));
       void'($value$plusargs("write_latency_max=%d", write_latency_max));
       void'($value$plusargs("requests=%d", total));
+      void'($value$plusargs("read_tensors=%d", read_tensors));
       if (traffic != "mixed" && traffic != "writes") begin
         fail($sformatf("rates: unknown traffic %0s", traffic));
       end
       if (order != "in" && order != "any") begin
         fail($sformatf("rates: unknown controller order %0s", order));
+      end
+      if (read_tensors < 1 || read_tensors > 3) begin
+        fail($sformatf("rates: %0d read tensors, not 1 to 3", read_tensors));
       end
 
       // "in" returns bursts in AR order and each burst whole; "any" picks any ready ID and
@@ -2252,6 +2258,12 @@ package mie_tb_tests_pkg;
       setup_engine(1'b0, 64);
       define_tensor(5, 'h008000, total, 1'b0, 3);
       define_tensor(6, 'h009000, total, 1'b0, 4, 1'b0);
+
+      // Reads of several tensors go to them in turn, each in chunk order, so that each read
+      // meets another MAC line than the read before it.
+      for (int t = 1; t < read_tensors; t++) begin
+        define_tensor(6 + t, 'h009000 + 'h1000 * t, total, 1'b0, 4 + t);
+      end
       completion_cycles.delete();
       reads = 0;
       writes = 0;
@@ -2260,7 +2272,9 @@ package mie_tb_tests_pkg;
           @(core_tick);
         end
         if (traffic == "mixed" && i % 2 == 0) begin
-          void'(read_chunk((i / 2) % 16, 5, reads++));
+          void'(read_chunk((i / 2) % 16, reads % read_tensors == 0 ? 5 : 6 + reads % read_tensors,
+                           reads / read_tensors));
+          reads++;
         end else if (traffic == "mixed") begin
           void'(write_chunk((i / 2) % 16, 6, writes++));
         end else begin

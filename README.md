@@ -191,7 +191,7 @@ nothing in it is committed.
 | `make check-layout` | SLVT share, clock insertion delay, balance, skew and each SRAM's clock arrival against its target |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make early` | `signoff run --early` on the placed database |
-| `make rates` | the interface's mixed rate on seeds 1 to 8 at three controller latencies, with the controller in order and reordering across IDs, and writes alone; fails on any figure over 64.5 cycles a chunk |
+| `make rates` | the interface's mixed rate on seeds 1 to 8 at three controller latencies, with the controller in order and reordering across IDs, one read tensor and at 130 to 170 also three, and writes alone, each with 24 and with 32 contexts; fails on any figure over 64.5 cycles a chunk |
 | `make ci` | bench, coverage, mutants, rates, reference, placement, floorplan check and its self-test, early sign-off |
 | `make signoff` | `mie` from the checkout to GDS, its own checks and `signoff run`; then the floorplan revision, its checks and `signoff run` (about 8 h 20 min in all at the committed thread counts, run record `release_first`: more than one session; a stopped run goes on from the last stage that it finished) |
 
