@@ -619,9 +619,14 @@ request comes at another cycle.
 ``make rates`` repeats the mixed measurement on seeds 1 to 8 at the three
 latencies, once with a controller that answers in order and once with one
 that reorders and interleaves across IDs, and measures 240 writes alone on
-16 IDs (latency 40, write B 15). It fails on any figure over 64.5. The mixed
-figures range from 63.99 to 64.12 at 30 to 50, 64.06 to 64.21 at 52 to 68
-and 64.08 to 64.38 at 130 to 170, and writes alone give 64.50 on every seed.
+16 IDs (latency 40, write B 15). At 130 to 170 the reads go to one tensor in
+one run and to three tensors in turn, each in chunk order, in another. Every
+run is made twice, on the engine as built and on one built with 32 contexts,
+and the target fails on any figure over 64.5. Over both builds the mixed
+figures range from 63.99 to 64.12 at 30 to 50, 64.04 to 64.21 at 52 to 68,
+64.04 to 64.38 at 130 to 170 with one read tensor and 64.04 to 64.37 with
+three, and writes alone give 64.50 on every seed. On the same run the two
+builds differ by at most 0.12 either way.
 
 The pipeline loses a cycle only when neither an MC R beat nor a NoC W beat
 can enter it. A MAC line write holds MC W for four cycles, and NoC W beats
