@@ -609,16 +609,16 @@ spacing of request completions, leaving out the first 64 and the last 16.
    * - single_id, ``cycles_per_chunk_latency_150``
      - three tensors in turn, each in chunk order
      - 130 to 170 for all three
-     - 64.22 (64.02 to 64.38 over seeds 1 to 16)
+     - 64.22 (64.08 to 64.37 over seeds 1 to 16)
 
 The single figures come from the bench runs of the sign-off configuration,
 and the ranges from the single_id run repeated with ``+seed=1`` to
 ``+seed=16``. In the two single_id phases each read meets another MAC line
 than the read before it. The single_id run fails while either phase is over
 64.5 cycles a chunk. On the RTL as the sign-off mutants check reads it, the
-default run gives 64.11 and 64.11, and over seeds 1 to 16 the phase at
-latency 60 ranges from 64.08 to 64.19 and the phase at latency 150 from 64.10
-to 64.32. The traffic differs between the two readings, because the first
+default run gives 64.11 and 64.09, and over seeds 1 to 16 the phase at
+latency 60 ranges from 64.08 to 64.20 and the phase at latency 150 from 64.09
+to 64.38. The traffic differs between the two readings, because the first
 request comes at another cycle.
 
 ``make rates`` repeats the mixed measurement on seeds 1 to 8 at the three
@@ -629,9 +629,9 @@ one run and to three tensors in turn, each in chunk order, in another. Every
 run is made twice, on the engine as built and on one built with 32 contexts,
 and the target fails on any figure over 64.5. Over both builds the mixed
 figures range from 63.99 to 64.12 at 30 to 50, 64.04 to 64.21 at 52 to 68,
-64.04 to 64.38 at 130 to 170 with one read tensor and 64.04 to 64.37 with
+64.04 to 64.38 at 130 to 170 with one read tensor and 64.03 to 64.37 with
 three, and writes alone give 64.50 on every seed. On the same run the two
-builds differ by at most 0.12 either way.
+builds differ by at most 0.17 either way.
 
 The pipeline loses a cycle only when neither an MC R beat nor a NoC W beat
 can enter it. A MAC line write holds MC W for four cycles, and NoC W beats
