@@ -12,10 +12,10 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 ## Targets and results
 
 Release 1.0 (commit 917064e) is signed off, and the layout rows below are its figures. The RTL has
-changed since: four defects found against the interface specification were mended (Status, below), so
+changed since: defects found against the interface specification were mended (Status, below), so
 the present RTL has not been laid out or signed off yet. The function rows (bench, throughput, coverage,
 mutants) are of the present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make
-function`) and `make rates` on the RTL of commit b486467.
+function`) and `make rates` on commit 7571e73.
 
 For release 1.0, its whole `signoff run --record` on the sixth closure run's database after the tree
 ECO and timing ECO stages (run record `closure_sixth_scan_ports`) gave `SIGNOFF PASS`, 28 checks passed.
@@ -32,19 +32,18 @@ its run:
 - `eco_ninth`: the floorplan revision `mie_eco` by the script of commit 14adb99 on that database (moves,
   NoC repairs, route in place, the timing ECO stage with no clock cell swapped, GDS), the revision's own
   checks and a whole `signoff run --record`.
-- `function b486467`: `make function` and `make rates` on the RTL and bench of commit b486467 (later
-  commits change documents, run records and the tree stage's port register step, not the RTL or bench).
+- `function 7571e73`: `make function` and `make rates` on the RTL and bench of commit 7571e73.
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
 | target | specification | `mie` | run | `mie_eco` | run |
 | --- | --- | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | `function b486467` | same RTL and bench | `function b486467` |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering): mixed 63.99 to 64.38, writes alone 64.50 | `function b486467` | same RTL | `function b486467` |
-| read beat forward latency | at most 3 cycles | 3 | `function b486467` | same RTL | `function b486467` |
-| verdict latency | at most 8 cycles | 7 | `function b486467` | same RTL | `function b486467` |
-| RTL line and branch coverage | 90% | pass (lines 99.9%, branches 99.4%) | `function b486467` | same RTL | `function b486467` |
-| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `function b486467` | same RTL | `function b486467` |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | `function 7571e73` | same RTL and bench | `function 7571e73` |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering, 24 and 32 contexts): mixed 63.99 to 64.38, writes alone 64.50 | `function 7571e73` | same RTL | `function 7571e73` |
+| read beat forward latency | at most 3 cycles | 3 | `function 7571e73` | same RTL | `function 7571e73` |
+| verdict latency | at most 8 cycles | 7 | `function 7571e73` | same RTL | `function 7571e73` |
+| RTL line and branch coverage | 90% | pass (lines 99.9%, 1,629 of 1,631; branches 99.4%, 881 of 886) | `function 7571e73` | same RTL | `function 7571e73` |
+| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `function 7571e73` | same RTL | `function 7571e73` |
 | gate-level runs | all pass | pass (24 items) | `closure_sixth_scan_ports` | pass (24 items) | `eco_ninth` |
 | equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_sixth_scan_ports` | pass (netlist against the frozen RTL) | `eco_ninth` |
 | frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted |  |  | pass (R pins, their two edge neighbours and the three registers below `u_read_return.u_s_gate` excepted; every exception matches a change) | `eco_ninth` |
@@ -87,14 +86,21 @@ passes now (commit messages give the failing lines):
 - A full or urgent MAC line goes at the next data burst boundary under continuous NoC W data, a line
   that was due stays due until it takes MC W, a command held in the register map makes the lines due,
   and the line engine takes due slots in turn (`mie_write_path`, `mie_mac_lines`, `mie_accept`; run
-  `review`: full line 69 cycles, urgent read 58, BUMP 127 from its COMMAND write). Writes alone went from
-  65.21 to 64.50 cycles a chunk and the mixed rate at a controller latency of 130 to 170 from up to
-  64.82 to at most 64.38 (`make rates`).
+  `review`: full line 69 cycles, urgent read 58). Writes alone went from 65.21 to 64.50 cycles a chunk
+  and the mixed rate at a controller latency of 130 to 170 from up to 64.82 to at most 64.38 (`make
+  rates`).
+- While a command or FLUSH waits, or a request waits for a context or a line slot, the lines that hold
+  tags go at one data burst boundary, one after another 14 cycles apart; before, they went one per data
+  burst (`mie_mac_lines`, `mie_write_path`; run `review`: four lines that held tags at a BUMP all written
+  81 cycles after its COMMAND write, bound 177, release RTL 161 and more; the BUMP of one line 73 cycles,
+  bound 109, release RTL 127).
 - Controller B responses are matched in their own ID order, whatever `noc_bready` does, so FLUSH and
   finished writes no longer wait for the NoC master (`mie_match_table`; run `ordering`).
 
 The interface specification and the plan now also state acceptance through the two-entry NoC AR and AW
-buffers, the reset timing of csr writes, the line order and flush timing, and the measured rates.
+buffers, the reset timing of csr writes, the line order and flush timing, when a read frees its context,
+and the measured rates. `make rates` now runs every case on a 32-context build as well, with reads of
+three tensors at 130 to 170 cycles.
 
 A first layout run on the mended RTL (run record `mended_rtl_first`, RTL of commit b486467, flow of commit
 bd60175) reached the repair step of global route before a working session ended: 68,545 cells at
@@ -153,15 +159,20 @@ Open:
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
 - Throughput margin: writes alone run at exactly 64.50 cycles a chunk, the limit, because MC W carries
   64.5 beats a chunk; the mixed figures keep 0.12 cycles at most (64.38 at a controller latency of 130 to
-  170).
+  170). A reported mixed rate of 64.55 to 65.98 cycles a chunk with 32 contexts and a controller that
+  answers in order was not reproduced: the same measurement in `make rates` gives at most 64.37 with 32
+  contexts, and the bench sees 47 cycles lost in 33,399 at 130 to 170 where 591 in 32,000 were reported.
+- Full lines and lines that a read waits on are not chained: when several are due together they go one
+  per data burst boundary. Chaining them idles MC W for each staging and took the single_id run to 64.67
+  cycles a chunk at a controller latency of about 60.
 - A line written because of FLUSH_TIME is not urgent: under steady NoC W data it waits until it is full,
   a request or command makes it due, or NoC W pauses, and it holds the one line engine meanwhile (interface
   specification, MAC lines). Making it urgent cost writes alone 66.01 cycles a chunk in a trial.
-- The review run's BUMP bound (175 cycles from the COMMAND write) allows two line writes, since the line
-  of a write stream can take the first boundary.
 - The cfg-reset path for a read whose response is in flight while a handshaken write waits behind it is
   not exercised: the bench makes one csr access at a time (coverage: the else branch at the orphaned
-  response in `mie_csr`).
+  response in `mie_csr`). Coverage leaves four more items: the idle count's hold at 0xFFFF in
+  `mie_mac_lines` (two lines and a branch), a saturated error count cleared in the same cycle in
+  `mie_csr_regs`, an error response to a csr read in `mie_csr`, and a branch in `mie_pad_start`.
 - The held queue's first-beat mutant is caught by one run only (`basic` seed 2).
 - One mutant (a bit of the lane XOR, flipped in all 64 beats of a chunk) cancels over a chunk and no legal
   traffic can catch it.
