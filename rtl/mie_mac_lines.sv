@@ -777,11 +777,10 @@ module mie_mac_lines #(
     end
   end
 
-  // A staged line that is due holds off the AW of the next data burst. While a command or a request
-  // waits and a line write is on MC W, the AW is held as well if another line holds tags, through the
-  // staging of that line, so those lines go at one boundary rather than one per data burst. Full
-  // lines and lines that a read waits on are not chained, because MC W idles during each staging and
-  // the mixed workload would lose its rate.
+  // A staged line that is due holds off the AW of the next data burst. While a line write is on MC W
+  // and another line is due at once, the AW is held as well, through the staging of that line, so
+  // lines due together go at one boundary rather than one per data burst. Full lines are not chained,
+  // because MC W idles during each staging and the mixed workload would lose its rate.
   logic             flush_waiting;
   logic             more_due;
   logic             more_due_q;
@@ -795,7 +794,7 @@ module mie_mac_lines #(
     end
   end
 
-  assign more_due = flush_waiting && (|(flush_candidate & other_slots));
+  assign more_due = |(flush_candidate & other_slots & (flush_waiting ? {SLOTS{1'b1}} : urgent_lines));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

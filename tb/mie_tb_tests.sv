@@ -2179,6 +2179,9 @@ package mie_tb_tests_pkg;
       int worst;
       int lines [4];
       bit done [4];
+      int reads [2];
+      int gap;
+      longint earliest;
       int saved_delay;
       longint start;
       limit = 177;
@@ -2255,11 +2258,54 @@ package mie_tb_tests_pkg;
       while (!bump_returned) begin
         stream_tick();
       end
+
+      // Two reads, each of a chunk whose tag waits in its own line, presented together: the second
+      // line goes right after the first, within 17 cycles of its AW, and both within
+      // 92 + 17 = 109 cycles of the later AR handshake.
+      for (int k = 0; k < 2; k++) begin
+        w = write_chunk(4 + k, t, 8 * k + 4);
+        lines[k] = (int'(tensor_base[t]) + 8 * k) / 8;
+        start = cycle;
+        while (!request_done[w]) begin
+          stream_tick();
+          if (cycle - start > 4000) begin
+            fail("lines due together: a write was not answered within 4000 cycles");
+            break;
+          end
+        end
+      end
+      repeat (20) stream_tick();
+      reads[0] = read_chunk(2, t, 4);
+      reads[1] = read_chunk(3, t, 12);
+      while (!(request_handshake[reads[0]] && request_handshake[reads[1]])) begin
+        stream_tick();
+      end
+      start = request_handshake_cycle[reads[0]] > request_handshake_cycle[reads[1]] ? request_handshake_cycle[reads[0]]
+                                                                                    : request_handshake_cycle[reads[1]];
+      earliest = request_handshake_cycle[reads[0]] < request_handshake_cycle[reads[1]] ? request_handshake_cycle[reads[0]]
+                                                                                       : request_handshake_cycle[reads[1]];
+      while (!(line_write_cycle.exists(lines[0]) && line_write_cycle[lines[0]] >= earliest &&
+               line_write_cycle.exists(lines[1]) && line_write_cycle[lines[1]] >= earliest)) begin
+        if (cycle - start > 109) begin
+          fail("lines due together: the lines of two reads presented together were not both written within 109 cycles");
+          break;
+        end
+        stream_tick();
+      end
+      if (line_write_cycle.exists(lines[0]) && line_write_cycle.exists(lines[1])) begin
+        gap = int'(line_write_cycle[lines[1]] - line_write_cycle[lines[0]]);
+        gap = gap < 0 ? -gap : gap;
+        if (gap > 17) begin
+          fail($sformatf("lines due together: the lines of two reads presented together were written %0d cycles apart",
+                         gap));
+        end
+      end
       stream_count = int'(tensor_length[stream_tensor]);
       wait_idle();
       wait_command();
       csr_delay_pct = saved_delay;
       $display("FIGURE lines_due_together_cycles %0d", worst);
+      $display("FIGURE lines_due_together_read_gap_cycles %0d", gap);
     endtask
 
     // Seventeen writes to seventeen lines: the last waits for a coalescing line slot while the W beats
