@@ -209,12 +209,11 @@ Tags that arrive later go in the next write of the line.
 
 Lines are written one at a time, in turn from the slot after the one
 written last. A full line, and a line written at once, goes at the next data
-burst boundary on MC W, ahead of the next data burst's AW. While a command or
-FLUSH waits, or a request waits for a context or a line slot, the lines that
-hold tags go at that boundary one after another, the AW of each 14 cycles
-after the AW of the line before it (16 when a tag joins the staged line), and
-the next data burst follows the last. Full lines and lines that a read waits on otherwise go one
-per data burst boundary.
+burst boundary on MC W, ahead of the next data burst's AW. Lines that are
+written at once go at that boundary one after another, the AW of each 14
+cycles after the AW of the line before it (16 when a tag joins the staged
+line), and the next data burst follows the last. Full lines that no request
+or command waits on go one per data burst boundary.
 
 The idle time is counted from the last tag stored in any line: the count is
 zero in the cycle after that tag is stored and rises by one a cycle. Once it

@@ -261,12 +261,12 @@ may go. A line takes MC W only between data bursts, once every beat of the
 burst before it has gone to MC W. A full or urgent line goes at the next
 burst boundary: while it waits, the AW of a new data burst is owed, so the
 line goes ahead of that burst once the burst before it has left the held
-queue. While a command or a request waits (``flush_request`` or
-``claim_waiting``), the AW stays owed during a line write and the staging of
-the next slot that holds tags, so every such line goes at that boundary and
-MC W idles for the 10 cycles of each staging. Full lines and lines that a
-read waits on are not chained in this way, since the idle cycles would cost
-the mixed workload its rate. Any other line goes at a boundary at which an MC R beat holds the
+queue. While another line is due at once (``flush_request``,
+``claim_waiting`` or its bit of ``urgent_lines``), the AW stays owed during a
+line write and the staging of that line, so lines due together go at one
+boundary and MC W idles for the 10 cycles of each staging. Full lines are not
+chained in this way, since the idle cycles cost the mixed workload its rate
+(single_id gave 64.67 cycles a chunk at latency 60 with full lines chained). Any other line goes at a boundary at which an MC R beat holds the
 pipeline or no data beat is ready, so under continuous NoC W data it waits
 until it is full or urgent or NoC W pauses. The engine takes due slots in
 turn, from the slot after the one it took last, so that a slot that a write

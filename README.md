@@ -15,7 +15,7 @@ Release 1.0 (commit 917064e) is signed off, and the layout rows below are its fi
 changed since: defects found against the interface specification were mended (Status, below), so
 the present RTL has not been laid out or signed off yet. The function rows (bench, throughput, coverage,
 mutants) are of the present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make
-function`) and `make rates` on commit 7571e73.
+function`) and `make rates` on commit 9ad076e.
 
 For release 1.0, its whole `signoff run --record` on the sixth closure run's database after the tree
 ECO and timing ECO stages (run record `closure_sixth_scan_ports`) gave `SIGNOFF PASS`, 28 checks passed.
@@ -32,18 +32,18 @@ its run:
 - `eco_ninth`: the floorplan revision `mie_eco` by the script of commit 14adb99 on that database (moves,
   NoC repairs, route in place, the timing ECO stage with no clock cell swapped, GDS), the revision's own
   checks and a whole `signoff run --record`.
-- `function 7571e73`: `make function` and `make rates` on the RTL and bench of commit 7571e73.
+- `function 9ad076e`: `make function` and `make rates` on the RTL and bench of commit 9ad076e (later commits change documents and run records only).
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
 | target | specification | `mie` | run | `mie_eco` | run |
 | --- | --- | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | `function 7571e73` | same RTL and bench | `function 7571e73` |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering, 24 and 32 contexts): mixed 63.99 to 64.38, writes alone 64.50 | `function 7571e73` | same RTL | `function 7571e73` |
-| read beat forward latency | at most 3 cycles | 3 | `function 7571e73` | same RTL | `function 7571e73` |
-| verdict latency | at most 8 cycles | 7 | `function 7571e73` | same RTL | `function 7571e73` |
-| RTL line and branch coverage | 90% | pass (lines 99.9%, 1,629 of 1,631; branches 99.4%, 881 of 886) | `function 7571e73` | same RTL | `function 7571e73` |
-| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `function 7571e73` | same RTL | `function 7571e73` |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | `function 9ad076e` | same RTL and bench | `function 9ad076e` |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering, 24 and 32 contexts): mixed 63.99 to 64.38, writes alone 64.50 | `function 9ad076e` | same RTL | `function 9ad076e` |
+| read beat forward latency | at most 3 cycles | 3 | `function 9ad076e` | same RTL | `function 9ad076e` |
+| verdict latency | at most 8 cycles | 7 | `function 9ad076e` | same RTL | `function 9ad076e` |
+| RTL line and branch coverage | 90% | pass (lines 99.9%, 1,629 of 1,631; branches 99.4%, 881 of 886) | `function 9ad076e` | same RTL | `function 9ad076e` |
+| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `function 9ad076e` | same RTL | `function 9ad076e` |
 | gate-level runs | all pass | pass (24 items) | `closure_sixth_scan_ports` | pass (24 items) | `eco_ninth` |
 | equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_sixth_scan_ports` | pass (netlist against the frozen RTL) | `eco_ninth` |
 | frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted |  |  | pass (R pins, their two edge neighbours and the three registers below `u_read_return.u_s_gate` excepted; every exception matches a change) | `eco_ninth` |
@@ -89,11 +89,12 @@ passes now (commit messages give the failing lines):
   `review`: full line 69 cycles, urgent read 58). Writes alone went from 65.21 to 64.50 cycles a chunk
   and the mixed rate at a controller latency of 130 to 170 from up to 64.82 to at most 64.38 (`make
   rates`).
-- While a command or FLUSH waits, or a request waits for a context or a line slot, the lines that hold
-  tags go at one data burst boundary, one after another 14 cycles apart; before, they went one per data
-  burst (`mie_mac_lines`, `mie_write_path`; run `review`: four lines that held tags at a BUMP all written
-  81 cycles after its COMMAND write, bound 177, release RTL 161 and more; the BUMP of one line 73 cycles,
-  bound 109, release RTL 127).
+- Lines that are due at once together (a command or FLUSH waits, a request waits for a context or a
+  line slot, or reads wait on their tags) go at one data burst boundary, one after another 14 cycles
+  apart; before, they went one per data burst (`mie_mac_lines`, `mie_write_path`; run `review`: four
+  lines that held tags at a BUMP all written 81 cycles after its COMMAND write, bound 177, release RTL
+  161 and more; the lines of two reads 14 cycles apart, bound 17, before 68; the BUMP of one line 73
+  cycles, bound 109, release RTL 127).
 - Controller B responses are matched in their own ID order, whatever `noc_bready` does, so FLUSH and
   finished writes no longer wait for the NoC master (`mie_match_table`; run `ordering`).
 
@@ -162,9 +163,10 @@ Open:
   170). A reported mixed rate of 64.55 to 65.98 cycles a chunk with 32 contexts and a controller that
   answers in order was not reproduced: the same measurement in `make rates` gives at most 64.37 with 32
   contexts, and the bench sees 47 cycles lost in 33,399 at 130 to 170 where 591 in 32,000 were reported.
-- Full lines and lines that a read waits on are not chained: when several are due together they go one
-  per data burst boundary. Chaining them idles MC W for each staging and took the single_id run to 64.67
-  cycles a chunk at a controller latency of about 60.
+- Full lines that no request or command waits on are not chained: when several are full together they
+  go one per data burst boundary. Chaining them idles MC W for each staging and took the single_id run
+  to 64.67 cycles a chunk at a controller latency of about 60. A second staging register would let the
+  next line stage while one waits, and is not built.
 - A line written because of FLUSH_TIME is not urgent: under steady NoC W data it waits until it is full,
   a request or command makes it due, or NoC W pauses, and it holds the one line engine meanwhile (interface
   specification, MAC lines). Making it urgent cost writes alone 66.01 cycles a chunk in a trial.
