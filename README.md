@@ -160,11 +160,7 @@ Open:
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
 - Throughput margin: writes alone run at exactly 64.50 cycles a chunk, the limit, because MC W carries
   64.5 beats a chunk; the mixed figures keep 0.12 cycles at most (64.38 at a controller latency of 130 to
-  170). A reported mixed rate of 64.55 to 65.98 cycles a chunk with 32 contexts and a controller that
-  answers in order was not reproduced as reported: the same measurement on the bench (seeds 1 to 6,
-  three read tensors at 130 to 170) gives up to 64.57 on the release RTL and on the RTL up to commit
-  c40aedd, over the limit, and at most 64.37 from commit d0cf936 on (a line that was due stays due), and
-  the bench sees 47 cycles lost in 33,399 at 130 to 170 where 591 in 32,000 were reported.
+  170).
 - Full lines that no request or command waits on are not chained: when several are full together they
   go one per data burst boundary. Chaining them idles MC W for each staging and took the single_id run
   to 64.67 cycles a chunk at a controller latency of about 60. A second staging register would let the
