@@ -3,11 +3,11 @@ First run on the mended RTL
 
 The RTL after release 1.0 carries four mends (csr writes through a cfg
 reset, staging writes during a command, MAC line start and order, controller
-B matching). This run takes it through the flow of the release to global
-route, in a clone of the working branch with a build folder of its own, at
+B matching). This run takes it through the flow of the release to the
+route stage, in a clone of the working branch with a build folder of its own, at
 the committed thread count (8), beside the function runs and CI. Nothing
-from the release build was read. Stages after global route and sign-off
-were not run in this record.
+from the release build was read. Stages after the route stage and
+sign-off were not run in this record.
 
 First attempt (RTL of commit 6cf56de)
 -------------------------------------
@@ -70,17 +70,23 @@ net under the cap, so registers up to 70.8 ps after the mean (limit
 47.15 ps at sign-off) are left to the tree ECO stage, which feeds late
 branches anew.
 
-Global route (the working session ended during the first round of timing
-repair, and the run with it):
+Global route (3,654 s, the first round of timing repair included) and the
+route stage (1,744 s, the second round):
 
 .. code-block:: text
 
    overflow 0 (M2 51.94%, M3 47.50% used)
    before repair: setup WNS -148.8 ps, TNS -21.0 ns (u_csr.write_sent to registers.response_data), hold WNS -29.2 ps
+   after repair round 1: setup WNS -34.3 ps, TNS -560.1 ps, hold WNS +3.3 ps
+   route stage, before its repair: setup WNS -105.7 ps, TNS -2,792.5 ps, hold WNS -16.1 ps
+   after repair round 2: setup WNS -24.6 ps, TNS -122.2 ps, hold WNS +7.6 ps (FF), +29.7 ps (SS)
+   worst path: core_rst_n (input port) to u_csr.csr_rdata[29]
 
 The release's sixth closure run had -193.5 ps and -13.3 ns of setup and
--43.3 ps of hold at the same point. The figures after the repair were not
-recorded before the run died.
+-43.3 ps of hold before the first repair, and -23.9 ps, -111.6 ps and
++9.2 ps after the second. The run was stopped at the start of detailed
+routing, so that a later run on newer RTL could have the machine's memory
+for its own detailed route; this run goes no further.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +115,11 @@ recorded before the run died.
    * - global route before repair, setup WNS / TNS, hold WNS
      - -193.5 ps / -13.3 ns, -43.3 ps
      - -148.8 ps / -21.0 ns, -29.2 ps
+   * - route stage after repair, setup WNS / TNS, hold WNS
+     - -23.9 / -111.6 ps, +9.2 ps
+     - -24.6 / -122.2 ps, +7.6 ps
 
-Not run here: the route stage, detailed route, the repair, tree ECO and
+Not run here: detailed route, the repair, tree ECO and
 timing ECO stages, GDS, the project's own checks and sign-off, and the
-floorplan revision. Both revisions need the whole ``make signoff`` on this
-RTL.
+floorplan revision. The RTL has changed again since (run record
+``mended_rtl_second``).

@@ -263,10 +263,10 @@ blank until a run reaches those stages.
      - 17,243 (54.9%)
    * - mended_rtl_first
      - RTL of commit b486467 (mended after release 1.0), flow of commit bd60175
-     - global route, before timing repair (run stopped during repair)
-     - -148.8 (global-route parasitics)
-     - -21,000
-     - -29.2
+     - route stage, after its repair (run stopped at the start of detailed routing)
+     - -24.6 (global-route parasitics)
+     - -122.2
+     - +7.6
      - 0
      -
      - 68,545 at synthesis; 71,867 placed, SLVT 9.7%

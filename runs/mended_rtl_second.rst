@@ -1,0 +1,73 @@
+Second run on the mended RTL
+============================
+
+A whole ``make signoff`` of both revisions on the RTL of commit 9ad076e
+(the four mends of run record ``mended_rtl_first`` and the line chaining of
+commits c6f2b80 and 9ad076e), in a clone of commit b4acd2e with a build
+folder of its own, at the committed thread counts (8, and 12 for the
+detailed route, repair and tree ECO stages). Commits after b4acd2e change
+documents and run records only. Nothing from the release build or from
+``mended_rtl_first`` was read.
+
+The run was started at 2026-12-30 16:08 UTC. The working session ended
+during the first minutes of detailed routing (started 18:36 UTC), and the
+run with it. ``make signoff`` was started again at 21:39 UTC in the same
+clone and build folder; every stage up to the route stage was skipped by
+its content hash, and detailed routing began anew from the route stage's
+database.
+
+Stages to detailed routing
+--------------------------
+
+Synthesis: 68,803 cells, 14,662 um2 with the macros (release: 67,425).
+Floorplan: cells 10,328 um2, macros 5,438 um2 in a core of 31,406 um2
+(50.2% at synthesis).
+
+Placement (564 s), placement parasitics and ideal clocks:
+
+.. code-block:: text
+
+   worst slack max -1.3
+   tns max -3.6
+   worst slack min -11.0
+   placed cells 72315, SLVT 9.4%
+
+Tree stage (2,327 s):
+
+.. code-block:: text
+
+   cfg_clk delay buffers 13, left -3.6 ps ahead of core_clk
+   port registers 2702: -79.5 to 63.7 ps off the mean before, -35.6 to 62.7 after; 19 late ones moved up, 433 early ones delayed by 63 buffers
+   slow: setup WNS -30.2 ps, TNS -2656.7 ps, hold WNS 10.1 ps
+   slow: mean insertion delay of core_clk 395.8 ps
+   slow: mean insertion delay of cfg_clk 402.7 ps
+   fast: setup WNS 110.0 ps, TNS 0.0 ps, hold WNS 9.8 ps
+
+The worst setup paths start at ``core_rst_n`` (input delay 377.2 ps) and
+end at ``u_csr.csr_rdata`` registers. Every SRAM clock arrival is within
+15 ps of its target at SS on the tree stage's estimates (the latest, a
+descriptor macro, +14.9 ps). Port registers up to 62.7 ps after the mean
+(limit 47.15 ps at sign-off) are left to the tree ECO stage.
+
+Global route with the first repair round (4,343 s):
+
+.. code-block:: text
+
+   overflow 0
+   before repair: setup WNS -203.4 ps, TNS -22,965.0 ps (core_rst_n to u_csr.csr_rdata[25]), hold WNS -35.4 ps
+   hold repair: 1,119 buffers
+   after repair round 1: setup WNS -29.7 ps, TNS -1,255.2 ps, hold WNS +2.1 ps
+
+Route stage (1,178 s):
+
+.. code-block:: text
+
+   overflow 0 (M2 52.59%, M3 47.97% used)
+   before repair: setup WNS -43.4 ps, TNS -871.4 ps (u_csr.registers.command_gate.gate/ENA), hold WNS -7.5 ps
+   hold repair: 165 buffers
+   after repair round 2: setup WNS +2.8 ps, TNS 0.0 ps, hold WNS +26.3 ps (SS), +13.5 ps (FF)
+   81,732 cells
+
+This is the first run of the project whose route stage ends with no
+setup miss: the release's sixth closure run ended it at -23.9 ps and
+``mended_rtl_first`` at -24.6 ps.

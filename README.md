@@ -104,9 +104,10 @@ and the measured rates. `make rates` now runs every case on a 32-context build a
 three tensors at 130 to 170 cycles.
 
 A first layout run on the mended RTL (run record `mended_rtl_first`, RTL of commit b486467, flow of commit
-bd60175) reached the repair step of global route before a working session ended: 68,545 cells at
-synthesis, 51.8% utilization after placement, setup -33.8 ps at SS after the tree stage (paths from
-`core_rst_n`), and 0 overflow at global route. It signs nothing off and gives no row of the table.
+bd60175) reached the route stage and was stopped at the start of detailed routing: 68,545 cells at
+synthesis, setup -24.6 ps and hold +7.6 ps after the route stage's repair. A second, whole `make signoff`
+on the RTL of commit 9ad076e (run record `mended_rtl_second`) ended its route stage at setup +2.8 ps and
+hold +13.5 ps on global-route parasitics; its later stages follow in that record.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
