@@ -71,3 +71,46 @@ Route stage (1,178 s):
 This is the first run of the project whose route stage ends with no
 setup miss: the release's sixth closure run ended it at -23.9 ps and
 ``mended_rtl_first`` at -24.6 ps.
+
+Detailed route (10,639 s at 12 threads, after the resume): violations
+after each pass 27,153, 3,730, 2,375, 51, 9, 2, 2 and 0. The release run's
+took 4,842 s from 27,613; here the first two passes took about an hour
+each, the first of them beside a CI run at low priority.
+
+Repair stage, on the detailed route's extraction:
+
+.. code-block:: text
+
+   before repair, slow: setup WNS -27.2 ps, TNS -144.7 ps, hold WNS 20.1 ps
+   before repair, fast: setup WNS 142.3 ps, TNS 0.0 ps, hold WNS 0.8 ps
+   port registers before the port step, slow: 2658, -37.9 to 81.2 ps off the mean of 385.9 ps
+   port registers after the port step, slow: 2658, -38.2 to 56.3 ps off the mean of 385.6 ps
+   port registers after the port step, fast: 2658, -22.0 to 38.8 ps off the mean of 231.4 ps
+   after flavor swaps, slow: setup WNS 0.2 ps, TNS 0.0 ps, hold WNS 20.1 ps
+   after flavor swaps, fast: setup WNS 142.5 ps, TNS 0.0 ps, hold WNS 0.8 ps
+   route in place: 16 nets (4 slew buffers, 4 hold buffers)
+
+The port step sped up the late ``u_read_return`` branches (flavor swaps of
+three clock buffers above ``u_read_return.r0_id[5]``, from +81.2 to
++65.7 ps, and others); registers up to 56.3 ps after the mean at SS are
+left to the tree ECO stage (limit 47.15 ps).
+
+The repair stage's route in place of those 16 nets was much slower than
+the release run's (26 nets, 2,222 s for the whole route in place):
+
+.. code-block:: text
+
+   route in place: 16 nets, wires of 0 destroyed
+   route in place: incremental step, 1720 violations, 2460 s
+   route in place: violation step 0, 149 violations, 4884 s
+
+Its incremental step left 1,720 violations, where the release run's left
+few enough to clear in its first violation steps; the cause was not traced
+in this record. The working session ended with the route in place in its
+second violation step, and the run with it.
+
+Not run in this record (as written): the rest of the repair stage, the
+tree ECO, timing ECO and final stages, GDS, ``mie``'s own checks and
+sign-off, and the floorplan revision ``mie_eco`` with its checks and
+sign-off. The build folder keeps every finished stage's database and
+hash, so ``make signoff`` in the same clone resumes at the repair stage.
