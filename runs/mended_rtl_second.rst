@@ -104,9 +104,9 @@ the release run's (26 nets, 2,222 s for the whole route in place):
    route in place: incremental step, 1720 violations, 2460 s
    route in place: violation step 0, 149 violations, 4884 s
 
-Its incremental step left 1,720 violations, where the release run's left
-few enough to clear in its first violation steps; the cause was not traced
-in this record. The working session ended with the route in place in its
+Its incremental step left 1,720 violations. The release run's record
+gives only that stage's total time, not its steps, so the two were not
+compared step by step, and the cause of the longer time was not traced. The working session ended with the route in place in its
 second violation step, and the run with it.
 
 Not run in this record (as written): the rest of the repair stage, the
