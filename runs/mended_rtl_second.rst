@@ -103,14 +103,20 @@ the release run's (26 nets, 2,222 s for the whole route in place):
    route in place: 16 nets, wires of 0 destroyed
    route in place: incremental step, 1720 violations, 2460 s
    route in place: violation step 0, 149 violations, 4884 s
+   route in place: violation step 1, 1 violations, 5090 s
+   route in place: violation step 2, 1 violations, 5102 s
+   route in place: violation step 3, 0 violations, 5288 s
+   [INFO ANT-0002] Found 0 net violations.
+   after repair, slow: setup WNS 0.2 ps, TNS 0.0 ps, hold WNS 20.1 ps, TNS 0.0 ps
+   after repair, fast: setup WNS 142.5 ps, TNS 0.0 ps, hold WNS 5.2 ps, TNS 0.0 ps
+   repair 6544 s
 
 Its incremental step left 1,720 violations. The release run's record
 gives only that stage's total time, not its steps, so the two were not
-compared step by step, and the cause of the longer time was not traced. The working session ended with the route in place in its
-second violation step, and the run with it.
+compared step by step, and the cause of the longer time was not traced.
 
-Not run in this record (as written): the rest of the repair stage, the
-tree ECO, timing ECO and final stages, GDS, ``mie``'s own checks and
+Not run in this record (as written): the tree ECO stage, which had
+started, the timing ECO and final stages, GDS, ``mie``'s own checks and
 sign-off, and the floorplan revision ``mie_eco`` with its checks and
 sign-off. The build folder keeps every finished stage's database and
-hash, so ``make signoff`` in the same clone resumes at the repair stage.
+hash, so ``make signoff`` in the same clone resumes at the tree ECO stage.

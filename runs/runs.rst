@@ -273,10 +273,10 @@ blank until a run reaches those stages.
      - 51.8% utilization after placement
    * - mended_rtl_second
      - RTL of commit 9ad076e, flow of commit b4acd2e
-     - repair stage, timing step (its route in place did not finish in the working session)
-     - +0.2 (detailed route's extraction)
+     - repair stage (0 routing violations after its route in place)
+     - +0.2 (the repair stage's extraction)
      - 0.0
-     - +0.8
+     - +5.2
      - 0
      - 0 routing violations after the detailed route
      - 68,803 at synthesis; 72,315 placed, SLVT 9.4%; 81,732 at the route stage

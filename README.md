@@ -109,11 +109,10 @@ bd60175) reached the route stage and was stopped at the start of detailed routin
 synthesis, setup -24.6 ps and hold +7.6 ps after the route stage's repair. A second, whole `make signoff`
 on the RTL of commit 9ad076e (run record `mended_rtl_second`) ended its route stage at setup +2.8 ps and
 hold +13.5 ps on global-route parasitics, detailed routing with 0 violations (10,639 s), and its repair
-stage's timing step at setup +0.2 ps at SS and hold +0.8 ps at FF on the detailed route's extraction, with
-port registers up to 56.3 ps after the mean at SS (limit 47.15 ps), which the tree ECO stage is for.
-When this README was written the repair stage's route in place (16 nets) had 149 violations left after its
-first violation step, 4,884 s after it began; the tree ECO stage, the timing ECO and final stages, GDS,
-both revisions' own checks and sign-off, and the floorplan revision `mie_eco` had not run.
+stage (6,544 s) with 0 routing violations and, on its own extraction, setup +0.2 ps at SS and hold +5.2 ps
+at FF; its port step left port registers up to 56.3 ps after the mean at SS (limit 47.15 ps), which the
+tree ECO stage is for. When this README was written the tree ECO stage was running; the timing ECO and final stages,
+GDS, both revisions' own checks and sign-off, and the floorplan revision `mie_eco` had not run.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
@@ -148,8 +147,8 @@ Open:
 
 - The present RTL is not signed off: run `mended_rtl_second` (above) has not reached sign-off of `mie`
   and has not built `mie_eco`. Its build folder resumes from the last stage that it finished, by the
-  stages' content hashes; what remains is about 6 to 7 hours (the repair stage again from the detailed route's database, the tree ECO, timing ECO
-  and final stages, GDS, `mie`'s checks and sign-off, then `mie_eco`) at the committed thread counts. Until then no
+  stages' content hashes; what remains is about 5 hours at the committed thread counts (the tree ECO,
+  timing ECO and final stages, GDS, `mie`'s checks and sign-off, then `mie_eco`). Until then no
   layout figure in the table is of the present RTL.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
   The outline is held at the specification's die-area goal, sized at RTL freeze; the synthesized cells with
