@@ -115,6 +115,20 @@ Its incremental step left 1,720 violations. The release run's record
 gives only that stage's total time, not its steps, so the two were not
 compared step by step, and the cause of the longer time was not traced.
 
+The repaired database, drawn by the flow's picture script
+(``flow/pictures.tcl`` with ``PICTURE_STAGE=repair``, the script of the
+``pictures`` target, run on its own at 2 threads beside the tree ECO
+stage), cells of each unit highlighted:
+
+.. image:: pictures/mended_rtl_second_repair_layout.png
+
+Its utilization lines, standard cells, taps and macros over the placeable
+area of each arm of the L:
+
+.. code-block:: text
+
+   utilization: east arm 54.9%, west arm 55.2%
+
 Not run in this record (as written): the tree ECO stage, which had
 started, the timing ECO and final stages, GDS, ``mie``'s own checks and
 sign-off, and the floorplan revision ``mie_eco`` with its checks and
