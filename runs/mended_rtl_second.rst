@@ -129,8 +129,22 @@ area of each arm of the L:
 
    utilization: east arm 54.9%, west arm 55.2%
 
-Not run in this record (as written): the tree ECO stage, which had
-started, the timing ECO and final stages, GDS, ``mie``'s own checks and
+The tree ECO stage started at 02:31 UTC on 2026-12-31. On the repair
+stage's own extraction it reads the port registers further out than the
+repair's port step did on the detailed route's:
+
+.. code-block:: text
+
+   before the tree ECO, fast: setup WNS 142.0 ps, TNS 0.0 ps, hold WNS 5.4 ps, TNS 0.0 ps
+   port registers before the tree ECO, slow: 2658, -38.2 to 66.1 ps off the mean of 386.5 ps
+   port registers before the tree ECO, fast: 2658, -22.5 to 47.1 ps off the mean of 232.1 ps
+
+Its first candidates for the late ``u_read_return`` branch (feeding
+``wire2966`` from ``clknet_4_0_0_u_read_return.r0_clk`` would bring it from
++66.1 to +27.9 ps) were being tried when this record was written.
+
+Not run in this record (as written): the rest of the tree ECO stage,
+the timing ECO and final stages, GDS, ``mie``'s own checks and
 sign-off, and the floorplan revision ``mie_eco`` with its checks and
 sign-off. The build folder keeps every finished stage's database and
 hash, so ``make signoff`` in the same clone resumes at the tree ECO stage.

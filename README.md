@@ -110,8 +110,8 @@ synthesis, setup -24.6 ps and hold +7.6 ps after the route stage's repair. A sec
 on the RTL of commit 9ad076e (run record `mended_rtl_second`) ended its route stage at setup +2.8 ps and
 hold +13.5 ps on global-route parasitics, detailed routing with 0 violations (10,639 s), and its repair
 stage (6,544 s) with 0 routing violations and, on its own extraction, setup +0.2 ps at SS and hold +5.2 ps
-at FF; its port step left port registers up to 56.3 ps after the mean at SS (limit 47.15 ps), which the
-tree ECO stage is for. When this README was written the tree ECO stage was running; the timing ECO and final stages,
+at FF; port registers stand up to 66.1 ps after the mean at SS on that extraction (limit 47.15 ps), which
+the tree ECO stage is for. When this README was written the tree ECO stage was running; the timing ECO and final stages,
 GDS, both revisions' own checks and sign-off, and the floorplan revision `mie_eco` had not run.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
