@@ -12,7 +12,7 @@
 # the clock nets that it changes:
 # - A late branch is fed from an earlier net of the same clock and the same gates: a clock cell on the
 #   latest port register's path moves its input to another net of the tree that has a load within
-#   15 um of it (below).
+#   15 um of it, or within 30 um when no nearer feed fits (below).
 # - A long leaf gets a twin: the registers whose clock pins are slow go to a new buffer of the leaf
 #   buffer's master, placed at their centroid and fed from the leaf buffer's input net; if all of them
 #   are slow, the leaf buffer itself moves to their centroid.
@@ -50,6 +50,7 @@ set port_limit 47.15
 set late_threshold 46.0
 set early_floor [expr {-$port_limit + 10.0}]
 set feed_reach 15000
+set feed_reach_wide 30000
 set slew_trigger 63.0
 set slow_pin 45.0
 
@@ -217,57 +218,64 @@ while {1} {
   # chosen is the one that leaves the latest register latest, 8 ps inside the limit or more, while the
   # earliest below the cell stays 10 ps inside on the early side: the least change of arrival that
   # mends the branch, since an earlier clock takes time from the paths that its registers capture.
+  # Feeds within feed_reach are tried first; only when none of them fits is a load up to
+  # feed_reach_wide away taken (run mended_rtl_second: u_read_return.r0_id[4], 57.1 ps after the mean
+  # at SS, hangs 65 um west of its leaf buffer behind two wire repeaters, and the nearest earlier net
+  # of its gate reaches 23.6 um from the nearer repeater; no feed within 15 um gained anything).
   set chosen ""
   set chosen_offset ""
-  set previous ""
-  foreach cell $path {
-    # The search stops above the first gate: the gate's clock input is the last candidate.
-    if {$previous ne "" && [string match ICG* [[$previous getMaster] getName]]} break
-    set previous $cell
-    # A cell above half of the port registers or more moves the mean with them, and gains nothing.
-    if {2 * [llength [dict get $below [$cell getName]]] >= [dict size $offsets]} break
-    set input [input_iterm $cell]
-    set here [iterm_point $input]
-    set arrival [arrival_ps_timed [sta_pin $input] slow]
-    set signature [clock_signature $input]
-    set earliest [tcl::mathfunc::min {*}[dict get $below [$cell getName]]]
-    foreach net $clock_nets {
-      if {$net eq [$input getNet] || [dict exists $macro_paths [$net getName]]} continue
-      set driver [net_driver $net]
-      if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} continue
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      # A feed comes from a net of the tree's inner levels, whose loads include clock cells.
-      set inner 0
-      foreach iterm $loads {
-        if {[dict exists $clock_cells [[$iterm getInst] getName]]} {
-          set inner 1
+  foreach reach_limit [list $feed_reach $feed_reach_wide] {
+    set previous ""
+    foreach cell $path {
+      # The search stops above the first gate: the gate's clock input is the last candidate.
+      if {$previous ne "" && [string match ICG* [[$previous getMaster] getName]]} break
+      set previous $cell
+      # A cell above half of the port registers or more moves the mean with them, and gains nothing.
+      if {2 * [llength [dict get $below [$cell getName]]] >= [dict size $offsets]} break
+      set input [input_iterm $cell]
+      set here [iterm_point $input]
+      set arrival [arrival_ps_timed [sta_pin $input] slow]
+      set signature [clock_signature $input]
+      set earliest [tcl::mathfunc::min {*}[dict get $below [$cell getName]]]
+      foreach net $clock_nets {
+        if {$net eq [$input getNet] || [dict exists $macro_paths [$net getName]]} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        # A feed comes from a net of the tree's inner levels, whose loads include clock cells.
+        set inner 0
+        foreach iterm $loads {
+          if {[dict exists $clock_cells [[$iterm getInst] getName]]} {
+            set inner 1
+          }
         }
-      }
-      if {!$inner} continue
-      # Nets below the cell itself would close a loop.
-      if {$cell in [clock_path_cells [lindex $loads 0]]} continue
-      if {[clock_signature [lindex $loads 0]] ne $signature} continue
-      set best ""
-      foreach iterm $loads {
-        set reach [distance [iterm_point $iterm] $here]
-        if {$reach > $::feed_reach} continue
-        set gain [expr {$arrival - [arrival_ps_timed [sta_pin $iterm] slow] - 0.2 * $reach / 1000.0}]
-        if {$best eq "" || $gain > [lindex $best 0]} {
-          set best [list $gain [[$iterm getInst] getName] $reach]
+        if {!$inner} continue
+        # Nets below the cell itself would close a loop.
+        if {$cell in [clock_path_cells [lindex $loads 0]]} continue
+        if {[clock_signature [lindex $loads 0]] ne $signature} continue
+        set best ""
+        foreach iterm $loads {
+          set reach [distance [iterm_point $iterm] $here]
+          if {$reach > $reach_limit} continue
+          set gain [expr {$arrival - [arrival_ps_timed [sta_pin $iterm] slow] - 0.2 * $reach / 1000.0}]
+          if {$best eq "" || $gain > [lindex $best 0]} {
+            set best [list $gain [[$iterm getInst] getName] $reach]
+          }
         }
-      }
-      if {$best eq "" || [lindex $best 0] <= 0} continue
-      lassign $best gain load reach
-      set offset [expr {$worst_offset - $gain}]
-      set fits [expr {$offset <= $port_limit - 8.0 && $earliest - $gain >= $early_floor}]
-      puts [format "late branch of %s (%+.1f ps): %s from %s (load %s, %.1f um away), %.1f ps earlier, to %+.1f ps; port registers below from %+.1f ps%s" \
-        $worst $worst_offset [$cell getName] [$net getName] $load [expr {$reach / 1000.0}] $gain $offset $earliest \
-        [expr {$fits ? "" : ", out of the window"}]]
-      if {$fits && ($chosen eq "" || $offset > $chosen_offset)} {
-        set chosen [list $cell $net]
-        set chosen_offset $offset
+        if {$best eq "" || [lindex $best 0] <= 0} continue
+        lassign $best gain load reach
+        set offset [expr {$worst_offset - $gain}]
+        set fits [expr {$offset <= $port_limit - 8.0 && $earliest - $gain >= $early_floor}]
+        puts [format "late branch of %s (%+.1f ps): %s from %s (load %s, %.1f um away), %.1f ps earlier, to %+.1f ps; port registers below from %+.1f ps%s" \
+          $worst $worst_offset [$cell getName] [$net getName] $load [expr {$reach / 1000.0}] $gain $offset $earliest \
+          [expr {$fits ? "" : ", out of the window"}]]
+        if {$fits && ($chosen eq "" || $offset > $chosen_offset)} {
+          set chosen [list $cell $net]
+          set chosen_offset $offset
+        }
       }
     }
+    if {$chosen ne ""} break
   }
   if {$chosen eq ""} {
     error [format "late branch of %s (%+.1f ps): no clock cell above it can be fed earlier" $worst $worst_offset]
