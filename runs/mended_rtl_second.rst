@@ -139,9 +139,44 @@ repair's port step did on the detailed route's:
    port registers before the tree ECO, slow: 2658, -38.2 to 66.1 ps off the mean of 386.5 ps
    port registers before the tree ECO, fast: 2658, -22.5 to 47.1 ps off the mean of 232.1 ps
 
-Its first candidates for the late ``u_read_return`` branch (feeding
-``wire2966`` from ``clknet_4_0_0_u_read_return.r0_clk`` would bring it from
-+66.1 to +27.9 ps) were being tried when this record was written.
+The working session ended while this stage ran; the build was resumed at
+03:39 UTC with ``make gds`` in the same clone, which ran the tree ECO stage
+again from the repair stage's database. Its late-branch step fed
+``max_length2968`` from ``clknet_1_1_0_u_read_return.r0_clk`` (+66.1 to
++38.5 ps at SS for ``u_read_return.r0_id[5]``) and then stopped the stage
+at the next late register:
+
+.. code-block:: text
+
+   late branch: max_length2968 moves from clknet_4_9_0_u_read_return.r0_clk to clknet_1_1_0_u_read_return.r0_clk
+   Error: tree.tcl, 286 late branch of u_read_return.r0_id\[4\]$_DFF_P_ (+57.1 ps): no clock cell above it can be fed earlier
+
+A script that loads the repair stage's database and extraction as the
+stage does and lists, for each clock cell on that register's path, the
+nets of the tree with a load within 20 um (run on its own, outside the
+flow) showed the cause. The register hangs about 65 um west of its leaf
+buffer ``clkbuf_4_1_0_u_read_return.r0_clk`` behind two wire repeaters
+(``wire2963`` at x = 110.8 um, ``wire2962`` at x = 65.3 um). The only
+earlier net of the same gate near the path, ``clknet_1_0_0``, has its
+nearest load 23.6 um from ``wire2963``; within the stage's 15 um reach no
+net gained anything, so no candidate was listed at all. The stage now
+tries a second reach of 30 um when no feed within 15 um fits (the same
+gain model, 0.2 ps lost per um of the added branch at SS). Run again at
+04:13 UTC, the stage chose that feed:
+
+.. code-block:: text
+
+   late branch of u_read_return.r0_id\[4\]$_DFF_P_ (+57.1 ps): wire2963 from clknet_1_0_0_u_read_return.r0_clk (load clkbuf_4_1_0_u_read_return.r0_clk, 23.7 um away), 35.9 ps earlier, to +21.3 ps; port registers below from +24.7 ps
+   late branch: wire2963 moves from clknet_4_1_0_u_read_return.r0_clk to clknet_1_0_0_u_read_return.r0_clk
+   late branches fed anew: 2
+   long leaf clknet_2_2_0_u_write_path.g_queue\[3\].queue_clk: 6 of 12 registers over 45 ps at SS (worst 75.2 ps) go to clkbuf_twin_0_clkbuf_2_2_0_u_write_path.g_queue\[3\].queue_clk (BUFx12_ASAP7_75t_L) at 111492 76095
+   tree ECO: 1 clock cells added or moved, 7 clock nets to route again
+   route in place: 10 held nets over added or moved cells
+   route in place: 17 nets, wires of 10 destroyed
+
+The gains are the stage's estimates on the repair stage's extraction; the
+figures after its own route in place and extraction follow below when
+the stage ends.
 
 Not run in this record (as written): the rest of the tree ECO stage,
 the timing ECO and final stages, GDS, ``mie``'s own checks and
