@@ -698,7 +698,9 @@ register's clock path from the leaf up (as far as its first gate, whose
 clock input is the last candidate, and above fewer than half of the port
 registers) and moves one cell's input to another net of the same clock,
 the same gates and root, off the SRAM feeds, whose load lies within 15 um of
-the cell; of the candidates that bring the latest register 8 ps inside the
+the cell, or within 30 um when no nearer feed fits (a register placed about
+65 um from its leaf buffer behind two wire repeaters had no net of its gate
+within 15 um of its path); of the candidates that bring the latest register 8 ps inside the
 limit and keep the earliest below the cell 10 ps inside the early side, it
 takes the one that changes the arrival least, since an earlier clock takes
 time from the paths that the branch captures. Long leaves: a leaf whose
