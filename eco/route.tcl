@@ -7,7 +7,8 @@ set eco_dir $::env(ECO_DIR)
 
 # DETAILED ROUTE
 # The nets that the revision changed are those left without wires; the incremental global route gave
-# them guides. A pin without an access point (DRT-1231) restarts the router (flow/reroute.tcl). They are routed in place with every other wire held (flow/reroute.tcl), which needs
+# them guides. A pin without an access point (DRT-1231) restarts the router from clean wires
+# (flow/reroute_restart.tcl). They are routed in place with every other wire held (flow/reroute.tcl), which needs
 # about 30 GB at 8 threads, so the route waits until 34 GB are free.
 proc free_gigabytes {} {
   set file [open /proc/meminfo]
@@ -32,6 +33,7 @@ foreach net [$block getNets] {
 # (flow/notch_guard.tcl), and those nets lose their wires and are routed with the changed ones.
 source $::env(MIE_ROOT)/flow/notch_guard.tcl
 source $::env(MIE_ROOT)/flow/reroute.tcl
+source $::env(MIE_ROOT)/flow/reroute_restart.tcl
 guard_notch_wall $block
 foreach net [violation_nets $block $::env(ECO_BASE_DRC)] {
   if {$net ni $changed} {
@@ -56,7 +58,7 @@ set file [open $eco_dir/eco_nets.txt w]
 puts $file [join [lmap net $changed {$net getName}] \n]
 close $file
 
-set left [route_nets $block $changed $eco_dir/logs/eco_drc.rpt]
+set left [route_nets_restarting $block $changed $eco_dir/logs/eco_drc.rpt]
 puts "detailed route: [llength $changed] changed nets, $left violations left"
 
 # ANTENNAS

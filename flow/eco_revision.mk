@@ -41,7 +41,7 @@ $(ECO_DIR)/mie_eco_groute.odb: $(ECO_DIR)/mie_eco.hash $(ECO_DIR)/mie_func.sdc
 	@if grep -E "^\[ERROR|^Error" $(ECO_DIR)/logs/eco.log; then rm -f $@; exit 1; fi
 	@grep -E "^(R pins|R channel|clock tree|ECO cells|ECO nets)" $(ECO_DIR)/logs/eco.log
 
-$(ECO_DIR)/mie_eco_routed.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl \
+$(ECO_DIR)/mie_eco_routed.odb: $(ECO_DIR)/mie_eco_groute.odb $(MIE_ROOT)/eco/route.tcl $(MIE_ROOT)/flow/reroute.tcl $(MIE_ROOT)/flow/reroute_restart.tcl \
   $(MIE_ROOT)/flow/notch_guard.tcl $(MIE_ROOT)/eco/held_over_moved.py $(ECO_BASE_DRC)
 	@echo "eco: mie_eco, detailed route and fill"
 	cd $(MIE_ROOT) && openroad -python -no_init -no_splash -exit eco/held_over_moved.py $< $(ECO_DIR)/held_over_moved.txt \

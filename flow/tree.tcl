@@ -444,10 +444,11 @@ foreach name $held_over {
 }
 puts "route in place: [llength $held_over] held nets over added or moved cells"
 source $::env(MIE_ROOT)/flow/reroute.tcl
+source $::env(MIE_ROOT)/flow/reroute_restart.tcl
 set file [open $::env(FLOW_DIR)/tree_nets.txt w]
 puts $file [join [lmap net $to_route {$net getName}] \n]
 close $file
-set left [route_nets $block $to_route $::env(FLOW_DIR)/logs/tree_drc.rpt]
+set left [route_nets_restarting $block $to_route $::env(FLOW_DIR)/logs/tree_drc.rpt]
 puts "detailed route: [llength $changed] changed clock nets and [llength $held_over] held nets over changed cells, $left violations left"
 
 # UNROUTED NETS
