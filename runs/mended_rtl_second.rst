@@ -174,9 +174,32 @@ gain model, 0.2 ps lost per um of the added branch at SS). Run again at
    route in place: 10 held nets over added or moved cells
    route in place: 17 nets, wires of 10 destroyed
 
-The gains are the stage's estimates on the repair stage's extraction; the
-figures after its own route in place and extraction follow below when
-the stage ends.
+The gains are the stage's estimates on the repair stage's extraction.
+
+About 35 minutes into the route in place, 30% through its incremental
+step with 382 violations, the router stopped at a pin without an access
+point on a cell that the stage had not touched (it lies about 40 um
+from the twin), and the route in place restarted, as it does at a
+DRT-1231, from the routes written back at the stop. The restart's
+incremental step ran 41 minutes and ended in its post-processing:
+
+.. code-block:: text
+
+   route in place: DRT-1231 at u_read_return.log_info\[29\]$_SDFF_PN0_/SE; wires of 5 nets of u_read_return.log_info\[29\]$_SDFF_PN0_ destroyed, restart 1 of 3
+   Error: clknet_0_u_write_path.g_queue\[3\].queue_clk 1 pin not visited #guides = 30
+   Error: clknet_2_2_0_u_write_path.g_queue\[3\].queue_clk 1 pin not visited #guides = 3
+   [ERROR DRT-0206] checkConnectivity error.
+
+Eight nets had a break: the two changed clock nets, four data nets and
+two scan enable nets. The stopped step had written back nets that it had
+ripped up and not finished, and an incremental step routes only nets
+without wires, so it left them broken. The route in place of the tree
+ECO stage and of ``mie_eco`` now goes through a wrapper
+(``flow/reroute_restart.tcl``) that, at a DRT-1231, destroys the wires
+of every net whose wire changed in the stopped step, as well as those of
+the pin's cell, before routing again. The repair stage keeps the route
+in place that built its database (it had no restart in this run). The
+tree ECO stage was started a third time at 05:41 UTC.
 
 Not run in this record (as written): the rest of the tree ECO stage,
 the timing ECO and final stages, GDS, ``mie``'s own checks and
