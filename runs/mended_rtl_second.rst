@@ -178,8 +178,8 @@ The gains are the stage's estimates on the repair stage's extraction.
 
 About 35 minutes into the route in place, 30% through its incremental
 step with 382 violations, the router stopped at a pin without an access
-point on a cell that the stage had not touched (it lies about 40 um
-from the twin), and the route in place restarted, as it does at a
+point on a cell that the stage had not touched (about 44 um west of
+the twin), and the route in place restarted, as it does at a
 DRT-1231, from the routes written back at the stop. The restart's
 incremental step ran 41 minutes and ended in its post-processing:
 
