@@ -111,8 +111,14 @@ on the RTL of commit 9ad076e (run record `mended_rtl_second`) ended its route st
 hold +13.5 ps on global-route parasitics, detailed routing with 0 violations (10,639 s), and its repair
 stage (6,544 s) with 0 routing violations and, on its own extraction, setup +0.2 ps at SS and hold +5.2 ps
 at FF; port registers stand up to 66.1 ps after the mean at SS on that extraction (limit 47.15 ps), which
-the tree ECO stage is for. When this README was written the tree ECO stage was running; the timing ECO and final stages,
-GDS, both revisions' own checks and sign-off, and the floorplan revision `mie_eco` had not run.
+the tree ECO stage is for. That stage stopped twice on this database, and both causes are mended in the
+flow: its late-branch step found no feed within 15 um for `u_read_return.r0_id[4]` (+57.1 ps), 65 um from
+its leaf buffer, and now takes a feed up to 30 um away when no nearer one fits (estimated +21.3 ps); and its
+route in place, restarted after a pin without an access point (DRT-1231), kept 8 nets that the stopped step
+had left broken (DRT-0206), and now destroys the wires that the stopped step changed before routing again
+(`flow/reroute_restart.tcl`). When this README was written the tree ECO stage was running a third time; the
+timing ECO and final stages, GDS, both revisions' own checks and sign-off, and the floorplan revision
+`mie_eco` had not run.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
@@ -165,6 +171,9 @@ Open:
   that reads hold inside it worse than its own per-corner run does.
 - The repair stage's own port register set (for its clock swaps) still leaves out the scan ports; only the
   tree ECO stage takes them.
+- The repair stage still calls the route in place without the restart wrapper: after a DRT-1231 it would
+  route again from the routes that the stopped step wrote back, which can leave a net broken (DRT-0206).
+  Its database in run `mended_rtl_second` had no restart; changing it would build that stage again.
 - The tree stage chooses SRAM feed taps on placement estimates: in the sixth run the key-power macro's
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
 - Throughput margin: writes alone run at exactly 64.50 cycles a chunk, the limit, because MC W carries
