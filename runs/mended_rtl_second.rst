@@ -201,8 +201,76 @@ the pin's cell, before routing again. The repair stage keeps the route
 in place that built its database (it had no restart in this run). The
 tree ECO stage was started a third time at 05:41 UTC.
 
-Not run in this record (as written): the rest of the tree ECO stage,
-the timing ECO and final stages, GDS, ``mie``'s own checks and
-sign-off, and the floorplan revision ``mie_eco`` with its checks and
-sign-off. The build folder keeps every finished stage's database and
-hash, so ``make signoff`` in the same clone resumes at the tree ECO stage.
+The third try restarted once and then ran to its end (8,341 s for the
+stage; its route in place 5,712 s):
+
+.. code-block:: text
+
+   route in place: DRT-1231 at u_read_return.log_info\[29\]$_SDFF_PN0_/SE; wires of 435 nets destroyed (433 changed by the router, and the nets of u_read_return.log_info\[29\]$_SDFF_PN0_), restart 1 of 3
+   route in place: incremental step, 2334 violations, 2204 s
+   route in place: violation step 0, 1274 violations, 4951 s
+   route in place: violation step 1, 393 violations, 5549 s
+   route in place: violation step 2, 382 violations, 5708 s
+   route in place: violation step 23, 382 violations, 5710 s
+   detailed route: 7 changed clock nets and 10 held nets over changed cells, 382 violations left
+   after the tree ECO, slow: setup WNS -0.6 ps, TNS -0.6 ps, hold WNS 19.7 ps, TNS 0.0 ps
+   after the tree ECO, fast: setup WNS 141.3 ps, TNS 0.0 ps, hold WNS 5.1 ps, TNS 0.0 ps
+   port registers after the tree ECO, slow: 2658, -38.4 to 43.0 ps off the mean of 386.9 ps
+   port registers after the tree ECO, fast: 2658, -22.6 to 33.0 ps off the mean of 232.4 ps
+
+Violation steps 3 to 23 took under a second each and changed nothing.
+The router's report (``tree_drc.rpt``) lists the same 382 markers as at
+the stop of the first try: 343 Metal Spacing, 21 Short, 15 and 2
+end-of-line rules and 1 cut spacing, spread over the whole die (x 2.7 to
+250.6 um), 308 of them with a clock net and 182 with VDD or VSS, 46 with
+one of the 17 nets routed in place. The stage writes its count and does
+not stop on it. The sign-off's ``routing`` check read 0 router
+violations on the final database and its ``drc`` check 0 violations
+(below); why the router's own markers and the sign-off differ was not
+traced.
+
+The timing ECO stage (429 s) made 10 setup swaps and 1 SRAM feed swap:
+setup +0.7 ps at SS, hold +5.1 ps at FF. The final stage (242 s) and GDS
+followed. The final database, drawn by ``make route-pictures``:
+
+.. image:: pictures/mended_rtl_second_final_layout.png
+
+Own checks on the final database (``make check-floorplan``, ``scan-sim``,
+``reset-sim``, ``check-layout``, ``check-layout-selftest``): all passed
+but ``check-floorplan``, whose utilization line failed as on the release
+(``FAIL utilization 55.4% is not within 3 points of 50%``); scan shift
+passed on all 8 chains.
+
+``signoff run signoff/mie.toml -j 8 --record`` on the final database (in
+the clone, so ``lock`` was not applicable):
+
+.. code-block:: text
+
+   SIGNOFF FAIL mie (not signed off): 26 passed; failed: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  gatesim      0 of 24 items passed, 1552 s
+           fail synth/test=basic,seed=1: fails from ones: BENCH FAIL a csr READY or response is high while cfg_rst_n is low (test basic, core cycle 2, time 2000)
+   PASS  slack        36 of 36 items passed, 434 s
+   PASS  routing      6 of 6 items passed, 1287 s
+   PASS  drc          3 of 3 items passed, 2001 s
+
+Figures from its report: setup +2.1 ps at SS, +92.9 at TT, +142.2 at FF
+(functional), shift +5.05 ns at SS; hold +19.7 ps at SS, +12.5 at TT,
++5.1 at FF; figures clock_slew_ps 50.0 and port_skew_ns 0.0714; IR drop 1.31%
+(9.2 mV); power 119.0 mW; 68,791 cells at synthesis; wire length
+772,606 um; router violations 0; DRC 0.
+
+The gate-level runs fail on both netlists (synthesized and final) in the
+runs that start every flop at 1 (``ones``; the final netlist also from
+seed 2): at the second core cycle, while ``cfg_rst_n`` is low, a csr
+response is valid. Read from ``mie_csr``: the cfg reset clears the
+transfer state only when no handshaken write is being carried to the
+core (``carry``); from all-ones flops ``carry`` is 1 (``core_seen`` and
+``write_sent`` are 1), so ``csr_bvalid`` stays 1 through the first cfg
+reset edges. In reachable states ``csr_bvalid`` and ``write_sent`` are
+never 1 together, so the RTL bench does not see it. This is a defect of
+the RTL of commit 9ad076e (the carry of a write across ``cfg_rst_n``);
+it is not mended in this record.
+
+Not run in this record (as written): the floorplan revision ``mie_eco``
+with its checks and sign-off, and a layout of an RTL with the csr
+defect above mended.

@@ -272,12 +272,12 @@ blank until a run reaches those stages.
      - 68,545 at synthesis; 71,867 placed, SLVT 9.7%
      - 51.8% utilization after placement
    * - mended_rtl_second
-     - RTL of commit 9ad076e, flow of commit b4acd2e
-     - repair stage (0 routing violations after its route in place)
-     - +0.2 (the repair stage's extraction)
+     - RTL of commit 9ad076e, flow of commit b4acd2e to the repair stage, tree ECO stage of commit a47c50a
+     - final stage, GDS and ``signoff run --record``: SIGNOFF FAIL (26 passed; gatesim failed, a csr response during cfg reset from all-ones flops)
+     - +2.1 (sign-off, SS)
      - 0.0
-     - +5.2
+     - +5.1 (sign-off, FF)
      - 0
-     - 0 routing violations after the detailed route
-     - 68,803 at synthesis; 72,315 placed, SLVT 9.4%; 81,732 at the route stage
-     - 50.2% of the core at synthesis
+     - sign-off routing 0 router violations, DRC 0; the tree ECO stage's router listed 382
+     - 68,791 at synthesis (sign-off); 72,315 placed, SLVT 9.4%
+     - 55.4% routed (check-floorplan failed)
