@@ -13,8 +13,8 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 Release 1.0 (commit 917064e) is signed off, and the layout rows below are its figures. The RTL has
 changed since: defects found against the interface specification were mended (Status, below), so
-the present RTL has not been signed off yet: its layout run (run record `mended_rtl_second`) had
-not reached sign-off when this README was written (Status, below). The function rows (bench, throughput, coverage,
+the present RTL has not been signed off: its layout run (run record `mended_rtl_second`) gave
+`SIGNOFF FAIL` (26 passed; the gate-level runs failed on a csr defect of the present RTL, Open, below). The function rows (bench, throughput, coverage,
 mutants) are of the present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make
 function`) and `make rates` on commit 9ad076e.
 
@@ -113,12 +113,16 @@ stage (6,544 s) with 0 routing violations and, on its own extraction, setup +0.2
 at FF; port registers stand up to 66.1 ps after the mean at SS on that extraction (limit 47.15 ps), which
 the tree ECO stage is for. That stage stopped twice on this database, and both causes are mended in the
 flow: its late-branch step found no feed within 15 um for `u_read_return.r0_id[4]` (+57.1 ps), 65 um from
-its leaf buffer, and now takes a feed up to 30 um away when no nearer one fits (estimated +21.3 ps); and its
-route in place, restarted after a pin without an access point (DRT-1231), kept 8 nets that the stopped step
-had left broken (DRT-0206), and now destroys the wires that the stopped step changed before routing again
-(`flow/reroute_restart.tcl`). When this README was written the tree ECO stage was running a third time; the
-timing ECO and final stages, GDS, both revisions' own checks and sign-off, and the floorplan revision
-`mie_eco` had not run.
+its leaf buffer, and now takes a feed up to 30 um away when no nearer one fits; and its route in place,
+restarted after a pin without an access point (DRT-1231), kept 8 nets that the stopped step had left broken
+(DRT-0206), and now destroys the wires that the stopped step changed before routing again
+(`flow/reroute_restart.tcl`). Its third try ended with port registers -38.4 to +43.0 ps from the mean at SS
+and -22.6 to +33.0 at FF (limit 47.15 ps); its router listed 382 markers it could not clear (cause not
+traced). After the timing ECO (+0.7 ps), final and GDS stages, the whole `signoff run --record` on the final
+database gave `SIGNOFF FAIL mie (not signed off): 26 passed; failed: gatesim`: setup +2.1 ps at SS, hold
++5.1 ps at FF, routing 0 router violations and DRC 0 in the sign-off's own checks, IR drop 1.31%, power
+119.0 mW; `make check-floorplan` failed on utilization (55.4%), the other own checks passed. `mie_eco` was
+not built on it.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
@@ -151,11 +155,15 @@ Closed since `closure_sixth_tree_eco` (design review L-26) and in the release ru
 
 Open:
 
-- The present RTL is not signed off: run `mended_rtl_second` (above) has not reached sign-off of `mie`
-  and has not built `mie_eco`. Its build folder resumes from the last stage that it finished, by the
-  stages' content hashes; what remains is about 5 hours at the committed thread counts (the tree ECO,
-  timing ECO and final stages, GDS, `mie`'s checks and sign-off, then `mie_eco`). Until then no
-  layout figure in the table is of the present RTL.
+- The present RTL is not signed off, and no layout figure in the table is of it. Its gate-level runs fail
+  (`gatesim`, 0 of 24, run `mended_rtl_second`): from all-ones flops a csr write response is valid while
+  `cfg_rst_n` is low. In `mie_csr` the cfg reset clears the transfer state only when no handshaken write
+  is being carried to the core, and all-ones flops look like such a write (`core_seen` and `write_sent`
+  at 1) with `csr_bvalid` at 1, a state that the RTL never reaches from reset, so the RTL bench does not
+  see it. The RTL needs a mend and a bench case that fails without it, then a layout of both revisions.
+- The tree ECO stage's route in place ended with 382 markers of its router (Metal Spacing and shorts, 308
+  with a clock net, spread over the die) that its violation steps did not change, while the sign-off's
+  routing and DRC checks read 0 on the final database. The stage does not stop on its count.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
   The outline is held at the specification's die-area goal, sized at RTL freeze; the synthesized cells with
   the SRAMs fill 46.3% of its core, full scan takes it to about 49%, and the tree, the hold buffers and the
