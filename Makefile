@@ -21,7 +21,7 @@ lint:
 
 # FUNCTION
 
-.PHONY: bench function reference unit rates
+.PHONY: bench function reference unit powerup rates
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
@@ -35,12 +35,16 @@ rates:
 	scripts/rates.sh $(RATES_SEEDS)
 
 unit:
-	for unit in wrappers pad_gen clmul64 mac_pipe tensor_table csr; do tests/unit/run.sh $$unit verilator; done
+	for unit in wrappers pad_gen clmul64 mac_pipe tensor_table csr csr_powerup; do tests/unit/run.sh $$unit verilator; done
+
+# The csr from 64 random power-up states and four reset orders (tests/unit/mie_csr_powerup_tb.sv).
+powerup:
+	tests/unit/run.sh csr_powerup verilator
 
 # CI
 
 .PHONY: ci
-ci: function rates reference flow-ci early
+ci: function powerup rates reference flow-ci early
 
 # SIGN-OFF
 # Both revisions are rebuilt from the checkout: mie to its GDS, then the floorplan revision mie_eco from

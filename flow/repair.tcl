@@ -336,8 +336,10 @@ if {[llength $changed]} {
 
 # DETAILED ROUTE
 # The changed nets, and the nets at the violations that the detailed route stage left, are routed in
-# place with every other wire held (flow/reroute.tcl). The log gives the count of nets and the time.
+# place with every other wire held (flow/reroute.tcl), restarted from clean wires after a DRT-1231
+# (flow/reroute_restart.tcl). The log gives the count of nets and the time.
 source $::env(MIE_ROOT)/flow/reroute.tcl
+source $::env(MIE_ROOT)/flow/reroute_restart.tcl
 set violating [violation_nets $block $::env(FLOW_DIR)/logs/droute_drc.rpt]
 puts "repair: [llength $violating] nets at the detailed route's violations: [lmap net $violating {$net getName}]"
 set to_route $changed
@@ -350,7 +352,7 @@ set file [open $::env(FLOW_DIR)/repair_nets.txt w]
 puts $file [join [lmap net $to_route {$net getName}] \n]
 close $file
 if {[llength $to_route]} {
-  set left [route_nets $block $to_route $::env(FLOW_DIR)/logs/repair_drc.rpt]
+  set left [route_nets_restarting $block $to_route $::env(FLOW_DIR)/logs/repair_drc.rpt]
   puts "detailed route: [llength $changed] changed nets and [llength $violating] at violations, $left violations left"
 } else {
   puts "detailed route: no net to route"

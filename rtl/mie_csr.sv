@@ -67,6 +67,7 @@ module mie_csr (
   logic        interrupt_pending;
   logic        core_seen;         // core_rst_n at the last cfg_clk edge
   logic        carry;             // handshaken write still owed to the core
+  logic        transfer_whole;    // the transfer flops hold a state that accesses can reach
   logic        orphan;            // responses of the carried accesses are dropped
 
   // Protection, strobes and the byte offset are not used by the register map.
@@ -81,8 +82,12 @@ module mie_csr (
   // cfg_clk edge of either reset and rise at the first edge after it. A write
   // whose AW and W were both taken before a cfg reset is still carried to the
   // core, so the link stays up until it has been answered there. The core reset port arrives late,
-  // so the carry reads it from a register rather than on the reset of every csr flop.
-  assign carry = core_seen && (write_sent || (aw_held && w_held && !csr_bvalid));
+  // so the carry reads it from a register rather than on the reset of every csr flop. Only a whole
+  // transfer state is carried: at most one access with the core, and the toggles apart exactly when
+  // one is. Power-up flops that are not whole are cleared by the cfg reset like any others.
+  assign transfer_whole = !(write_sent && read_sent)
+                          && ((write_sent || read_sent) == (request_toggle != response_seen));
+  assign carry = core_seen && transfer_whole && (write_sent || (aw_held && w_held && !csr_bvalid));
 
   always_ff @(posedge cfg_clk) begin
     core_seen <= core_rst_n;
@@ -140,6 +145,7 @@ module mie_csr (
       if (!cfg_rst_n) begin
         orphan     <= 1'b1;
         ar_held    <= 1'b0;
+        csr_bvalid <= 1'b0;
         csr_rvalid <= 1'b0;
       end else if (csr_arvalid && csr_arready) begin
         ar_held <= 1'b1;

@@ -97,7 +97,9 @@ module mie_csr_regs (
   // REQUEST HANDSHAKE
   // The toggles belong to the AXI4-Lite side, so a core reset leaves them and
   // only a cfg reset (link_up low) clears them. An access cut off by a cfg
-  // reset then finishes with both toggles at zero, which gives no response.
+  // reset then finishes with both toggles at zero, which gives no response. With no command in
+  // progress the response toggle follows the request seen, which an answered access has left equal;
+  // so toggles that power-up left apart are brought together.
   // A staging write waits while a command runs, which still reads the staging registers.
   assign stage_write = request_write && request_address[13:4] == STAGE_FIRST_WORD[13:4];
   assign take = core_up && link_up && state == IDLE && request_toggle != request_seen && !(stage_write && busy);
@@ -115,7 +117,7 @@ module mie_csr_regs (
       if (!take_command) begin
         response_toggle <= request_toggle;
       end
-    end else if (finish || drop) begin
+    end else if (finish || drop || state == IDLE) begin
       response_toggle <= request_seen;
     end
   end

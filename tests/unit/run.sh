@@ -54,6 +54,20 @@ case $unit in
     sources="rtl/mie_clock_gate.sv rtl/mie_csr_regs.sv rtl/mie_csr.sv"
     plusargs=""
     ;;
+  csr_powerup)
+    # One run per random power-up state (every flop drawn by Verilator from the seed) and reset order.
+    [ "$simulator" = verilator ] || { echo "run.sh: csr_powerup needs verilator's random start" >&2; exit 1; }
+    sources="rtl/mie_clock_gate.sv rtl/mie_csr_regs.sv rtl/mie_csr.sv"
+    plusargs=""
+    build_flags="--x-initial unique --x-assign unique"
+    runs=""
+    for seed in $(seq 1 ${POWERUP_SEEDS:-64}); do
+      for order in 0 1 2 3; do
+        runs="$runs+verilator+rand+reset+2 +verilator+seed+$seed +seed=$seed +order=$order
+"
+      done
+    done
+    ;;
   mac_pipe)
     sources="rtl/mie_clock_gate.sv rtl/mie_sram_1rw.sv rtl/mie_regfile_1r1w.sv rtl/mie_key_powers.sv
       rtl/mie_clmul64.sv rtl/mie_mac_lanes.sv rtl/mie_mac_accum.sv rtl/mie_mac_pipe.sv"
@@ -67,10 +81,35 @@ esac
 
 case $simulator in
   verilator)
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 ${build_flags:-} \
       -Mdir "$work/obj" --top-module "mie_${unit}_tb" -o sim \
       $models $sources "tests/unit/mie_${unit}_tb.sv" > "$work/build.log" 2>&1 \
       || { tail -30 "$work/build.log"; exit 1; }
+    if [ -n "${runs:-}" ]; then
+      : > "$work/run.log"
+      failed=0
+      while IFS= read -r args; do
+        [ -n "$args" ] || continue
+        # shellcheck disable=SC2086
+        "$work/obj/sim" $args > "$work/one.log" 2>&1 || true
+        cat "$work/one.log" >> "$work/run.log"
+        if grep -q 'BENCH FAIL' "$work/one.log" || ! grep -q '^BENCH PASS$' "$work/one.log"; then
+          failed=$((failed + 1))
+          echo "run.sh: $unit failed with $args" >&2
+          grep 'BENCH FAIL' "$work/one.log" | head -3 >&2
+        fi
+      done <<EOF_RUNS
+$runs
+EOF_RUNS
+      total=$(printf '%s' "$runs" | grep -c .)
+      echo "run.sh: $unit: $failed of $total runs failed"
+      if [ "$failed" -ne 0 ]; then
+        echo "run.sh: $unit failed on $simulator" >&2
+        exit 1
+      fi
+      echo "BENCH PASS" >> "$work/run.log"
+      exit 0
+    fi
     "$work/obj/sim" $plusargs | tee "$work/run.log"
     ;;
   icarus)
