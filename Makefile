@@ -37,7 +37,7 @@ rates:
 unit:
 	for unit in wrappers pad_gen clmul64 mac_pipe tensor_table csr csr_powerup; do tests/unit/run.sh $$unit verilator; done
 
-# The csr from 64 random power-up states and four reset orders (tests/unit/mie_csr_powerup_tb.sv).
+# The csr from 1000 random power-up states and five reset orders (tests/unit/mie_csr_powerup_tb.sv).
 powerup:
 	tests/unit/run.sh csr_powerup verilator
 

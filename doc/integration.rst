@@ -133,6 +133,11 @@ hold for them.
   that no burst is open across it. ``cfg_rst_n`` must be asserted for at
   least 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles). Both are synchronous to
   their own clock, with 40% of the clock period as input budget.
+* At power-up, hold ``cfg_rst_n`` and ``core_rst_n`` low together on at
+  least two consecutive ``cfg_clk`` edges. A cfg reset with the core out of reset may
+  otherwise carry to the register map a write that the power-up state of
+  the csr flops looks like (Interface, Clocks and resets, ``cfg_rst_n``
+  row); every csr access is answered either way.
 * After a core reset every tensor and key slot is invalid. Software must
   load keys, key powers and tensors again before traffic is accepted with
   OKAY.

@@ -94,7 +94,14 @@ Both resets are synchronous and active low.
        ``cfg_rst_n`` is sampled low) still takes effect, and a command so
        written completes, but its response is dropped. A read in progress
        gets no response, and a handshake on the edge at which the reset
-       starts may be dropped.
+       starts may be dropped. From any start state, every csr access
+       presented after the reset is answered, and no response is raised
+       without a request. The csr flops cannot tell such a write from a
+       power-up state that looks like one, so after power-up a cfg reset
+       with ``core_rst_n`` high may carry to the register map a write that
+       no master made (its response dropped); a cfg reset in which
+       ``core_rst_n`` is low on two consecutive ``cfg_clk`` edges carries
+       nothing.
      - every register of the map; NoC traffic runs on
 
 ``core_rst_n`` resets the engine together with its AXI partners on both sides

@@ -9,7 +9,9 @@
 //   1: the same without the second core reset (the read in the first cycle after the cfg reset);
 //   2: cfg alone only, with the core never reset, then a core reset, then the read;
 //   3: a write handshaken on the last cfg_clk edge before a cfg reset (after both resets), which must
-//      still take effect, then the read.
+//      still take effect, then the read;
+//   4: both resets together (core_rst_n low on two consecutive cfg_clk edges of the cfg reset), which
+//      carries no write: the read, the register map at its reset values and no command.
 `timescale 1ns / 1ps
 module mie_csr_powerup_tb;
 
@@ -115,6 +117,21 @@ module mie_csr_powerup_tb;
   // The engine takes any command at once (none is written here; a power-up one may be pending).
   always @(negedge core_clk) begin
     command_ready <= command_valid;
+  end
+
+  // No command and no register write after both resets together (order 4). A write that the
+  // register map takes is read at its take signal, since a write to a random address may change
+  // nothing that a read shows.
+  bit commands_watched = 1'b0;
+  bit command_seen = 1'b0;
+  bit write_seen = 1'b0;
+  always @(posedge core_clk) begin
+    if (commands_watched && command_valid) begin
+      command_seen = 1'b1;
+    end
+    if (commands_watched && dut.registers.take && dut.registers.request_write) begin
+      write_seen = 1'b1;
+    end
   end
 
   // No response without a request, once a cfg reset has acted. A response that a request of this bench
@@ -249,6 +266,15 @@ module mie_csr_powerup_tb;
         repeat (gap) @(negedge core_clk);
         core_reset(second_core);
       end
+      4: begin
+        fork
+          core_reset(first_core);
+          cfg_reset();
+        join
+        // The register map takes nothing while its core reset is on, so watching starts here.
+        commands_watched = 1'b1;
+        judging = 1'b1;
+      end
       default: begin
         core_reset(first_core);
         cfg_reset();
@@ -284,6 +310,27 @@ module mie_csr_powerup_tb;
         $display("BENCH FAIL a write taken before a cfg reset did not take effect: FLUSH_TIME %h", read_value);
         errors++;
       end
+    end
+    if (order == 4) begin
+      for (int i = 0; i < 26; i++) begin
+        logic [15:0] address;
+        logic [31:0] expected;
+        address = i < 10 ? 16'(4 * (i + 2)) : 16'h0040 + 16'(4 * (i - 10));
+        expected = address == FLUSH_TIME_ADDRESS ? 32'd256 : 32'd0;
+        if (address inside {16'h0018, 16'h001c, 16'h0028, 16'h002c}) continue;
+        read(address, read_value);
+        if (read_value !== expected) begin
+          $display("BENCH FAIL register %h reads %h after both resets from power-up, expected %h",
+                   address, read_value, expected);
+          errors++;
+        end
+      end
+      if (command_seen || write_seen) begin
+        $display("BENCH FAIL a %0s after both resets from power-up", command_seen ? "command was issued"
+                 : "write reached the register map");
+        errors++;
+      end
+      commands_watched = 1'b0;
     end
     write(FLUSH_TIME_ADDRESS, 32'h0000_0077);
     read(FLUSH_TIME_ADDRESS, read_value);

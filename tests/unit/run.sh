@@ -61,8 +61,8 @@ case $unit in
     plusargs=""
     build_flags="--x-initial unique --x-assign unique"
     runs=""
-    for seed in $(seq 1 ${POWERUP_SEEDS:-64}); do
-      for order in 0 1 2 3; do
+    for seed in $(seq 1 ${POWERUP_SEEDS:-1000}); do
+      for order in 0 1 2 3 4; do
         runs="$runs+verilator+rand+reset+2 +verilator+seed+$seed +seed=$seed +order=$order
 "
       done
