@@ -21,7 +21,7 @@ lint:
 
 # FUNCTION
 
-.PHONY: bench function reference unit powerup rates
+.PHONY: bench function reference unit powerup rates rates-reads
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bench
 
@@ -33,6 +33,10 @@ reference:
 
 rates:
 	scripts/rates.sh $(RATES_SEEDS)
+
+# Reads on 8 IDs with a controller that interleaves R beats (not in make ci: a listed miss).
+rates-reads:
+	RATES_SET=reads scripts/rates.sh $(RATES_SEEDS)
 
 unit:
 	for unit in wrappers pad_gen clmul64 mac_pipe tensor_table csr csr_powerup; do tests/unit/run.sh $$unit verilator; done

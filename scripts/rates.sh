@@ -1,11 +1,18 @@
 #!/bin/bash
 # Usage: scripts/rates.sh [seed ...]
+# RATES_SET=reads runs instead reads on 8 IDs, sequential chunks, against the interface's 66.5 cycles a
+# chunk (make rates-reads), on seeds 1 to 49 unless seeds are given.
 set -eo pipefail
 root=$(pwd)
+set_name=${RATES_SET:-mixed}
 work=$root/build/rates
-seeds=${*:-1 2 3 4 5 6 7 8}
+[ "$set_name" = mixed ] || work=$root/build/rates_$set_name
 jobs=${RATES_JOBS:-4}
-limit=64.5
+case $set_name in
+  mixed) seeds=${*:-1 2 3 4 5 6 7 8}; limit=64.5 ;;
+  reads) seeds=${*:-$(seq 1 49)}; limit=66.5 ;;
+  *) echo "rates.sh: unknown RATES_SET $set_name" >&2; exit 1 ;;
+esac
 mkdir -p "$work/models" "$work/runs"
 
 # MODELS
@@ -61,6 +68,14 @@ build obj32 -DMIE_CONTEXTS=32
 : > "$work/list"
 for contexts in 24 32; do
   for seed in $seeds; do
+    if [ "$set_name" = reads ]; then
+      # 200 reads of one tensor in chunk order, read k on ID k mod 8, all presented at once; the
+      # controller answers a data read 200 cycles after its AR and a MAC line fetch 60 after, keeps
+      # each ID's order, and sends each cycle a beat of a read picked at random among those due, so
+      # beats of different IDs interleave. The write latencies are unused.
+      echo "$contexts reads any 200 200 100 100 1 200 $seed +ids=8 +line_latency_min=60 +line_latency_max=60" >> "$work/list"
+      continue
+    fi
     for order in in any; do
       echo "$contexts mixed $order 30 50 10 20 1 600 $seed" >> "$work/list"
       echo "$contexts mixed $order 52 68 52 68 1 600 $seed" >> "$work/list"
@@ -73,12 +88,13 @@ done
 
 run_one() {
   local contexts=$1 traffic=$2 order=$3 low=$4 high=$5 write_low=$6 write_high=$7 tensors=$8 requests=$9 seed=${10}
+  shift 10
   local obj=obj
   [ "$contexts" = 24 ] || obj=obj$contexts
   local log=$work/runs/$contexts-$traffic-$order-$low-$tensors-$seed.log
   "$work/$obj/bench" +verilator+seed+"$seed" +test=rates +seed="$seed" +traffic="$traffic" +order="$order" \
     +latency_min="$low" +latency_max="$high" +write_latency_min="$write_low" +write_latency_max="$write_high" \
-    +read_tensors="$tensors" +requests="$requests" +period_ns=0.943 > "$log" 2>&1 || true
+    +read_tensors="$tensors" +requests="$requests" "$@" +period_ns=0.943 > "$log" 2>&1 || true
 }
 export -f run_one
 export work
@@ -87,7 +103,7 @@ xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$work/list"
 # TABLE
 failed=0
 printf "%-8s %-7s %-6s %-10s %-7s %5s %9s\n" contexts traffic order latency tensors seed cycles
-while read -r contexts traffic order low high write_low write_high tensors requests seed; do
+while read -r contexts traffic order low high write_low write_high tensors requests seed extra; do
   log=$work/runs/$contexts-$traffic-$order-$low-$tensors-$seed.log
   figure=$(sed -n 's/^FIGURE rate_cycles_per_chunk //p' "$log")
   if ! grep -q '^BENCH PASS$' "$log" || [ -z "$figure" ]; then

@@ -2368,6 +2368,9 @@ package mie_tb_tests_pkg;
       int writes;
       int first;
       int last;
+      int ids;
+      int line_latency_min;
+      int line_latency_max;
       real per_chunk;
       traffic = "mixed";
       order = "in";
@@ -2385,7 +2388,13 @@ package mie_tb_tests_pkg;
       void'($value$plusargs("write_latency_max=%d", write_latency_max));
       void'($value$plusargs("requests=%d", total));
       void'($value$plusargs("read_tensors=%d", read_tensors));
-      if (traffic != "mixed" && traffic != "writes") begin
+      ids = 8;
+      void'($value$plusargs("ids=%d", ids));
+      line_latency_min = latency_min;
+      line_latency_max = latency_max;
+      void'($value$plusargs("line_latency_min=%d", line_latency_min));
+      void'($value$plusargs("line_latency_max=%d", line_latency_max));
+      if (traffic != "mixed" && traffic != "writes" && traffic != "reads") begin
         fail($sformatf("rates: unknown traffic %0s", traffic));
       end
       if (order != "in" && order != "any") begin
@@ -2400,6 +2409,8 @@ package mie_tb_tests_pkg;
       quiet_controller(latency_min, latency_max);
       mc_write_latency_min = write_latency_min;
       mc_write_latency_max = write_latency_max;
+      mc_line_latency_min = line_latency_min;
+      mc_line_latency_max = line_latency_max;
       mc_reorder = order == "any";
       mc_interleave = order == "any";
       setup_engine(1'b0, 64);
@@ -2418,7 +2429,10 @@ package mie_tb_tests_pkg;
         while (outstanding_requests >= 32) begin
           @(core_tick);
         end
-        if (traffic == "mixed" && i % 2 == 0) begin
+        if (traffic == "reads") begin
+          // Reads on several IDs, sequential chunks (interface, Rates): read i on ID i mod ids.
+          void'(read_chunk(i % ids, 5, i));
+        end else if (traffic == "mixed" && i % 2 == 0) begin
           void'(read_chunk((i / 2) % 16, reads % read_tensors == 0 ? 5 : 6 + reads % read_tensors,
                            reads / read_tensors));
           reads++;
@@ -2429,7 +2443,7 @@ package mie_tb_tests_pkg;
         end
       end
       wait_idle();
-      first = 64;
+      first = traffic == "reads" ? 32 : 64;
       last = completion_cycles.size() - 17;
       per_chunk = real'(completion_cycles[last] - completion_cycles[first]) / real'(last - first);
       $display("FIGURE rate_cycles_per_chunk %0.2f", per_chunk);

@@ -1,0 +1,68 @@
+Third run on the mended RTL
+===========================
+
+A whole ``make signoff`` of both revisions on the RTL of commit b586e79
+(the mends of run record ``mended_rtl_second``, and the csr carry through a
+cfg reset only from a whole transfer state, with the register file's
+response toggle following the request seen while idle), in a clone of
+commit b586e79 with a build folder of its own, at the committed thread
+counts (8, and 12 for the detailed route, repair and tree ECO stages). The
+flow is ``mended_rtl_second``'s but for the repair stage's route in place,
+which now restarts from clean wires after a DRT-1231 as the tree ECO stage
+does. Nothing from an earlier build was read: the build folder was empty.
+
+The run was started at 2026-12-31 16:03 UTC.
+
+Gate-level runs on the synthesized netlist
+------------------------------------------
+
+``signoff run signoff/mie.toml --only gatesim`` on the synthesized
+netlist, beside placement: all twelve runs passed from the three random
+starts and from all ones (48 logs, each ending in BENCH PASS). The check's
+item for the final netlist failed, as it must, since no final database
+existed yet; the check as a whole stands at sign-off.
+
+Stages to detailed routing
+--------------------------
+
+Synthesis: 68,389 cells, 14,640.9 um2 with the macros. Floorplan: cells
+10,306 um2, macros 5,438 um2 in a core of 31,406 um2 (50.1% at
+synthesis).
+
+Placement (427 s), placement parasitics and ideal clocks:
+
+.. code-block:: text
+
+   worst slack max -7.2
+   tns max -115.1
+   worst slack min -11.8
+   placed cells 71745, SLVT 9.7%
+
+Tree stage (982 s):
+
+.. code-block:: text
+
+   cfg_clk delay buffers 13, left 0.4 ps ahead of core_clk
+   port registers 2702: -52.3 to 69.8 ps off the mean before, -30.1 to 75.5 after; 2 late ones moved up, 130 early ones delayed by 15 buffers
+   slow: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 20.2 ps
+   slow: mean insertion delay of core_clk 408.2 ps
+   slow: mean insertion delay of cfg_clk 411.6 ps
+   fast: setup WNS 135.2 ps, TNS 0.0 ps, hold WNS 9.7 ps
+
+On the tree stage's estimates eleven SRAM clock arrivals are within 11 ps
+of their targets at SS; the second descriptor macro
+(``u_tensor_table.g_desc[1]``, tapped from ``net2803``) arrives at
+418.6 ps against 387.6 ps, 31.0 ps late (tolerance 25 ps at sign-off's
+own check, ``make check-layout``). The timing ECO stage swaps the feed
+of a macro later than its tolerance less 3 ps to a faster flavor; the
+check reads the final database.
+
+Global route with the first repair round (2,604 s):
+
+.. code-block:: text
+
+   overflow 0 (M2 51.21%, M3 48.02% used)
+   before repair: setup WNS -98.2 ps, TNS -6,806.5 ps, hold WNS -37.8 ps
+   hold repair: 1,997 endpoints, 132 hold buffers
+   after repair round 1: setup WNS -5.6 ps, TNS -5.6 ps, hold WNS +11.9 ps
+   80,219 cells

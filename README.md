@@ -13,10 +13,12 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 Release 1.0 (commit 917064e) is signed off, and the layout rows below are its figures. The RTL has
 changed since: defects found against the interface specification were mended (Status, below), so
-the present RTL has not been signed off: its layout run (run record `mended_rtl_second`) gave
-`SIGNOFF FAIL` (26 passed; the gate-level runs failed on a csr defect of the present RTL, Open, below). The function rows (bench, throughput, coverage,
-mutants) are of the present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make
-function`) and `make rates` on commit 9ad076e.
+the present RTL (commit b586e79) has not been signed off. Its layout run (run record `mended_rtl_third`)
+started from an empty build folder and has not reached sign-off (Status); the layout of the RTL before it
+(run record `mended_rtl_second`, RTL of commit 9ad076e) gave `SIGNOFF FAIL` on the gate-level runs, a csr
+defect that commit b586e79 mends. The function rows (bench, throughput, coverage, mutants) are of the
+present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make function`) and `make
+rates` on commit b586e79.
 
 For release 1.0, its whole `signoff run --record` on the sixth closure run's database after the tree
 ECO and timing ECO stages (run record `closure_sixth_scan_ports`) gave `SIGNOFF PASS`, 28 checks passed.
@@ -33,18 +35,18 @@ its run:
 - `eco_ninth`: the floorplan revision `mie_eco` by the script of commit 14adb99 on that database (moves,
   NoC repairs, route in place, the timing ECO stage with no clock cell swapped, GDS), the revision's own
   checks and a whole `signoff run --record`.
-- `function 9ad076e`: `make function` and `make rates` on the RTL and bench of commit 9ad076e (later commits change documents and run records only).
+- `function b586e79`: `make function` and `make rates` on the RTL and bench of commit b586e79 (later commits change the unit benches, documents and run records only).
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
 | target | specification | `mie` | run | `mie_eco` | run |
 | --- | --- | --- | --- | --- | --- |
-| bench runs | all pass | 12 of 12 (16 of 16 items) | `function 9ad076e` | same RTL and bench | `function 9ad076e` |
-| throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering, 24 and 32 contexts): mixed 63.99 to 64.38, writes alone 64.50 | `function 9ad076e` | same RTL | `function 9ad076e` |
-| read beat forward latency | at most 3 cycles | 3 | `function 9ad076e` | same RTL | `function 9ad076e` |
-| verdict latency | at most 8 cycles | 7 | `function 9ad076e` | same RTL | `function 9ad076e` |
-| RTL line and branch coverage | 90% | pass (lines 99.9%, 1,629 of 1,631; branches 99.4%, 881 of 886) | `function 9ad076e` | same RTL | `function 9ad076e` |
-| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `function 9ad076e` | same RTL | `function 9ad076e` |
+| bench runs | all pass | 12 of 12 (16 of 16 items) | `function b586e79` | same RTL and bench | `function b586e79` |
+| throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering, 24 and 32 contexts): mixed 63.99 to 64.38, writes alone 64.50 | `function b586e79` | same RTL | `function b586e79` |
+| read beat forward latency | at most 3 cycles | 3 | `function b586e79` | same RTL | `function b586e79` |
+| verdict latency | at most 8 cycles | 7 | `function b586e79` | same RTL | `function b586e79` |
+| RTL line and branch coverage | 90% | pass (lines 99.9%, 1,629 of 1,631; branches 99.4%, 881 of 886) | `function b586e79` | same RTL | `function b586e79` |
+| mutants, all and control | 85%, 70% | 96.7% (29 of 30), 100% (20 of 20) | `function b586e79` | same RTL | `function b586e79` |
 | gate-level runs | all pass | pass (24 items) | `closure_sixth_scan_ports` | pass (24 items) | `eco_ninth` |
 | equivalence, RTL against netlist, crossings, structure | proved, no unlisted fault | pass | `closure_sixth_scan_ports` | pass (netlist against the frozen RTL) | `eco_ninth` |
 | frozen base (ports, logic, clock tree, outline, pins, pin order) | kept, R pins excepted |  |  | pass (R pins, their two edge neighbours and the three registers below `u_read_return.u_s_gate` excepted; every exception matches a change) | `eco_ninth` |
@@ -98,6 +100,15 @@ passes now (commit messages give the failing lines):
   cycles, bound 109, release RTL 127).
 - Controller B responses are matched in their own ID order, whatever `noc_bready` does, so FLUSH and
   finished writes no longer wait for the NoC master (`mie_match_table`; run `ordering`).
+- From any power-up state, every csr access after a cfg reset is answered, and no response is raised
+  without a request. A cfg reset carries a write only from a whole transfer state (at most one access
+  with the core, its toggles apart exactly when one is), it clears a B response as well, and the register
+  file's response toggle follows the request seen while no command runs (`mie_csr`, `mie_csr_regs`).
+  Before, a core reset alone and then a cfg reset alone could leave the port waiting for good, and
+  all-ones flops gave a B response during a cfg reset (the gate-level failure of run `mended_rtl_second`).
+  Unit bench `make powerup` (in `make ci`): 1,000 random power-up states, five reset orders; 32 of 256
+  runs failed on the RTL before. The interface's `cfg_rst_n` row now says what a cfg reset does from
+  power-up, and the integration notes ask for both resets together at power-up.
 
 The interface specification and the plan now also state acceptance through the two-entry NoC AR and AW
 buffers, the reset timing of csr writes, the line order and flush timing, when a read frees its context,
@@ -155,12 +166,20 @@ Closed since `closure_sixth_tree_eco` (design review L-26) and in the release ru
 
 Open:
 
-- The present RTL is not signed off, and no layout figure in the table is of it. Its gate-level runs fail
-  (`gatesim`, 0 of 24, run `mended_rtl_second`): from all-ones flops a csr write response is valid while
-  `cfg_rst_n` is low. In `mie_csr` the cfg reset clears the transfer state only when no handshaken write
-  is being carried to the core, and all-ones flops look like such a write (`core_seen` and `write_sent`
-  at 1) with `csr_bvalid` at 1, a state that the RTL never reaches from reset, so the RTL bench does not
-  see it. The RTL needs a mend and a bench case that fails without it, then a layout of both revisions.
+- The present RTL is not signed off, and no layout figure in the table is of it: its layout run
+  (`mended_rtl_third`) had not reached sign-off when this was written (Status). Its synthesized netlist
+  passes the gate-level runs (all twelve, from three random starts and from all ones).
+- Reads on 8 IDs with a controller that interleaves R beats of different IDs run slower than the
+  interface's 66.5 cycles a chunk on some seeds (`make rates-reads`, a listed miss outside `make ci`: 200
+  reads of one tensor in chunk order, read k on ID k mod 8, data reads answered 200 cycles after their
+  AR and MAC line fetches 60 after, each cycle a beat of a read picked at random among those due). On
+  seeds 1 to 49 at commit b586e79's RTL: 24 contexts 64.56 to 67.42 (seed 12 over), 32 contexts 64.56 to
+  66.63 (seeds 7 and 16 over). Cause: one read per NoC ID at the controller, issued only after its ID
+  predecessor released its last beat (plan, issue rules; design review DR-3), so with interleaved beats
+  the eight reads finish close together and the next eight all wait out the controller latency. Not
+  mended: a mend must keep the 3-cycle read forward latency, and it would start the layout again.
+- After power-up, a cfg reset with the core out of reset may carry to the register map a write that the
+  csr flops' power-up state looks like (interface, `cfg_rst_n` row); both resets together carry nothing.
 - The tree ECO stage's route in place ended with 382 markers of its router (Metal Spacing and shorts, 308
   with a clock net, spread over the die) that its violation steps did not change, while the sign-off's
   routing and DRC checks read 0 on the final database. The stage does not stop on its count.
@@ -179,9 +198,6 @@ Open:
   that reads hold inside it worse than its own per-corner run does.
 - The repair stage's own port register set (for its clock swaps) still leaves out the scan ports; only the
   tree ECO stage takes them.
-- The repair stage still calls the route in place without the restart wrapper: after a DRT-1231 it would
-  route again from the routes that the stopped step wrote back, which can leave a net broken (DRT-0206).
-  Its database in run `mended_rtl_second` had no restart; changing it would build that stage again.
 - The tree stage chooses SRAM feed taps on placement estimates: in the sixth run the key-power macro's
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
 - Throughput margin: writes alone run at exactly 64.50 cycles a chunk, the limit, because MC W carries
@@ -228,8 +244,10 @@ nothing in it is committed.
 | `make check-layout` | SLVT share, clock insertion delay, balance, skew and each SRAM's clock arrival against its target |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain; four-state reset simulation (Icarus) |
 | `make early` | `signoff run --early` on the placed database |
+| `make powerup` | the csr from 1,000 random power-up states in five reset orders (unit bench, Verilator's random reset) |
+| `make rates-reads` | reads on 8 IDs with a controller that interleaves R beats, seeds 1 to 49, against 66.5 cycles a chunk (not in `make ci`: it fails, Open) |
 | `make rates` | the interface's mixed rate on seeds 1 to 8 at three controller latencies, with the controller in order and reordering across IDs, one read tensor and at 130 to 170 also three, and writes alone, each with 24 and with 32 contexts; fails on any figure over 64.5 cycles a chunk |
-| `make ci` | bench, coverage, mutants, rates, reference, placement, floorplan check and its self-test, early sign-off |
+| `make ci` | bench, coverage, mutants, the power-up unit bench, rates, reference, placement, floorplan check and its self-test, early sign-off |
 | `make signoff` | `mie` from the checkout to GDS, its own checks and `signoff run`; then the floorplan revision, its checks and `signoff run` (about 8 h 20 min in all at the committed thread counts, run record `release_first`: more than one session; a stopped run goes on from the last stage that it finished) |
 
 ## Documents
