@@ -66,3 +66,21 @@ Global route with the first repair round (2,604 s):
    hold repair: 1,997 endpoints, 132 hold buffers
    after repair round 1: setup WNS -5.6 ps, TNS -5.6 ps, hold WNS +11.9 ps
    80,219 cells
+
+Route stage (737 s):
+
+.. code-block:: text
+
+   overflow 0 (M2 51.70%, M3 48.86% used)
+   before repair: setup WNS -86.7 ps, TNS -486.2 ps, hold WNS -6.8 ps
+   hold repair: 279 buffers
+   after repair round 2: setup WNS -31.0 ps, TNS -39.6 ps (SS), hold WNS +32.5 ps (SS), +5.7 ps (FF)
+   80,576 cells
+
+The worst setup path starts at ``core_rst_n`` (input port) and ends at
+``u_csr.csr_rdata[8]``, the path class that ended ``mended_rtl_second``'s
+tree stage. ``mended_rtl_second`` ended this stage at +2.8 ps; the repair
+stage's flavor swaps on the detailed route's extraction took that run from
+-27.2 to +0.2 ps.
+
+Detailed routing started at 17:27 UTC.
