@@ -84,3 +84,20 @@ stage's flavor swaps on the detailed route's extraction took that run from
 -27.2 to +0.2 ps.
 
 Detailed routing started at 17:27 UTC.
+
+Detailed route (5,344 s at 12 threads): violations after each pass
+26,763, 3,941, 2,489, 107, 2 and 0. ``mended_rtl_second``'s took 10,639 s,
+its first two passes about an hour each, the first beside a CI run; here
+the first two took 22 and 30 minutes, the first beside a CI run at low
+priority (17:32 to 17:54 UTC).
+
+The repair stage started at 18:57 UTC.
+
+The detailed route stage's database, drawn by the flow's picture script
+(``flow/pictures.tcl`` with ``PICTURE_STAGE=droute``, run on its own at 2
+threads beside the repair stage), cells of each unit highlighted:
+
+.. image:: pictures/mended_rtl_third_droute_layout.png
+
+Utilization (standard cells, taps and macros over the placeable area of
+each arm of the L): east arm 54.0%, west arm 55.1%.
