@@ -127,8 +127,10 @@ proc slew_drivers {} {
         if {$pin eq "NULL"} {
           error "slew report names pin $name, which the timer does not find"
         }
+        # The database's own names: the timer's full names escape brackets differently, and
+        # findInst gave NULL for one in run mended_rtl_third.
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-          set inst [get_full_name [get_cells -of_objects $driver]]
+          set inst [[sta::sta_to_db_inst [$driver instance]] getName]
           if {$inst ni $drivers} {
             lappend drivers $inst
           }
@@ -143,6 +145,9 @@ proc swap_slew_drivers {block tree} {
   set swapped 0
   foreach name [slew_drivers] {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "slew driver $name is not in the database"
+    }
     if {[dict exists [lindex $tree 0] $name] || $name in [lindex $tree 2]} {
       puts "slew driver $name is in the clock tree and stays"
       continue
