@@ -5,7 +5,8 @@ A whole ``make signoff`` of both revisions on the RTL of commit b586e79
 (the mends of run record ``mended_rtl_second``, and the csr carry through a
 cfg reset only from a whole transfer state, with the register file's
 response toggle following the request seen while idle), in a clone of
-commit b586e79 with a build folder of its own, at the committed thread
+commit b586e79 (brought to b480420 for the repair stage, below) with a
+build folder of its own, at the committed thread
 counts (8, and 12 for the detailed route, repair and tree ECO stages). The
 flow is ``mended_rtl_second``'s but for the repair stage's route in place,
 which now restarts from clean wires after a DRT-1231 as the tree ECO stage
@@ -91,7 +92,35 @@ its first two passes about an hour each, the first beside a CI run; here
 the first two took 22 and 30 minutes, the first beside a CI run at low
 priority (17:32 to 17:54 UTC).
 
-The repair stage started at 18:57 UTC.
+Repair stage, first try
+-----------------------
+
+The repair stage started at 18:57 UTC. On the detailed route's extraction:
+
+.. code-block:: text
+
+   before repair, slow: setup WNS -55.8 ps, TNS -140.8 ps, hold WNS 23.8 ps
+   before repair, fast: setup WNS 164.1 ps, TNS 0.0 ps, hold WNS 1.0 ps
+   port registers before the port step, slow: 2658, -38.9 to 106.3 ps off the mean of 403.6 ps
+   port registers before the port step, fast: 2658, -26.6 to 69.0 ps off the mean of 244.8 ps
+   port step: 24 clock cells swapped to SL
+   port registers after the port step, slow: 2658, -34.1 to 57.1 ps off the mean of 398.8 ps
+   port registers after the port step, fast: 2658, -25.3 to 53.3 ps off the mean of 243.4 ps
+   after the port step, slow: setup WNS -55.8 ps, TNS -148.0 ps; 7 pins over the slew limit
+
+The latest port register, ``u_read_return.r0_id[4]`` (+106.3 ps), is the
+one that the tree ECO stage had to feed anew in ``mended_rtl_second``.
+After the flavor swaps for setup (repair_timing's last line: WNS +0.120 ps
+on its own estimate, 27 cells), the stage stopped in its swap of the slew
+drivers: ``invalid command name "NULL"``. The slew report's driver names
+come from the timer, which writes brackets bare, while the database's
+names escape them, so ``findInst`` found no instance for a bracketed
+flop. Commit b480420 takes the names from the database instances (checked
+on the port step's database: ``u_mc_ar.out_data[10]$_DFF_P_`` gives NULL by
+the old name and the instance by the new one). The clone was brought to
+b480420 (its RTL is b586e79's) and ``make gds`` started again at 19:39 UTC;
+every stage up to the detailed route was skipped by its content hash, and
+the repair stage began anew.
 
 The detailed route stage's database, drawn by the flow's picture script
 (``flow/pictures.tcl`` with ``PICTURE_STAGE=droute``, run on its own at 2
