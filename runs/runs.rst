@@ -281,3 +281,13 @@ blank until a run reaches those stages.
      - sign-off routing 0 router violations, DRC 0; the tree ECO stage's router listed 382
      - 68,791 at synthesis (sign-off); 72,315 placed, SLVT 9.4%
      - 55.4% routed (check-floorplan failed)
+   * - mended_rtl_third
+     - RTL of commit b586e79, flow of commit b586e79 to the detailed route, repair stage of commit b480420
+     - detailed route (0 violations, 5,344 s); repair stage running when last recorded
+     - -31.0 (route stage, SS); -55.8 before the repair stage's flavor swaps
+     - -39.6 (route stage)
+     - +5.7 (route stage, FF)
+     - 0
+     - 0 violations after detailed routing
+     - 68,389 at synthesis; 71,745 placed, SLVT 9.7%; 80,576 after the route stage
+     - east arm 54.0%, west arm 55.1% after detailed routing

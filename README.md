@@ -135,6 +135,14 @@ database gave `SIGNOFF FAIL mie (not signed off): 26 passed; failed: gatesim`: s
 119.0 mW; `make check-floorplan` failed on utilization (55.4%), the other own checks passed. `mie_eco` was
 not built on it.
 
+A third, whole `make signoff` on the RTL of commit b586e79 (run record `mended_rtl_third`, started
+2026-12-31 16:03 UTC from an empty build folder) has passed synthesis (68,389 cells), placement, the tree
+stage, both global-route stages (overflow 0; setup -31.0 ps at SS and hold +5.7 ps at FF after the route
+stage, the worst path from `core_rst_n` to `u_csr.csr_rdata`) and detailed routing (0 violations after
+six passes, 5,344 s). Its repair stage stopped on a slew driver's name (mended in b480420) and was started
+again; this README was written while that stage ran, so the run has no sign-off yet, and `mie_eco` has not
+been built on it. A stopped run goes on from the last stage that it finished.
+
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
 and resumed by the stages' content hashes on 2026-12-29) gave `SIGNOFF PASS` for `mie` (27 passed) and
