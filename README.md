@@ -35,7 +35,8 @@ its run:
 - `eco_ninth`: the floorplan revision `mie_eco` by the script of commit 14adb99 on that database (moves,
   NoC repairs, route in place, the timing ECO stage with no clock cell swapped, GDS), the revision's own
   checks and a whole `signoff run --record`.
-- `function b586e79`: `make function` and `make rates` on the RTL and bench of commit b586e79 (later commits change the unit benches, documents and run records only).
+- `function b586e79`: `make function` and `make rates` on the RTL and bench of commit b586e79, and `make function` again on commit 49dbe11 (the rates test's reads traffic added) with the same figures; later commits change the repair stage of the flow, documents and run records only.
+- `rates-reads 49dbe11`: `make rates-reads` on commit 49dbe11 (the RTL of b586e79).
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
 
@@ -43,6 +44,7 @@ Paths through the SRAMs, power and IR drop are estimates, since the kit's macro 
 | --- | --- | --- | --- | --- | --- |
 | bench runs | all pass | 12 of 12 (16 of 16 items) | `function b586e79` | same RTL and bench | `function b586e79` |
 | throughput, mixed workload | at most 64.5 cycles a chunk | 64.08; 64.18 at about 60 cycles, 64.22 at about 150; `make rates` (seeds 1 to 8, controller in order and reordering, 24 and 32 contexts): mixed 63.99 to 64.38, writes alone 64.50 | `function b586e79` | same RTL | `function b586e79` |
+| throughput, reads on 8 IDs, controller interleaving R beats | at most 66.5 cycles a chunk (latency 200) | **missed**: 64.56 to 67.42 with 24 contexts (seed 12 over), 64.56 to 66.63 with 32 (seeds 7 and 16 over), seeds 1 to 49 | `rates-reads 49dbe11` | same RTL | `rates-reads 49dbe11` |
 | read beat forward latency | at most 3 cycles | 3 | `function b586e79` | same RTL | `function b586e79` |
 | verdict latency | at most 8 cycles | 7 | `function b586e79` | same RTL | `function b586e79` |
 | RTL line and branch coverage | 90% | pass (lines 99.9%, 1,629 of 1,631; branches 99.4%, 881 of 886) | `function b586e79` | same RTL | `function b586e79` |
