@@ -130,3 +130,25 @@ threads beside the repair stage), cells of each unit highlighted:
 
 Utilization (standard cells, taps and macros over the placeable area of
 each arm of the L): east arm 54.0%, west arm 55.1%.
+
+Repair stage, second try
+------------------------
+
+Started at 19:39 UTC on the same detailed route. The port step gave the
+same figures as in the first try. Then:
+
+.. code-block:: text
+
+   slew driver _066689_: NAND2x1_ASAP7_75t_R to NAND2x1_ASAP7_75t_SL
+   slew driver _074667_: AO21x1_ASAP7_75t_R to AO21x1_ASAP7_75t_SL
+   flavor swaps: 29 cells
+   after flavor swaps, slow: setup WNS 0.1 ps, TNS 0.0 ps, hold WNS 23.8 ps, TNS 0.0 ps
+   after flavor swaps, fast: setup WNS 166.4 ps, TNS 0.0 ps, hold WNS 1.0 ps, TNS 0.0 ps
+   repair: 26 cells added, 1 resized, 47 nets to route again
+   route in place: 47 nets, wires of 0 destroyed
+
+The route in place of those 47 nets was running when this record was last
+written (about 20:05 UTC); the working session ended before it, and the
+run with it. The stage, which writes its database only at its end, starts
+anew when ``make signoff`` is run again in that build folder; every stage
+before it is kept by its content hash.

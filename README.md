@@ -141,9 +141,12 @@ A third, whole `make signoff` on the RTL of commit b586e79 (run record `mended_r
 2026-12-31 16:03 UTC from an empty build folder) has passed synthesis (68,389 cells), placement, the tree
 stage, both global-route stages (overflow 0; setup -31.0 ps at SS and hold +5.7 ps at FF after the route
 stage, the worst path from `core_rst_n` to `u_csr.csr_rdata`) and detailed routing (0 violations after
-six passes, 5,344 s). Its repair stage stopped on a slew driver's name (mended in b480420) and was started
-again; this README was written while that stage ran, so the run has no sign-off yet, and `mie_eco` has not
-been built on it. A stopped run goes on from the last stage that it finished.
+six passes, 5,344 s). Its repair stage stopped on a slew driver's name (mended in b480420); started again, its
+flavor swaps reached setup +0.1 ps at SS and hold +1.0 ps at FF on the detailed route's extraction, with
+port registers up to 57.1 ps after the mean at SS (limit 47.15 ps, the tree ECO stage's work), and its
+route in place of 47 nets was running when the working session ended. The run has no sign-off, and
+`mie_eco` has not been built on it; `make signoff` in the same build folder goes on from the detailed
+route.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
