@@ -147,8 +147,50 @@ same figures as in the first try. Then:
    repair: 26 cells added, 1 resized, 47 nets to route again
    route in place: 47 nets, wires of 0 destroyed
 
-The route in place of those 47 nets was running when this record was last
-written (about 20:05 UTC); the working session ended before it, and the
-run with it. The stage, which writes its database only at its end, starts
-anew when ``make signoff`` is run again in that build folder; every stage
-before it is kept by its content hash.
+.. code-block:: text
+
+   route in place: incremental step, 2005 violations, 1239 s
+   route in place: violation step 0, 327 violations, 2441 s
+   route in place: violation step 1, 0 violations, 2662 s
+   route in place: 47 nets routed in 2664 s, 0 violations left
+   after repair, slow: setup WNS 124.2 ps, TNS 0.0 ps, hold WNS -42.0 ps, TNS -1173.8 ps
+   after repair, fast: setup WNS 322.5 ps, TNS 0.0 ps, hold WNS -51.2 ps, TNS -6474.0 ps
+
+The stage wrote its database at 20:40 UTC. Its closing report is not
+believable as it stands: its worst setup path, ``core_rst_n`` to
+``u_csr.csr_rdata[10]``, shows a launch clock network delay of -626.1 ps,
+and every figure moved by about 124 ps in one direction (setup) and the
+other (hold) against the figures after its flavor swaps in the same
+session. The tree ECO stage's own extraction of the same database reads
+normal figures (below). The cause of the repair stage's closing report
+was not traced.
+
+Tree ECO stage
+--------------
+
+Started at 20:42 UTC on the repair stage's database, with its own
+extraction:
+
+.. code-block:: text
+
+   before the tree ECO, slow: setup WNS -0.6 ps, TNS -1.3 ps, hold WNS 24.1 ps, TNS 0.0 ps
+   before the tree ECO, fast: setup WNS 168.0 ps, TNS 0.0 ps, hold WNS 7.7 ps, TNS 0.0 ps
+   port registers before the tree ECO, slow: 2658, -31.9 to 59.7 ps off the mean of 397.0 ps
+   port registers before the tree ECO, fast: 2658, -23.8 to 43.7 ps off the mean of 242.1 ps
+
+It stopped in its late-branch step:
+
+.. code-block:: text
+
+   late branch of u_noc_r.out_data\[46\]$_DFF_P_ (+59.7 ps): u_noc_r.u_gate.gate from clknet_5_28_0_core_clk_regs
+     (load clkbuf_leaf_253_core_clk_regs, 12.1 um away), 4.1 ps earlier, to +55.6 ps; port registers below
+     from +54.7 ps, out of the window
+   Error: tree.tcl, 294 late branch of u_noc_r.out_data\[46\]$_DFF_P_ (+59.7 ps): no clock cell above it
+     can be fed earlier
+
+The NoC R output registers behind the ``u_noc_r.u_gate`` clock gate stand
+up to 59.7 ps after the mean at SS (limit 47.15 ps), and feeding the gate
+from the nearest earlier net gains only 4.1 ps. This stop is open; the
+working session ended with it. The repair stage's database stands, so a
+new try of the tree ECO stage starts from it when its inputs are unchanged
+otherwise.

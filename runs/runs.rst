@@ -283,10 +283,10 @@ blank until a run reaches those stages.
      - 55.4% routed (check-floorplan failed)
    * - mended_rtl_third
      - RTL of commit b586e79, flow of commit b586e79 to the detailed route, repair stage of commit b480420
-     - detailed route (0 violations, 5,344 s); the repair stage's route in place was running when the session ended
-     - +0.1 (repair stage after its flavor swaps, SS); -55.8 before them
-     - 0.0
-     - +1.0 (repair stage after its flavor swaps, FF)
+     - repair stage; the tree ECO stage stopped on a late branch (u_noc_r.out_data[46], +59.7 ps)
+     - -0.6 (tree ECO stage's extraction of the repaired database, SS)
+     - -1.3
+     - +7.7 (same, FF)
      - 0
      - 0 violations after detailed routing
      - 68,389 at synthesis; 71,745 placed, SLVT 9.7%; 80,576 after the route stage

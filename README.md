@@ -141,12 +141,16 @@ A third, whole `make signoff` on the RTL of commit b586e79 (run record `mended_r
 2026-12-31 16:03 UTC from an empty build folder) has passed synthesis (68,389 cells), placement, the tree
 stage, both global-route stages (overflow 0; setup -31.0 ps at SS and hold +5.7 ps at FF after the route
 stage, the worst path from `core_rst_n` to `u_csr.csr_rdata`) and detailed routing (0 violations after
-six passes, 5,344 s). Its repair stage stopped on a slew driver's name (mended in b480420); started again, its
-flavor swaps reached setup +0.1 ps at SS and hold +1.0 ps at FF on the detailed route's extraction, with
-port registers up to 57.1 ps after the mean at SS (limit 47.15 ps, the tree ECO stage's work), and its
-route in place of 47 nets was running when the working session ended. The run has no sign-off, and
-`mie_eco` has not been built on it; `make signoff` in the same build folder goes on from the detailed
-route.
+six passes, 5,344 s). Its repair stage stopped on a slew driver's name (mended in b480420); started again, it
+ended with 0 routing violations after its route in place of 47 nets (2,664 s), and the tree ECO stage's
+extraction of its database reads setup -0.6 ps at SS, hold +7.7 ps at FF, and port registers up to 59.7 ps
+after the mean at SS (limit 47.15 ps). The repair stage's own closing report gave setup +124.2 ps and
+hold -51.2 ps, with a launch clock of -626.1 ps on its worst path; that report was not traced. The tree
+ECO stage then stopped: the NoC R output registers behind `u_noc_r.u_gate` stand 59.7 ps late, feeding that
+gate from the nearest earlier net gains only 4.1 ps, and no clock cell above them can be fed earlier
+(run record). The run has no sign-off, and
+`mie_eco` has not been built on it; a new try of the tree ECO stage starts from the repair stage's
+database in the same build folder.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
@@ -180,7 +184,8 @@ Closed since `closure_sixth_tree_eco` (design review L-26) and in the release ru
 Open:
 
 - The present RTL is not signed off, and no layout figure in the table is of it: its layout run
-  (`mended_rtl_third`) had not reached sign-off when this was written (Status). Its synthesized netlist
+  (`mended_rtl_third`) stopped in the tree ECO stage on a late branch (`u_noc_r.out_data[46]`, +59.7 ps at
+  SS, no clock cell above it that can be fed earlier), which needs a mend of that stage (Status). Its synthesized netlist
   passes the gate-level runs (all twelve, from three random starts and from all ones).
 - Reads on 8 IDs with a controller that interleaves R beats of different IDs run slower than the
   interface's 66.5 cycles a chunk on some seeds (`make rates-reads`, a listed miss outside `make ci`: 200
