@@ -387,8 +387,22 @@ if {$unrouted} {
 write_db $::env(FLOW_DIR)/repair.odb
 
 # REPORTS
+# The closing figures come from the extraction of the database written, read as at the start: each
+# corner under its own name, then the SDC again. Read with the start's extraction still in the timer,
+# run mended_rtl_third's closing report gave a launch clock of -626.1 ps on its worst path (setup
+# +124.2 ps, hold -51.2 ps) where the tree ECO stage's reading of the same database gave -0.6 and
+# +7.7 ps; the timer's state behind that figure was not traced further.
 extract_apart $::env(FLOW_DIR)/repair.odb $::env(FLOW_DIR)/repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/repair.spef
+}
+read_sdc $::env(MIE_ROOT)/constraints/mie_func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/repair.spef
+}
 report_design_area
+port_spread "after repair"
 report_figures "after repair"
 report_checks -path_delay max -scene slow -digits 1
 report_checks -path_delay min -scene fast -digits 1

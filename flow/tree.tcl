@@ -402,8 +402,21 @@ dict for {name signature} [net_pins $block] {
   lappend changed $net
 }
 puts "tree ECO: $changed_cells clock cells added or moved, [llength $changed] clock nets to route again"
+
+# NOTHING TO MEND
+# With no late branch and no long leaf the database goes on as the repair stage wrote it, with its
+# extraction, and the stage ends with its figures.
 if {![llength $changed]} {
-  error "the tree ECO changed nothing; the stage is not needed"
+  if {$changed_cells} {
+    error "the tree ECO changed $changed_cells clock cells and no net"
+  }
+  puts "tree ECO: no late branch and no long leaf; the repair stage's database and extraction go on"
+  write_db $::env(FLOW_DIR)/tree.odb
+  file copy -force $::env(FLOW_DIR)/repair.spef $::env(FLOW_DIR)/tree.spef
+  report_figures "after the tree ECO"
+  report_checks -path_delay max -scene slow -digits 1
+  report_checks -path_delay min -scene fast -digits 1
+  exit
 }
 
 # GLOBAL ROUTE
