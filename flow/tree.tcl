@@ -405,7 +405,8 @@ puts "tree ECO: $changed_cells clock cells added or moved, [llength $changed] cl
 
 # NOTHING TO MEND
 # With no late branch and no long leaf the database goes on as the repair stage wrote it, with its
-# extraction, and the stage ends with its figures.
+# extraction and its router's report (which the floorplan revision reads as this stage's), and the
+# stage ends with its figures.
 if {![llength $changed]} {
   if {$changed_cells} {
     error "the tree ECO changed $changed_cells clock cells and no net"
@@ -413,6 +414,7 @@ if {![llength $changed]} {
   puts "tree ECO: no late branch and no long leaf; the repair stage's database and extraction go on"
   write_db $::env(FLOW_DIR)/tree.odb
   file copy -force $::env(FLOW_DIR)/repair.spef $::env(FLOW_DIR)/tree.spef
+  file copy -force $::env(FLOW_DIR)/logs/repair_drc.rpt $::env(FLOW_DIR)/logs/tree_drc.rpt
   report_figures "after the tree ECO"
   report_checks -path_delay max -scene slow -digits 1
   report_checks -path_delay min -scene fast -digits 1
