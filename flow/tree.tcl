@@ -11,8 +11,8 @@
 # This stage mends both on the repair stage's routed database and extraction, and routes in place only
 # the clock nets that it changes:
 # - A late branch is fed from an earlier net of the same clock and the same gates: a clock cell on the
-#   latest port register's path moves its input to another net of the tree that has a load within
-#   15 um of it, or within 30 um when no nearer feed fits (below).
+#   latest port register's path (a gate or a cell above it among them) moves its input to another net
+#   of the tree that has a load within 15 um of it, or within 30 um when no nearer feed fits (below).
 # - A long leaf gets a twin: the registers whose clock pins are slow go to a new buffer of the leaf
 #   buffer's master, placed at their centroid and fed from the leaf buffer's input net; if all of them
 #   are slow, the leaf buffer itself moves to their centroid.
@@ -169,8 +169,9 @@ foreach inst [$block getInsts] {
 # LATE BRANCHES
 set registers [port_registers $block]
 # The SRAM clock feeds are built to each macro's target arrival (flow/macro_clocks.tcl), so no feed
-# is taken from a net on a macro's clock path.
+# is taken from a net on a macro's clock path, and no cell above a macro is fed anew.
 set macro_paths [dict create]
+set macro_cells [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -178,6 +179,7 @@ foreach inst [$block getInsts] {
     if {[lsearch -exact $clock_nets [$iterm getNet]] < 0} continue
     dict set macro_paths [[$iterm getNet] getName] 1
     foreach cell [clock_path_cells $iterm] {
+      dict set macro_cells [$cell getName] 1
       set input [input_iterm $cell]
       if {[$input getNet] ne "NULL"} {
         dict set macro_paths [[$input getNet] getName] 1
@@ -212,26 +214,27 @@ while {1} {
       }
     }
   }
-  # Every cell of the path up to its first gate, with every net of its clock that has a load within
-  # reach, is a candidate. A feed's gain is the arrival at the cell's input less the arrival at that
-  # load, less 0.2 ps for each um between them (the branch that the feed adds, at SS). The candidate
-  # chosen is the one that leaves the latest register latest, 8 ps inside the limit or more, while the
-  # earliest below the cell stays 10 ps inside on the early side: the least change of arrival that
-  # mends the branch, since an earlier clock takes time from the paths that its registers capture.
-  # Feeds within feed_reach are tried first; only when none of them fits is a load up to
-  # feed_reach_wide away taken (run mended_rtl_second: u_read_return.r0_id[4], 57.1 ps after the mean
-  # at SS, hangs 65 um west of its leaf buffer behind two wire repeaters, and the nearest earlier net
-  # of its gate reaches 23.6 um from the nearer repeater; no feed within 15 um gained anything).
+  # Every cell of the path, gates and the cells above them included, with every net of its clock that
+  # has a load within reach, is a candidate. The walk goes on above a gate since the delay of a gated
+  # branch may lie above it: u_noc_r's gate sits at the west edge below a chain of wire repeaters and of
+  # the tree stage's latency-balancing delay buffers (run mended_rtl_third: its registers +59.7 ps at
+  # SS, and the nearest earlier net at the gate itself gained 4.1 ps). A feed's gain is the arrival at
+  # the cell's input less the arrival at that load, less 0.2 ps for each um between them (the branch
+  # that the feed adds, at SS). The candidate chosen is the one that leaves the latest register latest,
+  # 8 ps inside the limit or more, while the earliest below the cell stays 10 ps inside on the early
+  # side: the least change of arrival that mends the branch, since an earlier clock takes time from the
+  # paths that its registers capture. Feeds within feed_reach are tried first; only when none of them
+  # fits is a load up to feed_reach_wide away taken (run mended_rtl_second: u_read_return.r0_id[4], 57.1
+  # ps after the mean at SS, hangs 65 um west of its leaf buffer behind two wire repeaters, and the
+  # nearest earlier net of its gate reaches 23.6 um from the nearer repeater; no feed within 15 um
+  # gained anything).
   set chosen ""
   set chosen_offset ""
   foreach reach_limit [list $feed_reach $feed_reach_wide] {
-    set previous ""
     foreach cell $path {
-      # The search stops above the first gate: the gate's clock input is the last candidate.
-      if {$previous ne "" && [string match ICG* [[$previous getMaster] getName]]} break
-      set previous $cell
       # A cell above half of the port registers or more moves the mean with them, and gains nothing.
       if {2 * [llength [dict get $below [$cell getName]]] >= [dict size $offsets]} break
+      if {[dict exists $macro_cells [$cell getName]]} continue
       set input [input_iterm $cell]
       set here [iterm_point $input]
       set arrival [arrival_ps_timed [sta_pin $input] slow]
