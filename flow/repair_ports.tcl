@@ -43,9 +43,7 @@ timing_line "before repair"
 port_spread "before the port step"
 # Outside an incremental global route, swapMaster crashed in the router's callback (addDirtyNet).
 global_route -start_incremental
-# Up to 48 swaps: run mended_rtl_third took all of a bound of 24 and left the NoC R output registers
-# behind u_noc_r's clock gate at +59.7 ps at SS, where the tree ECO stage found no earlier net to feed.
-set port_swaps [speed_late_port_registers $block 40.0 47.15 48]
+set port_swaps [speed_late_port_registers $block 40.0 47.15]
 global_route -end_incremental
 puts "port step: [llength $port_swaps] clock cells swapped to SL"
 timing_line "after the port step"
