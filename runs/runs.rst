@@ -291,3 +291,13 @@ blank until a run reaches those stages.
      - 0 violations after detailed routing
      - 68,389 at synthesis; 71,745 placed, SLVT 9.7%; 80,576 after the route stage
      - east arm 54.0%, west arm 55.1% after detailed routing
+   * - mended_rtl_fourth
+     - RTL of commit b586e79, flow of commit 5d6c5c0 (as mended_rtl_third's to the detailed route)
+     - repair stage's port step (run ended with the working session); tree ECO steps tried on its database: both late branches fed
+     - -55.8 (port step's database, detailed route's extraction, before the repair stage's swaps, SS)
+     - -148.0
+     - +1.0 (same, FF)
+     - 0
+     - 0 violations after detailed routing (10,824 s)
+     - 68,389 at synthesis; 71,745 placed, SLVT 9.7%; 80,576 after the route stage
+     -

@@ -13,8 +13,9 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 Release 1.0 (commit 917064e) is signed off, and the layout rows below are its figures. The RTL has
 changed since: defects found against the interface specification were mended (Status, below), so
-the present RTL (commit b586e79) has not been signed off. Its layout run (run record `mended_rtl_third`)
-started from an empty build folder and has not reached sign-off (Status); the layout of the RTL before it
+the present RTL (commit b586e79) has not been signed off. Its layout runs (run records `mended_rtl_third`
+and `mended_rtl_fourth`) started from empty build folders and have not reached sign-off (Status); the
+layout of the RTL before it
 (run record `mended_rtl_second`, RTL of commit 9ad076e) gave `SIGNOFF FAIL` on the gate-level runs, a csr
 defect that commit b586e79 mends. The function rows (bench, throughput, coverage, mutants) are of the
 present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make function`) and `make
@@ -35,7 +36,7 @@ its run:
 - `eco_ninth`: the floorplan revision `mie_eco` by the script of commit 14adb99 on that database (moves,
   NoC repairs, route in place, the timing ECO stage with no clock cell swapped, GDS), the revision's own
   checks and a whole `signoff run --record`.
-- `function b586e79`: `make function` and `make rates` on the RTL and bench of commit b586e79, and `make function` again on commit 49dbe11 (the rates test's reads traffic added) with the same figures; later commits change the repair stage of the flow, documents and run records only.
+- `function b586e79`: `make function` and `make rates` on the RTL and bench of commit b586e79, and `make function` again on commit 49dbe11 (the rates test's reads traffic added) with the same figures; later commits change the repair and tree ECO stages of the flow, documents and run records only.
 - `rates-reads 49dbe11`: `make rates-reads` on commit 49dbe11 (the RTL of b586e79).
 
 Paths through the SRAMs, power and IR drop are estimates, since the kit's macro views are typical only.
@@ -147,10 +148,25 @@ extraction of its database reads setup -0.6 ps at SS, hold +7.7 ps at FF, and po
 after the mean at SS (limit 47.15 ps). The repair stage's own closing report gave setup +124.2 ps and
 hold -51.2 ps, with a launch clock of -626.1 ps on its worst path; that report was not traced. The tree
 ECO stage then stopped: the NoC R output registers behind `u_noc_r.u_gate` stand 59.7 ps late, feeding that
-gate from the nearest earlier net gains only 4.1 ps, and no clock cell above them can be fed earlier
-(run record). The run has no sign-off, and
-`mie_eco` has not been built on it; a new try of the tree ECO stage starts from the repair stage's
-database in the same build folder.
+gate from the nearest earlier net gains only 4.1 ps, and its walk up the branch stopped at the gate.
+The delay lies above the gate, which sits at the west edge below two wire repeaters and three of the
+tree stage's latency-balancing delay buffers; the stage's walk now goes on above a gate (not above an
+SRAM's clock path), and on the tree stage's database with placement parasitics it feeds the upper
+repeater from the net one delay buffer earlier, 0.7 um away (+61.5 to +31.1 ps on those estimates). The
+repair stage's closing figures now read its new extraction and the SDC again, and a tree ECO stage with
+nothing to mend hands the repaired database on instead of stopping (neither has run yet). That run's build folder was gone
+when the next working session began.
+
+A fourth run on the same RTL (run record `mended_rtl_fourth`, `make signoff` started 2026-12-31 22:25 UTC
+from an empty build folder, the flow of commit 5d6c5c0) wrote `mended_rtl_third`'s figures at every stage
+to the route stage, and detailed routing ended with 0 violations after the same six passes (10,824 s at
+this machine's pace, 5,344 s before). Its repair stage's port step again left port registers up to
++57.1 ps at SS; on that database, with the detailed route's extraction, the tree ECO stage's late-branch
+and long-leaf steps (run alone as a trial) fed the NoC R branch two cells above its gate (+57.1 to
++37.2 ps) and `u_read_return`'s gate from a nearer earlier net (+55.0 to +31.3 ps), and split two long
+leaves. The repair stage had not ended when the working session ended.
+It has no sign-off, and `mie_eco` has not been built on it; a new try goes on from the last stage that it
+finished, in the same build folder.
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
@@ -183,10 +199,12 @@ Closed since `closure_sixth_tree_eco` (design review L-26) and in the release ru
 
 Open:
 
-- The present RTL is not signed off, and no layout figure in the table is of it: its layout run
-  (`mended_rtl_third`) stopped in the tree ECO stage on a late branch (`u_noc_r.out_data[46]`, +59.7 ps at
-  SS, no clock cell above it that can be fed earlier), which needs a mend of that stage (Status). Its synthesized netlist
-  passes the gate-level runs (all twelve, from three random starts and from all ones).
+- The present RTL is not signed off, and no layout figure in the table is of it: run `mended_rtl_third`
+  stopped in the tree ECO stage on a late branch (`u_noc_r.out_data[46]`, +59.7 ps at SS), whose walk now
+  goes on above the gate (tried on placement estimates only); run `mended_rtl_fourth` reached the repair stage, and its tree ECO trial fed both late branches (Status).
+  A layout and both sign-offs take longer than a working session at this machine's pace, so they finish
+  only when a build folder is kept from one session to the next. Its synthesized netlist passes the
+  gate-level runs (all twelve, from three random starts and from all ones).
 - Reads on 8 IDs with a controller that interleaves R beats of different IDs run slower than the
   interface's 66.5 cycles a chunk on some seeds (`make rates-reads`, a listed miss outside `make ci`: 200
   reads of one tensor in chunk order, read k on ID k mod 8, data reads answered 200 cycles after their
