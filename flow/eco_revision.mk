@@ -62,7 +62,7 @@ $(ECO_DIR)/mie_eco.spef: $(ECO_DIR)/mie_eco_routed.odb $(MIE_ROOT)/eco/extract.t
 # revision keeps the base's tree; it moves no cell and changes no wire, so the extraction above stays
 # valid. The NoC slack is then read at the revision's budgets.
 $(ECO_DIR)/mie_eco.odb: $(ECO_DIR)/mie_eco_routed.odb $(ECO_DIR)/mie_eco.spef $(MIE_ROOT)/flow/fix.tcl \
-  $(MIE_ROOT)/flow/macro_clocks.tcl $(REPAIR_SCRIPTS) $(LIBRARY_SCRIPTS) $(MIE_ROOT)/eco/port_slack.tcl
+  $(MIE_ROOT)/flow/macro_clocks.tcl $(MIE_ROOT)/flow/port_rehang.tcl $(REPAIR_SCRIPTS) $(LIBRARY_SCRIPTS) $(MIE_ROOT)/eco/port_slack.tcl
 	cd $(MIE_ROOT) && FIX_DB=$(ECO_DIR)/mie_eco_routed.odb FIX_SPEF=$(ECO_DIR)/mie_eco.spef \
 	  FIX_SDC=$(ECO_DIR)/mie_func.sdc FIX_OUT=$@ FIX_DEF=$(ECO_DIR)/mie_eco.def FIX_CLOCK=0 \
 	  $(ECO_RUN) flow/fix.tcl > $(ECO_DIR)/logs/fix.log 2>&1 || { tail -20 $(ECO_DIR)/logs/fix.log; rm -f $@; exit 1; }

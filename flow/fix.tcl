@@ -32,6 +32,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 source $::env(MIE_ROOT)/flow/repair_common.tcl
+source $::env(MIE_ROOT)/flow/port_rehang.tcl
 
 # Each corner reads the tree ECO stage's extraction under its own name, and the SDC is read again once
 # the parasitics are in, as in the repair stage; read so, the slack at SS and FF is the sign-off
@@ -87,6 +88,44 @@ proc swappable {inst} {
     return 0
   }
   return 1
+}
+
+# PORT REGISTER WINDOW
+# The specification allows a register on a port path 47.15 ps from core_clk's mean arrival at every
+# corner. A clock cell swap moves every register below the cell, so a clock swap is kept only while each
+# port register below it stays inside the window less port_margin at SS and FF, or no further out than
+# it was. The means are read at the start and after each kept clock swap.
+set port_limit 47.15
+set port_margin 5.0
+set port_clock_pins [port_registers $block]
+set ports_below [dict create]
+dict for {name clock_pin} $port_clock_pins {
+  foreach cell [clock_path_cells $clock_pin] {
+    dict lappend ports_below [$cell getName] $name
+  }
+}
+proc read_means {} {
+  set ::port_means [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
+}
+read_means
+port_spread "before the swaps"
+# The furthest that any of the named port registers stands outside the window less the margin, in ps,
+# at SS or FF (0 or less when all are inside).
+proc port_excess {names} {
+  if {![llength $names]} {
+    return 0.0
+  }
+  set pins [dict create]
+  foreach name $names {
+    dict set pins $name [dict get $::port_clock_pins $name]
+  }
+  set excess -1e6
+  foreach corner {slow fast} {
+    dict for {name offset} [port_offsets_at $pins $corner [dict get $::port_means $corner]] {
+      set excess [expr {max($excess, abs($offset) - ($::port_limit - $::port_margin))}]
+    }
+  }
+  return $excess
 }
 
 # The master one flavor faster (step 1) or slower (step -1), or "" if there is none. A flavor's twin
@@ -183,11 +222,19 @@ proc try_swap {inst step endpoint {kind ""}} {
     return 0
   }
   lassign [figures] setup setup_tns hold hold_tns
+  if {$kind eq "clock"} {
+    set below [expr {[dict exists $::ports_below [$inst getName]] ? [dict get $::ports_below [$inst getName]] : {}}]
+    set excess [port_excess $below]
+  }
   set from [[$inst getMaster] getName]
   $inst swapMaster $master
   lassign [figures] setup2 setup_tns2 hold2 hold_tns2
   set reasons {}
   if {$kind eq "clock"} {
+    set excess2 [port_excess $below]
+    if {$excess2 > max($excess, 0.0) + 0.05} {
+      lappend reasons [format "a port register below it %.1f ps outside the window less the margin" $excess2]
+    }
     if {$setup2 < min($setup, $::setup_target) - 0.05} { lappend reasons "setup WNS [format %.1f $setup2] ps" }
     if {$setup_tns2 < $setup_tns - 0.05} { lappend reasons "setup TNS [format %.1f $setup_tns2] ps" }
     if {$hold2 < $hold - 0.05} { lappend reasons "hold WNS [format %.1f $hold2] ps" }
@@ -211,6 +258,9 @@ proc try_swap {inst step endpoint {kind ""}} {
     return 0
   }
   lappend ::swaps [list [$inst getName] $from [$master getName]]
+  if {$kind eq "clock"} {
+    read_means
+  }
   puts [format "%s at %s: %s from %s to %s; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
     $kind $endpoint [$inst getName] $from [$master getName] $setup2 $hold2]
   return 1
@@ -412,14 +462,6 @@ proc mend_feeds {block} {
   }
   return $count
 }
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 if {$fix_clock} {
   set feed_swaps [mend_feeds $block]
@@ -453,6 +495,7 @@ foreach entry $swaps {
 }
 puts "timing ECO: [llength $swaps] swaps on [dict size $final] cells ($launch_swaps of them launching registers, $leaf_swaps clock buffers: SRAM feeds and leaves of capturing registers), no cell added or moved, no net routed again"
 
+port_spread "after the swaps"
 lassign [figures] setup setup_tns hold hold_tns
 if {$setup < 0 || $hold < 0} {
   puts [format "timing ECO: misses left, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup $hold]

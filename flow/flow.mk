@@ -90,8 +90,8 @@ $(eval $(call flow_stage,groute,$(FLOW_DIR)/cts.odb,$(SDC_FUNC) $(LIBRARY_SCRIPT
 $(eval $(call flow_stage,route,$(FLOW_DIR)/groute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(ROUTE_SCRIPTS)))
 $(eval $(call flow_stage,droute,$(FLOW_DIR)/route.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 $(eval $(call flow_stage,repair,$(FLOW_DIR)/droute.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/reroute.tcl $(MIE_ROOT)/flow/reroute_restart.tcl $(MIE_ROOT)/flow/repair_ports.tcl $(MIE_ROOT)/flow/port_rehang.tcl $(MIE_ROOT)/eco/spef_without.py $(FLOW_DIR)/logs/droute_drc.rpt))
-$(eval $(call flow_stage,tree,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/port_rehang.tcl $(MIE_ROOT)/flow/reroute.tcl $(MIE_ROOT)/flow/reroute_restart.tcl $(MIE_ROOT)/eco/held_over_moved.py $(FLOW_DIR)/repair.spef))
-$(eval $(call flow_stage,fix,$(FLOW_DIR)/tree.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(FLOW_DIR)/tree.spef))
+$(eval $(call flow_stage,tree,$(FLOW_DIR)/repair.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/port_rehang.tcl $(MIE_ROOT)/flow/reroute.tcl $(MIE_ROOT)/flow/reroute_restart.tcl $(MIE_ROOT)/eco/held_over_moved.py $(MIE_ROOT)/eco/spef_without.py $(FLOW_DIR)/repair.spef))
+$(eval $(call flow_stage,fix,$(FLOW_DIR)/tree.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS) $(REPAIR_SCRIPTS) $(MIE_ROOT)/flow/port_rehang.tcl $(FLOW_DIR)/tree.spef))
 $(eval $(call flow_stage,final,$(FLOW_DIR)/fix.odb,$(SDC_FUNC) $(LIBRARY_SCRIPTS)))
 
 floorplan: $(FLOW_DIR)/power.odb

@@ -4,7 +4,7 @@
 # routed tree a few still stand apart, such as the registers of u_read_return's gated branch placed far
 # from their leaf buffer behind wire repeaters. The repair stage's port step (flow/repair_ports.tcl)
 # swaps the clock cells above the late ones to a faster flavor. Needs repair_common.tcl (arrival_ps,
-# sta_pin, mean_clock_arrival, port_cone).
+# sta_pin, mean_clock_arrival, port_registers).
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -62,13 +62,7 @@ proc clock_path_cells {iterm} {
 # stays 10 ps inside the limit on the early side at both corners, and one swap at a time, each timed
 # before the next. Returns the swapped cells.
 proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
-  set port_registers [dict create]
-  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
-    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set port_registers $name $clock_pin
-  }
+  set port_registers [port_registers $block]
   set swapped {}
   set tried [dict create]
   set setup_floor [sta::worst_slack -scene slow -max]
@@ -163,12 +157,7 @@ proc speed_late_port_registers {block threshold limit {max_swaps 24}} {
 
 # The spread of the port registers about core_clk's mean at both corners, for the log.
 proc port_spread {label} {
-  set port_registers [dict create]
-  dict for {name inst} [dict merge [port_cone [ord::get_db_block] INPUT] [port_cone [ord::get_db_block] OUTPUT]] {
-    set clock_pin [$inst findITerm CLK]
-    if {![string match {*DF*} [[$inst getMaster] getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set port_registers $name $clock_pin
-  }
+  set port_registers [port_registers [ord::get_db_block]]
   foreach corner {slow fast} {
     set mean [mean_clock_arrival core_clk $corner]
     # Registers of cfg_clk behind core_rst_n have no core_clk arrival.

@@ -8,7 +8,8 @@
 #   110 um for a span of 49 um), 60.4 ps after the mean at SS.
 # - Long leaves: a leaf buffer placed 15 to 40 um from some of its registers, whose wire alone takes
 #   their clock pins to 63.7 ps at TT.
-# This stage mends both on the repair stage's routed database and extraction, and routes in place only
+# - Early port registers: a register on a port path clocked more than 37 ps before the mean.
+# This stage mends these on the repair stage's routed database and extraction, and routes in place only
 # the clock nets that it changes:
 # - A late branch is fed from an earlier net of the same clock and the same gates: a clock cell on the
 #   latest port register's path (a gate or a cell above it among them) moves its input to another net
@@ -16,6 +17,7 @@
 # - A long leaf gets a twin: the registers whose clock pins are slow go to a new buffer of the leaf
 #   buffer's master, placed at their centroid and fed from the leaf buffer's input net; if all of them
 #   are slow, the leaf buffer itself moves to their centroid.
+# - An early port register gets a buffer ahead of its clock pin, as the tree stage gives them.
 # The other clock cells, the clock gates and every other net keep their masters, places and wires.
 # The timing ECO stage (flow/fix.tcl) that follows mends the setup and hold paths that the moved
 # arrivals change. The log gives the candidates, the changes, the guide length of each changed net
@@ -53,50 +55,6 @@ set feed_reach 15000
 set feed_reach_wide 30000
 set slew_trigger 63.0
 set slow_pin 45.0
-
-# The registers at the scan ports: the scan chains' heads and tails are timed against scan_in and
-# scan_out in the func mode too, so the specification's port-register row counts them (on the sixth
-# closure run's tree ECO the last register of chains 4 and 5 was 57.4 ps after the mean at SS). They
-# are found through the cells between port and register.
-proc scan_port_registers {block} {
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![string match {scan_in*} $name] && ![string match {scan_out*} $name] || [$bterm getNet] eq "NULL"} continue
-    set nets [list [$bterm getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets end]
-      set nets [lreplace $nets end end]
-      foreach iterm [$net getITerms] {
-        if {[string match {scan_in*} $name] ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-          dict set found [$inst getName] $inst
-          continue
-        }
-        if {[[$inst getMaster] isBlock]} continue
-        foreach other [$inst getITerms] {
-          if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
-          if {[string match {scan_in*} $name] ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc port_registers {block} {
-  set registers [dict create]
-  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT] [scan_port_registers $block]] {
-    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set registers $name $clock_pin
-  }
-  return $registers
-}
 
 proc input_iterm {inst} {
   set master [[$inst getMaster] getName]
@@ -298,21 +256,26 @@ while {1} {
 puts "late branches fed anew: $feeds"
 
 # LONG LEAVES
+# Every net of the tree that clocks registers is looked at, also one whose other loads are clock cells,
+# such as a leaf whose wire repeater (from the tree stage's repair of long clock wires) drives a port
+# register buffer beside it and registers 40 um away. A net driven by a clock gate is left, since a
+# twin fed from the gate's input would lose the gating. Only a net whose loads are all registers moves
+# its buffer.
 set twins 0
 set moved_leaves 0
 sta::worst_slack -max
 foreach net $clock_nets {
   set driver [net_driver $net]
   if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} continue
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set leaf 1
-  foreach iterm $loads {
-    if {[dict exists $clock_cells [[$iterm getInst] getName]] || [[[$iterm getInst] getMaster] isBlock] ||
-        [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 0
-    }
+  set all_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads {}
+  foreach iterm $all_loads {
+    set inst [$iterm getInst]
+    if {[dict exists $clock_cells [$inst getName]] || [[$inst getMaster] isBlock] ||
+        [string match ICG* [[$inst getMaster] getName]] || ![[$inst getMaster] isSequential]} continue
+    lappend loads $iterm
   }
-  if {!$leaf || ![llength $loads]} continue
+  if {![llength $loads]} continue
   set slews [dict create]
   foreach iterm $loads {
     dict set slews $iterm [get_property [sta_pin $iterm] slew_max]
@@ -329,7 +292,7 @@ foreach net $clock_nets {
   set centroid [list [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]]
   set master [$driver getMaster]
   set place [list [expr {[lindex $centroid 0] - [$master getWidth] / 2}] [expr {[lindex $centroid 1] - [$master getHeight] / 2}]]
-  if {[llength $slow] == [llength $loads]} {
+  if {[llength $slow] == [llength $all_loads]} {
     puts [format "long leaf %s: all %d registers over %.0f ps at SS (worst %.1f ps); its buffer %s moves from %s to %s" \
       [$net getName] [llength $loads] $slow_pin [tcl::mathfunc::max {*}[dict values $slews]] [$driver getName] \
       [$driver getLocation] $place]
@@ -356,6 +319,94 @@ foreach net $clock_nets {
 }
 puts "long leaves: $twins twins added, $moved_leaves leaf buffers moved"
 
+# EARLY PORT REGISTERS
+# A port register (the scan chains' heads and tails among them) clocked more than early_floor before
+# core_clk's mean at SS or FF gets a BUFx12 ahead of its clock pin, one for each clock net at the
+# centroid of its early registers, and a second pass if one is not enough. The tree stage gives early
+# port registers such buffers on placement estimates; this step takes those that the routes and the
+# steps above leave early. The arrivals are read with the nets that the steps above changed estimated
+# from placement and every other net from the extraction.
+proc estimate_changed {block nets_before label} {
+  set names {}
+  dict for {name signature} [net_pins $block] {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
+    lappend names $name
+  }
+  set file [open $::env(FLOW_DIR)/tree_estimated_nets.txt w]
+  puts $file [join $names \n]
+  close $file
+  exec python3 $::env(MIE_ROOT)/eco/spef_without.py $::env(FLOW_DIR)/repair.spef \
+    $::env(FLOW_DIR)/tree_estimated_nets.txt $::env(FLOW_DIR)/tree_kept.spef >@ stdout 2>@ stderr
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_DIR)/tree_kept.spef
+  }
+  file delete $::env(FLOW_DIR)/tree_kept.spef
+  puts "parasitics, $label: [llength $names] changed nets estimated from placement"
+}
+proc port_extremes {registers} {
+  set means [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
+  set early [dict create]
+  set late [dict create]
+  foreach corner {slow fast} {
+    dict for {name offset} [port_offsets_at $registers $corner [dict get $means $corner]] {
+      if {![dict exists $early $name] || $offset < [dict get $early $name]} {
+        dict set early $name $offset
+      }
+      if {![dict exists $late $name] || $offset > [dict get $late $name]} {
+        dict set late $name $offset
+      }
+    }
+  }
+  return [list $early $late]
+}
+set early_buffers 0
+set delayed [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_changed $block $nets_before "early port registers, pass $pass"
+  lassign [port_extremes $registers] early late
+  set groups [dict create]
+  dict for {name offset} $early {
+    if {$offset >= $early_floor} continue
+    set clock_pin [dict get $registers $name]
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+    dict set delayed $name 1
+    puts [format "early port register %s: %+.1f ps at its earliest corner, %+.1f ps at its latest, on %s" $name $offset \
+      [dict get $late $name] [[$clock_pin getNet] getName]]
+  }
+  if {![dict size $groups]} break
+  dict for {net pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [iterm_point $pin] px py
+      incr x $px
+      incr y $py
+    }
+    set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
+    # insert_buffer stops (EST-0104) on parasitics read since the last edit, so each one follows an
+    # estimate of its own.
+    estimate_parasitics -placement
+    insert_buffer -load_pins [lmap pin $pins {sta_pin $pin}] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location $location -buffer_name clkbuf_early -net_name clknet_early
+    set inst [net_driver [[lindex $pins 0] getNet]]
+    if {$inst eq "" || ![string match clkbuf_early* [$inst getName]]} {
+      error "no early port register buffer drives [[[lindex $pins 0] getNet] getName]"
+    }
+    [[lindex $pins 0] getNet] setSigType CLOCK
+    puts "early port registers on $net: [llength $pins] behind [$inst getName] at $location"
+    incr early_buffers
+  }
+}
+if {[dict size $delayed]} {
+  estimate_changed $block $nets_before "after the early port registers"
+  lassign [port_extremes $registers] early late
+  foreach name [dict keys $delayed] {
+    puts [format "early port register %s: now %+.1f to %+.1f ps" $name [dict get $early $name] [dict get $late $name]]
+  }
+}
+puts "early port registers: [dict size $delayed] delayed by $early_buffers buffers"
+
 # LEGALIZE
 # New and moved clock cells are legalized with every other cell locked, so that only they move.
 set locked {}
@@ -379,7 +430,7 @@ set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
-    if {![string match clkbuf_twin_* $name]} {
+    if {![string match clkbuf_twin_* $name] && ![string match clkbuf_early* $name]} {
       error "the tree ECO added $name"
     }
     incr changed_cells
