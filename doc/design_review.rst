@@ -717,8 +717,35 @@ mutant applied by hand fails that run on this check.
        with no violation, and after the timing ECO stage (30 swaps)
        ``signoff`` gave SIGNOFF PASS: port registers 45.7 ps at SS, 40.1 at
        TT and 37.7 at FF, clock-pin slew 58.4 ps at TT, setup +2.4 ps at
-       SS, hold +0.7 ps at FF. The repair stage's own port register set
-       (used by its swaps) still leaves the scan ports out.
+       SS, hold +0.7 ps at FF. Every stage now takes the scan ports among
+       its port registers (L-27).
      - ``make tree`` and ``make fix`` logs; ``signoff`` clocks and slack
        (run records ``closure_sixth_tree_eco`` and
        ``closure_sixth_scan_ports``)
+   * - L-27
+     - A whole ``make signoff`` of commit 3ae761a from a clean checkout
+       failed the clock rows in both revisions: port registers at SS
+       (``u_mac_lines.engine_mask[2]`` 49.7 ps before the mean, 2 of 2,667
+       over; ``mie_eco`` 48.6 ps, 14 over) and clock-pin slew at TT (70.7 ps
+       at ``u_noc_w.out_data[88]``, 6 of 12,305 pins over). ``engine_mask[0]``
+       and ``[2]`` are on port paths only through the scan ports, and the
+       tree stage's balance and the repair stage's port step took their port
+       registers from the NoC, controller and reset ports; the tree ECO
+       stage, which counted the scan ports, looked at late ones only. The six
+       registers hang on the net of a wire repeater from the tree stage's
+       repair of long clock wires, 40 to 45 um from them, with a port
+       register buffer as the net's other load, and the tree ECO stage's
+       long-leaf step skipped every net with a clock cell among its loads.
+     - serious
+     - One port register set, the scan ports' registers included, in every
+       stage; the tree ECO stage's long-leaf step takes the registers of
+       every tree net that no clock gate drives, and a new step gives port
+       registers more than 37.15 ps early at SS or FF a BUFx12 ahead of
+       their clock pins; the timing ECO stage keeps a clock buffer swap only
+       while the port registers below it stay within 42.15 ps of the mean
+       (plan, clock tree). Tried on this flow's port step database with the
+       changed nets estimated from placement: ``net2811`` split, 9 early
+       port registers delayed with 3 buffers, port registers -34.6 to
+       +41.8 ps at SS and -22.4 to +35.2 ps at FF. Open: not yet built
+       through the route in place and sign-off.
+     - tree ECO trial logs (run record ``clock_pins_first``)

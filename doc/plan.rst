@@ -660,9 +660,11 @@ moves had made one gated branch 37 ps earlier than read.
 ``cfg_clk`` has few flops and a shallow tree, so buffers at its pin delay it
 to ``core_clk``'s mean arrival.
 
-Port budgets count from the mean arrival, so a register on a NoC or
-controller port path must be clocked within 47 ps (5% of the period) of it at
-every corner. In the first routed layouts 31 of about 2,630 were not, the
+Port budgets count from the mean arrival, so a register on a NoC,
+controller, reset or scan port path must be clocked within 47 ps (5% of the
+period) of it at every corner; the scan chains' heads and tails count, since
+they are timed against ``scan_in`` and ``scan_out`` in the functional mode too.
+Every stage takes the same set of port registers. In the first routed layouts 31 of about 2,630 were not, the
 worst the controller's W data register at 48.2 ps early. After the tree, the
 port registers clocked more than 30 ps early at SS get a BUFx12 ahead of
 their clock pins, one for the early registers of each leaf net, which makes
@@ -690,9 +692,8 @@ whose wire to its loads east of the column went south round the column's end
 (about 110 um of wire for a span of 49 um in the sixth closure run) put the
 port registers below it, ``u_csr``'s response registers among them, 60.4 ps
 after the mean at SS. The port registers are those on paths from and to the
-NoC, controller and reset ports and the heads and tails of the scan chains,
-which are timed against ``scan_in`` and ``scan_out`` in the functional mode
-too (two chain tails below key bank gates were 57.4 ps after the mean at SS
+NoC, controller and reset ports and the heads and tails of the scan chains
+(two chain tails below key bank gates were 57.4 ps after the mean at SS
 once the first branch was mended). The stage walks the latest port
 register's clock path from the leaf up (as far as its first gate, whose
 clock input is the last candidate, and above fewer than half of the port
@@ -705,10 +706,18 @@ limit and keep the earliest below the cell 10 ps inside the early side, it
 takes the one that changes the arrival least, since an earlier clock takes
 time from the paths that the branch captures. Long leaves: a leaf whose
 buffer stands 15 to 40 um from some of its registers, which the wire alone
-takes over the clock-pin slew limit at TT. Where a leaf has a clock pin over
+takes over the clock-pin slew limit at TT. Any net of the tree that clocks
+registers counts, also one whose other loads are clock cells, such as the net
+of a wire repeater from the tree stage's repair of long clock wires that
+drives a port register buffer beside it and registers 40 um away; a net
+driven by a clock gate does not. Where such a net has a register clock pin over
 63 ps at SS (about 58 ps at TT), the registers over 45 ps at SS go to a twin
-of the leaf buffer, placed at their centroid and fed from the leaf buffer's
-input net (the leaf buffer moves there instead if all of them are slow). New
+of its driver, placed at their centroid and fed from the driver's
+input net (the driver moves there instead if all of its loads are slow
+registers). Early port registers: a port register more than 37 ps before the
+mean at SS or FF, with the nets that the stage changed estimated from
+placement and the others extracted, gets a BUFx12 ahead of its clock pin, as
+the tree stage gives them. New
 and moved cells are legalized with every other cell locked; held nets with
 Metal1 or Metal2 wires over them are routed again with the changed clock
 nets.
@@ -725,7 +734,9 @@ make room), then the registers that launch the hold paths go one flavor
 slower, and where that is not enough, the buffer of the capturing register's
 leaf goes faster; a macro clocked later than its
 tolerance less 3 ps gets its feed buffer faster. Every swap is kept only if
-the setup and hold WNS and TNS stay where they were. The floorplan revision
+the setup and hold WNS and TNS stay where they were, and a clock buffer swap
+only if every port register below it stays within 42 ps of the mean at SS
+and FF (or no further out than it was). The floorplan revision
 runs the same stage on its routed database with no clock cell swapped.
 
 The targets, checked on the routed layout by ``make check-layout``:

@@ -301,3 +301,13 @@ blank until a run reaches those stages.
      - 0 violations after detailed routing (10,824 s)
      - 68,389 at synthesis; 71,745 placed, SLVT 9.7%; 80,576 after the route stage
      -
+   * - clock_pins_first
+     - RTL of commit b586e79, flow of commit 3ae761a to the route stage, 0f79936 from the repair stage
+     - repair stage's flavor swaps; mended tree ECO steps tried on its port step's database: both late branches fed, 4 nets split, 9 early port registers delayed (port registers -34.6 to +41.8 ps at SS on estimates)
+     - +0.1 (after the repair stage's flavor swaps, detailed route's extraction, SS)
+     - 0.0
+     - +1.0 (port step's database, FF)
+     - 0
+     - 0 violations after detailed routing (8,174 s)
+     - 68,389 at synthesis; 71,745 placed, SLVT 9.7%
+     -

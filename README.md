@@ -13,8 +13,9 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 
 Release 1.0 (commit 917064e) is signed off, and the layout rows below are its figures. The RTL has
 changed since: defects found against the interface specification were mended (Status, below), so
-the present RTL (commit b586e79) has not been signed off. Its layout runs (run records `mended_rtl_third`
-and `mended_rtl_fourth`) started from empty build folders and have not reached sign-off (Status); the
+the present RTL (commit b586e79) has not been signed off. Its layout runs (run records `mended_rtl_third`,
+`mended_rtl_fourth` and `clock_pins_first`) started from empty build folders and have not reached sign-off,
+and a whole `make signoff` of commit 3ae761a failed two clock rows in both revisions (Status); the
 layout of the RTL before it
 (run record `mended_rtl_second`, RTL of commit 9ad076e) gave `SIGNOFF FAIL` on the gate-level runs, a csr
 defect that commit b586e79 mends. The function rows (bench, throughput, coverage, mutants) are of the
@@ -168,6 +169,30 @@ leaves. The repair stage had not ended when the working session ended.
 It has no sign-off, and `mie_eco` has not been built on it; a new try goes on from the last stage that it
 finished, in the same build folder.
 
+A whole `make signoff` of commit 3ae761a (the flow of `mended_rtl_fourth` with the tree ECO stage's new
+walk) from a clean checkout, whose build folder is not kept here, gave `SIGNOFF FAIL` in both revisions on
+two clock rows: port registers at SS (`u_mac_lines.engine_mask[2]` 49.7 ps before the mean; 2 of 2,667
+over in `mie`, 14 and 48.6 ps in `mie_eco`) and clock-pin slew at TT (70.7 ps at `u_noc_w.out_data[88]`,
+6 of 12,305 pins over, in both). Read from that flow's tree stage database (run record
+`clock_pins_first`): `engine_mask[0]` and `[2]` are on port paths only through the scan ports, 52.7 ps
+early at SS on placement estimates, and the tree stage's balance and the repair stage's port step took
+their port registers from the NoC, controller and reset ports only; the six registers hang on the net of
+a wire repeater from the tree stage's repair of long clock wires, 40 to 45 um from them, whose other load
+is a port register buffer, and the tree ECO stage's long-leaf step skipped nets with a clock cell among
+their loads. The flow now takes one port register set, scan ports included, in every stage; the tree ECO
+stage's long-leaf step looks at the registers of every tree net that no clock gate drives, and a new step
+of that stage gives a port register more than 37 ps early a buffer ahead of its clock pin; the timing ECO
+stage keeps a clock buffer swap only while the port registers below it stay within 42 ps of the mean
+(commit 0f79936). A new build of that flow from an empty build folder (run record `clock_pins_first`,
+started 2027-01-02 01:18 UTC, brought to commit 0f79936 during its route stage) reached the repair stage:
+detailed routing 0 violations (8,174 s); on its routed database 20 clock pins read over 60 ps at TT
+(79.4 ps at most, in `u_csr`'s leaves; `net2811`'s six up to 70.4 ps), and the port step, now counting the scan ports, left port registers
+-52.5 to +57.1 ps at SS. The mended tree ECO stage's steps, run as a trial on the port step's database with
+the nets they changed estimated from placement, fed both late branches, split `net2811` and three `u_csr`
+leaves, and delayed 9 early port registers with 3 buffers (`engine_mask[2]` from -47.9 to -30.8 ps at SS):
+port registers -34.6 to +41.8 ps at SS and -22.4 to +35.2 at FF, of 2,667. The route in place, the later
+stages and both sign-offs of this build had not run when this was written.
+
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
 and resumed by the stages' content hashes on 2026-12-29) gave `SIGNOFF PASS` for `mie` (27 passed) and
@@ -201,7 +226,11 @@ Open:
 
 - The present RTL is not signed off, and no layout figure in the table is of it: run `mended_rtl_third`
   stopped in the tree ECO stage on a late branch (`u_noc_r.out_data[46]`, +59.7 ps at SS), whose walk now
-  goes on above the gate (tried on placement estimates only); run `mended_rtl_fourth` reached the repair stage, and its tree ECO trial fed both late branches (Status).
+  goes on above the gate; runs `mended_rtl_fourth` and `clock_pins_first` reached the repair stage, and
+  their tree ECO trials fed both late branches (Status). A whole `make signoff` of commit 3ae761a gave
+  `SIGNOFF FAIL` in both revisions: port registers 49.7 ps from the mean at SS (`mie_eco` 48.6 ps; limit
+  47.15 ps) and clock-pin slew 70.7 ps at TT (limit 60 ps); the flow's mends of both (commit 0f79936) are
+  tried on this flow's databases, not built through sign-off.
   A layout and both sign-offs take longer than a working session at this machine's pace, so they finish
   only when a build folder is kept from one session to the next. Its synthesized netlist passes the
   gate-level runs (all twelve, from three random starts and from all ones).
@@ -232,8 +261,10 @@ Open:
   touched), hold +0.7 ps at FF in `mie` and +0.8 ps in `mie_eco`, setup +2.4 ps at SS in `mie`; a flat
   top-level run may read them a few ps differently, and the block keeps no hold allowance for a flat run
   that reads hold inside it worse than its own per-corner run does.
-- The repair stage's own port register set (for its clock swaps) still leaves out the scan ports; only the
-  tree ECO stage takes them.
+- Clock rows of the present flow (port registers within 47.15 ps at every corner, clock-pin slew at most
+  60 ps at TT): the mends of commit 0f79936 have run only as trials (run record `clock_pins_first`), not
+  in a build to sign-off. The tree ECO stage starts a twin where a register clock pin is over 63 ps at SS
+  and reads no TT slew; a pin under that trigger at SS and over 60 ps at TT would stay.
 - The tree stage chooses SRAM feed taps on placement estimates: in the sixth run the key-power macro's
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
 - Throughput margin: writes alone run at exactly 64.50 cycles a chunk, the limit, because MC W carries
