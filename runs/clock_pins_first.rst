@@ -118,9 +118,10 @@ threads. The repair stage (commit 0f79936) then extracted the routed
 database and its port step, now counting the scan ports, swapped 24 clock
 cells to SL: ``port registers after 24 clock cell swaps, slow: -52.5 to 57.1
 ps off the mean``, ``fast: -33.8 to 53.3``. Its flavor swaps then took 29
-cells (setup +0.1 ps at SS). The stage had not ended when this record was
-written; no repaired database, tree ECO, timing ECO, final stage or
-sign-off of this run is in it.
+cells (setup +0.1 ps at SS). The stage was then stopped, so that the
+machine could run the mended tree ECO stage on the port step's database
+(below); no repaired database, timing ECO, final stage or sign-off of this
+run is in this record.
 
 Clock-pin slew on the routed database
 -------------------------------------
@@ -175,6 +176,18 @@ late-branch step left out, since the ``u_read_return`` branch there is wider
 than the window as in ``mended_rtl_fourth``) delayed 21 registers with 6
 buffers, ``engine_mask[2]`` with two (-57.2 to -18.1 ps at SS), and ended
 at -35.4 ps on the early side.
+
+Mended tree ECO stage on the port step's database
+-------------------------------------------------
+
+The whole stage (``flow/tree.tcl`` of commit 0f79936, 12 threads) was then
+started at 05:40 UTC on ``repair_ports.odb`` as the repaired database and
+``repair_start.spef`` as its extraction, outside the flow. It made the
+changes of the trial above (7 clock cells added or moved, 20 clock nets
+to route again, 102 held nets over the added and moved cells, 122 nets
+routed in place); its router's incremental step ended with 2,257
+violations after 1,885 s, and its violation steps were running when this
+record was written. Its routed figures are not in this record.
 
 Not run in this record: the repair stage's end, the tree ECO stage's route
 in place and extraction, the timing ECO, final and GDS stages, the

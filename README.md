@@ -191,7 +191,9 @@ detailed routing 0 violations (8,174 s); on its routed database 20 clock pins re
 the nets they changed estimated from placement, fed both late branches, split `net2811` and three `u_csr`
 leaves, and delayed 9 early port registers with 3 buffers (`engine_mask[2]` from -47.9 to -30.8 ps at SS):
 port registers -34.6 to +41.8 ps at SS and -22.4 to +35.2 at FF, of 2,667. The route in place, the later
-stages and both sign-offs of this build had not run when this was written.
+stages and both sign-offs of this build had not run when this was written; the whole mended tree ECO stage,
+started on the port step's database, was in its route in place (122 nets, 2,257 violations after the
+router's incremental step).
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
