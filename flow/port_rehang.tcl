@@ -4,7 +4,7 @@
 # routed tree a few still stand apart, such as the registers of u_read_return's gated branch placed far
 # from their leaf buffer behind wire repeaters. The repair stage's port step (flow/repair_ports.tcl)
 # swaps the clock cells above the late ones to a faster flavor. Needs repair_common.tcl (arrival_ps,
-# sta_pin, mean_clock_arrival, port_registers).
+# sta_pin, mean_clock_arrival, port_cone).
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -13,6 +13,52 @@ proc net_driver {net} {
     }
   }
   return ""
+}
+
+# The registers at the scan ports: the scan chains' heads and tails are timed against scan_in and
+# scan_out in the func mode too, so the specification's port-register row counts them (on the sixth
+# closure run's tree ECO the last register of chains 4 and 5 was 57.4 ps after the mean at SS). They
+# are found through the cells between port and register. The tree stage's balance
+# (balance_port_registers in repair_common.tcl) takes the NoC, controller and reset cones alone; the
+# repair stage's port step, the tree ECO stage and the timing ECO stage take this whole set.
+proc scan_port_registers {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_in*} $name] && ![string match {scan_out*} $name] || [$bterm getNet] eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lreplace $nets end end]
+      foreach iterm [$net getITerms] {
+        if {[string match {scan_in*} $name] ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+          if {[string match {scan_in*} $name] ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_registers {block} {
+  set registers [dict create]
+  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT] [scan_port_registers $block]] {
+    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set registers $name $clock_pin
+  }
+  return $registers
 }
 
 # A register's core_clk arrival as the timer holds it, with no update: the caller brings the timing up to

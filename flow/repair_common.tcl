@@ -76,8 +76,7 @@ proc sta_pin {iterm} {
 # 25 ps later, and a second one if that is not enough. Port registers as late move up to the input net of the buffer that drives them, one
 # buffer at a time; those hung on a clock gate's own output stay. Registers on port paths are found by
 # walking combinational cells from the NoC and controller ports and core_rst_n, forward from inputs
-# and backward from outputs, and from the scan ports (scan_port_registers, below): the specification's
-# port-register row counts the scan chains' heads and tails too.
+# and backward from outputs.
 proc port_cone {block direction} {
   set found [dict create]
   set seen [dict create]
@@ -114,50 +113,6 @@ proc port_cone {block direction} {
   return $found
 }
 
-# The registers at the scan ports: the scan chains' heads and tails are timed against scan_in and
-# scan_out in the func mode too, so the specification's port-register row counts them (on the sixth
-# closure run's tree ECO the last register of chains 4 and 5 was 57.4 ps after the mean at SS). They
-# are found through the cells between port and register.
-proc scan_port_registers {block} {
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![string match {scan_in*} $name] && ![string match {scan_out*} $name] || [$bterm getNet] eq "NULL"} continue
-    set nets [list [$bterm getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets end]
-      set nets [lreplace $nets end end]
-      foreach iterm [$net getITerms] {
-        if {[string match {scan_in*} $name] ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isSequential]} {
-          dict set found [$inst getName] $inst
-          continue
-        }
-        if {[[$inst getMaster] isBlock]} continue
-        foreach other [$inst getITerms] {
-          if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
-          if {[string match {scan_in*} $name] ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc port_registers {block} {
-  set registers [dict create]
-  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT] [scan_port_registers $block]] {
-    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set registers $name $clock_pin
-  }
-  return $registers
-}
-
 proc port_offsets {port_registers core_mean {names {}}} {
   set offsets [dict create]
   if {![llength $names]} {
@@ -173,7 +128,13 @@ proc port_offsets {port_registers core_mean {names {}}} {
 
 proc balance_port_registers {block threshold} {
   set core_mean [mean_clock_arrival core_clk slow]
-  set port_registers [port_registers $block]
+  set port_registers [dict create]
+  dict for {name inst} [dict merge [port_cone $block INPUT] [port_cone $block OUTPUT]] {
+    if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set port_registers $name $clock_pin
+  }
 
   # A late register climbs one buffer a pass, up to three.
   set offsets [port_offsets $port_registers $core_mean]
