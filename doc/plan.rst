@@ -664,9 +664,9 @@ Port budgets count from the mean arrival, so a register on a NoC,
 controller, reset or scan port path must be clocked within 47 ps (5% of the
 period) of it at every corner; the scan chains' heads and tails count, since
 they are timed against ``scan_in`` and ``scan_out`` in the functional mode too.
-Every stage takes the same set of port registers. In the first routed layouts 31 of about 2,630 were not, the
+In the first routed layouts 31 of about 2,630 were not, the
 worst the controller's W data register at 48.2 ps early. After the tree, the
-port registers clocked more than 30 ps early at SS get a BUFx12 ahead of
+registers on NoC, controller and reset port paths clocked more than 30 ps early at SS get a BUFx12 ahead of
 their clock pins, one for the early registers of each leaf net, which makes
 them about 25 ps later (a second one where that is not enough), and those
 more than 30 ps late move up the tree to
@@ -717,7 +717,10 @@ input net (the driver moves there instead if all of its loads are slow
 registers). Early port registers: a port register more than 37 ps before the
 mean at SS or FF, with the nets that the stage changed estimated from
 placement and the others extracted, gets a BUFx12 ahead of its clock pin, as
-the tree stage gives them. New
+the tree stage gives them; the tree stage's balance counts the NoC, controller
+and reset port paths only, so the scan chains' heads and tails that it leaves
+early are brought in here. The repair, tree ECO and timing ECO stages take
+one set of port registers, the scan ports' included. New
 and moved cells are legalized with every other cell locked; held nets with
 Metal1 or Metal2 wires over them are routed again with the changed clock
 nets.
