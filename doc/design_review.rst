@@ -737,15 +737,16 @@ mutant applied by hand fails that run on this check.
        register buffer as the net's other load, and the tree ECO stage's
        long-leaf step skipped every net with a clock cell among its loads.
      - serious
-     - One port register set, the scan ports' registers included, in every
-       stage; the tree ECO stage's long-leaf step takes the registers of
+     - One port register set, the scan ports' registers included, in the
+       repair, tree ECO and timing ECO stages; the tree ECO stage's long-leaf step takes the registers of
        every tree net that no clock gate drives, and a new step gives port
        registers more than 37.15 ps early at SS or FF a BUFx12 ahead of
        their clock pins; the timing ECO stage keeps a clock buffer swap only
        while the port registers below it stay within 42.15 ps of the mean
-       (plan, clock tree). Tried on this flow's port step database with the
-       changed nets estimated from placement: ``net2811`` split, 9 early
-       port registers delayed with 3 buffers, port registers -34.6 to
-       +41.8 ps at SS and -22.4 to +35.2 ps at FF. Open: not yet built
-       through the route in place and sign-off.
+       (plan, clock tree). Build ``clock_pins_first`` through the GDS with
+       these stages: port registers -36.5 to +42.6 ps at SS and -23.7 to
+       +43.8 ps at FF after the tree ECO stage, and ``mie``'s whole
+       ``signoff run`` passed its clock rows (port registers 42.6 ps at SS, 42.1 at TT, 43.8 at FF; clock-pin
+       slew 57.8 ps at TT). Open: ``mie_eco``
+       not yet built on it.
      - tree ECO trial logs (run record ``clock_pins_first``)

@@ -18,10 +18,12 @@ This record is a new build of that flow in a clone of commit 3ae761a with a
 build folder of its own, at the committed thread counts (8, and 12 for the
 detailed route, repair and tree ECO stages), started 2027-01-02 01:18 UTC
 from an empty build folder; what was read from its databases; the flow's
-mends (commit 0f79936); and trials of the mended stages. The clone was
-brought to commit 0f79936 while its route stage ran, so its repair, tree
-ECO, timing ECO and final stages are the mended ones, and its stages to the
-route stage are 3ae761a's.
+mends (commits 0f79936 and 79b91e1); trials of the mended stages; and the
+build's continuation at commit 79b91e1 from the repair stage, in the same
+build folder, through the GDS and ``mie``'s sign-off. At commit 79b91e1
+every input of the stages before the repair stage (scripts, constraints,
+netlist and databases) is the same as when they ran at 3ae761a, so ``make``
+took them as done by their content hashes.
 
 Stages to the route stage
 -------------------------
@@ -62,13 +64,18 @@ them):
   placement estimates no register clock pin is over 36.7 ps at TT (50.0 ps
   at SS), so the slew comes with the routes.
 
-Mends (commit 0f79936)
-----------------------
+Mends (commits 0f79936 and 79b91e1)
+-----------------------------------
 
-- One port register set (``port_registers`` in ``flow/repair_common.tcl``:
+- One port register set (``port_registers`` in ``flow/port_rehang.tcl``:
   the NoC, controller and reset port cones and the registers at the scan
-  ports) for the tree stage's balance, the repair stage's port step, the
-  spread reports, the tree ECO stage and the timing ECO stage.
+  ports) for the repair stage's port step, the spread reports, the tree ECO
+  stage and the timing ECO stage. Commit 0f79936 gave the tree stage's
+  balance that set as well; commit 79b91e1 keeps the balance of commit
+  3ae761a (NoC, controller and reset cones), so that the stages before the
+  repair stage stay those of this build, and leaves the scan port
+  registers that the balance leaves early to the tree ECO stage's new
+  early step below.
 - Tree ECO stage, long leaves: the register loads of every tree net that a
   clock gate does not drive are looked at; a net with a register clock pin
   over 63 ps at SS gives its registers over 45 ps a twin of its driver at
@@ -86,10 +93,11 @@ Mends (commit 0f79936)
 Trials of the mended stages on the tree stage's database
 --------------------------------------------------------
 
-The tree stage with the mended balance, from this run's ``place.odb`` (6
-threads, outside the flow): ``port registers 2712: -52.4 to 69.8 ps off the
-mean before, -30.1 to 75.5 after; 3 late ones moved up, 134 early ones
-delayed by 18 buffers`` (130 by 15 before). It was not carried further.
+The tree stage with the balance of commit 0f79936, from this run's
+``place.odb`` (6 threads, outside the flow): ``port registers 2712: -52.4 to
+69.8 ps off the mean before, -30.1 to 75.5 after; 3 late ones moved up, 134
+early ones delayed by 18 buffers`` (130 by 15 before). It was not carried
+further, and commit 79b91e1 takes that balance back.
 
 The tree ECO stage's script to its legalization, on ``cts.odb`` with
 placement parasitics written as its extraction (a trial of the code, not of
@@ -120,8 +128,7 @@ cells to SL: ``port registers after 24 clock cell swaps, slow: -52.5 to 57.1
 ps off the mean``, ``fast: -33.8 to 53.3``. Its flavor swaps then took 29
 cells (setup +0.1 ps at SS). The stage was then stopped, so that the
 machine could run the mended tree ECO stage on the port step's database
-(below); no repaired database, timing ECO, final stage or sign-off of this
-run is in this record.
+(below), and it ran again whole at commit 79b91e1 (below).
 
 Clock-pin slew on the routed database
 -------------------------------------
@@ -177,19 +184,114 @@ than the window as in ``mended_rtl_fourth``) delayed 21 registers with 6
 buffers, ``engine_mask[2]`` with two (-57.2 to -18.1 ps at SS), and ended
 at -35.4 ps on the early side.
 
-Mended tree ECO stage on the port step's database
--------------------------------------------------
 
-The whole stage (``flow/tree.tcl`` of commit 0f79936, 12 threads) was then
-started at 05:40 UTC on ``repair_ports.odb`` as the repaired database and
-``repair_start.spef`` as its extraction, outside the flow. It made the
-changes of the trial above (7 clock cells added or moved, 20 clock nets
-to route again, 102 held nets over the added and moved cells, 122 nets
-routed in place); its router's incremental step ended with 2,257
-violations after 1,885 s, and its violation steps were running when this
-record was written. Its routed figures are not in this record.
+The whole tree ECO stage on the port step's database
+-----------------------------------------------------
 
-Not run in this record: the repair stage's end, the tree ECO stage's route
-in place and extraction, the timing ECO, final and GDS stages, the
-project's own checks, both sign-offs and ``mie_eco``. Whether the routed
-twins and buffers hold these figures, and the TT corner, is for that build.
+The whole stage (``flow/tree.tcl`` of commit 0f79936, the same at 79b91e1;
+12 threads) started at 05:40 UTC on ``repair_ports.odb`` as the repaired
+database and ``repair_start.spef`` as its extraction, outside the flow. It
+made the changes of the trial above (7 clock cells added or moved, 20 clock
+nets, 102 held nets over the added and moved cells) and routed them in
+place with no violation left (2,257 after the router's incremental step,
+366, 2, 0; 122 nets in 4,175 s). From its extraction: port registers -40.3
+to +43.7 ps at SS and -22.9 to +38.4 ps at FF; setup -55.1 ps at SS, as
+before the repair stage's flavor swaps, which this database does not have.
+The timer with the TT views alone on that database and extraction (a probe
+outside the repository, as above): 12,317 clock pins, at most 58.1 ps
+(``u_mac_pipe``'s leaf ``clknet_4_0__leaf_u_mac_pipe.beat_clk``), none over
+60 ps.
+
+The build from the repair stage (commit 79b91e1)
+------------------------------------------------
+
+``make gds`` at commit 79b91e1 in the same build folder, started
+2027-01-02 10:06 UTC, ran the repair, tree ECO, timing ECO, final and GDS
+stages (stage logs ``build/flow/logs/``).
+
+Repair stage (6,602 s): the port step as above (24 clock cells to SL;
+-52.5 to +57.1 ps at SS, -33.8 to +53.3 ps at FF), 29 flavor swaps, 26
+hold cells added and 1 resized, 47 nets routed in place in 5,002 s (2,005
+violations after the incremental step, 327, 0). On its own extraction:
+
+.. code-block:: text
+
+   port registers after repair, slow: 2667, -49.7 to 59.7 ps off the mean of 397.0 ps
+   port registers after repair, fast: 2667, -31.9 to 43.7 ps off the mean of 242.1 ps
+   after repair, slow: setup WNS -0.6 ps, TNS -1.3 ps, hold WNS 24.1 ps, TNS 0.0 ps
+   after repair, fast: setup WNS 168.0 ps, TNS 0.0 ps, hold WNS 7.7 ps, TNS 0.0 ps
+
+Tree ECO stage (6,111 s):
+
+.. code-block:: text
+
+   late branch: max_length2837 moves from net2829 to clknet_leaf_49_core_clk
+   long leaf net2811: 6 of 6 registers over 45 ps at SS (worst 76.6 ps) go to clkbuf_twin_0_wire2820 (BUFx6f_ASAP7_75t_SL) at 136143 68445
+   long leaf clknet_leaf_208_core_clk_regs: 2 of 6 registers over 45 ps at SS (worst 83.3 ps) go to clkbuf_twin_1_...
+   long leaf clknet_1_0__leaf_u_csr.registers.g_stage\[3\].stage_clk: all 11 registers over 45 ps at SS (worst 74.9 ps); its buffer ... moves
+   long leaf clknet_2_0__leaf_u_csr.registers.g_stage\[2\].stage_clk: 3 of 8 registers over 45 ps at SS (worst 80.3 ps) go to clkbuf_twin_2_...
+   early port register u_mac_lines.engine_mask\[2\]$_DFF_P_: -49.1 ps at its earliest corner, -31.6 ps at its latest
+   early port registers: 9 delayed by 3 buffers
+   early port register u_mac_lines.engine_mask\[2\]$_DFF_P_: now -32.0 to -22.0 ps
+   route in place: 56 nets routed in 5212 s, 0 violations left
+   after the tree ECO, slow: setup WNS -0.6 ps, TNS -1.4 ps, hold WNS 15.2 ps, TNS 0.0 ps
+   after the tree ECO, fast: setup WNS 167.1 ps, TNS 0.0 ps, hold WNS 0.8 ps, TNS 0.0 ps
+   port registers after the tree ECO, slow: 2667, -36.5 to 42.6 ps off the mean of 396.6 ps
+   port registers after the tree ECO, fast: 2667, -23.7 to 43.8 ps off the mean of 241.9 ps
+
+The late branch was that of ``u_noc_r.out_data[46]`` (+59.7 ps at SS),
+fed from a net 21.8 ps earlier (+37.8 ps on the stage's estimate);
+``u_read_return``'s branch was inside the window on this database. The
+route in place took 18 clock nets and 38 held nets (1,152 violations after
+the incremental step, 150, 0). The TT probe above on ``tree.odb`` and
+``tree.spef``: at most 57.8 ps, the same ``u_mac_pipe`` leaf, none over 60 ps.
+
+Timing ECO stage (525 s): 9 swaps (two on an SRAM feed, six for setup, one
+for hold on ``clkbuf_early9838``, the buffer ahead of
+``u_read_return.g_hold[0].h_data_q[42]``), setup +3.0 ps at SS and hold
++1.4 ps at FF, port registers as after the tree ECO stage. Final stage
+(364 s): setup +3.0 ps at SS, hold +0.5 ps at FF on its own extraction.
+
+``mie``'s own checks and sign-off
+---------------------------------
+
+On ``final.odb`` and ``final.gds`` of this build, in the build's clone
+(``make check-floorplan``, ``scan-sim``, ``reset-sim``, ``check-layout``,
+``check-layout-selftest``, then ``signoff run signoff/mie.toml -j 6
+--record``, the steps of ``make signoff`` after ``make gds``, started
+13:55 UTC beside the ``mie_eco`` build):
+
+.. code-block:: text
+
+   FAIL utilization 55.1% is not within 3 points of 50%
+   scan shift passed every chain and failed the broken one, as it must
+   reset sim passed the netlist and failed the open noc_rvalid flop, as it must
+   FAIL fast: u_tensor_table.g_desc\[1\].descriptors.g_256x64.macro clock 240.1 ps, target 223.9 ps (mean -12), off by more than 14.9 ps
+   check_layout: 1 failures
+   PASS  clocks       16 of 16 items passed, 1787 s
+   SIGNOFF PASS mie: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+From the sign-off's report: ``port_skew/func/SS/core_clk`` 0.042626 ns,
+``TT`` 0.042068 ns, ``FF`` 0.043766 ns (``u_read_return.r0_id[4]``, 0 of
+2667 port registers over, at most 0.04715); ``slew/func/TT`` and
+``slew/shift/TT`` 57.785 ps (``u_mac_pipe.lane_data[107]``, 0 of 12305
+pins over, at most 60); setup 0.003009 ns at SS (``u_csr.write_sent`` to
+``u_csr.registers.response_data[8]``), hold 0.001405 ns at FF
+(``u_read_return.g_hold[0].h_data_q[39]`` to ``h_data_q[42]``), power
+118.9 mW. ``lock`` is not applicable in the clone, which has no copy of
+the locked limits beside it. The sign-off's ``--record`` figures were
+written into the clone's ``runs/signoff.csv`` and are not copied into this
+checkout's, which holds release 1.0's. The routed layout:
+``runs/pictures/clock_pins_first_final_layout.png`` (``make
+route-pictures``).
+
+The timing ECO stage's SRAM feed step swapped ``g_desc[1]``'s two feed
+buffers to SL and stopped with its estimate 1.5 ps past the tolerance less
+its 3 ps margin, as no higher cell drives that feed alone; the final
+extraction put it 1.3 ps over the tolerance at FF.
+
+``mie_eco`` on this base (``make mie-eco``, started 13:55 UTC): moves, NoC
+repairs and global route done (``ECO cells: 18 added, 836 moved, 75
+resized``, ``ECO nets: 1433 to route again``); its route in place was
+running when this record was written, so it has no figures or sign-off
+here.

@@ -302,12 +302,12 @@ blank until a run reaches those stages.
      - 68,389 at synthesis; 71,745 placed, SLVT 9.7%; 80,576 after the route stage
      -
    * - clock_pins_first
-     - RTL of commit b586e79, flow of commit 3ae761a to the route stage, 0f79936 from the repair stage
-     - repair stage's flavor swaps; mended tree ECO steps tried on its port step's database: both late branches fed, 4 nets split, 9 early port registers delayed (port registers -34.6 to +41.8 ps at SS on estimates)
-     - +0.1 (after the repair stage's flavor swaps, detailed route's extraction, SS)
+     - RTL of commit b586e79, flow of commit 3ae761a to the detailed route (the same inputs at 79b91e1), 79b91e1 from the repair stage
+     - GDS and ``mie``'s whole ``signoff run`` (SIGNOFF PASS, 27 passed); ``mie_eco`` being built; the tree ECO stage also run whole on the repair stage's port step database as a trial (0 violations, port registers -40.3 to +43.7 ps at SS)
+     - +3.0 (final stage, SS)
      - 0.0
-     - +1.0 (port step's database, FF)
+     - +0.5 (final stage, FF)
      - 0
-     - 0 violations after detailed routing (8,174 s)
-     - 68,389 at synthesis; 71,745 placed, SLVT 9.7%
-     -
+     - 0 violations after detailed routing (8,174 s) and the repair (47 nets) and tree ECO (56 nets) stages' routes in place
+     - 68,389 at synthesis; 80,608 placed and routed, SLVT 9.7%
+     - utilization 55.1% routed

@@ -12,15 +12,11 @@ The target is ASAP7 at 1.06 GHz (943 ps) on an L-shaped outline at 50% utilizati
 ## Targets and results
 
 Release 1.0 (commit 917064e) is signed off, and the layout rows below are its figures. The RTL has
-changed since: defects found against the interface specification were mended (Status, below), so
-the present RTL (commit b586e79) has not been signed off. Its layout runs (run records `mended_rtl_third`,
-`mended_rtl_fourth` and `clock_pins_first`) started from empty build folders and have not reached sign-off,
-and a whole `make signoff` of commit 3ae761a failed two clock rows in both revisions (Status); the
-layout of the RTL before it
-(run record `mended_rtl_second`, RTL of commit 9ad076e) gave `SIGNOFF FAIL` on the gate-level runs, a csr
-defect that commit b586e79 mends. The function rows (bench, throughput, coverage, mutants) are of the
-present RTL, from `signoff run --only lock,design,bench,coverage,mutants` (`make function`) and `make
-rates` on commit b586e79.
+changed since: defects found against the interface specification were mended (Status, below). The
+present RTL (commit b586e79) is laid out in run `clock_pins_first` through the GDS and `mie`'s sign-off
+(Status); `mie_eco` has not been built on it through sign-off, so no layout row is of it yet. The
+function rows (bench, throughput, coverage, mutants) are of the present RTL, from `signoff run --only
+lock,design,bench,coverage,mutants` (`make function`) and `make rates` on commit b586e79.
 
 For release 1.0, its whole `signoff run --record` on the sixth closure run's database after the tree
 ECO and timing ECO stages (run record `closure_sixth_scan_ports`) gave `SIGNOFF PASS`, 28 checks passed.
@@ -119,81 +115,27 @@ buffers, the reset timing of csr writes, the line order and flush timing, when a
 and the measured rates. `make rates` now runs every case on a 32-context build as well, with reads of
 three tensors at 130 to 170 cycles.
 
-A first layout run on the mended RTL (run record `mended_rtl_first`, RTL of commit b486467, flow of commit
-bd60175) reached the route stage and was stopped at the start of detailed routing: 68,545 cells at
-synthesis, setup -24.6 ps and hold +7.6 ps after the route stage's repair. A second, whole `make signoff`
-on the RTL of commit 9ad076e (run record `mended_rtl_second`) ended its route stage at setup +2.8 ps and
-hold +13.5 ps on global-route parasitics, detailed routing with 0 violations (10,639 s), and its repair
-stage (6,544 s) with 0 routing violations and, on its own extraction, setup +0.2 ps at SS and hold +5.2 ps
-at FF; port registers stand up to 66.1 ps after the mean at SS on that extraction (limit 47.15 ps), which
-the tree ECO stage is for. That stage stopped twice on this database, and both causes are mended in the
-flow: its late-branch step found no feed within 15 um for `u_read_return.r0_id[4]` (+57.1 ps), 65 um from
-its leaf buffer, and now takes a feed up to 30 um away when no nearer one fits; and its route in place,
-restarted after a pin without an access point (DRT-1231), kept 8 nets that the stopped step had left broken
-(DRT-0206), and now destroys the wires that the stopped step changed before routing again
-(`flow/reroute_restart.tcl`). Its third try ended with port registers -38.4 to +43.0 ps from the mean at SS
-and -22.6 to +33.0 at FF (limit 47.15 ps); its router listed 382 markers it could not clear (cause not
-traced). After the timing ECO (+0.7 ps), final and GDS stages, the whole `signoff run --record` on the final
-database gave `SIGNOFF FAIL mie (not signed off): 26 passed; failed: gatesim`: setup +2.1 ps at SS, hold
-+5.1 ps at FF, routing 0 router violations and DRC 0 in the sign-off's own checks, IR drop 1.31%, power
-119.0 mW; `make check-floorplan` failed on utilization (55.4%), the other own checks passed. `mie_eco` was
-not built on it.
-
-A third, whole `make signoff` on the RTL of commit b586e79 (run record `mended_rtl_third`, started
-2026-12-31 16:03 UTC from an empty build folder) has passed synthesis (68,389 cells), placement, the tree
-stage, both global-route stages (overflow 0; setup -31.0 ps at SS and hold +5.7 ps at FF after the route
-stage, the worst path from `core_rst_n` to `u_csr.csr_rdata`) and detailed routing (0 violations after
-six passes, 5,344 s). Its repair stage stopped on a slew driver's name (mended in b480420); started again, it
-ended with 0 routing violations after its route in place of 47 nets (2,664 s), and the tree ECO stage's
-extraction of its database reads setup -0.6 ps at SS, hold +7.7 ps at FF, and port registers up to 59.7 ps
-after the mean at SS (limit 47.15 ps). The repair stage's own closing report gave setup +124.2 ps and
-hold -51.2 ps, with a launch clock of -626.1 ps on its worst path; that report was not traced. The tree
-ECO stage then stopped: the NoC R output registers behind `u_noc_r.u_gate` stand 59.7 ps late, feeding that
-gate from the nearest earlier net gains only 4.1 ps, and its walk up the branch stopped at the gate.
-The delay lies above the gate, which sits at the west edge below two wire repeaters and three of the
-tree stage's latency-balancing delay buffers; the stage's walk now goes on above a gate (not above an
-SRAM's clock path), and on the tree stage's database with placement parasitics it feeds the upper
-repeater from the net one delay buffer earlier, 0.7 um away (+61.5 to +31.1 ps on those estimates). The
-repair stage's closing figures now read its new extraction and the SDC again, and a tree ECO stage with
-nothing to mend hands the repaired database on instead of stopping (neither has run yet). That run's build folder was gone
-when the next working session began.
-
-A fourth run on the same RTL (run record `mended_rtl_fourth`, `make signoff` started 2026-12-31 22:25 UTC
-from an empty build folder, the flow of commit 5d6c5c0) wrote `mended_rtl_third`'s figures at every stage
-to the route stage, and detailed routing ended with 0 violations after the same six passes (10,824 s at
-this machine's pace, 5,344 s before). Its repair stage's port step again left port registers up to
-+57.1 ps at SS; on that database, with the detailed route's extraction, the tree ECO stage's late-branch
-and long-leaf steps (run alone as a trial) fed the NoC R branch two cells above its gate (+57.1 to
-+37.2 ps) and `u_read_return`'s gate from a nearer earlier net (+55.0 to +31.3 ps), and split two long
-leaves. The repair stage had not ended when the working session ended.
-It has no sign-off, and `mie_eco` has not been built on it; a new try goes on from the last stage that it
-finished, in the same build folder.
-
-A whole `make signoff` of commit 3ae761a (the flow of `mended_rtl_fourth` with the tree ECO stage's new
-walk) from a clean checkout, whose build folder is not kept here, gave `SIGNOFF FAIL` in both revisions on
-two clock rows: port registers at SS (`u_mac_lines.engine_mask[2]` 49.7 ps before the mean; 2 of 2,667
-over in `mie`, 14 and 48.6 ps in `mie_eco`) and clock-pin slew at TT (70.7 ps at `u_noc_w.out_data[88]`,
-6 of 12,305 pins over, in both). Read from that flow's tree stage database (run record
-`clock_pins_first`): `engine_mask[0]` and `[2]` are on port paths only through the scan ports, 52.7 ps
-early at SS on placement estimates, and the tree stage's balance and the repair stage's port step took
-their port registers from the NoC, controller and reset ports only; the six registers hang on the net of
-a wire repeater from the tree stage's repair of long clock wires, 40 to 45 um from them, whose other load
-is a port register buffer, and the tree ECO stage's long-leaf step skipped nets with a clock cell among
-their loads. The flow now takes one port register set, scan ports included, in every stage; the tree ECO
-stage's long-leaf step looks at the registers of every tree net that no clock gate drives, and a new step
-of that stage gives a port register more than 37 ps early a buffer ahead of its clock pin; the timing ECO
-stage keeps a clock buffer swap only while the port registers below it stay within 42 ps of the mean
-(commit 0f79936). A new build of that flow from an empty build folder (run record `clock_pins_first`,
-started 2027-01-02 01:18 UTC, brought to commit 0f79936 during its route stage) reached the repair stage:
-detailed routing 0 violations (8,174 s); on its routed database 20 clock pins read over 60 ps at TT
-(79.4 ps at most, in `u_csr`'s leaves; `net2811`'s six up to 70.4 ps), and the port step, now counting the scan ports, left port registers
--52.5 to +57.1 ps at SS. The mended tree ECO stage's steps, run as a trial on the port step's database with
-the nets they changed estimated from placement, fed both late branches, split `net2811` and three `u_csr`
-leaves, and delayed 9 early port registers with 3 buffers (`engine_mask[2]` from -47.9 to -30.8 ps at SS):
-port registers -34.6 to +41.8 ps at SS and -22.4 to +35.2 at FF, of 2,667. The route in place, the later
-stages and both sign-offs of this build had not run when this was written; the whole mended tree ECO stage,
-started on the port step's database, was in its route in place (122 nets, 2,257 violations after the
-router's incremental step).
+The present RTL's layout (run record `clock_pins_first`) is a build from an empty build folder (started
+2027-01-02 01:18 UTC): its stages to the detailed route ran at commit 3ae761a, whose inputs to those stages
+are the present flow's, and the repair, tree ECO, timing ECO, final and GDS stages at commit 79b91e1.
+Detailed route: 0 violations (8,174 s). Repair stage (6,602 s): 47 nets routed in place with 0 violations;
+port registers -49.7 to +59.7 ps from the mean at SS on its extraction. Tree ECO stage (6,111 s): one late
+branch fed anew (`u_noc_r.out_data[46]`, +59.7 ps), `net2811`'s six registers and three `u_csr` leaves split
+off or moved, nine early port registers (`engine_mask[0]` and `[2]` among them) behind three buffers, 56
+nets routed in place with 0 violations; port registers -36.5 to +42.6 ps at SS and -23.7 to +43.8 ps at FF.
+Timing ECO stage: 9 swaps, setup +3.0 ps at SS, hold +1.4 ps at FF; the final stage's report: setup +3.0 ps,
+hold +0.5 ps. `mie`'s whole `signoff run --record` on the final database
+and GDS (in the build's clone, which has no copy of the locked limits beside it, so `lock` is not
+applicable) gave `SIGNOFF PASS mie: 27 passed`: port registers 42.6 ps from the mean at SS, 42.1 at TT and
+43.8 at FF (`u_read_return.r0_id[4]`; 0 of 2,667 over, limit 47.15 ps), clock-pin slew 57.8 ps at TT in
+both modes (`u_mac_pipe.lane_data[107]`; 0 of 12,305 over), setup +3.0 ps at SS, hold +1.4 ps at FF,
+power 118.9 mW. Of the project's own checks on its final database, scan shift, the four-state
+reset run and their self-tests pass; `make check-floorplan` fails on utilization (55.1%, Open) and `make
+check-layout` on one SRAM clock arrival (Open). `mie_eco` was being built on this base when this was
+written: its moves, NoC repairs and global route were done (18 cells added, 836 moved, 75 resized, 1,433
+nets to route again) and its route in place was running; it has no sign-off yet. Earlier layouts of the
+mended RTL and the failing whole `make signoff` of commit 3ae761a are in the run table and their records
+(`mended_rtl_first` to `mended_rtl_fourth`, `clock_pins_first`).
 
 Release 1.0 is commit 917064e. A whole `make signoff` from a clean checkout of it into an empty build
 folder (run record `release_first`; started 2026-12-28 20:37 UTC, stopped by the end of a working session
@@ -226,16 +168,15 @@ Closed since `closure_sixth_tree_eco` (design review L-26) and in the release ru
 
 Open:
 
-- The present RTL is not signed off, and no layout figure in the table is of it: run `mended_rtl_third`
-  stopped in the tree ECO stage on a late branch (`u_noc_r.out_data[46]`, +59.7 ps at SS), whose walk now
-  goes on above the gate; runs `mended_rtl_fourth` and `clock_pins_first` reached the repair stage, and
-  their tree ECO trials fed both late branches (Status). A whole `make signoff` of commit 3ae761a gave
-  `SIGNOFF FAIL` in both revisions: port registers 49.7 ps from the mean at SS (`mie_eco` 48.6 ps; limit
-  47.15 ps) and clock-pin slew 70.7 ps at TT (limit 60 ps); the flow's mends of both (commit 0f79936) are
-  tried on this flow's databases, not built through sign-off.
-  A layout and both sign-offs take longer than a working session at this machine's pace, so they finish
-  only when a build folder is kept from one session to the next. Its synthesized netlist passes the
-  gate-level runs (all twelve, from three random starts and from all ones).
+- The present RTL's layout (run `clock_pins_first`, Status) is not yet signed off in both revisions, so
+  no layout figure in the table is of it: `mie` gave `SIGNOFF PASS` there, and `mie_eco` has not been built on it through
+  sign-off. A layout and both sign-offs take longer than a working session at this machine's pace, so they
+  finish only when a build folder is kept from one session to the next.
+- SRAM clock arrival (`make check-layout`, plan, SRAM clock arrivals) in run `clock_pins_first`: the
+  descriptor macro `u_tensor_table.g_desc[1]` is clocked 240.1 ps at FF against a target of 223.9 ps, 16.2
+  ps late against a tolerance of 14.9 ps (at SS 397.5 against 376.6 ps, inside 25 ps). The timing ECO stage
+  swapped its two feed buffers to SL, after which its own estimate put the macro 1.5 ps past its tolerance less a 3 ps margin, and found
+  no third cell that drives the feed alone.
 - Reads on 8 IDs with a controller that interleaves R beats of different IDs run slower than the
   interface's 66.5 cycles a chunk on some seeds (`make rates-reads`, a listed miss outside `make ci`: 200
   reads of one tensor in chunk order, read k on ID k mod 8, data reads answered 200 cycles after their
@@ -247,8 +188,8 @@ Open:
   mended: a mend must keep the 3-cycle read forward latency, and it would start the layout again.
 - After power-up, a cfg reset with the core out of reset may carry to the register map a write that the
   csr flops' power-up state looks like (interface, `cfg_rst_n` row); both resets together carry nothing.
-- The tree ECO stage's route in place ended with 382 markers of its router (Metal Spacing and shorts, 308
-  with a clock net, spread over the die) that its violation steps did not change, while the sign-off's
+- In run `mended_rtl_second` the tree ECO stage's route in place ended with 382 markers of its router
+  (Metal Spacing and shorts, 308 with a clock net, spread over the die) that its violation steps did not change, while the sign-off's
   routing and DRC checks read 0 on the final database. The stage does not stop on its count.
 - Utilization (`make check-floorplan`, row `check_floorplan`): 55.1% routed against 50% within 3 points.
   The outline is held at the specification's die-area goal, sized at RTL freeze; the synthesized cells with
@@ -263,10 +204,11 @@ Open:
   touched), hold +0.7 ps at FF in `mie` and +0.8 ps in `mie_eco`, setup +2.4 ps at SS in `mie`; a flat
   top-level run may read them a few ps differently, and the block keeps no hold allowance for a flat run
   that reads hold inside it worse than its own per-corner run does.
-- Clock rows of the present flow (port registers within 47.15 ps at every corner, clock-pin slew at most
-  60 ps at TT): the mends of commit 0f79936 have run only as trials (run record `clock_pins_first`), not
-  in a build to sign-off. The tree ECO stage starts a twin where a register clock pin is over 63 ps at SS
-  and reads no TT slew; a pin under that trigger at SS and over 60 ps at TT would stay.
+- Clock rows: the tree ECO stage starts a twin where a register clock pin is over 63 ps at SS and reads
+  no TT slew; a pin under that trigger at SS and over 60 ps at TT would stay. In run `clock_pins_first` the
+  highest pin at TT, `u_mac_pipe`'s leaf `clknet_4_0__leaf_u_mac_pipe.beat_clk`, read 57.8 ps on the tree
+  ECO stage's database (the timer with the TT views alone), and port registers at FF stand 43.8 ps from
+  the mean (limit 47.15 ps).
 - The tree stage chooses SRAM feed taps on placement estimates: in the sixth run the key-power macro's
   tap came 68 ps later at the route stage's global route than estimated (design review L-24).
 - Throughput margin: writes alone run at exactly 64.50 cycles a chunk, the limit, because MC W carries
